@@ -1,0 +1,452 @@
+Palau-ELR interface
+===================
+
+Palau-ELR (top module ``elr``) predicts and reconstructs the blocks of a
+2160p enhancement layer of a scalable HEVC stream over a 1080p base layer.
+Each block is predicted from the upsampled base layer, from temporal
+reference pictures, or from both, then weighted, added to its residual,
+clipped to 10 bits and sent to the in-loop filter. This document states what
+is seen at the ports and in the registers. The rounding of every filter is
+given in the plan (Palau-ELR plan, section Arithmetic), and the project's
+reference model in ``model/`` implements it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 709 ps
+   * - ``clk_ctrl``
+     - in
+     - 1
+     -
+     - control clock, ``clk_core`` divided by two outside the block, rising edges aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     - synchronous reset of the core, active low
+   * - ``rst_ctrl_n``
+     - in
+     - 1
+     - clk_ctrl
+     - synchronous reset of the register banks, active low
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - in, out, in
+     - 1, 1, 160
+     - clk_core
+     - descriptors from the parser
+   * - ``resid_valid``, ``resid_ready``, ``resid_data``
+     - in, out, in
+     - 1, 1, 32
+     - clk_core
+     - residuals from the inverse transform
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - out, in, out
+     - 1, 1, 32
+     - clk_core
+     - reconstructed samples to the in-loop filter
+   * - ``m_axi_ar*``
+     - out (``arready`` in)
+     - see below
+     - clk_core
+     - AXI4 read address channel
+   * - ``m_axi_r*``
+     - in (``rready`` out)
+     - see below
+     - clk_core
+     - AXI4 read data channel, 128 bits
+   * - ``s_axil_*``
+     - mixed
+     - 32-bit data, 12-bit address
+     - clk_ctrl
+     - AXI4-Lite register slave
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - both
+     - scan shift; ``scan_en`` is 0 in functional mode
+
+The AXI4 master carries ``m_axi_araddr[31:0]``, ``m_axi_arid[4:0]``,
+``m_axi_arlen[7:0]``, ``m_axi_arcache[3:0]``, ``m_axi_arprot[2:0]``,
+``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_rdata[127:0]``,
+``m_axi_rid[4:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``, ``m_axi_rvalid``
+and ``m_axi_rready``. ARSIZE is always 4 (16 bytes) and ARBURST always INCR,
+so the two signals are left out. The AXI4-Lite slave carries ``awaddr[11:0]``,
+``awprot[2:0]``, ``awvalid``, ``awready``, ``wdata[31:0]``, ``wstrb[3:0]``,
+``wvalid``, ``wready``, ``bresp[1:0]``, ``bvalid``, ``bready``,
+``araddr[11:0]``, ``arprot[2:0]``, ``arvalid``, ``arready``, ``rdata[31:0]``,
+``rresp[1:0]``, ``rvalid`` and ``rready``, each with the prefix ``s_axil_``.
+
+All three streaming links follow the valid/ready rules of AXI4: a transfer
+takes place on a rising edge of ``clk_core`` where valid and ready are both
+high, a sender never withdraws valid or changes data before the transfer,
+and a sender never waits for ready before asserting valid.
+
+Descriptors
+-----------
+
+One descriptor describes one prediction block. Positions and sizes are in
+luma samples of the enhancement picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - ``x``
+     - left column of the block, a multiple of 4
+   * - 23:12
+     - ``y``
+     - top row of the block, a multiple of 4
+   * - 27:24
+     - ``width_m1``
+     - width in units of 4 samples, minus 1 (4 to 64)
+   * - 31:28
+     - ``height_m1``
+     - height in units of 4 samples, minus 1 (4 to 64)
+   * - 33:32
+     - ``comp``
+     - 1 luma only, 2 chroma only (Cb and Cr), 3 both; 0 is treated as 3
+   * - 34
+     - ``pred_l0``
+     - list 0 is used
+   * - 35
+     - ``pred_l1``
+     - list 1 is used
+   * - 36
+     - ``il_l0``
+     - the list 0 reference is the inter-layer picture (motion vector ignored, taken as zero)
+   * - 37
+     - ``il_l1``
+     - the list 1 reference is the inter-layer picture
+   * - 38
+     - ``resid``
+     - residuals follow on the ``resid_`` link
+   * - 39
+     - ``bank``
+     - register bank of the block's slice
+   * - 43:40
+     - ``ref_idx_l0``
+     - list 0 reference index
+   * - 47:44
+     - ``ref_idx_l1``
+     - list 1 reference index
+   * - 63:48
+     - ``mv_l0_x``
+     - list 0 vector, quarter luma samples, two's complement
+   * - 79:64
+     - ``mv_l0_y``
+     -
+   * - 95:80
+     - ``mv_l1_x``
+     - list 1 vector
+   * - 111:96
+     - ``mv_l1_y``
+     -
+   * - 159:112
+     - reserved
+     - ignored
+
+A block with both ``pred_l0`` and ``pred_l1`` set is bi-predicted. A block
+with neither is processed as if ``pred_l0`` were set. The block must lie
+inside the enhancement picture. Vectors may point anywhere: reference
+samples outside the picture are replicated from its nearest edge sample.
+
+The chroma block of a luma block at (x, y) of size w by h is at (x/2, y/2)
+of size w/2 by h/2 in each chroma plane.
+
+A block is an inter-layer block when every list it uses has its ``il`` flag
+set. A block that uses one inter-layer list and one temporal list is a mixed
+bi-predicted block and is averaged like any other bi-predicted block.
+
+Output order
+------------
+
+Each block leaves as its luma block, then its Cb block, then its Cr block
+(each only if ``comp`` selects it). A component block is cut into strips of
+16 columns from the left (the last may be narrower); the strips leave in
+order, and each strip row by row, left to right. A block of 16 or fewer
+columns therefore leaves in raster order.
+
+Residuals arrive in the same order. Each ``resid_data`` beat carries the
+residuals of two horizontally adjacent samples as signed 16-bit values, the
+left one in bits 15:0. A block with ``resid`` clear takes no residual beats,
+and its residuals are zero. A block with ``resid`` set takes exactly
+(samples of the selected components) / 2 beats.
+
+Reconstructed samples
+---------------------
+
+``rec_data`` carries one or two samples of one component of one block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``sample0``
+     - the left (or only) sample
+   * - 19:10
+     - ``sample1``
+     - the sample to the right of it, 0 when ``count`` is 1
+   * - 21:20
+     - ``count``
+     - number of valid samples, 1 or 2
+   * - 23:22
+     - ``comp``
+     - 0 luma, 1 Cb, 2 Cr
+   * - 24
+     - ``first``
+     - first beat of the block
+   * - 25
+     - ``last``
+     - last beat of the block
+   * - 26
+     - ``row_start``
+     - first beat of a row of a strip
+   * - 27
+     - ``inter_layer``
+     - the block is an inter-layer block
+   * - 31:28
+     - ``tag``
+     - the block's descriptor count modulo 16, counted from 0 after a core reset
+
+With two or three lanes every beat carries two samples. With one lane every
+beat carries one. Blocks leave in descriptor order and never interleave.
+
+Sample values: see the plan, section Arithmetic. Every sample equals the
+reference model's.
+
+Registers
+---------
+
+The register file lies on ``clk_ctrl``. Addresses are byte addresses; every
+register is 32 bits wide and word aligned. Bits not listed read as 0 and
+ignore writes. ``wstrb`` selects the bytes written. Reads and writes of an
+address that no register uses complete with OKAY, read 0 and change nothing.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x454C5202
+     - block identifier and lane count in bits 3:0
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a block is in flight)
+   * - 0x008
+     - ``AXI_ATTR``
+     - RW
+     - 0x0000_0002
+     - 3:0 ARCACHE, 6:4 ARPROT of every read
+   * - 0x00C
+     - ``INVALIDATE``
+     - WO
+     -
+     - 3:0 slot; a write starts the invalidation of that slot's lines
+   * - 0x010
+     - ``EL_SIZE``
+     - RW
+     - 3840, 2160
+     - 12:0 width, 28:16 height of the enhancement luma picture
+   * - 0x014
+     - ``BL_SIZE``
+     - RW
+     - 1920, 1080
+     - 12:0 width, 28:16 height of the base luma picture
+   * - 0x018
+     - ``SCALE``
+     - RW
+     - 32768, 32768
+     - 15:0 horizontal, 31:16 vertical scale factor (base size times 65536 over enhancement size, rounded)
+   * - 0x01C
+     - ``EL_OFFSET``
+     - RW
+     - 0, 0
+     - 13:0 left, 29:16 top offset of the scaled base region in the enhancement picture, luma samples, signed
+   * - 0x020
+     - ``BL_OFFSET``
+     - RW
+     - 0, 0
+     - 13:0 left, 29:16 top offset of the reference region in the base picture, luma samples, signed
+   * - 0x024
+     - ``PHASE``
+     - RW
+     - 0, 0, 0, 1
+     - 2:0 luma horizontal, 6:4 luma vertical, 10:8 chroma horizontal, 14:12 chroma vertical phase
+   * - 0x028
+     - ``EL_PITCH``
+     - RW
+     - 7680
+     - 15:4 line pitch of the enhancement pictures in bytes (both planes)
+   * - 0x02C
+     - ``BL_PITCH``
+     - RW
+     - 3840
+     - 15:4 line pitch of the base pictures in bytes (both planes)
+   * - 0x080 + 8 s
+     - ``SLOT_LUMA[s]``
+     - RW
+     - 0x1000_0000 + 0x0100_0000 s
+     - 31:4 luma plane address of picture buffer slot s (0 to 15)
+   * - 0x084 + 8 s
+     - ``SLOT_CHROMA[s]``
+     - RW
+     - 0x1080_0000 + 0x0100_0000 s
+     - 31:4 CbCr plane address of slot s
+
+``ratio_error`` is 1 while either scale factor lies outside 32768 to 43691
+(ratios from 2.0 to 1.5). While it is 1, no descriptor is accepted
+(``desc_ready`` stays low) and nothing is read.
+
+.. list-table:: Bank registers (bank b at 0x400 + 0x400 b)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Reset
+     - Fields
+   * - 0x000 + 16 i
+     - ``L0_SLOT[i]``
+     - i
+     - 3:0 slot of list 0 index i (0 to 15)
+   * - 0x004 + 16 i
+     - ``L0_WEIGHT_Y[i]``
+     - 0
+     - 8:0 luma weight (signed), 23:16 luma offset (signed)
+   * - 0x008 + 16 i
+     - ``L0_WEIGHT_CB[i]``
+     - 0
+     - 8:0 Cb weight, 23:16 Cb offset
+   * - 0x00C + 16 i
+     - ``L0_WEIGHT_CR[i]``
+     - 0
+     - 8:0 Cr weight, 23:16 Cr offset
+   * - 0x100 + 16 i
+     - ``L1_SLOT[i]`` and weights
+     - i
+     - as list 0
+   * - 0x200
+     - ``WP``
+     - 0
+     - 0 explicit weights for uni-predicted blocks; 1 for bi-predicted blocks; 6:4 luma log2 denominator; 10:8 chroma log2 denominator
+   * - 0x204
+     - ``BL_LUMA``
+     - 0x0800_0000 + 0x0040_0000 b
+     - 31:4 base picture luma plane address
+   * - 0x208
+     - ``BL_CHROMA``
+     - 0x0820_0000 + 0x0040_0000 b
+     - 31:4 base picture CbCr plane address
+
+The settings of a block are read from its bank when its descriptor is
+decoded. A register written while a block of that bank is in flight may be
+seen by that block or not: software writes a bank only while no descriptor
+names it. A descriptor that names a bank being written is processed with
+whatever values the bank holds when it is decoded.
+
+Slots name pictures for both banks, so a reference line cached for a slot
+stays true whichever bank names it. When software puts another picture into
+a slot it writes the slot's addresses and then writes ``INVALIDATE``.
+
+Register access rules
+~~~~~~~~~~~~~~~~~~~~~
+
+A write completes when both the address and the data have been taken; the
+slave takes them together and answers with OKAY. A read and a write that
+arrive in the same cycle are both taken, and the read returns the value from
+before the write. One read and one write are outstanding at most.
+
+Invalidation
+~~~~~~~~~~~~
+
+A write to ``INVALIDATE`` sets ``inval_busy``. The block waits for the fills
+of the slot that are outstanding, then clears every cached line of the slot.
+Lookups of any slot wait while the clearing pass runs. ``inval_busy`` then
+clears. A second write while ``inval_busy`` is 1 is ignored.
+
+Picture memory
+--------------
+
+Pictures lie in memory as planar 4:2:0: a luma plane, then an interleaved
+CbCr plane, each at its own address with the pitch of its layer. Each sample
+is a 16-bit little-endian word with the value in bits 9:0; bits 15:10 are
+ignored. The luma sample (x, y) is at plane + y pitch + 2 x, and the chroma
+pair (x, y) at plane + y pitch + 4 x (Cb) and 2 bytes higher (Cr). A 128-bit
+beat carries eight words, the lowest address in bits 15:0.
+
+Fabric reads
+------------
+
+Every read is an INCR burst of 16-byte beats, 1 to 16 beats long, that never
+crosses a 4 KB boundary. The block never reads outside the planes of the
+pictures that the registers describe. ``m_axi_arcache`` and ``m_axi_arprot``
+are the values of ``AXI_ATTR`` when the read was queued. A presented read
+keeps its address, ID, length and attributes until ``m_axi_arready``; it is
+never withdrawn. Reads with different IDs may return in any order, and beats
+of one ID return in order. ``m_axi_rready`` may be low at times. An ID is
+used by one outstanding read at a time. ``rresp`` other than OKAY sets
+``read_error``; the data of that beat is used as returned.
+
+The order of reads, their lengths and the IDs are free, apart from the rules
+above.
+
+Resets
+------
+
+Both resets are synchronous. A reset is taken at the second rising edge of
+its clock after the pin goes low, and released at the second rising edge
+after it goes high, so the block's response follows the pin by two cycles.
+
+``rst_core_n`` alone resets the video pipeline: the descriptor queue,
+residual buffer, lanes, combiner, output and the caches' state. While it is
+held, and for the two cycles after it, ``desc_ready``, ``resid_ready`` and
+``rec_valid`` are low. Blocks in flight are dropped; the parser, the inverse
+transform and the in-loop filter are reset with it, so the links restart at
+a block boundary. A read already presented on AR completes its handshake.
+Beats of reads issued before the reset are accepted and dropped, and their
+IDs are not reused until their last beat has returned. After the reset the
+reference cache's tags are cleared, one set a cycle (256 cycles,
+``sweep_busy``); temporal lookups wait for the sweep, while descriptors and
+inter-layer blocks do not.
+
+``rst_ctrl_n`` alone returns every register to its reset value and holds
+every ``s_axil_`` ready and valid low. The core goes on; a block decoded
+meanwhile uses the reset values and completes.
+
+Both resets together (power-on) also clear the fabric port's pin registers
+and its table of outstanding IDs. At power-on both resets must be held for
+at least 8 cycles of ``clk_ctrl``.
+
+Throughput and latency
+----------------------
+
+With two lanes, every link ready and every reference line cached, a block
+gives two samples a cycle, or one a cycle when it is bi-predicted. An
+inter-layer block whose base window is resident and whose residuals are
+waiting gives its first ``rec_valid`` within 24 cycles of its descriptor's
+handshake, when the block is otherwise idle.

@@ -1,0 +1,291 @@
+Palau-ELR plan
+==============
+
+Arithmetic
+----------
+
+Samples are 10 bits. ``>>`` is an arithmetic shift (rounding towards minus
+infinity), ``Clip1(v)`` is ``Clip3(0, 1023, v)``, and ``Clip3(a, b, v)``
+limits v to the range a to b. The formulas follow ITU-T H.265, clause 8.5.3.3
+(fractional sample interpolation and weighted sample prediction) and Annex H
+(resampling of the reference layer picture) for a bit depth of 10 in both
+layers.
+
+Temporal prediction
+~~~~~~~~~~~~~~~~~~~
+
+A temporal pass gives 14-bit intermediate samples ``p`` from a reference
+picture of the enhancement layer's size (luma W by H, chroma W/2 by H/2).
+Every reference sample position is clamped into its plane with
+``Clip3(0, W - 1, x)`` and ``Clip3(0, H - 1, y)`` (chroma with W/2 and H/2),
+which replicates the edge samples.
+
+Luma: for the block sample at (xP, yP) and vector (mvx, mvy) in quarter
+samples, ``xInt = xP + (mvx >> 2)``, ``xFrac = mvx & 3`` and likewise for y.
+The 8-tap filter ``fL[frac][k]`` is applied to the samples at offsets -3 to
++4:
+
+=====  =====================================
+frac   fL[frac][0..7]
+=====  =====================================
+1      -1, 4, -10, 58, 17, -5, 1, 0
+2      -1, 4, -11, 40, 40, -11, 4, -1
+3      0, 1, -5, 17, 58, -10, 4, -1
+=====  =====================================
+
+* both fractions 0: ``p = R[xInt][yInt] << 4``
+* ``yFrac = 0``: ``p = (sum_k fL[xFrac][k] R[xInt + k - 3][yInt]) >> 2``
+* ``xFrac = 0``: ``p = (sum_k fL[yFrac][k] R[xInt][yInt + k - 3]) >> 2``
+* otherwise ``h[n] = (sum_k fL[xFrac][k] R[xInt + k - 3][yInt + n - 3]) >> 2``
+  for n = 0 to 7, and ``p = (sum_n fL[yFrac][n] h[n]) >> 6``
+
+Chroma: the same vector counts in eighth samples of the chroma plane:
+``xInt = xPc + (mvx >> 3)``, ``xFrac = mvx & 7``. The 4-tap filter
+``fC[frac][k]`` is applied at offsets -1 to +2, with the same shifts:
+
+=====  ====================
+frac   fC[frac][0..3]
+=====  ====================
+1      -2, 58, 10, -2
+2      -4, 54, 16, -2
+3      -6, 46, 28, -4
+4      -4, 36, 36, -4
+5      -4, 28, 46, -6
+6      -2, 16, 54, -4
+7      -2, 10, 58, -2
+=====  ====================
+
+Inter-layer prediction
+~~~~~~~~~~~~~~~~~~~~~~
+
+The upsampled sample ``u`` at enhancement position (xP, yP) of a component
+is computed from the base picture B of that component (luma BW by BH, chroma
+BW/2 by BH/2). For chroma, the offsets of ``EL_OFFSET`` and ``BL_OFFSET``
+are halved (``>> 1``) and the chroma phases are used; the scale factors are
+the same for both components.
+
+::
+
+    addX   = (SFx * phaseX + 2) >> 2
+    xRef16 = (((xP - elOffX) * SFx + addX + 2048) >> 12) - (phaseX << 2) + (blOffX << 4)
+    xRef   = xRef16 >> 4
+    xPhase = xRef16 & 15
+
+and likewise for y with SFy, phaseY, elOffY and blOffY. Luma uses the
+16-phase 8-tap filter ``fU`` at offsets -3 to +4, chroma the 16-phase 4-tap
+filter ``fUC`` at offsets -1 to +2:
+
+::
+
+    t[n] = (sum_k f[xPhase][k] B[Clip3(0, BW - 1, xRef + k - a)][Clip3(0, BH - 1, yRef + n - a)]) >> 2
+    u    = Clip1((sum_n f[yPhase][n] t[n] + 512) >> 10)
+
+with a = 3 for luma and 1 for chroma.
+
+=====  ===================================  ===================
+phase  fU[phase][0..7]                      fUC[phase][0..3]
+=====  ===================================  ===================
+0      0, 0, 0, 64, 0, 0, 0, 0              0, 64, 0, 0
+1      0, 1, -3, 63, 4, -2, 1, 0            -2, 62, 4, 0
+2      -1, 2, -5, 62, 8, -3, 1, 0           -2, 58, 10, -2
+3      -1, 3, -8, 60, 13, -4, 1, 0          -4, 56, 14, -2
+4      -1, 4, -10, 58, 17, -5, 1, 0         -4, 54, 16, -2
+5      -1, 4, -11, 52, 26, -8, 3, -1        -6, 52, 20, -2
+6      -1, 3, -9, 47, 31, -10, 4, -1        -6, 46, 28, -4
+7      -1, 4, -11, 45, 34, -10, 4, -1       -4, 42, 30, -4
+8      -1, 4, -11, 40, 40, -11, 4, -1       -4, 36, 36, -4
+9      -1, 4, -10, 34, 45, -11, 4, -1       -4, 30, 42, -4
+10     -1, 4, -10, 31, 47, -9, 3, -1        -4, 28, 46, -6
+11     -1, 3, -8, 26, 52, -11, 4, -1        -2, 20, 52, -6
+12     0, 1, -5, 17, 58, -10, 4, -1         -2, 16, 54, -4
+13     0, 1, -4, 13, 60, -8, 3, -1          -2, 14, 56, -4
+14     0, 1, -3, 8, 62, -5, 2, -1           -2, 10, 58, -2
+15     0, 1, -2, 4, 63, -3, 1, 0            0, 4, 62, -2
+=====  ===================================  ===================
+
+An inter-layer pass gives the intermediate ``p = u << 4``, so that it is
+weighted like a temporal one.
+
+Weighted prediction and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Default weighting (its ``WP`` bit clear):
+
+* uni-predicted: ``pred = Clip1((p + 8) >> 4)``
+* bi-predicted: ``pred = Clip1((p0 + p1 + 16) >> 5)``
+
+Explicit weighting, with the weight ``w`` and offset ``o`` of the list and
+index in the block's bank, the component's denominator ``d`` from ``WP``,
+``log2WD = d + 4`` and ``O = o << 2``:
+
+* uni-predicted: ``pred = Clip1(((p * w + (1 << (log2WD - 1))) >> log2WD) + O)``
+* bi-predicted: ``pred = Clip1((p0 * w0 + p1 * w1 + ((O0 + O1 + 1) << log2WD)) >> (log2WD + 1))``
+
+where ``O0 + O1 + 1`` is formed from the shifted offsets ``o0 << 2`` and
+``o1 << 2``, as in the standard. The reconstructed sample is
+``Clip1(pred + r)`` with the signed residual r (0 without residuals).
+
+Unit links
+----------
+
+Every unit runs on ``clk_core`` unless named otherwise, with the synchronous
+active-high reset ``rst`` from the reset tree. Streams use valid and ready
+with the AXI4 rules. LANES is the number of lanes.
+
+Pass commands
+~~~~~~~~~~~~~
+
+The block scheduler cuts each component block into passes. A pass covers
+one strip of the component block (16 columns or fewer), or the part of a
+strip that fits half the park (512 samples), and names one list. Coordinates
+are in samples of the component's plane of the enhancement picture.
+
+``il_cmd`` (scheduler to the upsampling path) and ``tp_cmd`` (scheduler to
+the temporal path):
+
+==================  =====  =================================================
+Signal              Bits   Meaning
+==================  =====  =================================================
+``*_cmd_valid``     1
+``*_cmd_ready``     1      from the path
+``*_cmd_comp``      2      0 luma, 1 Cb, 2 Cr
+``*_cmd_x``         12     left column of the pass
+``*_cmd_y``         12     top row of the pass
+``*_cmd_w``         5      columns, 2 to 16, even
+``*_cmd_h``         7      rows, 1 to 64
+``*_cmd_bank``      1      bank of the block
+``il_cmd_ctb_x``    6      luma x >> 6 of the block (upsampling path only)
+``il_cmd_ctb_y``    6      luma y >> 6 of the block (upsampling path only)
+``tp_cmd_mv_x``     16     vector in quarter luma samples (temporal path only)
+``tp_cmd_mv_y``     16
+``tp_cmd_slot``     4      picture buffer slot of the reference
+==================  =====  =================================================
+
+Each path returns the pass's samples in raster order, LANES columns a beat:
+
+==================  ==========  ============================================
+Signal              Bits        Meaning
+==================  ==========  ============================================
+``*_out_valid``     1
+``*_out_ready``     1           from the combiner
+``il_out_sample``   10 LANES    upsampled samples u, lane 0 (leftmost) in the low bits
+``tp_out_sample``   16 LANES    intermediates p (signed), lane 0 in the low bits
+``*_out_count``     2           valid lanes in the beat (fewer only at a row's end)
+``*_out_last``      1           last beat of the pass
+==================  ==========  ============================================
+
+A row never shares a beat with the next row.
+
+Fabric requests
+~~~~~~~~~~~~~~~
+
+The fabric port serves two clients, the base fetch (client 0) and the miss
+scheduler (client 1). Each client numbers its own outstanding reads with a
+4-bit entry, which the port turns into the AXI ID ``{client, entry}``. The
+port takes a request only when that ID has no beat outstanding.
+
+=========================  ====  ==========================================
+Signal                     Bits  Meaning
+=========================  ====  ==========================================
+``fill_req_valid``         1     client 1 (and ``base_req_*`` for client 0)
+``fill_req_ready``         1     from the port
+``fill_req_addr``          32    byte address, 16-byte aligned
+``fill_req_len``           4     beats minus 1 (1 to 16 beats)
+``fill_req_entry``         4     the client's entry
+``rbeat_valid``            1     a beat for a client; never stalled
+``rbeat_client``           1
+``rbeat_entry``            4
+``rbeat_index``            4     beat number within the burst
+``rbeat_last``             1
+``rbeat_data``             128
+=========================  ====  ==========================================
+
+A client never has a burst cross a 4 KB boundary. The port copies
+``AXI_ATTR`` into each request when it is queued, and sets ``read_error``
+through ``read_error_pulse`` for each beat whose ``rresp`` is not OKAY.
+
+Configuration
+~~~~~~~~~~~~~
+
+``elr_ctrl_regs`` drives the register fields as plain outputs, which the
+core reads directly: paths from ``clk_ctrl`` registers to ``clk_core``
+registers are synchronous with a 709 ps window. Addresses are in 16-byte
+units (address bits 31:4), pitches too (bits 15:4).
+
+================================  ===========  ===============================
+Output                            Bits         Register field
+================================  ===========  ===============================
+``cfg_el_width``, ``_height``     13           ``EL_SIZE``
+``cfg_bl_width``, ``_height``     13           ``BL_SIZE``
+``cfg_scale_x``, ``_y``           16           ``SCALE``
+``cfg_el_off_x``, ``_y``          14 signed    ``EL_OFFSET``
+``cfg_bl_off_x``, ``_y``          14 signed    ``BL_OFFSET``
+``cfg_phase_luma_x``, ``_y``      3            ``PHASE``
+``cfg_phase_chroma_x``, ``_y``    3            ``PHASE``
+``cfg_el_pitch``                  12           ``EL_PITCH``
+``cfg_bl_pitch``                  12           ``BL_PITCH``
+``cfg_slot_luma[16]``             28           ``SLOT_LUMA``
+``cfg_slot_chroma[16]``           28           ``SLOT_CHROMA``
+``cfg_axi_cache``                 4            ``AXI_ATTR``
+``cfg_axi_prot``                  3            ``AXI_ATTR``
+``cfg_ratio_error``               1            ``STATUS``
+``cfg_bl_luma[2]``                28           ``BL_LUMA`` of each bank
+``cfg_bl_chroma[2]``              28           ``BL_CHROMA`` of each bank
+``cfg_ref_slot[2][2][16]``        4            slot by bank, list, index
+``cfg_weight[2][2][16][3]``       9 signed     weight by bank, list, index, component
+``cfg_offset[2][2][16][3]``       8 signed     offset by bank, list, index, component
+``cfg_wp_uni[2]``, ``cfg_wp_bi``  1            ``WP`` bits 0 and 1 of each bank
+``cfg_denom_luma[2]``             3            ``WP``
+``cfg_denom_chroma[2]``           3            ``WP``
+================================  ===========  ===============================
+
+Unpacked arrays are flattened into packed vectors at module ports, index 0
+in the low bits (``cfg_slot_luma`` is 448 bits, ``cfg_weight`` 1,728).
+
+Events between the domains are levels, so that a clock of either rate
+sees them:
+
+* ``inval_seq`` (ctrl to core) toggles on each accepted ``INVALIDATE``
+  write, with ``inval_slot``. The reference cache makes ``inval_done_seq``
+  equal to it when the pass ends. ``inval_busy`` is their difference.
+* ``read_error_event`` (core to ctrl) is high for two core cycles after each
+  beat with an error response.
+* ``sweep_busy`` and ``core_busy`` (core to ctrl) are levels.
+
+Path modules
+~~~~~~~~~~~~
+
+The top ``elr`` instantiates three path modules besides the control and
+output units. Their ports are fixed here; every name matches the tables
+above. Widths with LANES scale with the parameter.
+
+``elr_il_path #(LANES)``: ``clk``, ``rst``, ``scan_en``; ``il_cmd_*``
+(``valid``, ``ready``, ``comp[1:0]``, ``x[11:0]``, ``y[11:0]``, ``w[4:0]``,
+``h[6:0]``, ``bank``, ``ctb_x[5:0]``, ``ctb_y[5:0]``); ``il_out_*``
+(``valid``, ``ready``, ``sample[10*LANES-1:0]``, ``count[1:0]``, ``last``);
+``base_req_*`` (``valid``, ``ready``, ``addr[31:0]``, ``len[3:0]``,
+``entry[3:0]``); ``rbeat_*`` (``valid``, ``client``, ``entry[3:0]``,
+``index[3:0]``, ``last``, ``data[127:0]``); ``cfg_el_width``,
+``cfg_el_height``, ``cfg_bl_width``, ``cfg_bl_height``, ``cfg_scale_x``,
+``cfg_scale_y``, ``cfg_el_off_x``, ``cfg_el_off_y``, ``cfg_bl_off_x``,
+``cfg_bl_off_y``, ``cfg_phase_luma_x``, ``cfg_phase_luma_y``,
+``cfg_phase_chroma_x``, ``cfg_phase_chroma_y``, ``cfg_bl_pitch``,
+``cfg_bl_luma[55:0]``, ``cfg_bl_chroma[55:0]``; output ``il_busy``.
+
+``elr_tp_path #(LANES)``: ``clk``, ``rst``, ``scan_en``; ``tp_cmd_*``
+(``valid``, ``ready``, ``comp[1:0]``, ``x[11:0]``, ``y[11:0]``, ``w[4:0]``,
+``h[6:0]``, ``mv_x[15:0]``, ``mv_y[15:0]``, ``slot[3:0]``); ``tp_out_*``
+(``valid``, ``ready``, ``sample[16*LANES-1:0]``, ``count[1:0]``, ``last``);
+``fill_req_*`` (as ``base_req_*``); ``rbeat_*``; ``cfg_el_width``,
+``cfg_el_height``, ``cfg_el_pitch``, ``cfg_slot_luma[447:0]``,
+``cfg_slot_chroma[447:0]``; ``inval_seq``, ``inval_slot[3:0]``; outputs
+``inval_done_seq``, ``sweep_busy`` and ``tp_busy``.
+
+``elr_fabric_port``: ``clk``, ``rst``, ``rst_all`` (both resets asserted),
+``scan_en``; every ``m_axi_`` port of the top; ``base_req_*``,
+``fill_req_*``, ``rbeat_*``; ``cfg_axi_cache[3:0]``, ``cfg_axi_prot[2:0]``;
+output ``read_error_event``. The port holds the pin registers, the
+``m_axi_arready`` clock gate, the AR queue, the ID table and the R slice.
+
+``rst`` and ``rst_all`` come from the top's reset tree, two ``clk_core``
+edges after the pins. A path module may add register stages to them.

@@ -1,0 +1,21 @@
+module elr_sram_256x32 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  // no access while scan shifts the address and data flops
+  fakeram7_256x32 u_mem (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
