@@ -66,14 +66,17 @@ the same for both components.
 
 ::
 
-    addX   = (SFx * phaseX + 2) >> 2
-    xRef16 = (((xP - elOffX) * SFx + addX + 2048) >> 12) - (phaseX << 2) + (blOffX << 4)
+    addX   = -((SFx * phaseX + 8) >> 4)
+    xRef16 = (((xP - elOffX) * SFx + addX + 2048) >> 12) + (blOffX << 4)
     xRef   = xRef16 >> 4
     xPhase = xRef16 & 15
 
-and likewise for y with SFy, phaseY, elOffY and blOffY. Luma uses the
-16-phase 8-tap filter ``fU`` at offsets -3 to +4, chroma the 16-phase 4-tap
-filter ``fUC`` at offsets -1 to +2:
+and likewise for y with SFy, phaseY, elOffY and blOffY. The phases count in
+1/16 sample, as the standard's PhaseHorY, PhaseVerY, PhaseHorC and PhaseVerC
+do. A stream without a resample phase set uses 0 for both luma phases and the
+horizontal chroma phase, and 4 (ratio 2.0) or 2 (ratio 1.5) for the vertical
+chroma phase. Luma uses the 16-phase 8-tap filter ``fU`` at offsets -3 to +4,
+chroma the 16-phase 4-tap filter ``fUC`` at offsets -1 to +2:
 
 ::
 
