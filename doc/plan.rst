@@ -1,6 +1,92 @@
 Palau-ELR plan
 ==============
 
+Palau-ELR rebuilds the 2160p enhancement layer of a scalable HEVC stream over
+a 1080p base layer. It is one flat ASAP7 macro (top module ``elr``) with 15
+SRAMs and about 80,000 cells at two lanes, clocked at 1.41 GHz (709 ps) at
+the SS corner. Each prediction block is predicted from the upsampled base
+layer, from temporal reference pictures, or from one of each, then weighted,
+added to its residual, clipped to 10 bits and sent to the in-loop filter.
+Samples are 10-bit 4:2:0 and bit-exact to the reference model. Ports,
+registers and the rules seen at them are given in the Palau-ELR interface.
+
+Data flow
+---------
+
+Descriptors enter through a two-entry register slice into the descriptor
+queue, which is bypassed while it is empty. Residuals enter through a second
+slice into the residual buffer, which takes them ahead of their descriptor.
+The block scheduler decodes the descriptor at the head of the queue, reads
+the slot, weights and offsets of each list from the block's register bank,
+and cuts each component block into passes. A pass covers one strip of up to
+16 columns, or the part of a strip that fits half the park, and names one
+list. It goes to the upsampling path when that list's inter-layer flag is
+set, and to the temporal path otherwise.
+
+The upsampling path holds the base window of the current coding tree block
+(CTB, 64x64 luma samples) in one half of the base tile cache and fetches the
+window of the next CTB into the other half. The position generator steps each
+lane's base-layer position in 1/16 sample. The lanes share a strip window of
+eight base rows loaded from the cache, and each upsampling lane filters
+horizontally and then vertically. No inter-layer picture is stored.
+
+The temporal path looks up every reference line of a pass in the 4-way
+reference cache. A miss allocates a way and enters the miss table, which
+merges adjacent lines of a row into one burst. The interpolation lanes filter
+the lines as they are read, with the picture's edge samples replicated. The
+fabric port issues the reads of both paths on the AXI4 master and steers each
+returning beat by its ID to its own SRAM, way and word.
+
+The combiner has one slice per lane. It weights the samples of a pass, adds
+the residuals and clips. A bi-predicted block runs its list 0 pass into the
+park and its list 1 pass into the combiner, where the two meet. The output
+unit packs the samples into ``rec_`` beats. The register banks run on
+``clk_ctrl`` and everything else on ``clk_core``.
+
+The parameter ``LANES`` (1 to 3, planned 2) sets the number of lanes. A lane
+is one upsampling lane, one interpolation lane and one combiner slice. It
+gives one sample a cycle, or one every two cycles for a bi-predicted block.
+The estimates are 52,000, 80,000 and 108,000 cells for one, two and three
+lanes.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``elr``
+     - top: ``desc_`` and ``resid_`` slices, reset trees, path instances
+   * - ``elr_ctrl_regs``
+     - AXI4-Lite slave and register banks on ``clk_ctrl``, ratio check,
+       invalidate command, status
+   * - ``elr_desc_queue``
+     - 64 descriptors in the 64x256 SRAM, bypassed when empty
+   * - ``elr_resid_buf``
+     - 1,024 residuals in the 256x64 SRAM
+   * - ``elr_block_sched``
+     - decodes descriptors, reads the bank's settings, cuts passes, runs the
+       two passes of a bi-predicted block
+   * - ``elr_il_path``
+     - upsampling path: ``elr_base_fetch``, ``elr_base_cache`` (six 256x128
+       SRAMs), ``elr_pos_gen``, one ``elr_upsample_lane`` per lane
+   * - ``elr_tp_path``
+     - temporal path: ``elr_ref_cache`` (tag SRAM, four data SRAMs, lookup
+       pipeline), ``elr_miss_sched`` (16-entry miss table), one
+       ``elr_interp_lane`` per lane
+   * - ``elr_fabric_port``
+     - AXI4 read master: pin registers, AR clock gate, AR queue, ID table,
+       R slice
+   * - ``elr_combiner``
+     - weighting, bi-prediction average, residual add and clip, one slice
+       per lane
+   * - ``elr_bipred_park``
+     - the first pass of a bi-predicted block, in two 256x32 SRAMs
+   * - ``elr_rec_out``
+     - output packing and the ``rec_`` register slice
+   * - ``elr_sram_*``, ``elr_clock_gate``
+     - wrappers of the kit's SRAMs and clock-gate cell
+
 Arithmetic
 ----------
 
