@@ -191,6 +191,135 @@ def check_scalar(rng):
     return mismatches
 
 
+def picture_upsample(array, out_width, out_height, geometry, chroma):
+    # whole picture, horizontal pass over every base row first, on an edge-padded copy
+    table = np.array(elr.RESAMPLE_CHROMA_TAPS if chroma else elr.RESAMPLE_LUMA_TAPS)
+    count = table.shape[1]
+    reach = count // 2 - 1
+    pad = count
+    padded = np.pad(array.astype(np.int64), pad, mode="edge")
+    g = geometry
+
+    def positions(size, scale, el_offset, bl_offset, phase):
+        add = ((phase * scale + 8) >> 4) - (1 << 11)
+        ref16 = ((np.arange(size) - el_offset) * scale - add >> 12) + (bl_offset << 4)
+        return ref16 >> 4, ref16 & 15
+
+    x_ref, x_phase = positions(out_width, g.scale_x, g.el_offset_x, g.bl_offset_x, g.phase_x)
+    y_ref, y_phase = positions(out_height, g.scale_y, g.el_offset_y, g.bl_offset_y, g.phase_y)
+    x_ref = np.clip(x_ref, -(count // 2), array.shape[1] - 1 + count // 2)
+    y_ref = np.clip(y_ref, -(count // 2), array.shape[0] - 1 + count // 2)
+    temp = np.zeros((padded.shape[0], out_width), dtype=np.int64)
+    for column in range(out_width):
+        start = x_ref[column] - reach + pad
+        temp[:, column] = padded[:, start:start + count] @ table[x_phase[column]] >> 2
+    result = np.zeros((out_height, out_width), dtype=np.int64)
+    for row in range(out_height):
+        start = y_ref[row] - reach + pad
+        result[row] = table[y_phase[row]] @ temp[start:start + count] + 512 >> 10
+    return np.clip(result, 0, 1023)
+
+
+def check_picture_resampling(rng):
+    planes, arrays = make_picture(rng)
+    mismatches = 0
+    for _ in range(6):
+        scale_x, scale_y = int(rng.integers(32768, 43692)), int(rng.integers(32768, 43692))
+        offsets = [2 * int(v) for v in rng.integers(-6, 7, 4)]
+        phases = [int(v) for v in rng.integers(0, 8, 2)]
+        geometry = elr.Geometry(scale_x, scale_y, *offsets, *phases)
+        for component, plane in planes.items():
+            chroma = component != elr.LUMA
+            out_width, out_height = (plane.width * 3) // 2, (plane.height * 3) // 2
+            whole = picture_upsample(arrays[component], out_width, out_height, geometry, chroma)
+            for _ in range(4):
+                width, height = 2 * int(rng.integers(1, 9)), 2 * int(rng.integers(1, 9))
+                x, y = int(rng.integers(0, out_width - width)), int(rng.integers(0, out_height - height))
+                got = elr.upsample(plane, x, y, width, height, geometry)
+                mismatches += int((got != whole[y:y + height, x:x + width]).sum())
+    return mismatches
+
+
+def check_block_plumbing(rng):
+    memory = elr.Memory()
+    width, height, pitch = 64, 32, 128
+    addresses = []
+    for picture in range(5):
+        luma_address = elr.WINDOW_BASE + 0x4000 * picture
+        chroma_address = luma_address + 0x2000
+        luma = rng.integers(0, 1024, (height, width))
+        cb, cr = rng.integers(0, 1024, (2, height // 2, width // 2))
+        memory.put_picture(luma_address, chroma_address, pitch, luma, cb, cr, junk_rng=rng)
+        addresses.append((luma_address, chroma_address))
+
+    def plane(picture, component, base=False):
+        luma_address, chroma_address = addresses[picture]
+        scale = 2 if base else 1
+        if component == elr.LUMA:
+            return elr.Plane(memory, luma_address, pitch, width // scale, height // scale, component)
+        return elr.Plane(memory, chroma_address, pitch, width // 2 // scale, height // 2 // scale, component)
+
+    mismatches = 0
+    for lanes in (1, 2):
+        model = elr.Model(memory, lanes)
+        writes = [
+            (elr.EL_SIZE, width | height << 16), (elr.BL_SIZE, width // 2 | height // 2 << 16),
+            (elr.EL_PITCH, pitch), (elr.BL_PITCH, pitch), (elr.PHASE, 0x3152),
+            (elr.SCALE, 32768 | 43691 << 16), (elr.EL_OFFSET, 0x3FFE0004), (elr.BL_OFFSET, 0x00020006),
+            (elr.list_slot(1, 1, 2), 3), (elr.list_slot(1, 0, 1), 2),
+            (elr.list_weight(1, 1, 2, elr.CB), 0x000C01DB), (elr.list_weight(1, 1, 2, elr.CR), 0x009C00C8),
+            (elr.list_weight(1, 0, 1, elr.CB), 0x00FB005A), (elr.list_weight(1, 0, 1, elr.CR), 0x00070040),
+            (elr.bank_register(1, elr.WP), 0x3 | 4 << 4 | 3 << 8),
+            (elr.bank_register(1, elr.BL_LUMA), addresses[4][0]),
+            (elr.bank_register(1, elr.BL_CHROMA), addresses[4][1]),
+        ]
+        for slot in range(16):
+            writes.append((elr.slot_luma(slot), addresses[slot % 4][0]))
+            writes.append((elr.slot_chroma(slot), addresses[slot % 4][1]))
+        for address, data in writes:
+            model.write(address, data)
+
+        # uni-predicted, list 1 index 2 of bank 1 is slot 3, Cb weight -37 offset 12, Cr 200 and -100
+        uni = elr.Descriptor(8, 4, 24, 8, comp=2, pred_l0=False, pred_l1=True, bank=1, ref_idx_l1=2,
+                             mv_l1_x=13, mv_l1_y=-7)
+        result = model.block(uni)
+        for component, weight, offset in ((elr.CB, -37, 12), (elr.CR, 200, -100)):
+            p = elr.temporal_pass(plane(3, component), 4, 2, 12, 4, 13, -7)
+            expected = elr.explicit_uni(p, weight, offset, 3)
+            mismatches += int((result.samples[component] != expected).sum())
+
+        # mixed: list 0 index 1 is the base picture of bank 1, list 1 index 2 is slot 3
+        mixed = elr.Descriptor(16, 8, 16, 8, comp=2, pred_l0=True, pred_l1=True, il_l0=True, bank=1,
+                               ref_idx_l0=1, ref_idx_l1=2, mv_l1_x=-3, mv_l1_y=22)
+        result = model.block(mixed)
+        for component, weights in ((elr.CB, (90, -37, -5, 12)), (elr.CR, (64, 200, 7, -100))):
+            geometry = elr.Geometry(32768, 43691, 2, -1, 3, 1, 1, 3)
+            p0 = elr.upsample(plane(4, component, base=True), 8, 4, 8, 4, geometry) << 4
+            p1 = elr.temporal_pass(plane(3, component), 8, 4, 8, 4, -3, 22)
+            expected = elr.explicit_bi(p0, p1, weights[0], weights[1], weights[2], weights[3], 3)
+            mismatches += int((result.samples[component] != expected).sum())
+
+        # packing of a 24 by 8 luma block: strips of 16 and 8, one or two samples a beat
+        plain = elr.Descriptor(0, 0, 24, 8, comp=1, pred_l0=True, il_l0=True, bank=1)
+        result = model.block(plain)
+        beats = result.beats
+        per_beat = 1 if lanes == 1 else 2
+        mismatches += len(beats) != 24 * 8 // per_beat
+        mismatches += sum(beat >> 24 & 1 for beat in beats) != 1 or not beats[0] >> 24 & 1
+        mismatches += sum(beat >> 25 & 1 for beat in beats) != 1 or not beats[-1] >> 25 & 1
+        mismatches += sum(beat >> 26 & 1 for beat in beats) != 16
+        mismatches += any(beat >> 28 != 2 or beat >> 27 & 1 != 1 or beat >> 20 & 3 != per_beat for beat in beats)
+        rows, columns = elr.output_order(24, 8)
+        samples = []
+        for beat in beats:
+            samples.append(beat & 1023)
+            if per_beat == 2:
+                samples.append(beat >> 10 & 1023)
+        mismatches += int((np.array(samples) != result.samples[elr.LUMA][rows, columns]).sum())
+        mismatches += list(zip(rows[:18], columns[:18])) != [(0, c) for c in range(16)] + [(1, 0), (1, 1)]
+    return mismatches
+
+
 def wrong(table, row, column, delta):
     rows = [list(r) for r in table]
     rows[row][column] += delta
@@ -207,6 +336,8 @@ def main():
         "filter rows sum to 64 and resampling phases match the interpolation filters": lambda rng: check_tables(),
         "half-sample vectors on the sign pattern reach 33247 and -16880": check_park_extremes,
         "vector code agrees with a per-sample implementation": check_scalar,
+        "block resampling agrees with resampling the whole picture": check_picture_resampling,
+        "registers, banks, weights and packing reach the block as written": check_block_plumbing,
     }
     failed = 0
     for name, check in checks.items():

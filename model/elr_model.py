@@ -315,7 +315,7 @@ class Plane:
             byte = first + rows[:, None] * self.pitch + 2 * columns[None, :]
         else:
             byte = first + rows[:, None] * self.pitch + 4 * columns[None, :] + 2 * (self.component - 1)
-        assert byte.min() >= 0 and byte.max() < WINDOW_BYTES
+        assert byte.min() >= 0 and byte.max() < WINDOW_BYTES, "read outside the memory window"
         return (self.memory.words[byte // 2] & SAMPLE_MAX).astype(np.int64)
 
 
