@@ -378,3 +378,276 @@ output ``read_error_event``. The port holds the pin registers, the
 
 ``rst`` and ``rst_all`` come from the top's reset tree, two ``clk_core``
 edges after the pins. A path module may add register stages to them.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (709 ps) clocks every unit except the AXI4-Lite slave and the
+register banks, which run on ``clk_ctrl`` (1,418 ps). The SoC divides
+``clk_core`` by two outside the block and delivers both clocks with their
+rising edges aligned. Each clock is defined on its own port, and a path
+between them is an ordinary synchronous path with a 709 ps window, so the
+block has no synchronizer and no clock group. The ``clk_ctrl`` tree is
+balanced to the insertion delay of the ``clk_core`` tree. Events between the
+domains are levels held for at least two ``clk_core`` cycles (section
+Configuration), so the slower clock never misses one.
+
+Both resets are synchronous and active low. Each is caught by a flop at its
+pin and passes one more register stage, so ``rst`` on ``clk_core`` and the
+control reset on ``clk_ctrl`` follow their pins by exactly two rising edges
+of their own clock. ``rst_all`` is high while both resets are, and is used in
+the ``clk_core`` domain. Counting as edge 1 the first edge of the reset's own
+clock that samples the pin's new level:
+
+.. list-table:: Reset latencies
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Effect
+   * - 1
+     - the pin flop takes the new level
+   * - 2
+     - the reset changes. While it is high, ``desc_ready``, ``resid_ready``
+       and ``rec_valid`` (for the control reset, every ``s_axil_`` ready and
+       valid) are held low, so a transfer can complete up to edge 2 after the
+       pin falls and is then dropped.
+   * - 3
+     - after assertion, every unit's state is cleared. After release, the
+       first transfer can complete on every port of that domain.
+
+The fabric port's pin registers, AR queue and ID table are on ``rst_all``
+alone. While ``rst_all`` is high, ``m_axi_arvalid`` and ``m_axi_rready`` are
+low and the AR clock gate is held open, so that its registers take the
+reset. At power-on both resets must be held for at least eight ``clk_ctrl``
+cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - State
+     - ``rst_core_n`` alone
+     - ``rst_ctrl_n`` alone
+     - Both (power-on)
+   * - register banks, ``STATUS``
+     - kept
+     - reset values
+     - reset values
+   * - descriptor queue, residual buffer, scheduler, lanes, combiner, park,
+       output
+     - cleared, blocks in flight dropped
+     - keep running with the registers' reset values, and a block decoded
+       meanwhile completes
+     - cleared
+   * - descriptor count (``rec_data`` tag)
+     - restarts at 0
+     - kept
+     - restarts at 0
+   * - base tile cache windows
+     - dropped
+     - dropped when the reset values differ from a bank's base settings, as
+       for a register write
+     - dropped
+   * - reference cache tags
+     - written clear, one word a cycle for 256 cycles after the reset ends.
+       Temporal lookups wait for them, inter-layer blocks and ``desc_`` do
+       not
+     - kept
+     - written clear as for a core reset
+   * - miss table
+     - cleared
+     - kept
+     - cleared
+   * - AR queue, ID table, pin registers
+     - kept: an AR already presented completes, queued requests are still
+       issued, beats of every earlier read are accepted and dropped, and each
+       ID stays busy until its last beat
+     - kept
+     - cleared
+   * - invalidate handshake
+     - ``inval_done_seq`` clears, and an invalidation then runs if
+       ``inval_seq`` is 1
+     - ``inval_seq`` and ``inval_slot`` clear, and an invalidation of slot 0
+       then runs if ``inval_done_seq`` is 1
+     - both clear
+   * - read error
+     - ``read_error_event`` clears
+     - ``STATUS.read_error`` clears
+     - both clear
+
+A core reset is the reset of the whole core video pipeline. The parser, the
+inverse transform and the in-loop filter are reset with it, so each link
+restarts at a block boundary. The extra invalidations in the last rows are
+harmless and end on their own. A control reset alone can leave reference
+lines fetched from the reset values of the slot addresses, so software
+invalidates every slot after it (Palau-ELR interface, section Resets).
+
+In scan shift (``scan_en`` high) the SRAM wrappers hold every chip enable
+low, so shifting never writes an SRAM.
+
+Memories
+--------
+
+All 15 SRAMs are single-port macros of the kit. Each takes one read or one
+write a cycle, and its read data follows the clock edge that took the
+address. The kit gives them one typical timing view (218 ps access, 50 ps
+setup and hold), so every SRAM figure is an estimate, and the SRAM instances
+get a 10% timing derate. ``fakeram7_64x256`` ships no usable simulation
+model, so the project's own is used. Every SRAM input is driven straight from
+a flop in its pin channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 19 20 30
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Word
+   * - base tile cache
+     - 6
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - eight base samples of one row
+   * - reference cache data
+     - 4
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - one line, one way each
+   * - reference cache tags
+     - 1
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - the four tags of one set
+   * - bi-prediction park
+     - 2
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - two parked samples
+   * - residual buffer
+     - 1
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - four residuals
+   * - descriptor queue
+     - 1
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - one descriptor and its decoded fields
+
+The macros take 11 x 1,404.48 + 2 x 351.12 + 702.24 + 1,556.10 =
+18,409.86 um2.
+
+Base tile cache
+~~~~~~~~~~~~~~~
+
+Each half of the base tile cache holds the base window of one CTB in three
+SRAMs: the even luma words, the odd luma words and the CbCr words. A word is
+a 128-bit beat as read from memory, eight 16-bit containers of one base row
+with the lowest address in bits 15:0, of which the lanes use bits 9:0. In a
+luma word of picture word index w, container k holds base column 8w + k. In a
+CbCr word, containers 2j and 2j + 1 hold Cb and Cr of chroma column 4w + j.
+
+Window rows and words outside the base picture are never fetched. The strip
+window replicates the edge columns when it loads a word and clamps rows when
+it reads them.
+
+The planned address layout is below, with r the row and w the word counted
+from the window's top row and left word. The base cache's RTL may set another
+layout, and this table then follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - SRAM
+     - Address
+     - Range
+   * - luma even
+     - {r[5:0], w[2:1]}
+     - w even, r 0 to 63, w 0 to 7
+   * - luma odd
+     - {r[5:0], w[2:1]}
+     - w odd
+   * - CbCr
+     - {r[4:0], w[2:0]}
+     - r 0 to 31, w 0 to 7
+
+At ratio 1.5 a CTB's window is at most 51 luma rows of 8 words and 25 CbCr
+rows of 7 words (section Supported ratios), so both layouts hold it.
+
+Reference cache
+~~~~~~~~~~~~~~~
+
+Data way w is SRAM w, and its address is the set. A word is one line, eight
+containers of one row of one plane as read from memory (eight luma samples,
+or four Cb and Cr pairs). The tag SRAM's address is also the set, and its
+word holds the four ways' 32-bit tags, way w in bits 32w + 31 to 32w. The tag
+fields, the set index and the rules of the lookup pipeline are given in
+section Reference cache protocol.
+
+Bi-prediction park
+~~~~~~~~~~~~~~~~~~
+
+SRAM h is half h of the park and holds one pass of up to 512 samples. Sample
+i of the pass, counted in the order in which the path returns it, is in word
+i >> 1, bits 15:0 for even i and bits 31:16 for odd i. Each is stored as
+p - 8192 in 16-bit two's complement. Intermediates range from -16,880 to
+33,247, so stored values range from -25,072 to 25,055. A list 0 pass writes
+one half while the combiner reads the other half for the list 1 pass of the
+sub-block before it, so no SRAM is read and written in one cycle.
+
+Residual buffer
+~~~~~~~~~~~~~~~
+
+The 256 words hold 1,024 residuals as a circular buffer in arrival order.
+Word n holds residuals 4n to 4n + 3, residual k of the word in bits
+16k + 15 to 16k, so each word holds two ``resid_data`` beats, the earlier
+in bits 31:0. With both links at full rate the buffer writes a word and reads
+a word every two cycles, which uses its single port fully, so reads and
+writes alternate.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+Each of the 64 words holds a descriptor in bits 159:0 as received. The spare
+96 bits hold fields decoded as the descriptor enters the queue or its
+bypass, which keeps them out of the two decode cycles of the start path. The planned fields are below.
+Unused bits are 0, and the queue's RTL may add fields there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 163:160
+     - ``tag``
+     - descriptor count modulo 16 since the core reset
+   * - 165:164
+     - ``comp``
+     - component set, with 0 replaced by 3
+   * - 167:166
+     - ``lists``
+     - lists used, bit 0 for list 0 (a block that names neither uses list 0)
+   * - 169:168
+     - ``il``
+     - inter-layer flag of each used list, 0 for an unused list
+   * - 175:170
+     - ``ctb_x``
+     - ``x`` >> 6
+   * - 181:176
+     - ``ctb_y``
+     - ``y`` >> 6
+   * - 193:182
+     - ``resid_beats``
+     - residual beats of the block, 0 when ``resid`` is clear
+   * - 203:194
+     - ``resid_start``
+     - buffer index of the block's first residual
+   * - 255:204
+     -
+     - 0
