@@ -651,3 +651,177 @@ Unused bits are 0, and the queue's RTL may add fields there.
    * - 255:204
      -
      - 0
+
+Throughput and latency
+----------------------
+
+2160p60 4:2:0 is 3840 x 2160 x 1.5 x 60 = 746.5 million samples a second,
+or 529 samples per 1,000 cycles of 709 ps. Two lanes give 2,000 samples per
+1,000 cycles for uni-predicted and inter-layer blocks and 1,000 for
+bi-predicted blocks, while the interpolation lanes' horizontal stage gives
+two results a cycle. The output link carries at most two samples a beat, so a
+third lane adds no throughput.
+
+Temporal lookups
+~~~~~~~~~~~~~~~~
+
+The tag SRAM takes one lookup a cycle and is the limit for small temporal
+blocks. Lines are counted below for fractional vectors in both directions at
+the worst alignment. A luma line holds eight samples, and a CbCr line four Cb and Cr
+pairs. A luma pass of w by h samples reads h + 7 rows of w + 7 samples, which at the worst alignment in
+a line is ((w + 13) >> 3) + 1 lines a row. A chroma pass of w by h reads
+h + 3 rows of w + 3 pairs, which is up to ((2w + 11) >> 3) + 1 lines a row.
+Cb and Cr lie in the same lines, and the budget below counts each CbCr line
+once a list. The reference cache must therefore serve the Cr pass of a list
+from the lookups of its Cb pass (their sets and ways are kept, and the lines
+stay in use until the Cr pass has read them).
+
+.. list-table:: Bi-predicted blocks, every line hitting, two lanes
+   :header-rows: 1
+   :widths: 12 16 16 14 12 12 18
+
+   * - Block
+     - Luma lines a list
+     - CbCr lines a list
+     - Lookups a block
+     - Samples
+     - Lane cycles
+     - Samples per 1,000 cycles
+   * - 8x8
+     - 15 x 3 = 45
+     - 7 x 3 = 21
+     - 132
+     - 96
+     - 96
+     - 727 (lookups)
+   * - 16x16
+     - 23 x 4 = 92
+     - 11 x 4 = 44
+     - 272
+     - 384
+     - 384
+     - 1,000 (lanes)
+   * - 64x64
+     - 8 passes of 39 x 4, 1,248
+     - 2 passes of 35 x 6, 420
+     - 3,336
+     - 6,144
+     - 6,144
+     - 1,000 (lanes)
+
+A 64x64 luma block is cut into four strips of 16 columns, and each strip into
+two passes of 32 rows so that a pass fits half the park. Each 32x32 chroma
+block is two strips of 16 columns.
+
+For 8x8 blocks, 132 lookups against 96 / 0.529 = 181 cycles leave 27% of the
+cycles for misses (one tag write each), window changes and pass turnarounds,
+so up to 37% of lookups may miss. Were the Cr pass to repeat its lookups, an
+8x8 block would take 174 and give 552 samples per 1,000 cycles, with room
+for only 4% misses. The standard does not bi-predict 8x4 and 4x8 blocks.
+Uni-predicted, they give at least 814 samples per 1,000 cycles.
+
+Inter-layer blocks
+~~~~~~~~~~~~~~~~~~
+
+The two luma SRAMs of a window half give two words a cycle and the CbCr SRAM
+one. A strip of 16 columns needs at most four luma words or five CbCr words
+a base row at ratio 1.5, and three or four at 2.0. An output row of 16
+columns takes eight cycles and moves the window down by at most one base row,
+so once a pass runs the lanes give two samples a cycle. The slowest case is
+an 8x8 block at ratio 1.5 whose windows are loaded one pass at a time with
+nothing overlapped: luma 13 rows of up to three words in 26 cycles and 32
+output cycles, Cb and Cr each 7 rows of three words in 21 cycles and 8
+output cycles. That is 116 cycles for 96 samples, 828 per 1,000.
+
+Start of an inter-layer block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An inter-layer block whose base window is resident and whose residuals are
+waiting must give its first ``rec_valid`` within 24 cycles of its
+descriptor's handshake, when the units are otherwise idle. The first beat
+needs base columns for two output columns, which lie at most one base
+position apart. With the filter taps that is 9 luma samples or 5 CbCr pairs a
+row, at most two words at any alignment. So the eight luma rows arrive in
+eight cycles from the two luma SRAMs, and the four CbCr rows in eight cycles
+from the CbCr SRAM. The strip window loads these two words of every row
+first and the rest of the strip's words behind them. Each row is filtered
+horizontally as it arrives, and only the vertical filter's last add follows
+the last row.
+
+.. list-table:: Start path
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - ``desc_`` pin slice
+     - 1
+   * - queue bypass
+     - 1
+   * - decode, to ``il_cmd_valid``
+     - 2
+   * - base cache read
+     - 2
+   * - window rows
+     - 8
+   * - last horizontal filter
+     - 3
+   * - last vertical add
+     - 1
+   * - combiner
+     - 2
+   * - ``rec_`` output slice
+     - 1
+   * - total, against 24
+     - 21
+
+The upsampling path's share, from the ``il_cmd`` handshake to its first
+``il_out`` beat, is 14 cycles. The testbench prints
+``FIGURE il_start_cycles N``, the worst count over the workload's qualifying
+blocks, and ``FIGURE bipred_samples_per_kcycle N`` over its section of 8x8
+bi-predicted blocks whose lines partly miss. The specification's limits
+hold them to at most 24 and at least 529.
+
+Supported ratios
+----------------
+
+The scale factor of each direction is base size x 65536 / enhancement size,
+rounded. Ratios from 1.5 to 2.0 are supported in each direction
+independently, which is a factor from 32768 (2.0) to 43691 (1.5).
+``STATUS.ratio_error`` is 1 while either factor lies outside that range.
+While it is 1, ``desc_ready`` stays low and nothing is read, so no block
+starts. A legal value written later clears it.
+
+Over n consecutive enhancement samples a base position moves by at most
+ceil((n - 1) x factor / 65536), so a CTB, a strip and a window row need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Window
+     - Ratio 2.0
+     - Ratio 1.5
+     - Ratio 1.0
+   * - CTB, luma (rows x words)
+     - 40 x 6
+     - 51 x 8
+     - 71 x 10
+   * - CTB, CbCr (rows x words)
+     - 20 x 6
+     - 25 x 7
+     - 35 x 10
+   * - strip of 16, luma words
+     - 3
+     - 4
+     - 4
+   * - strip of 16, CbCr words
+     - 4
+     - 5
+     - 6
+
+At 1.5 a CTB's luma window is 408 words, 204 in each luma SRAM of a half, and
+fits the 64-row layout. At 1.0 it is 71 rows of 10 words, 710 words against
+512, so ratios below 1.5 are refused. Ratios above 2.0 would fit, but no
+stream of the SoC uses them and the design is verified only from 1.5 to 2.0,
+so they are refused as well.
