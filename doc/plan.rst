@@ -825,3 +825,345 @@ fits the 64-row layout. At 1.0 it is 71 rows of 10 words, 710 words against
 512, so ratios below 1.5 are refused. Ratios above 2.0 would fit, but no
 stream of the SoC uses them and the design is verified only from 1.5 to 2.0,
 so they are refused as well.
+
+Floorplan
+---------
+
+The core is a 1.4:1 rectangle at 62% starting utilization, where utilization
+counts standard cells and macros over the core area. The planning estimate is
+80,000 cells, of which about 20,000 are scan flops (``SDFHx1``, 0.3645 um2)
+and 60,000 other cells at an assumed average of 0.08 um2. That is 7,290 +
+4,800 = 12,090 um2 of cells, 30,500 um2 with the macros, and a core of
+30,500 / 0.62 = 49,190 um2. At 1.4:1 it is 262.4 um wide and 187.4 um tall,
+which on the placement grid is 4,860 sites by 694 rows, 262.44 x 187.38 um
+(62.0%). First synthesis replaces the estimate, and the outline is derived in
+the same way from the synthesized cell area.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Every SRAM of the kit has its pins on one long edge, the west edge in R0 and
+the east edge in MY. Two SRAMs face each other across a shared pin channel,
+and two SRAMs back to back stand 4 um apart, so that their 2 um halos meet
+and leave no row between them. A channel must leave rows of at least 14 um
+between the halos, which makes 18 um. Channels are 20 um, which leaves 16 um
+of rows for the pin registers of both SRAMs (about 2 x 139 inputs) and for
+rounding to sites.
+
+In one tier the eleven 256x128 SRAMs would need 11 x 16.72 um, six channels
+and five back-to-back gaps, 324 um against a core 262 um wide. Two
+SRAMs of 84 um with their halos take 172 um of the 187.4 um height, so the
+eleven form two tiers, one flush with the north edge and one flush with the
+south edge. The rows between the tiers (y 86 to 101.4) are the passage at M1
+to M4 from the north-west region to the south-east region, and M5 to M7
+cross over the SRAMs.
+
+The base tile cache is flush with the south-west corner as three facing
+pairs (MY west of R0): the two luma SRAMs of half 0, the two luma SRAMs of
+half 1, and the two CbCr SRAMs. The reference cache is flush with the
+north-east corner as two facing pairs of data ways and the tag SRAM to their
+west, whose pins face west into the lookup logic. The descriptor queue and
+the residual buffer stand 20 um from the west edge with their pins facing
+east. The rows between them and the west edge hold the ``desc_`` and
+``resid_`` slices. The two park SRAMs face each other in the south-east.
+
+.. list-table:: Macro positions at the planned outline (lower-left corner, um)
+   :header-rows: 1
+   :widths: 40 14 14 12 20
+
+   * - SRAM
+     - x
+     - y
+     - Orient
+     - Pins face
+   * - base, half 0 luma even
+     - 0.00
+     - 0.00
+     - MY
+     - channel 16.72 to 36.72
+   * - base, half 0 luma odd
+     - 36.72
+     - 0.00
+     - R0
+     - same channel
+   * - base, half 1 luma even
+     - 57.44
+     - 0.00
+     - MY
+     - channel 74.16 to 94.16
+   * - base, half 1 luma odd
+     - 94.16
+     - 0.00
+     - R0
+     - same channel
+   * - base, half 0 CbCr
+     - 114.88
+     - 0.00
+     - MY
+     - channel 131.60 to 151.60
+   * - base, half 1 CbCr
+     - 151.60
+     - 0.00
+     - R0
+     - same channel
+   * - reference tags
+     - 130.84
+     - 103.38
+     - R0
+     - lookup logic, west
+   * - reference way 0
+     - 151.56
+     - 103.38
+     - MY
+     - channel 168.28 to 188.28
+   * - reference way 1
+     - 188.28
+     - 103.38
+     - R0
+     - same channel
+   * - reference way 2
+     - 209.00
+     - 103.38
+     - MY
+     - channel 225.72 to 245.72
+   * - reference way 3
+     - 245.72
+     - 103.38
+     - R0
+     - same channel
+   * - descriptor queue
+     - 20.00
+     - 140.58
+     - MY
+     - scheduler, east
+   * - residual buffer
+     - 20.00
+     - 94.58
+     - MY
+     - combiner feed, east
+   * - park half 0
+     - 205.00
+     - 30.00
+     - MY
+     - channel 213.36 to 233.36
+   * - park half 1
+     - 233.36
+     - 30.00
+     - R0
+     - same channel
+
+The floorplan script finds the SRAMs by master and hierarchy and derives
+these positions from the core outline and the rules above. The tiers stay
+flush with their corners, and a larger core widens the rows between them.
+The arrangement needs a core at least 180 um tall (8 um of rows between the
+tiers), which holds at 62% while the synthesized cells take at least
+9,700 um2. Every macro lies on the manufacturing grid in R0 or MY with a 2 um
+halo, and no row beside a macro is shorter than 14 um (the shortest at these
+positions is 15.9 um).
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - north-west
+     - x 0 to 129, y 86 to 187
+     - ``desc_`` and ``resid_`` slices at the west edge, descriptor queue,
+       residual buffer, block scheduler, fabric port along the north edge,
+       base fetch, lookup pipeline and miss table at the tag SRAM's pins,
+       position generator and upsampling lanes above the base tier
+   * - middle rows
+     - y 86 to 101, full width
+     - strip window, and the passage between north-west and south-east
+   * - south-east
+     - x 170 to 262, y 0 to 101
+     - interpolation lanes under the reference cache's channels, combiner,
+       park, ``rec_`` slice at the east edge, register banks and the
+       AXI4-Lite slave along the south edge
+   * - channels
+     - between facing SRAMs
+     - the SRAMs' own pin registers
+
+The fabric port sits between the descriptor queue and the tag SRAM, so that
+misses reach it from the miss table directly. Fill data for the reference
+cache crosses the tag SRAM and way 0 on M5 to M7, and base fetches run south
+to the base tier's channels, whose data is needed a whole CTB later. The base
+channels open into the middle rows below the upsampling lanes, and the
+reference channels open downward toward the interpolation lanes.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Extent (um)
+   * - ``m_axi_``
+     - 192
+     - north
+     - M5
+     - x 56 to 128, 0.38 um apart
+   * - ``desc_``, ``resid_``
+     - 196
+     - west
+     - M4
+     - y 96 to 186, 0.46 um apart
+   * - ``rec_``
+     - 34
+     - east
+     - M4
+     - y 40 to 90
+   * - ``s_axil_``, clocks, resets, ``scan_``
+     - 149
+     - south
+     - M5
+     - x 172 to 258, clocks at the middle
+
+Clock tree, power and test
+--------------------------
+
+Both clocks enter at the middle of the south pin range. The ``clk_core``
+tree serves about 15,200 flops and the 15 SRAM clock pins. The ``clk_ctrl``
+tree serves about 4,800 flops, which are the register fields of section
+Configuration (1,824 for each bank and 1,079 global) and the AXI4-Lite
+slave. It is balanced to the insertion delay of the ``clk_core`` tree. The
+SRAM clock pins are taken from the register tree about 60 ps before the
+flops' mean arrival. That covers most of their 50 ps input hold against
+flops, and gives 60 ps more to their read data, the tag compare among them.
+The port registers are balanced to the mean arrival, from which every port
+budget counts.
+
+Clock gates are the kit's ICG behind ``elr_clock_gate``, with ``scan_en`` as
+test enable. One stops each upsampling lane, each interpolation lane, the
+park and the fill path while idle, and others stop register groups that have
+a write enable, the register banks among them. The AR clock gate stands at
+the ``m_axi_arready`` pin. It is enabled by ``m_axi_arready``, and also open
+while ``m_axi_arvalid`` is low, in scan shift and while ``rst_all`` is high.
+Its enable is timed by a clock-gating check against its own clock arrival.
+
+The power grid has M1 and M2 rails under the cell rows, M5 and M6 straps
+that also cross every SRAM's M4 supply pins, and an M8 and M9 mesh whose M9
+straps are the block's supply pins. Signals use M1 to M7. The static drop
+must stay within 3% of the supply on each rail at the workload's power, which
+is 21 mV at the typical corner's 0.70 V. The block is one level of the SoC,
+so the 3% is its own share, from its M9 pins. The SRAMs count 2.0 mW for each
+256x128 and 1.0 mW for each other macro, 26 mW in all (37 mA a rail), and the
+cells add the workload's own power.
+
+Cells are LVT, with SLVT on critical paths up to 32% of cells. Every flop is
+a scan flop. Sixteen chains, each within one clock domain, are stitched by
+location after global placement: four chains of about 1,200 flops on
+``clk_ctrl`` and twelve of about 1,270 on ``clk_core``, 6% apart against
+the 10% allowed. The ASAP7 scan flop has only an inverted output, so each
+chain inverts between cells. In the ``shift`` mode both clock ports carry the
+10 ns shift clock and ``scan_en`` is timed as a data input, so that its
+buffer tree meets the shift clock and the shift paths get hold repair. In the
+``func`` mode ``scan_en`` is 0.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty is
+21 ps for setup and 8 ps for hold, and the derates are 5% early and late on
+cells and nets and 10% on the SRAMs, which have only a typical view. Minimum
+port delays are 0. Each budget counts from the mean clock arrival at the
+registers, and the inside share is the period less the outside delay and
+the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 14 32
+
+   * - Path
+     - Mode
+     - Outside (ps)
+     - Inside (ps)
+     - Inside element
+   * - ``m_axi_`` inputs
+     - func
+     - 461
+     - 227
+     - one flop at the pin, and for ``m_axi_arready`` also the AR clock
+       gate's enable
+   * - ``m_axi_`` outputs
+     - func
+     - 461
+     - 227
+     - one flop at the pin
+   * - ``desc_``, ``resid_`` inputs
+     - func
+     - 320
+     - 368
+     - two-entry slice
+   * - ``desc_ready``, ``resid_ready``
+     - func
+     - 320
+     - 368
+     - slice flop, gated by ``rst``
+   * - ``rec_`` outputs
+     - func
+     - 285
+     - 403
+     - output register
+   * - ``rec_ready``
+     - func
+     - 285
+     - 403
+     - enable of the output register
+   * - ``s_axil_``
+     - func
+     - 700
+     - 697
+     - slave registers, on the 1,418 ps clock
+   * - resets, ``scan_en``, other
+     - func
+     - 320
+     - 368
+     - pin flop
+   * - every port
+     - shift
+     - 5,000
+     - 4,979
+     - on the 10 ns shift clock
+   * - ``clk_ctrl`` to ``clk_core`` and back
+     - func
+     -
+     - 688
+     - ordinary register paths
+
+An SRAM's read data appears 218 ps x 1.1 = 240 ps after its clock, which
+runs 60 ps early, so 180 ps after the flops' mean arrival. The tag compare
+and every other SRAM load then have about 709 - 21 - 180 - 30 = 478 ps to
+the next flop. A flop that drives an SRAM input has 709 - 21 - 60 - 50 =
+578 ps from its clock, less its own clock-to-output.
+
+Position loop
+~~~~~~~~~~~~~
+
+The position accumulator is one cycle by definition and has no multicycle
+path. Each cycle it adds ``LANES`` times the scale factor to each lane's
+position along a row, or the vertical factor at a row's end. From the integer
+carry, limited at the picture edge and by the window rows present, it decides
+in the same cycle how far the window shifts, and that shift feeds its next
+step. This loop sets the clock. Its registers are under
+``u_il_path/u_pos_gen``, it sits beside the upsampling lanes, and every
+input to it comes from a register.
+
+At SS the loop has 709 - 21 = 688 ps, less about 80 ps of the scan flop's
+clock-to-output and 30 ps of its setup, which leaves 578 ps. The 5% late
+derate on the flop and 500 ps of logic takes 29 ps, and the early derate on
+the capturing clock's own branch a few more, so about 45 ps are left for wire
+and skew. The loop is therefore designed for at most 500 ps of logic, and
+the RTL aims at 450 ps.
+
+The project's own sign-off script prints the worst setup slack of the
+position loop and of the fabric port (``u_fabric_port`` and the ``m_axi_``
+ports) on lines of their own. Both must be positive, with no multicycle path
+on either.
