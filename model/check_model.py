@@ -8,6 +8,7 @@ if __package__ in (None, ""):
 
 from model import elr_model as elr
 
+ROOT = Path(__file__).resolve().parent.parent
 LUMA_ADDRESS = 0x1000_0000
 CHROMA_ADDRESS = 0x1001_0000
 PITCH = 256
@@ -320,6 +321,20 @@ def check_block_plumbing(rng):
     return mismatches
 
 
+def check_committed_cases(rng):
+    folders = sorted(path for path in (ROOT / "tests" / "cases").iterdir() if (path / "expect.hex").exists())
+    mismatches = 0 if folders else 1
+    for folder in folders:
+        beats, starts, used = elr.replay_case(folder)
+        expect = [int(line, 16) for line in elr.read_hex(folder / "expect.hex")]
+        blocks = [(int(line[2:10], 16), int(line[10:], 16)) for line in elr.read_hex(folder / "blocks.hex")]
+        counts = [int(line, 16) for line in elr.read_hex(folder / "counts.hex")]
+        mismatches += sum(a != b for a, b in zip(beats, expect)) + abs(len(beats) - len(expect))
+        mismatches += blocks != starts
+        mismatches += counts[1:4] != [len(starts), used, len(expect)]
+    return mismatches
+
+
 def wrong(table, row, column, delta):
     rows = [list(r) for r in table]
     rows[row][column] += delta
@@ -338,6 +353,7 @@ def main():
         "vector code agrees with a per-sample implementation": check_scalar,
         "block resampling agrees with resampling the whole picture": check_picture_resampling,
         "registers, banks, weights and packing reach the block as written": check_block_plumbing,
+        "the committed cases replay to their expected beats": check_committed_cases,
     }
     failed = 0
     for name, check in checks.items():

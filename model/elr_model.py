@@ -597,6 +597,39 @@ class BlockResult:
     samples: dict
 
 
+def read_hex(path):
+    return [line.strip() for line in open(path) if line.strip()]
+
+
+def load_memory(path):
+    memory = Memory()
+    index = 0
+    for line in read_hex(path):
+        if line.startswith("@"):
+            index = int(line[1:], 16)
+            continue
+        memory.data[16 * index:16 * index + 16] = np.frombuffer(bytes.fromhex(line.zfill(32))[::-1], dtype=np.uint8)
+        index += 1
+    return memory
+
+
+def replay_case(folder, lanes=2):
+    model = Model(load_memory(f"{folder}/mem.hex"), lanes)
+    for line in read_hex(f"{folder}/regs.hex"):
+        model.write(int(line[:3], 16), int(line[3:], 16))
+    residuals = [int(line, 16) for line in read_hex(f"{folder}/resid.hex")]
+    beats = []
+    starts = []
+    used = 0
+    for line in read_hex(f"{folder}/desc.hex"):
+        descriptor = Descriptor.unpack(int(line, 16))
+        starts.append((len(beats), used))
+        result = model.block(descriptor, residuals[used:])
+        beats.extend(result.beats)
+        used += result.residual_beats
+    return beats, starts, used
+
+
 class Model:
     def __init__(self, memory, lanes=2):
         self.memory = memory
@@ -615,10 +648,9 @@ class Model:
         el_width, el_height = self.registers.el_size
         assert descriptor.x + descriptor.width <= el_width
         assert descriptor.y + descriptor.height <= el_height
-        residual_values = iter(residual_pairs(residuals))
         used_beats = descriptor.samples() // 2 if descriptor.resid else 0
-        if descriptor.resid:
-            assert len(residuals) >= used_beats, "residual stream ends inside a block"
+        assert len(residuals) >= used_beats, "residual stream ends inside a block"
+        residual_values = iter(residual_pairs(residuals[:used_beats]))
 
         per_beat = 1 if self.lanes == 1 else 2
         sideband = (descriptor.inter_layer_block() << 27) | (self.tag << 28)
