@@ -438,6 +438,13 @@ inter-layer blocks do not.
 every ``s_axil_`` ready and valid low. The core goes on; a block decoded
 meanwhile uses the reset values and completes.
 
+After a control reset, software must invalidate every slot before it sends
+further descriptors. It waits until the blocks decoded while the reset was
+held have left, writes the registers again, and then writes ``INVALIDATE``
+once for each of the 16 slots, each time after ``inval_busy`` has cleared.
+Reference lines fetched for those blocks came from the reset values of the
+slot addresses, and later blocks would otherwise hit them.
+
 Both resets together (power-on) also clear the fabric port's pin registers
 and its table of outstanding IDs. At power-on both resets must be held for
 at least 8 cycles of ``clk_ctrl``.
