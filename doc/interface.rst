@@ -296,8 +296,8 @@ address that no register uses complete with OKAY, read 0 and change nothing.
    * - 0x024
      - ``PHASE``
      - RW
-     - 0, 0, 0, 1
-     - 2:0 luma horizontal, 6:4 luma vertical, 10:8 chroma horizontal, 14:12 chroma vertical phase
+     - 0, 0, 0, 4
+     - 3:0 luma horizontal, 7:4 luma vertical, 11:8 chroma horizontal, 15:12 chroma vertical phase, in 1/16 sample
    * - 0x028
      - ``EL_PITCH``
      - RW

@@ -309,8 +309,8 @@ Output                            Bits         Register field
 ``cfg_scale_x``, ``_y``           16           ``SCALE``
 ``cfg_el_off_x``, ``_y``          14 signed    ``EL_OFFSET``
 ``cfg_bl_off_x``, ``_y``          14 signed    ``BL_OFFSET``
-``cfg_phase_luma_x``, ``_y``      3            ``PHASE``
-``cfg_phase_chroma_x``, ``_y``    3            ``PHASE``
+``cfg_phase_luma_x``, ``_y``      4            ``PHASE``
+``cfg_phase_chroma_x``, ``_y``    4            ``PHASE``
 ``cfg_el_pitch``                  12           ``EL_PITCH``
 ``cfg_bl_pitch``                  12           ``BL_PITCH``
 ``cfg_slot_luma[16]``             28           ``SLOT_LUMA``
@@ -478,8 +478,8 @@ cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
 
 A core reset is the reset of the whole core video pipeline. The parser, the
 inverse transform and the in-loop filter are reset with it, so each link
-restarts at a block boundary. The extra invalidations in the last rows are
-harmless and end on their own. A control reset alone can leave reference
+restarts at a block boundary. An invalidation that a reset of one domain
+starts in this way runs to its end and is harmless. A control reset alone can leave reference
 lines fetched from the reset values of the slot addresses, so software
 invalidates every slot after it (Palau-ELR interface, section Resets).
 
@@ -546,9 +546,9 @@ Base tile cache
 Each half of the base tile cache holds the base window of one CTB in three
 SRAMs: the even luma words, the odd luma words and the CbCr words. A word is
 a 128-bit beat as read from memory, eight 16-bit containers of one base row
-with the lowest address in bits 15:0, of which the lanes use bits 9:0. In a
-luma word of picture word index w, container k holds base column 8w + k. In a
-CbCr word, containers 2j and 2j + 1 hold Cb and Cr of chroma column 4w + j.
+with the lowest address in bits 15:0, of which the lanes use bits 9:0. In
+luma word n of a picture row, container k holds base column 8n + k. In CbCr
+word n, containers 2j and 2j + 1 hold Cb and Cr of chroma column 4n + j.
 
 Window rows and words outside the base picture are never fetched. The strip
 window replicates the edge columns when it loads a word and clamps rows when
@@ -584,9 +584,9 @@ Reference cache
 Data way w is SRAM w, and its address is the set. A word is one line, eight
 containers of one row of one plane as read from memory (eight luma samples,
 or four Cb and Cr pairs). The tag SRAM's address is also the set, and its
-word holds the four ways' 32-bit tags, way w in bits 32w + 31 to 32w. The tag
-fields, the set index and the rules of the lookup pipeline are given in
-section Reference cache protocol.
+word holds the 32-bit tags of the set's four ways. The tag layout, the set
+index and the rules of the lookup pipeline are given in section Reference
+cache protocol.
 
 Bi-prediction park
 ~~~~~~~~~~~~~~~~~~
@@ -595,9 +595,10 @@ SRAM h is half h of the park and holds one pass of up to 512 samples. Sample
 i of the pass, counted in the order in which the path returns it, is in word
 i >> 1, bits 15:0 for even i and bits 31:16 for odd i. Each is stored as
 p - 8192 in 16-bit two's complement. Intermediates range from -16,880 to
-33,247, so stored values range from -25,072 to 25,055. A list 0 pass writes
-one half while the combiner reads the other half for the list 1 pass of the
-sub-block before it, so no SRAM is read and written in one cycle.
+33,247, so stored values range from -25,072 to 25,055. The first pass of a
+sub-block writes one half while the combiner reads the other half for the
+second pass of the sub-block before it, so no SRAM is read and written in
+one cycle.
 
 Residual buffer
 ~~~~~~~~~~~~~~~
@@ -613,9 +614,10 @@ Descriptor queue
 ~~~~~~~~~~~~~~~~
 
 Each of the 64 words holds a descriptor in bits 159:0 as received. The spare
-96 bits hold fields decoded as the descriptor enters the queue or its
-bypass, which keeps them out of the two decode cycles of the start path. The planned fields are below.
-Unused bits are 0, and the queue's RTL may add fields there.
+96 bits hold fields decoded as the descriptor enters the queue or its bypass,
+which keeps them out of the two decode cycles of the start path. The planned
+fields are below. Unused bits are 0, and the queue's RTL may add fields
+there.
 
 .. list-table::
    :header-rows: 1
