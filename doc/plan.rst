@@ -479,9 +479,10 @@ cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
 A core reset is the reset of the whole core video pipeline. The parser, the
 inverse transform and the in-loop filter are reset with it, so each link
 restarts at a block boundary. An invalidation that a reset of one domain
-starts in this way runs to its end and is harmless. A control reset alone can leave reference
-lines fetched from the reset values of the slot addresses, so software
-invalidates every slot after it (Palau-ELR interface, section Resets).
+starts in this way runs to its end and is harmless. A control reset alone can
+leave reference lines fetched from the reset values of the slot addresses, so
+software invalidates every slot after it (Palau-ELR interface, section
+Resets).
 
 In scan shift (``scan_en`` high) the SRAM wrappers hold every chip enable
 low, so shifting never writes an SRAM.
@@ -669,10 +670,10 @@ Temporal lookups
 
 The tag SRAM takes one lookup a cycle and is the limit for small temporal
 blocks. Lines are counted below for fractional vectors in both directions at
-the worst alignment. A luma line holds eight samples, and a CbCr line four Cb and Cr
-pairs. A luma pass of w by h samples reads h + 7 rows of w + 7 samples, which at the worst alignment in
-a line is ((w + 13) >> 3) + 1 lines a row. A chroma pass of w by h reads
-h + 3 rows of w + 3 pairs, which is up to ((2w + 11) >> 3) + 1 lines a row.
+the worst alignment. A luma line holds eight samples, and a CbCr line four
+Cb and Cr pairs. A luma pass of w by h samples reads h + 7 rows of w + 7
+samples, up to ((w + 13) >> 3) + 1 lines a row. A chroma pass of w by h
+reads h + 3 rows of w + 3 pairs, up to ((2w + 11) >> 3) + 1 lines a row.
 Cb and Cr lie in the same lines, and the budget below counts each CbCr line
 once a list. The reference cache must therefore serve the Cr pass of a list
 from the lookups of its Cb pass (their sets and ways are kept, and the lines
@@ -789,13 +790,14 @@ Supported ratios
 
 The scale factor of each direction is base size x 65536 / enhancement size,
 rounded. Ratios from 1.5 to 2.0 are supported in each direction
-independently, which is a factor from 32768 (2.0) to 43691 (1.5).
+independently, that is factors from 32768 (2.0) to 43691 (1.5).
 ``STATUS.ratio_error`` is 1 while either factor lies outside that range.
 While it is 1, ``desc_ready`` stays low and nothing is read, so no block
 starts. A legal value written later clears it.
 
-Over n consecutive enhancement samples a base position moves by at most
-ceil((n - 1) x factor / 65536), so a CTB, a strip and a window row need:
+Over n consecutive enhancement samples the base position moves by at most
+ceil((n - 1) x factor / 65536) samples. With the filter taps (seven more for
+luma, three for chroma) and the worst alignment in a word, the windows are:
 
 .. list-table::
    :header-rows: 1
@@ -853,12 +855,11 @@ of rows for the pin registers of both SRAMs (about 2 x 139 inputs) and for
 rounding to sites.
 
 In one tier the eleven 256x128 SRAMs would need 11 x 16.72 um, six channels
-and five back-to-back gaps, 324 um against a core 262 um wide. Two
-SRAMs of 84 um with their halos take 172 um of the 187.4 um height, so the
-eleven form two tiers, one flush with the north edge and one flush with the
-south edge. The rows between the tiers (y 86 to 101.4) are the passage at M1
-to M4 from the north-west region to the south-east region, and M5 to M7
-cross over the SRAMs.
+and five back-to-back gaps, 324 um against a core 262 um wide. Two SRAMs of 84
+um with their halos take 172 um of the 187.4 um height, so the eleven form two
+tiers, one flush with the north edge and one flush with the south edge. The
+rows between the tiers (y 86 to 101.4) are the passage at M1 to M4 from the
+north-west region to the south-east region, and M5 to M7 cross over the SRAMs.
 
 The base tile cache is flush with the south-west corner as three facing
 pairs (MY west of R0): the two luma SRAMs of half 0, the two luma SRAMs of
