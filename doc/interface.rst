@@ -175,15 +175,22 @@ bi-predicted block and is averaged like any other bi-predicted block.
 Output order
 ------------
 
-Each block leaves as its luma block, then its Cb block, then its Cr block
-(each only if ``comp`` selects it). A component block is cut into strips of
-16 columns from the left (the last may be narrower); the strips leave in
-order, and each strip row by row, left to right. A block of 16 or fewer
-columns therefore leaves in raster order.
+Each block leaves as its luma block, then its chroma block (each only if
+``comp`` selects it). A component block is cut into strips of 16 columns
+from the left (the last may be narrower); the strips leave in order, and
+each strip row by row, left to right. A luma block of 16 or fewer columns
+therefore leaves in raster order.
+
+The chroma block leaves Cb and Cr together, as they lie in memory: each
+row of a strip is taken in pairs of columns (x, x + 1), and each pair gives
+Cb(x), Cb(x + 1), Cr(x), Cr(x + 1). With two or three lanes every beat
+holds one such Cb or Cr pair. Cb and Cr therefore come from the same
+reference lines and base words, which the throughput relies on.
 
 Residuals arrive in the same order. Each ``resid_data`` beat carries the
-residuals of two horizontally adjacent samples as signed 16-bit values, the
-left one in bits 15:0. A block with ``resid`` clear takes no residual beats,
+residuals of two consecutive samples of that order (two horizontally
+adjacent samples of one component) as signed 16-bit values, the first one
+in bits 15:0. A block with ``resid`` clear takes no residual beats,
 and its residuals are zero. A block with ``resid`` set takes exactly
 (samples of the selected components) / 2 beats.
 
@@ -427,7 +434,8 @@ residual buffer, lanes, combiner, output and the caches' state. While it is
 held, and for the two cycles after it, ``desc_ready``, ``resid_ready`` and
 ``rec_valid`` are low. Blocks in flight are dropped; the parser, the inverse
 transform and the in-loop filter are reset with it, so the links restart at
-a block boundary. A read already presented on AR completes its handshake.
+a block boundary. A read already presented on AR completes its handshake, and reads
+already queued inside the block are still issued.
 Beats of reads issued before the reset are accepted and dropped, and their
 IDs are not reused until their last beat has returned. After the reset the
 reference cache's tags are cleared, one set a cycle (256 cycles,

@@ -226,8 +226,11 @@ Pass commands
 
 The block scheduler cuts each component block into passes. A pass covers
 one strip of the component block (16 columns or fewer), or the part of a
-strip that fits half the park (512 samples), and names one list. Coordinates
-are in samples of the component's plane of the enhancement picture.
+strip that fits half the park (512 samples), and names one list. A chroma
+pass covers Cb and Cr together and gives two samples for each position, in
+the order of the interface (Cb pair, then Cr pair), so it fits the park with
+at most 256 positions. Coordinates are in samples of the component's plane
+of the enhancement picture.
 
 ``il_cmd`` (scheduler to the upsampling path) and ``tp_cmd`` (scheduler to
 the temporal path):
@@ -237,7 +240,7 @@ Signal              Bits   Meaning
 ==================  =====  =================================================
 ``*_cmd_valid``     1
 ``*_cmd_ready``     1      from the path
-``*_cmd_comp``      2      0 luma, 1 Cb, 2 Cr
+``*_cmd_comp``      2      0 luma, 1 chroma (Cb and Cr)
 ``*_cmd_x``         12     left column of the pass
 ``*_cmd_y``         12     top row of the pass
 ``*_cmd_w``         5      columns, 2 to 16, even
@@ -263,7 +266,10 @@ Signal              Bits        Meaning
 ``*_out_last``      1           last beat of the pass
 ==================  ==========  ============================================
 
-A row never shares a beat with the next row.
+A row never shares a beat with the next row, and a beat never holds
+samples of two components. A chroma pass gives, for each pair of columns,
+the Cb beat and then the Cr beat (with one lane, Cb(x), Cb(x + 1), Cr(x),
+Cr(x + 1) in four beats).
 
 Fabric requests
 ~~~~~~~~~~~~~~~
@@ -336,7 +342,11 @@ sees them:
 
 * ``inval_seq`` (ctrl to core) toggles on each accepted ``INVALIDATE``
   write, with ``inval_slot``. The reference cache makes ``inval_done_seq``
-  equal to it when the pass ends. ``inval_busy`` is their difference.
+  equal to it when the pass ends. ``inval_busy`` is their difference. So
+  that a reset of one domain alone starts no invalidation, a control reset
+  loads ``inval_seq`` from ``inval_done_seq``, and a core reset loads
+  ``inval_done_seq`` from ``inval_seq`` (the tag sweep clears every line
+  anyway).
 * ``read_error_event`` (core to ctrl) is high for two core cycles after each
   beat with an error response.
 * ``sweep_busy`` and ``core_busy`` (core to ctrl) are levels.
