@@ -654,25 +654,37 @@ class Model:
 
         per_beat = 1 if self.lanes == 1 else 2
         sideband = (descriptor.inter_layer_block() << 27) | (self.tag << 28)
-        beats = []
-        samples = {}
+        predictions = {}
+        order = []
         for component, x, y, width, height in descriptor.components():
-            prediction = predict(self.registers, self.memory, descriptor, component, x, y, width, height)
+            predictions[component] = predict(self.registers, self.memory, descriptor, component, x, y, width, height)
+            if component == CR:
+                continue
             rows, columns = output_order(width, height)
-            ordered = prediction[rows, columns]
-            if descriptor.resid:
-                ordered = clip1(ordered + np.array([next(residual_values) for _ in ordered]))
-            reconstructed = np.zeros_like(prediction)
-            reconstructed[rows, columns] = ordered
-            samples[component] = reconstructed
-            for index in range(0, len(ordered), per_beat):
-                beat = int(ordered[index])
-                if per_beat == 2:
-                    beat |= int(ordered[index + 1]) << 10
-                beat |= per_beat << 20 | component << 22 | sideband
-                if columns[index] % 16 == 0:
-                    beat |= 1 << 26
-                beats.append(beat)
+            if component == LUMA:
+                order.extend((LUMA, row, column) for row, column in zip(rows, columns))
+                continue
+            # Cb and Cr pairs interleave, as they lie in a CbCr line
+            for index in range(0, len(rows), 2):
+                for chroma in (CB, CR):
+                    order.append((chroma, rows[index], columns[index]))
+                    order.append((chroma, rows[index + 1], columns[index + 1]))
+        values = [int(predictions[component][row, column]) for component, row, column in order]
+        if descriptor.resid:
+            values = [int(v) for v in clip1(np.array(values) + np.array([next(residual_values) for _ in values]))]
+        samples = {component: np.zeros_like(prediction) for component, prediction in predictions.items()}
+        for (component, row, column), value in zip(order, values):
+            samples[component][row, column] = value
+        beats = []
+        for index in range(0, len(order), per_beat):
+            component, row, column = order[index]
+            beat = values[index]
+            if per_beat == 2:
+                beat |= values[index + 1] << 10
+            beat |= per_beat << 20 | component << 22 | sideband
+            if column % 16 == 0 and component != CR:
+                beat |= 1 << 26
+            beats.append(beat)
         beats[0] |= 1 << 24
         beats[-1] |= 1 << 25
         self.tag = (self.tag + 1) % 16
