@@ -1,0 +1,314 @@
+module elr_interp_lane #(
+  parameter int LANES = 2,
+  parameter int MARK_BITS = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  input  logic                 step_valid,
+  input  logic                 step_pair,
+  input  logic                 step_emit,
+  input  logic [3:0]           step_column,
+  input  logic [3:0]           step_hcode,
+  input  logic [3:0]           step_vcode,
+  input  logic [79:0]          step_even_taps,
+  input  logic [79:0]          step_odd_taps,
+  input  logic [MARK_BITS-1:0] step_mark,
+
+  output logic                 out_valid,
+  output logic [15:0]          out_sample,
+  output logic [MARK_BITS-1:0] out_mark
+);
+
+  localparam int COLUMNS = (16 + LANES - 1) / LANES;
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
+
+  // codes: 0 whole sample, 1 to 3 luma quarter phases, 9 to 15 chroma eighth phases
+  function automatic logic [55:0] horizontal_taps(logic [3:0] code);
+    case (code)
+      4'd1:    return {7'd0, 7'd1, 7'd5, 7'd17, 7'd58, 7'd10, 7'd4, 7'd1};
+      4'd2:    return {7'd1, 7'd4, 7'd11, 7'd40, 7'd40, 7'd11, 7'd4, 7'd1};
+      4'd3:    return {7'd1, 7'd4, 7'd10, 7'd58, 7'd17, 7'd5, 7'd1, 7'd0};
+      4'd9:    return {7'd0, 7'd0, 7'd2, 7'd10, 7'd58, 7'd2, 7'd0, 7'd0};
+      4'd10:   return {7'd0, 7'd0, 7'd2, 7'd16, 7'd54, 7'd4, 7'd0, 7'd0};
+      4'd11:   return {7'd0, 7'd0, 7'd4, 7'd28, 7'd46, 7'd6, 7'd0, 7'd0};
+      4'd12:   return {7'd0, 7'd0, 7'd4, 7'd36, 7'd36, 7'd4, 7'd0, 7'd0};
+      4'd13:   return {7'd0, 7'd0, 7'd6, 7'd46, 7'd28, 7'd4, 7'd0, 7'd0};
+      4'd14:   return {7'd0, 7'd0, 7'd4, 7'd54, 7'd16, 7'd2, 7'd0, 7'd0};
+      4'd15:   return {7'd0, 7'd0, 7'd2, 7'd58, 7'd10, 7'd2, 7'd0, 7'd0};
+      default: return {7'd0, 7'd0, 7'd0, 7'd0, 7'd64, 7'd0, 7'd0, 7'd0};
+    endcase
+  endfunction
+
+  // vertical taps are signed; chroma sits on the four newest rows
+  function automatic logic [63:0] vertical_taps(logic [3:0] code);
+    case (code)
+      4'd1:    return {8'sd0, 8'sd1, -8'sd5, 8'sd17, 8'sd58, -8'sd10, 8'sd4, -8'sd1};
+      4'd2:    return {-8'sd1, 8'sd4, -8'sd11, 8'sd40, 8'sd40, -8'sd11, 8'sd4, -8'sd1};
+      4'd3:    return {-8'sd1, 8'sd4, -8'sd10, 8'sd58, 8'sd17, -8'sd5, 8'sd1, 8'sd0};
+      4'd9:    return {-8'sd2, 8'sd10, 8'sd58, -8'sd2, 32'd0};
+      4'd10:   return {-8'sd2, 8'sd16, 8'sd54, -8'sd4, 32'd0};
+      4'd11:   return {-8'sd4, 8'sd28, 8'sd46, -8'sd6, 32'd0};
+      4'd12:   return {-8'sd4, 8'sd36, 8'sd36, -8'sd4, 32'd0};
+      4'd13:   return {-8'sd6, 8'sd46, 8'sd28, -8'sd4, 32'd0};
+      4'd14:   return {-8'sd4, 8'sd54, 8'sd16, -8'sd2, 32'd0};
+      4'd15:   return {-8'sd2, 8'sd58, 8'sd10, -8'sd2, 32'd0};
+      default: return {8'sd64, 56'd0};
+    endcase
+  endfunction
+
+  // step register
+  logic                 step_clk;
+  logic                 s_valid;
+  logic                 s_pair;
+  logic                 s_emit;
+  logic [3:0]           s_column;
+  logic [3:0]           s_hcode;
+  logic [3:0]           s_vcode;
+  logic [79:0]          s_taps [2];
+  logic [MARK_BITS-1:0] s_mark;
+
+  elr_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_valid <= 1'b0;
+    end else begin
+      s_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    s_pair <= step_pair;
+    s_emit <= step_emit;
+    s_column <= step_column;
+    s_hcode <= step_hcode;
+    s_vcode <= step_vcode;
+    s_taps[0] <= step_even_taps;
+    s_taps[1] <= step_odd_taps;
+    s_mark <= step_mark;
+  end
+
+  // horizontal filters, even and odd history columns: products summed in pairs
+  logic [55:0] h_coefficients;
+  logic [18:0] h_pair_sum [2][4];
+
+  assign h_coefficients = horizontal_taps(s_hcode);
+
+  always_comb begin
+    for (int filter = 0; filter < 2; filter++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        logic [9:0]  sample_low;
+        logic [9:0]  sample_high;
+        logic [16:0] product_low;
+        logic [16:0] product_high;
+        sample_low = s_taps[filter][20 * pair +: 10];
+        sample_high = s_taps[filter][20 * pair + 10 +: 10];
+        product_low = sample_low * h_coefficients[14 * pair +: 7];
+        product_high = sample_high * h_coefficients[14 * pair + 7 +: 7];
+        // taps 0, 2, 5 and 7 are never positive, taps 1, 3, 4 and 6 never negative
+        if (pair < 2) begin
+          h_pair_sum[filter][pair] = {2'b00, product_high} - {2'b00, product_low};
+        end else begin
+          h_pair_sum[filter][pair] = {2'b00, product_low} - {2'b00, product_high};
+        end
+      end
+    end
+  end
+
+  logic                 h1_clk;
+  logic                 h1_valid;
+  logic                 h1_pair;
+  logic                 h1_emit;
+  logic [3:0]           h1_column;
+  logic [3:0]           h1_vcode;
+  logic [18:0]          h1_sum [2][4];
+  logic [MARK_BITS-1:0] h1_mark;
+
+  elr_clock_gate u_h1_gate (
+    .clk         (clk),
+    .enable      (s_valid),
+    .test_enable (scan_en),
+    .gated_clk   (h1_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h1_valid <= 1'b0;
+    end else begin
+      h1_valid <= s_valid;
+    end
+  end
+
+  always_ff @(posedge h1_clk) begin
+    h1_pair <= s_pair;
+    h1_emit <= s_emit;
+    h1_column <= s_column;
+    h1_vcode <= s_vcode;
+    h1_sum <= h_pair_sum;
+    h1_mark <= s_mark;
+  end
+
+  logic [18:0] h_total [2];
+  logic [15:0] h_result [2];
+
+  always_comb begin
+    for (int filter = 0; filter < 2; filter++) begin
+      h_total[filter] = h1_sum[filter][0] + h1_sum[filter][1] + h1_sum[filter][2] + h1_sum[filter][3];
+      h_result[filter] = h_total[filter][17:2];
+    end
+  end
+
+  logic                 h2_clk;
+  logic                 h2_valid;
+  logic                 h2_pair;
+  logic                 h2_emit;
+  logic [3:0]           h2_column;
+  logic [3:0]           h2_vcode;
+  logic [15:0]          h2_result [2];
+  logic [MARK_BITS-1:0] h2_mark;
+
+  elr_clock_gate u_h2_gate (
+    .clk         (clk),
+    .enable      (h1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (h2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h2_valid <= 1'b0;
+    end else begin
+      h2_valid <= h1_valid;
+    end
+  end
+
+  always_ff @(posedge h2_clk) begin
+    h2_pair <= h1_pair;
+    h2_emit <= h1_emit;
+    h2_column <= h1_column;
+    h2_vcode <= h1_vcode;
+    h2_result <= h_result;
+    h2_mark <= h1_mark;
+  end
+
+  // history: seven earlier rows of each column, shifted up as the column takes its new row
+  logic [111:0] history [COLUMNS];
+  logic [111:0] column_rows;
+  logic [15:0]  newest;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    logic         shift;
+    logic         column_clk;
+    logic [111:0] rows;
+
+    assign shift = h2_valid & ((h2_column == 4'(column))
+                               | (h2_pair & (h2_column == 4'(column - 1))));
+
+    elr_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (shift),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    // oldest row in the low bits
+    always_ff @(posedge column_clk) begin
+      rows <= {h2_result[column % 2], rows[111:16]};
+    end
+
+    assign history[column] = rows;
+  end
+
+  assign column_rows = history[h2_column[COLUMN_BITS-1:0]];
+
+  assign newest = h2_result[h2_column[0]];
+
+  // vertical filter
+  logic                 v1_clk;
+  logic                 v1_valid;
+  logic [15:0]          v1_rows [8];
+  logic [63:0]          v1_coefficients;
+  logic [MARK_BITS-1:0] v1_mark;
+  logic                 emit;
+
+  assign emit = h2_valid & h2_emit;
+
+  elr_clock_gate u_v1_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (v1_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      v1_valid <= 1'b0;
+    end else begin
+      v1_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge v1_clk) begin
+    for (int row = 0; row < 7; row++) begin
+      v1_rows[row] <= column_rows[16 * row +: 16];
+    end
+    v1_rows[7] <= newest;
+    v1_coefficients <= vertical_taps(h2_vcode);
+    v1_mark <= h2_mark;
+  end
+
+  logic signed [23:0] v_pair_sum [4];
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      logic signed [23:0] row_low;
+      logic signed [23:0] row_high;
+      logic signed [23:0] tap_low;
+      logic signed [23:0] tap_high;
+      row_low = 24'($signed(v1_rows[2 * pair]));
+      row_high = 24'($signed(v1_rows[2 * pair + 1]));
+      tap_low = 24'($signed(v1_coefficients[16 * pair +: 8]));
+      tap_high = 24'($signed(v1_coefficients[16 * pair + 8 +: 8]));
+      v_pair_sum[pair] = row_low * tap_low + row_high * tap_high;
+    end
+  end
+
+  logic                 v2_clk;
+  logic signed [23:0]   v2_sum [4];
+  logic [MARK_BITS-1:0] v2_mark;
+
+  elr_clock_gate u_v2_gate (
+    .clk         (clk),
+    .enable      (v1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (v2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= v1_valid;
+    end
+  end
+
+  always_ff @(posedge v2_clk) begin
+    v2_sum <= v_pair_sum;
+    v2_mark <= v1_mark;
+  end
+
+  // the intermediate leaves as p - 8192, which fits 16 bits
+  logic signed [23:0] v_total;
+
+  assign v_total = v2_sum[0] + v2_sum[1] + v2_sum[2] + v2_sum[3] - 24'sd524288;
+  assign out_sample = 16'(v_total >>> 6);
+  assign out_mark = v2_mark;
+
+endmodule
