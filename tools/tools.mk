@@ -1,0 +1,5 @@
+# synthesis, layout, simulation and equivalence tools
+SYNTH_RUN = gatesyn tools/synth.tcl
+PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+SIM_RUN = poppy sim
+EQUIV_RUN = tools/equiv.sh
