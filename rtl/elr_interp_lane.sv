@@ -9,7 +9,8 @@ module elr_interp_lane #(
   input  logic                 step_valid,
   input  logic                 step_pair,
   input  logic                 step_emit,
-  input  logic [3:0]           step_column,
+  input  logic                 step_chroma,
+  input  logic [4:0]           step_column,
   input  logic [3:0]           step_hcode,
   input  logic [3:0]           step_vcode,
   input  logic [79:0]          step_even_taps,
@@ -21,8 +22,11 @@ module elr_interp_lane #(
   output logic [MARK_BITS-1:0] out_mark
 );
 
-  localparam int COLUMNS = (16 + LANES - 1) / LANES;
-  localparam int COLUMN_BITS = $clog2(COLUMNS);
+  // a chroma row holds Cb and Cr, up to 32 samples, but needs only three earlier rows
+  localparam int LUMA_COLUMNS = (16 + LANES - 1) / LANES;
+  localparam int CHROMA_COLUMNS = (LANES == 1) ? 32 : 16;
+  localparam int SLOTS = (LUMA_COLUMNS > CHROMA_COLUMNS / 2) ? LUMA_COLUMNS : CHROMA_COLUMNS / 2;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // codes: 0 whole sample, 1 to 3 luma quarter phases, 9 to 15 chroma eighth phases
   function automatic logic [55:0] horizontal_taps(logic [3:0] code);
@@ -63,7 +67,8 @@ module elr_interp_lane #(
   logic                 s_valid;
   logic                 s_pair;
   logic                 s_emit;
-  logic [3:0]           s_column;
+  logic                 s_chroma;
+  logic [4:0]           s_column;
   logic [3:0]           s_hcode;
   logic [3:0]           s_vcode;
   logic [79:0]          s_taps [2];
@@ -87,6 +92,7 @@ module elr_interp_lane #(
   always_ff @(posedge step_clk) begin
     s_pair <= step_pair;
     s_emit <= step_emit;
+    s_chroma <= step_chroma;
     s_column <= step_column;
     s_hcode <= step_hcode;
     s_vcode <= step_vcode;
@@ -126,7 +132,8 @@ module elr_interp_lane #(
   logic                 h1_valid;
   logic                 h1_pair;
   logic                 h1_emit;
-  logic [3:0]           h1_column;
+  logic                 h1_chroma;
+  logic [4:0]           h1_column;
   logic [3:0]           h1_vcode;
   logic [18:0]          h1_sum [2][4];
   logic [MARK_BITS-1:0] h1_mark;
@@ -149,6 +156,7 @@ module elr_interp_lane #(
   always_ff @(posedge h1_clk) begin
     h1_pair <= s_pair;
     h1_emit <= s_emit;
+    h1_chroma <= s_chroma;
     h1_column <= s_column;
     h1_vcode <= s_vcode;
     h1_sum <= h_pair_sum;
@@ -169,7 +177,8 @@ module elr_interp_lane #(
   logic                 h2_valid;
   logic                 h2_pair;
   logic                 h2_emit;
-  logic [3:0]           h2_column;
+  logic                 h2_chroma;
+  logic [4:0]           h2_column;
   logic [3:0]           h2_vcode;
   logic [15:0]          h2_result [2];
   logic [MARK_BITS-1:0] h2_mark;
@@ -192,42 +201,66 @@ module elr_interp_lane #(
   always_ff @(posedge h2_clk) begin
     h2_pair <= h1_pair;
     h2_emit <= h1_emit;
+    h2_chroma <= h1_chroma;
     h2_column <= h1_column;
     h2_vcode <= h1_vcode;
     h2_result <= h_result;
     h2_mark <= h1_mark;
   end
 
-  // history: seven earlier rows of each column, shifted up as the column takes its new row
-  logic [111:0] history [COLUMNS];
-  logic [111:0] column_rows;
-  logic [15:0]  newest;
+  // history: seven earlier rows of each luma column, shifted up as the column
+  // takes its new row; in chroma a slot holds two columns of three rows each,
+  // the lower slots' in rows 4 to 6 and the upper slots' in rows 1 to 3
+  logic [SLOT_BITS-1:0] slot;
+  logic                 upper;
+  logic [111:0]         history [SLOTS];
+  logic [111:0]         slot_rows;
+  logic [15:0]          newest;
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    logic         shift;
-    logic         column_clk;
-    logic [111:0] rows;
+  assign slot = h2_column[SLOT_BITS-1:0];
+  assign upper = h2_chroma & h2_column[SLOT_BITS];
 
-    assign shift = h2_valid & ((h2_column == 4'(column))
-                               | (h2_pair & (h2_column == 4'(column - 1))));
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+    logic         chosen;
+    logic         shift_high;
+    logic         shift_low;
+    logic         high_clk;
+    logic         low_clk;
+    logic [47:0]  high_rows;
+    logic [63:0]  low_rows;
 
-    elr_clock_gate u_column_gate (
+    assign chosen = h2_valid & ((slot == SLOT_BITS'(index))
+                                | (h2_pair & (slot == SLOT_BITS'(index - 1))));
+    assign shift_high = chosen & ~upper;
+    assign shift_low = chosen & (~h2_chroma | upper);
+
+    elr_clock_gate u_high_gate (
       .clk         (clk),
-      .enable      (shift),
+      .enable      (shift_high),
       .test_enable (scan_en),
-      .gated_clk   (column_clk)
+      .gated_clk   (high_clk)
+    );
+
+    elr_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (shift_low),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
     );
 
     // oldest row in the low bits
-    always_ff @(posedge column_clk) begin
-      rows <= {h2_result[column % 2], rows[111:16]};
+    always_ff @(posedge high_clk) begin
+      high_rows <= {h2_result[index % 2], high_rows[47:16]};
     end
 
-    assign history[column] = rows;
+    always_ff @(posedge low_clk) begin
+      low_rows <= {h2_chroma ? h2_result[index % 2] : high_rows[15:0], low_rows[63:16]};
+    end
+
+    assign history[index] = {high_rows, low_rows};
   end
 
-  assign column_rows = history[h2_column[COLUMN_BITS-1:0]];
-
+  assign slot_rows = history[slot];
   assign newest = h2_result[h2_column[0]];
 
   // vertical filter
@@ -256,8 +289,11 @@ module elr_interp_lane #(
   end
 
   always_ff @(posedge v1_clk) begin
-    for (int row = 0; row < 7; row++) begin
-      v1_rows[row] <= column_rows[16 * row +: 16];
+    for (int row = 0; row < 4; row++) begin
+      v1_rows[row] <= slot_rows[16 * row +: 16];
+    end
+    for (int row = 4; row < 7; row++) begin
+      v1_rows[row] <= upper ? slot_rows[16 * (row - 3) +: 16] : slot_rows[16 * row +: 16];
     end
     v1_rows[7] <= newest;
     v1_coefficients <= vertical_taps(h2_vcode);

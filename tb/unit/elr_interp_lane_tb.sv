@@ -15,7 +15,8 @@ module elr_interp_lane_tb #(
   logic        step_valid = 1'b0;
   logic        step_pair;
   logic        step_emit;
-  logic [3:0]  step_column;
+  logic        step_chroma;
+  logic [4:0]  step_column;
   logic [3:0]  step_hcode;
   logic [3:0]  step_vcode;
   logic [79:0] even_taps [LANES];
@@ -36,6 +37,7 @@ module elr_interp_lane_tb #(
       .step_valid     (step_valid),
       .step_pair      (step_pair),
       .step_emit      (step_emit),
+      .step_chroma    (step_chroma),
       .step_column    (step_column),
       .step_hcode     (step_hcode),
       .step_vcode     (step_vcode),
@@ -66,8 +68,8 @@ module elr_interp_lane_tb #(
     '{-2, 10, 58, -2}
   };
 
-  // reference block: row q is yInt - 3 + q, column b is xInt - 3 + b
-  int reference [80][32];
+  // reference blocks of luma or Cb and Cr: row q is yInt - 3 + q, column b is xInt - 3 + b
+  int reference [2][80][40];
   int errors = 0;
   int checked = 0;
   int breakage = 0;
@@ -81,64 +83,81 @@ module elr_interp_lane_tb #(
 
   beat_t expected[$];
 
-  function automatic int golden(int r, int c, bit chroma, int x_frac, int y_frac);
+  function automatic int golden(int component, int r, int c, bit chroma, int x_frac, int y_frac);
     int sum;
     int h;
     if (!chroma) begin
       if (x_frac == 0 && y_frac == 0) begin
-        return reference[r + 3][c + 3] << 4;
+        return reference[component][r + 3][c + 3] << 4;
       end
       if (y_frac == 0) begin
         sum = 0;
-        for (int k = 0; k < 8; k++) sum += luma_filter[x_frac][k] * reference[r + 3][c + k];
+        for (int k = 0; k < 8; k++) sum += luma_filter[x_frac][k] * reference[component][r + 3][c + k];
         return sum >>> 2;
       end
       if (x_frac == 0) begin
         sum = 0;
-        for (int k = 0; k < 8; k++) sum += luma_filter[y_frac][k] * reference[r + k][c + 3];
+        for (int k = 0; k < 8; k++) sum += luma_filter[y_frac][k] * reference[component][r + k][c + 3];
         return sum >>> 2;
       end
       sum = 0;
       for (int n = 0; n < 8; n++) begin
         h = 0;
-        for (int k = 0; k < 8; k++) h += luma_filter[x_frac][k] * reference[r + n][c + k];
+        for (int k = 0; k < 8; k++) h += luma_filter[x_frac][k] * reference[component][r + n][c + k];
         sum += luma_filter[y_frac][n] * (h >>> 2);
       end
       return sum >>> 6;
     end
     if (x_frac == 0 && y_frac == 0) begin
-      return reference[r + 3][c + 3] << 4;
+      return reference[component][r + 3][c + 3] << 4;
     end
     if (y_frac == 0) begin
       sum = 0;
-      for (int k = 0; k < 4; k++) sum += chroma_filter[x_frac][k] * reference[r + 3][c + k + 2];
+      for (int k = 0; k < 4; k++) sum += chroma_filter[x_frac][k] * reference[component][r + 3][c + k + 2];
       return sum >>> 2;
     end
     if (x_frac == 0) begin
       sum = 0;
-      for (int k = 0; k < 4; k++) sum += chroma_filter[y_frac][k] * reference[r + k + 2][c + 3];
+      for (int k = 0; k < 4; k++) sum += chroma_filter[y_frac][k] * reference[component][r + k + 2][c + 3];
       return sum >>> 2;
     end
     sum = 0;
     for (int n = 0; n < 4; n++) begin
       h = 0;
-      for (int k = 0; k < 4; k++) h += chroma_filter[x_frac][k] * reference[r + n + 2][c + k + 2];
+      for (int k = 0; k < 4; k++) h += chroma_filter[x_frac][k] * reference[component][r + n + 2][c + k + 2];
       sum += chroma_filter[y_frac][n] * (h >>> 2);
     end
     return sum >>> 6;
   endfunction
 
-  function automatic logic [79:0] window(int q, int b);
+  function automatic logic [79:0] window(int component, int q, int b);
     logic [79:0] taps;
     for (int t = 0; t < 8; t++) begin
-      taps[10 * t +: 10] = (b + t < 32) ? 10'(reference[q][b + t]) : 10'd0;
+      taps[10 * t +: 10] = (b + t < 40) ? 10'(reference[component][q][b + t]) : 10'd0;
     end
     return taps;
   endfunction
 
+  // the sample that a lane gives in beat m of a row: chroma rows give Cb(x),
+  // Cb(x + 1), Cr(x), Cr(x + 1) for each pair of columns, at most two a beat
+  function automatic void place(bit chroma, int m, int lane, output int component, output int column, output bit used);
+    int lanes;
+    int position;
+    lanes = (chroma && LANES > 2) ? 2 : LANES;
+    component = 0;
+    column = m * LANES + lane;
+    used = 1'b1;
+    if (chroma) begin
+      position = m * lanes + lane;
+      component = (position / 2) % 2;
+      column = 2 * (position / 4) + position % 2;
+      used = lane < lanes;
+    end
+  endfunction
+
   int mark_count = 0;
 
-  task automatic step(bit pair, bit emit, int m, int q, int hcode, int vcode, int gap_percent);
+  task automatic step(bit chroma, bit pair, bit emit, int m, int q, int hcode, int vcode, int gap_percent);
     while ($urandom_range(0, 99) < gap_percent) begin
       step_valid = 1'b0;
       @(negedge clk);
@@ -146,16 +165,19 @@ module elr_interp_lane_tb #(
     step_valid = 1'b1;
     step_pair = pair;
     step_emit = emit;
-    step_column = 4'(m);
+    step_chroma = chroma;
+    step_column = 5'(m);
     step_hcode = 4'(hcode);
     step_vcode = 4'(vcode);
     step_mark = 8'(mark_count);
     for (int lane = 0; lane < LANES; lane++) begin
-      even_taps[lane] = window(q, (m - m % 2) * LANES + lane);
-      odd_taps[lane] = window(q, (m - m % 2 + 1) * LANES + lane);
-      if (!pair && m % 2 == 1) begin
-        odd_taps[lane] = window(q, m * LANES + lane);
-      end
+      int component;
+      int column;
+      bit used;
+      place(chroma, m - m % 2, lane, component, column, used);
+      even_taps[lane] = window(component, q, column);
+      place(chroma, m - m % 2 + 1, lane, component, column, used);
+      odd_taps[lane] = window(component, q, column);
       if (breakage == 1 && mark_count == 290) begin
         even_taps[lane] = even_taps[lane] ^ {8{10'h020}};
         odd_taps[lane] = odd_taps[lane] ^ {8{10'h020}};
@@ -172,35 +194,44 @@ module elr_interp_lane_tb #(
     int beats;
     int hcode;
     int vcode;
-    for (int q = 0; q < 80; q++) begin
-      for (int b = 0; b < 32; b++) begin
-        reference[q][b] = (q % 5 == 0) ? ((b % 2 == 0) ? 0 : 1023) : $urandom_range(0, 1023);
+    for (int component = 0; component < 2; component++) begin
+      for (int q = 0; q < 80; q++) begin
+        for (int b = 0; b < 40; b++) begin
+          reference[component][q][b] = (q % 5 == 0) ? ((b % 2 == 0) ? 0 : 1023) : $urandom_range(0, 1023);
+        end
       end
     end
     hcode = (x_frac == 0) ? 0 : (chroma ? 8 + x_frac : x_frac);
     vcode = (y_frac == 0) ? 0 : (chroma ? 8 + y_frac : y_frac);
     first = (y_frac == 0) ? 3 : (chroma ? 2 : 0);
     prologue = (y_frac == 0) ? 0 : (chroma ? 3 : 7);
-    beats = (width + LANES - 1) / LANES;
+    if (chroma) begin
+      beats = (LANES == 1) ? 2 * width : width;
+    end else begin
+      beats = (width + LANES - 1) / LANES;
+    end
     for (int row = 0; row < prologue + height; row++) begin
       int q;
       q = first + row;
       if (row < prologue) begin
         for (int m = 0; m < beats; m += 2) begin
-          step(m + 1 < beats, 1'b0, m, q, hcode, vcode, gap_percent);
+          step(chroma, m + 1 < beats, 1'b0, m, q, hcode, vcode, gap_percent);
         end
       end else begin
         for (int m = 0; m < beats; m++) begin
           beat_t beat;
           for (int lane = 0; lane < LANES; lane++) begin
-            int c;
-            c = m * LANES + lane;
-            beat.value[lane] = c < width ? golden(row - prologue, c, chroma, x_frac, y_frac) : 0;
-            beat.used[lane] = c < width;
+            int component;
+            int column;
+            bit used;
+            place(chroma, m, lane, component, column, used);
+            used = used && column < width;
+            beat.value[lane] = used ? golden(component, row - prologue, column, chroma, x_frac, y_frac) : 0;
+            beat.used[lane] = used;
           end
           beat.mark = mark_count % 256;
           expected.push_back(beat);
-          step(1'b0, 1'b1, m, q, hcode, vcode, gap_percent);
+          step(chroma, 1'b0, 1'b1, m, q, hcode, vcode, gap_percent);
         end
       end
     end
@@ -255,7 +286,7 @@ module elr_interp_lane_tb #(
     end
     for (int x_frac = 0; x_frac < 8; x_frac++) begin
       for (int y_frac = 0; y_frac < 8; y_frac++) begin
-        run_pass(8, 2, 1'b1, x_frac, y_frac, 0);
+        run_pass((x_frac == y_frac) ? 16 : 8, 2, 1'b1, x_frac, y_frac, 0);
       end
     end
     for (int pass = 0; pass < 60; pass++) begin
