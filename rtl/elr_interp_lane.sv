@@ -69,7 +69,7 @@ module elr_interp_lane #(
   logic                 s_emit;
   logic                 s_chroma;
   logic [4:0]           s_column;
-  logic [3:0]           s_hcode;
+  logic [55:0]          s_coefficients;
   logic [3:0]           s_vcode;
   logic [79:0]          s_taps [2];
   logic [MARK_BITS-1:0] s_mark;
@@ -94,36 +94,20 @@ module elr_interp_lane #(
     s_emit <= step_emit;
     s_chroma <= step_chroma;
     s_column <= step_column;
-    s_hcode <= step_hcode;
+    s_coefficients <= horizontal_taps(step_hcode);
     s_vcode <= step_vcode;
     s_taps[0] <= step_even_taps;
     s_taps[1] <= step_odd_taps;
     s_mark <= step_mark;
   end
 
-  // horizontal filters, even and odd history columns: products summed in pairs
-  logic [55:0] h_coefficients;
-  logic [18:0] h_pair_sum [2][4];
-
-  assign h_coefficients = horizontal_taps(s_hcode);
+  // horizontal filters, even and odd history columns: products first, then their sum
+  logic [16:0] h_product [2][8];
 
   always_comb begin
     for (int filter = 0; filter < 2; filter++) begin
-      for (int pair = 0; pair < 4; pair++) begin
-        logic [9:0]  sample_low;
-        logic [9:0]  sample_high;
-        logic [16:0] product_low;
-        logic [16:0] product_high;
-        sample_low = s_taps[filter][20 * pair +: 10];
-        sample_high = s_taps[filter][20 * pair + 10 +: 10];
-        product_low = sample_low * h_coefficients[14 * pair +: 7];
-        product_high = sample_high * h_coefficients[14 * pair + 7 +: 7];
-        // taps 0, 2, 5 and 7 are never positive, taps 1, 3, 4 and 6 never negative
-        if (pair < 2) begin
-          h_pair_sum[filter][pair] = {2'b00, product_high} - {2'b00, product_low};
-        end else begin
-          h_pair_sum[filter][pair] = {2'b00, product_low} - {2'b00, product_high};
-        end
+      for (int tap = 0; tap < 8; tap++) begin
+        h_product[filter][tap] = s_taps[filter][10 * tap +: 10] * s_coefficients[7 * tap +: 7];
       end
     end
   end
@@ -135,7 +119,7 @@ module elr_interp_lane #(
   logic                 h1_chroma;
   logic [4:0]           h1_column;
   logic [3:0]           h1_vcode;
-  logic [18:0]          h1_sum [2][4];
+  logic [16:0]          h1_product [2][8];
   logic [MARK_BITS-1:0] h1_mark;
 
   elr_clock_gate u_h1_gate (
@@ -159,16 +143,20 @@ module elr_interp_lane #(
     h1_chroma <= s_chroma;
     h1_column <= s_column;
     h1_vcode <= s_vcode;
-    h1_sum <= h_pair_sum;
+    h1_product <= h_product;
     h1_mark <= s_mark;
   end
 
+  // taps 0, 2, 5 and 7 are never positive, taps 1, 3, 4 and 6 never negative
   logic [18:0] h_total [2];
   logic [15:0] h_result [2];
 
   always_comb begin
     for (int filter = 0; filter < 2; filter++) begin
-      h_total[filter] = h1_sum[filter][0] + h1_sum[filter][1] + h1_sum[filter][2] + h1_sum[filter][3];
+      h_total[filter] = 19'(h1_product[filter][1]) + 19'(h1_product[filter][3])
+                        + 19'(h1_product[filter][4]) + 19'(h1_product[filter][6])
+                        - 19'(h1_product[filter][0]) - 19'(h1_product[filter][2])
+                        - 19'(h1_product[filter][5]) - 19'(h1_product[filter][7]);
       h_result[filter] = h_total[filter][17:2];
     end
   end
@@ -300,24 +288,17 @@ module elr_interp_lane #(
     v1_mark <= h2_mark;
   end
 
-  logic signed [23:0] v_pair_sum [4];
+  logic signed [22:0] v_product [8];
 
   always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      logic signed [23:0] row_low;
-      logic signed [23:0] row_high;
-      logic signed [23:0] tap_low;
-      logic signed [23:0] tap_high;
-      row_low = 24'($signed(v1_rows[2 * pair]));
-      row_high = 24'($signed(v1_rows[2 * pair + 1]));
-      tap_low = 24'($signed(v1_coefficients[16 * pair +: 8]));
-      tap_high = 24'($signed(v1_coefficients[16 * pair + 8 +: 8]));
-      v_pair_sum[pair] = row_low * tap_low + row_high * tap_high;
+    for (int tap = 0; tap < 8; tap++) begin
+      v_product[tap] = 23'($signed(v1_rows[tap])) * 23'($signed(v1_coefficients[8 * tap +: 8]));
     end
   end
 
   logic                 v2_clk;
-  logic signed [23:0]   v2_sum [4];
+  logic                 v2_valid;
+  logic signed [22:0]   v2_product [8];
   logic [MARK_BITS-1:0] v2_mark;
 
   elr_clock_gate u_v2_gate (
@@ -329,22 +310,42 @@ module elr_interp_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      v2_valid <= 1'b0;
     end else begin
-      out_valid <= v1_valid;
+      v2_valid <= v1_valid;
     end
   end
 
   always_ff @(posedge v2_clk) begin
-    v2_sum <= v_pair_sum;
+    v2_product <= v_product;
     v2_mark <= v1_mark;
   end
 
   // the intermediate leaves as p - 8192, which fits 16 bits
-  logic signed [23:0] v_total;
+  logic signed [22:0] v_total;
+  logic               out_clk;
 
-  assign v_total = v2_sum[0] + v2_sum[1] + v2_sum[2] + v2_sum[3] - 24'sd524288;
-  assign out_sample = 16'(v_total >>> 6);
-  assign out_mark = v2_mark;
+  assign v_total = v2_product[0] + v2_product[1] + v2_product[2] + v2_product[3]
+                   + v2_product[4] + v2_product[5] + v2_product[6] + v2_product[7] - 23'sd524288;
+
+  elr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (v2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= v2_valid;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_sample <= 16'(v_total >>> 6);
+    out_mark <= v2_mark;
+  end
 
 endmodule
