@@ -1,0 +1,1509 @@
+module elr_tb;
+
+  localparam int MaxRegs = 4096;
+  localparam int MaxBlocks = 8192;
+  localparam int MaxBeats = 65536;
+  localparam int MaxResid = 65536;
+  localparam int LatencyBound = 24;
+
+  localparam logic [11:0] AddrId = 12'h000;
+  localparam logic [11:0] AddrStatus = 12'h004;
+  localparam logic [11:0] AddrAxiAttr = 12'h008;
+  localparam logic [11:0] AddrInvalidate = 12'h00C;
+  localparam logic [11:0] AddrElSize = 12'h010;
+  localparam logic [11:0] AddrScale = 12'h018;
+  localparam logic [11:0] AddrElOffset = 12'h01C;
+
+  localparam int StatusRatioError = 0;
+  localparam int StatusReadError = 1;
+  localparam int StatusInvalBusy = 2;
+  localparam int StatusSweepBusy = 3;
+  localparam int StatusBusy = 4;
+
+  // ports of the design
+
+  logic         clk_core;
+  logic         clk_ctrl;
+  logic         rst_core_n;
+  logic         rst_ctrl_n;
+
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [159:0] desc_data;
+  logic         resid_valid;
+  logic         resid_ready;
+  logic [31:0]  resid_data;
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [31:0]  rec_data;
+
+  logic [31:0]  m_axi_araddr;
+  logic [4:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [127:0] m_axi_rdata;
+  logic [4:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic [11:0]  s_axil_awaddr;
+  logic [2:0]   s_axil_awprot;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [11:0]  s_axil_araddr;
+  logic [2:0]   s_axil_arprot;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  elr dut (
+    .clk_core       (clk_core),
+    .clk_ctrl       (clk_ctrl),
+    .rst_core_n     (rst_core_n),
+    .rst_ctrl_n     (rst_ctrl_n),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .resid_valid    (resid_valid),
+    .resid_ready    (resid_ready),
+    .resid_data     (resid_data),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arcache  (m_axi_arcache),
+    .m_axi_arprot   (m_axi_arprot),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // memory model on the fabric port
+
+  logic         checks_on;
+  logic         hold_arready;
+  int           errors_wanted;
+  logic         reset_planes_ok;
+  logic [6:0]   attr_now;
+  logic [6:0]   attr_before;
+  logic         attr_before_ok;
+  int           fabric_outstanding;
+  int           fabric_reads;
+  int           fabric_beats;
+  int           fabric_errors_sent;
+  int           fabric_faults;
+  longint       fabric_activity;
+
+  elr_tb_fabric fabric (
+    .clk             (clk_core),
+    .checks_on       (checks_on),
+    .hold_arready    (hold_arready),
+    .errors_wanted   (errors_wanted),
+    .reset_planes_ok (reset_planes_ok),
+    .attr            (attr_now),
+    .attr_before     (attr_before),
+    .attr_before_ok  (attr_before_ok),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arcache   (m_axi_arcache),
+    .m_axi_arprot    (m_axi_arprot),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .outstanding     (fabric_outstanding),
+    .reads           (fabric_reads),
+    .beats           (fabric_beats),
+    .errors_sent     (fabric_errors_sent),
+    .faults          (fabric_faults),
+    .last_activity   (fabric_activity)
+  );
+
+  // case files
+
+  string        case_name;
+  string        folder;
+  logic [31:0]  counts [0:4];
+  logic [43:0]  regs_mem [0:MaxRegs-1];
+  logic [159:0] desc_mem [0:MaxBlocks-1];
+  logic [31:0]  resid_mem [0:MaxResid-1];
+  logic [31:0]  expect_mem [0:MaxBeats-1];
+  logic [71:0]  blocks_mem [0:MaxBlocks-1];
+  int           reg_count;
+  int           desc_count;
+  int           resid_count;
+  int           expect_count;
+
+  int           block_beat [0:MaxBlocks];
+  int           block_resid [0:MaxBlocks];
+  logic [7:0]   block_section [0:MaxBlocks-1];
+  logic         count_only [0:MaxBlocks-1];
+
+  // register values that the case sets, by word address
+  logic [31:0]  image [0:1023];
+  logic         image_written [0:1023];
+
+  // run settings
+
+  real          period_ns;
+  real          skew_ns;
+  int           seed;
+  int           stall;
+  int           core_resets;
+  int           read_errors;
+  bit           regtest;
+  bit           ratio_check;
+  bit           latency_check;
+  bit           figures;
+  bit           ctrl_reset;
+  bit           bank_rewrite;
+  bit           attr_write;
+  longint       cycle_limit;
+  int           desc_gap_pct;
+  int           rec_stall_pct;
+  int           lite_stall_pct;
+  int           lanes;
+
+  // state shared between the processes
+
+  bit           setup_done;
+  bit           traffic_on;
+  bit           desc_enable;
+  int           desc_limit;
+  bit           links_held;
+  bit           bank_request [0:1];
+  int           errors;
+  int           core_reset_count;
+  bit           lite_busy;
+  longint       cycle;
+  longint       ctrl_cycle;
+  longint       last_progress;
+  longint       lite_activity;
+  logic [2:0]   core_pin_history;
+  logic [2:0]   ctrl_pin_history;
+
+  bit           core_reset_done;
+  bit           ctrl_reset_done;
+  bit           bank_done;
+  bit           error_done;
+  bit           attr_done;
+
+  // link drivers and output monitor
+
+  int           desc_next;
+  logic         desc_present;
+  int           resid_next;
+  logic         resid_present;
+  logic         rec_take;
+  int           out_index;
+  int           out_sub;
+  int           out_block;
+  int           tag_base;
+  int           idle_run;
+  longint       desc_time [0:MaxBlocks-1];
+  bit           desc_taken [0:MaxBlocks-1];
+  longint       first_valid_time [0:MaxBlocks-1];
+  bit           first_valid_seen [0:MaxBlocks-1];
+  longint       section1_start;
+  longint       section1_end;
+  longint       section1_samples;
+  int           mismatches;
+  logic         rec_pending;
+  logic [31:0]  rec_last_data;
+  logic [31:0]  desc_random;
+  logic [31:0]  resid_random;
+  logic [31:0]  rec_random;
+  logic [31:0]  lite_random;
+
+  assign desc_valid = desc_present && !links_held;
+  assign resid_valid = resid_present && !links_held;
+  assign rec_ready = rec_take && !links_held;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] x);
+    logic [31:0] y;
+    y = x ^ (x << 13);
+    y = y ^ (y >> 17);
+    y = y ^ (y << 5);
+    return y;
+  endfunction
+
+  task automatic fail(input string text);
+    $display("ERROR: at cycle %0d: %s", cycle, text);
+    errors++;
+    if (errors >= 40)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + fabric_faults;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  // settings and case
+
+  initial begin
+    setup_done = 0;
+    traffic_on = 0;
+    desc_enable = 0;
+    links_held = 0;
+    bank_request[0] = 0;
+    bank_request[1] = 0;
+    errors = 0;
+    core_reset_count = 0;
+    lite_busy = 0;
+    core_reset_done = 0;
+    ctrl_reset_done = 0;
+    bank_done = 0;
+    error_done = 0;
+    attr_done = 0;
+    checks_on = 0;
+    hold_arready = 0;
+    errors_wanted = 0;
+    reset_planes_ok = 0;
+    attr_now = 7'h02;
+    attr_before = 7'h02;
+    attr_before_ok = 0;
+    lanes = 2;
+
+    clk_core = 0;
+    clk_ctrl = 0;
+    rst_core_n = 0;
+    rst_ctrl_n = 0;
+    s_axil_awaddr = '0;
+    s_axil_awprot = '0;
+    s_axil_awvalid = 0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 0;
+    s_axil_bready = 0;
+    s_axil_araddr = '0;
+    s_axil_arprot = '0;
+    s_axil_arvalid = 0;
+    s_axil_rready = 0;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.709;
+    skew_ns = period_ns / 8.0;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("stall=%d", stall))
+      stall = 1;
+    if (!$value$plusargs("core_resets=%d", core_resets))
+      core_resets = 0;
+    if (!$value$plusargs("read_errors=%d", read_errors))
+      read_errors = 0;
+    if (!$value$plusargs("cycle_limit=%d", cycle_limit))
+      cycle_limit = 1000000;
+    regtest = $test$plusargs("regtest");
+    ratio_check = $test$plusargs("ratio_check");
+    latency_check = $test$plusargs("latency_check");
+    figures = $test$plusargs("figures");
+    ctrl_reset = $test$plusargs("ctrl_reset");
+    bank_rewrite = $test$plusargs("bank_rewrite");
+    attr_write = $test$plusargs("attr_write");
+
+    desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
+    rec_stall_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
+    lite_stall_pct = stall == 0 ? 0 : stall == 1 ? 30 : 60;
+    desc_random = 32'h1234_5679 ^ (32'(seed) * 32'h0019_660D);
+    resid_random = 32'h8765_4323 ^ (32'(seed) * 32'h3C6E_F372);
+    rec_random = 32'h0BAD_F00D ^ (32'(seed) * 32'h9E37_79B9);
+    lite_random = 32'h5EED_1234 ^ (32'(seed) * 32'h2545_F491);
+
+    load_case();
+    setup_done = 1;
+  end
+
+  task automatic load_case();
+    int first;
+    int last;
+    folder = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < MaxBeats; i++)
+      expect_mem[i] = '1;
+    for (int i = 0; i < MaxBlocks; i++) begin
+      desc_mem[i] = '1;
+      count_only[i] = 0;
+      desc_taken[i] = 0;
+      first_valid_seen[i] = 0;
+      desc_time[i] = 0;
+      first_valid_time[i] = 0;
+    end
+    $readmemh({folder, "counts.hex"}, counts);
+    $readmemh({folder, "regs.hex"}, regs_mem);
+    $readmemh({folder, "desc.hex"}, desc_mem);
+    $readmemh({folder, "resid.hex"}, resid_mem);
+    $readmemh({folder, "expect.hex"}, expect_mem);
+    $readmemh({folder, "blocks.hex"}, blocks_mem);
+    reg_count = counts[0];
+    desc_count = counts[1];
+    resid_count = counts[2];
+    expect_count = counts[3];
+    $display("case %s: %0d register writes, %0d blocks, %0d residual beats, %0d output beats", case_name, reg_count, desc_count,
+             resid_count, expect_count);
+
+    if (reg_count > MaxRegs || desc_count > MaxBlocks || resid_count > MaxResid || expect_count > MaxBeats || desc_count == 0) begin
+      fail("case is empty or larger than the bench's tables");
+      finish_run();
+    end
+
+    for (int j = 0; j < desc_count; j++) begin
+      block_section[j] = blocks_mem[j][71:64];
+      block_beat[j] = int'(blocks_mem[j][63:32]);
+      block_resid[j] = int'(blocks_mem[j][31:0]);
+    end
+    block_beat[desc_count] = expect_count;
+    block_resid[desc_count] = resid_count;
+
+    // the case must agree with itself before the design is judged on it
+    if (&desc_mem[desc_count - 1] || (desc_count < MaxBlocks && !(&desc_mem[desc_count])))
+      fail("desc.hex does not hold the number of descriptors in counts.hex");
+    if (&expect_mem[expect_count - 1] || (expect_count < MaxBeats && !(&expect_mem[expect_count])))
+      fail("expect.hex does not hold the number of beats in counts.hex");
+    for (int j = 0; j < desc_count; j++) begin
+      first = block_beat[j];
+      last = block_beat[j + 1] - 1;
+      if (last < first || block_resid[j + 1] < block_resid[j] || block_section[j] > 3)
+        fail($sformatf("blocks.hex line %0d is out of order", j));
+      else begin
+        if (expect_mem[first][24] !== 1'b1 || expect_mem[last][25] !== 1'b1)
+          fail($sformatf("expect.hex: block %0d does not begin with first and end with last", j));
+        for (int i = first; i <= last; i++)
+          if (expect_mem[i][31:28] !== 4'(j))
+            fail($sformatf("expect.hex line %0d: tag %0d in block %0d", i, expect_mem[i][31:28], j));
+      end
+    end
+
+    for (int a = 0; a < 1024; a++) begin
+      image[a] = reset_value(12'(a * 4));
+      image_written[a] = 0;
+    end
+    for (int i = 0; i < reg_count; i++) begin
+      image[regs_mem[i][43:34]] = regs_mem[i][31:0];
+      image_written[regs_mem[i][43:34]] = 1;
+    end
+  endtask
+
+  // register map
+
+  function automatic bit is_bank(input logic [11:0] addr);
+    return addr >= 12'h400 && addr < 12'hC00;
+  endfunction
+
+  function automatic logic [11:0] bank_offset(input logic [11:0] addr);
+    return addr & 12'h3FF;
+  endfunction
+
+  function automatic bit is_register(input logic [11:0] addr);
+    logic [11:0] offset;
+    if (addr[1:0] != 2'b00)
+      return 0;
+    if (addr <= 12'h02C || (addr >= 12'h080 && addr <= 12'h0FC))
+      return 1;
+    if (is_bank(addr)) begin
+      offset = bank_offset(addr);
+      return offset <= 12'h208;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [11:0] addr);
+    logic [11:0] offset;
+    int          bank;
+    if (!is_register(addr))
+      return 32'h0;
+    if (addr >= 12'h080 && addr <= 12'h0FC)
+      return (addr[2] ? 32'h1080_0000 : 32'h1000_0000) + 32'h0100_0000 * 32'(addr[6:3]);
+    if (is_bank(addr)) begin
+      offset = bank_offset(addr);
+      bank = addr >= 12'h800 ? 1 : 0;
+      if (offset == 12'h204)
+        return 32'h0800_0000 + 32'h0040_0000 * 32'(bank);
+      if (offset == 12'h208)
+        return 32'h0820_0000 + 32'h0040_0000 * 32'(bank);
+      if (offset < 12'h200 && offset[3:0] == 4'h0)
+        return 32'(offset[7:4]);
+      return 32'h0;
+    end
+    case (addr)
+      12'h000: return 32'h454C_5202;
+      12'h008: return 32'h0000_0002;
+      12'h010: return 32'h0870_0F00;
+      12'h014: return 32'h0438_0780;
+      12'h018: return 32'h8000_8000;
+      12'h024: return 32'h0000_4000;
+      12'h028: return 32'h0000_1E00;
+      12'h02C: return 32'h0000_0F00;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // bits that hold a value written by software
+  function automatic logic [31:0] stored_bits(input logic [11:0] addr);
+    logic [11:0] offset;
+    if (!is_register(addr))
+      return 32'h0;
+    if (addr >= 12'h080 && addr <= 12'h0FC)
+      return 32'hFFFF_FFF0;
+    if (is_bank(addr)) begin
+      offset = bank_offset(addr);
+      if (offset == 12'h200)
+        return 32'h0000_0773;
+      if (offset == 12'h204 || offset == 12'h208)
+        return 32'hFFFF_FFF0;
+      if (offset[3:0] == 4'h0)
+        return 32'h0000_000F;
+      return 32'h00FF_01FF;
+    end
+    case (addr)
+      12'h008: return 32'h0000_007F;
+      12'h010, 12'h014: return 32'h1FFF_1FFF;
+      12'h018: return 32'hFFFF_FFFF;
+      12'h01C, 12'h020: return 32'h3FFF_3FFF;
+      12'h024: return 32'h0000_FFFF;
+      12'h028, 12'h02C: return 32'h0000_FFF0;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit block_uses_il(input int j);
+    logic l0;
+    logic l1;
+    l0 = desc_mem[j][34] || !desc_mem[j][35];
+    l1 = desc_mem[j][35];
+    return (!l0 || desc_mem[j][36]) && (!l1 || desc_mem[j][37]);
+  endfunction
+
+  function automatic bit block_touches_il(input int j);
+    logic l0;
+    logic l1;
+    l0 = desc_mem[j][34] || !desc_mem[j][35];
+    l1 = desc_mem[j][35];
+    return (l0 && desc_mem[j][36]) || (l1 && desc_mem[j][37]);
+  endfunction
+
+  // clocks: clk_ctrl is clk_core divided by two, rising edges aligned
+
+  initial begin
+    int  period_ps;
+    real high_ns;
+    real low_ns;
+    wait (setup_done);
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    #(low_ns);
+    forever begin
+      clk_core = 1;
+      clk_ctrl = 1;
+      #(high_ns);
+      clk_core = 0;
+      #(low_ns);
+      clk_core = 1;
+      clk_ctrl = 0;
+      #(high_ns);
+      clk_core = 0;
+      #(low_ns);
+    end
+  end
+
+  // descriptor link
+
+  function automatic bit desc_allowed(input int j);
+    if (!desc_enable || j >= desc_count || j >= desc_limit)
+      return 0;
+    if (bank_request[desc_mem[j][39]])
+      return 0;
+    // a latency block goes alone, its residuals waiting and its predecessors done
+    if (block_section[j] == 8'd2)
+      return out_block == j && resid_next >= block_resid[j + 1] && idle_run >= 4;
+    return 1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    int  next;
+    desc_random = xorshift(desc_random);
+    next = desc_next;
+    if (desc_valid && desc_ready) begin
+      desc_time[desc_next] <= cycle;
+      desc_taken[desc_next] <= 1;
+      if (block_section[desc_next] == 8'd1 && section1_start < 0)
+        section1_start <= cycle;
+      last_progress <= cycle;
+      next = desc_next + 1;
+    end
+    if (links_held) begin
+      // the parser restarts with the first block not completed
+      next = out_block;
+      desc_present <= desc_allowed(next);
+      desc_data <= desc_mem[next];
+    end else if (!desc_present || (desc_valid && desc_ready)) begin
+      if (desc_allowed(next) && int'(desc_random % 100) >= desc_gap_pct) begin
+        desc_present <= 1;
+        desc_data <= desc_mem[next];
+      end else
+        desc_present <= 0;
+    end
+    desc_next <= next;
+  end
+
+  // residual link
+
+  always @(posedge clk_core) begin
+    int next;
+    resid_random = xorshift(resid_random);
+    next = resid_next;
+    if (resid_valid && resid_ready) begin
+      last_progress <= cycle;
+      next = resid_next + 1;
+    end
+    if (links_held) begin
+      next = block_resid[out_block];
+      resid_present <= desc_enable && next < resid_count;
+      resid_data <= resid_mem[next];
+    end else if (!resid_present || (resid_valid && resid_ready)) begin
+      if (desc_enable && next < resid_count && int'(resid_random % 100) >= desc_gap_pct) begin
+        resid_present <= 1;
+        resid_data <= resid_mem[next];
+      end else
+        resid_present <= 0;
+    end
+    resid_next <= next;
+  end
+
+  // output monitor
+
+  function automatic logic [31:0] expected_beat(input int index, input int sub, input int block);
+    logic [31:0] beat;
+    beat = expect_mem[index];
+    beat[31:28] = 4'(block - tag_base);
+    if (lanes == 1 && beat[21:20] == 2'd2) begin
+      if (sub == 0)
+        beat = {beat[31:26], 1'b0, beat[24], beat[23:22], 2'd1, 10'd0, beat[9:0]};
+      else
+        beat = {beat[31:27], 1'b0, beat[25], 1'b0, beat[23:22], 2'd1, 10'd0, beat[19:10]};
+    end
+    return beat;
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          split;
+    rec_random = xorshift(rec_random);
+
+    if (links_held) begin
+      out_index <= block_beat[out_block];
+      out_sub <= 0;
+      tag_base <= out_block;
+    end else if (rec_valid && rec_ready) begin
+      last_progress <= cycle;
+      if (out_block >= desc_count)
+        fail($sformatf("output beat %h after the last expected beat", rec_data));
+      else begin
+        expected = expected_beat(out_index, out_sub, out_block);
+        mask = count_only[out_block] || block_section[out_block] == 8'd3 ? 32'hFFF0_0000 : 32'hFFFF_FFFF;
+        if (((rec_data ^ expected) & mask) != 0 || $isunknown(rec_data)) begin
+          mismatches <= mismatches + 1;
+          if (mismatches < 20)
+            fail($sformatf("mismatch in block %0d beat %0d sample pair %0d: got %h, expected %h", out_block,
+                           out_index - block_beat[out_block], out_sub, rec_data, expected));
+          else
+            errors++;
+        end
+        if (block_section[out_block] == 8'd1) begin
+          section1_samples <= section1_samples + longint'(rec_data[21:20]);
+          section1_end <= cycle;
+        end
+        split = lanes == 1 && expect_mem[out_index][21:20] == 2'd2;
+        if (split && out_sub == 0)
+          out_sub <= 1;
+        else begin
+          out_sub <= 0;
+          out_index <= out_index + 1;
+          if (out_index + 1 == block_beat[out_block + 1])
+            out_block <= out_block + 1;
+        end
+      end
+    end
+
+    // first rec_valid of a latency block
+    if (rec_valid && !links_held && out_block < desc_count && desc_taken[out_block] && !first_valid_seen[out_block]) begin
+      first_valid_seen[out_block] <= 1;
+      first_valid_time[out_block] <= cycle;
+    end
+
+    rec_take <= int'(rec_random % 100) >= rec_stall_pct;
+  end
+
+  always @(posedge clk_core) begin
+    if (!m_axi_arvalid && fabric_outstanding == 0 && !rec_valid)
+      idle_run <= idle_run + 1;
+    else
+      idle_run <= 0;
+  end
+
+  initial begin
+    desc_next = 0;
+    desc_present = 0;
+    desc_data = '0;
+    resid_next = 0;
+    resid_present = 0;
+    resid_data = '0;
+    rec_take = 0;
+    out_index = 0;
+    out_sub = 0;
+    out_block = 0;
+    tag_base = 0;
+    idle_run = 0;
+    section1_start = -1;
+    section1_end = 0;
+    section1_samples = 0;
+    mismatches = 0;
+    rec_pending = 0;
+    rec_last_data = '0;
+    cycle = 0;
+    ctrl_cycle = 0;
+    last_progress = 0;
+    lite_activity = 0;
+    core_pin_history = 3'b111;
+    ctrl_pin_history = 3'b111;
+    desc_limit = MaxBlocks;
+  end
+
+  // core-side rules: resets, stalls, unknowns, watchdog
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    core_pin_history <= {core_pin_history[1:0], rst_core_n};
+
+    // the block answers a reset pin two edges later
+    if (!core_pin_history[1] && (desc_ready !== 1'b0 || resid_ready !== 1'b0 || rec_valid !== 1'b0))
+      fail($sformatf("desc_ready %b, resid_ready %b, rec_valid %b during a core reset", desc_ready, resid_ready, rec_valid));
+
+    if (checks_on && core_pin_history[1]) begin
+      if ($isunknown({desc_ready, resid_ready, rec_valid}))
+        fail("desc_ready, resid_ready or rec_valid unknown after reset");
+      if (rec_pending && !rec_valid)
+        fail("rec_valid withdrawn before rec_ready");
+      if (rec_pending && rec_valid && rec_data !== rec_last_data)
+        fail($sformatf("rec_data changed from %h to %h while stalled", rec_last_data, rec_data));
+    end
+    rec_pending <= rec_valid && !rec_ready;
+    rec_last_data <= rec_data;
+
+    if (setup_done && traffic_on) begin
+      if (cycle - last_progress > 20000 && cycle - lite_activity > 20000 && cycle - fabric_activity > 20000) begin
+        fail($sformatf("watchdog: nothing moved for 20000 cycles (block %0d of %0d, descriptor %0d, residual beat %0d of %0d)",
+                       out_block, desc_count, desc_next, resid_next, resid_count));
+        finish_run();
+      end
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // control-side rules: resets, responses, unknowns
+
+  int          lite_aw_count;
+  int          lite_w_count;
+  int          lite_b_count;
+  int          lite_ar_count;
+  int          lite_r_count;
+  logic        lite_b_pending;
+  logic        lite_r_pending;
+  logic [1:0]  lite_b_last;
+  logic [33:0] lite_r_last;
+
+  initial begin
+    lite_aw_count = 0;
+    lite_w_count = 0;
+    lite_b_count = 0;
+    lite_ar_count = 0;
+    lite_r_count = 0;
+    lite_b_pending = 0;
+    lite_r_pending = 0;
+    lite_b_last = '0;
+    lite_r_last = '0;
+  end
+
+  always @(posedge clk_ctrl) begin
+    ctrl_cycle <= ctrl_cycle + 1;
+    ctrl_pin_history <= {ctrl_pin_history[1:0], rst_ctrl_n};
+
+    if (!ctrl_pin_history[1]) begin
+      if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0)
+        fail($sformatf("AXI4-Lite ready or valid high during a control reset (aw %b w %b b %b ar %b r %b)", s_axil_awready,
+                       s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+      lite_aw_count <= 0;
+      lite_w_count <= 0;
+      lite_b_count <= 0;
+      lite_ar_count <= 0;
+      lite_r_count <= 0;
+    end else begin
+      if (checks_on) begin
+        if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
+          fail("AXI4-Lite ready or valid unknown after reset");
+        if (s_axil_bvalid && $isunknown(s_axil_bresp))
+          fail("s_axil_bresp unknown");
+        if (s_axil_rvalid && $isunknown({s_axil_rresp, s_axil_rdata}))
+          fail("s_axil_rdata or s_axil_rresp unknown");
+        if (s_axil_bvalid && (lite_b_count >= lite_aw_count || lite_b_count >= lite_w_count))
+          fail("s_axil_bvalid without a write taken");
+        if (s_axil_rvalid && lite_r_count >= lite_ar_count)
+          fail("s_axil_rvalid without a read taken");
+        if (lite_b_pending && (!s_axil_bvalid || s_axil_bresp != lite_b_last))
+          fail("B response withdrawn or changed before s_axil_bready");
+        if (lite_r_pending && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != lite_r_last))
+          fail("R response withdrawn or changed before s_axil_rready");
+      end
+      lite_aw_count <= lite_aw_count + (s_axil_awvalid && s_axil_awready ? 1 : 0);
+      lite_w_count <= lite_w_count + (s_axil_wvalid && s_axil_wready ? 1 : 0);
+      lite_b_count <= lite_b_count + (s_axil_bvalid && s_axil_bready ? 1 : 0);
+      lite_ar_count <= lite_ar_count + (s_axil_arvalid && s_axil_arready ? 1 : 0);
+      lite_r_count <= lite_r_count + (s_axil_rvalid && s_axil_rready ? 1 : 0);
+    end
+    lite_b_pending <= ctrl_pin_history[1] && s_axil_bvalid && !s_axil_bready;
+    lite_r_pending <= ctrl_pin_history[1] && s_axil_rvalid && !s_axil_rready;
+    lite_b_last <= s_axil_bresp;
+    lite_r_last <= {s_axil_rresp, s_axil_rdata};
+  end
+
+  // procedures change inputs a skew after the edge and sample outputs at the edge, because an initial
+  // process in Verilator runs a non-blocking assignment as a blocking one, which races the flops
+
+  task automatic core_align();
+    @(posedge clk_core);
+    #(skew_ns);
+  endtask
+
+  task automatic ctrl_align();
+    @(posedge clk_ctrl);
+    #(skew_ns);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count)
+      @(posedge clk_core);
+    #(skew_ns);
+  endtask
+
+  // AXI4-Lite master, one access at a time
+
+  task automatic lite_acquire();
+    while (lite_busy)
+      @(posedge clk_ctrl);
+    lite_busy = 1;
+  endtask
+
+  task automatic lite_release();
+    lite_busy = 0;
+  endtask
+
+  function automatic logic lite_ready_draw();
+    lite_random = xorshift(lite_random);
+    return int'(lite_random % 100) >= lite_stall_pct;
+  endfunction
+
+  task automatic lite_wait_b();
+    bit         done;
+    logic [1:0] response;
+    s_axil_bready = lite_ready_draw();
+    forever begin
+      @(posedge clk_ctrl);
+      done = s_axil_bvalid && s_axil_bready;
+      response = s_axil_bresp;
+      #(skew_ns);
+      if (done)
+        break;
+      s_axil_bready = lite_ready_draw();
+    end
+    s_axil_bready = 0;
+    if (response != 2'b00)
+      fail($sformatf("write response %b, not OKAY", response));
+    lite_activity = cycle;
+  endtask
+
+  task automatic lite_wait_r(output logic [31:0] data);
+    bit         done;
+    logic [1:0] response;
+    s_axil_rready = lite_ready_draw();
+    forever begin
+      @(posedge clk_ctrl);
+      done = s_axil_rvalid && s_axil_rready;
+      response = s_axil_rresp;
+      data = s_axil_rdata;
+      #(skew_ns);
+      if (done)
+        break;
+      s_axil_rready = lite_ready_draw();
+    end
+    s_axil_rready = 0;
+    if (response != 2'b00)
+      fail($sformatf("read response %b, not OKAY", response));
+    lite_activity = cycle;
+  endtask
+
+  // with align clear, the access goes out in the current cycle
+  task automatic lite_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe, input bit align);
+    bit address_wait;
+    bit data_wait;
+    bit address_taken;
+    bit data_taken;
+    if (align)
+      ctrl_align();
+    s_axil_awaddr = addr;
+    s_axil_awprot = 3'b000;
+    s_axil_awvalid = 1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1;
+    address_wait = 1;
+    data_wait = 1;
+    while (address_wait || data_wait) begin
+      @(posedge clk_ctrl);
+      address_taken = s_axil_awready;
+      data_taken = s_axil_wready;
+      #(skew_ns);
+      if (address_wait && address_taken) begin
+        address_wait = 0;
+        s_axil_awvalid = 0;
+      end
+      if (data_wait && data_taken) begin
+        data_wait = 0;
+        s_axil_wvalid = 0;
+      end
+    end
+    lite_wait_b();
+  endtask
+
+  task automatic lite_read(input logic [11:0] addr, output logic [31:0] data, input bit align);
+    bit taken;
+    if (align)
+      ctrl_align();
+    s_axil_araddr = addr;
+    s_axil_arprot = 3'b000;
+    s_axil_arvalid = 1;
+    do begin
+      @(posedge clk_ctrl);
+      taken = s_axil_arready;
+      #(skew_ns);
+    end while (!taken);
+    s_axil_arvalid = 0;
+    lite_wait_r(data);
+  endtask
+
+  // a read and a write presented in one cycle
+  task automatic read_while_write(input logic [11:0] addr, input logic [31:0] data, output logic [31:0] value);
+    bit address_wait;
+    bit data_wait;
+    bit read_wait;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    ctrl_align();
+    s_axil_awaddr = addr;
+    s_axil_awvalid = 1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1;
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1;
+    address_wait = 1;
+    data_wait = 1;
+    read_wait = 1;
+    while (address_wait || data_wait || read_wait) begin
+      @(posedge clk_ctrl);
+      address_taken = s_axil_awready;
+      data_taken = s_axil_wready;
+      read_taken = s_axil_arready;
+      #(skew_ns);
+      if (address_wait && address_taken) begin
+        address_wait = 0;
+        s_axil_awvalid = 0;
+      end
+      if (data_wait && data_taken) begin
+        data_wait = 0;
+        s_axil_wvalid = 0;
+      end
+      if (read_wait && read_taken) begin
+        read_wait = 0;
+        s_axil_arvalid = 0;
+      end
+    end
+    fork
+      lite_wait_b();
+      lite_wait_r(value);
+    join
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data);
+    lite_acquire();
+    lite_write(addr, data, 4'hF, 1);
+    lite_release();
+  endtask
+
+  task automatic write_bytes(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
+    lite_acquire();
+    lite_write(addr, data, strobe, 1);
+    lite_release();
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data);
+    lite_acquire();
+    lite_read(addr, data, 1);
+    lite_release();
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (((data ^ value) & mask) != 0)
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  task automatic expect_status(input int bit_index, input logic value, input string what);
+    logic [31:0] data;
+    read_reg(AddrStatus, data);
+    if (data[bit_index] !== value)
+      fail($sformatf("%s: STATUS %h, bit %0d should be %b", what, data, bit_index, value));
+  endtask
+
+  task automatic wait_status_clear(input int bit_index, input int limit, input string what);
+    logic [31:0] data;
+    longint      start;
+    start = cycle;
+    forever begin
+      read_reg(AddrStatus, data);
+      if (!data[bit_index])
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: STATUS bit %0d still set after %0d cycles", what, bit_index, limit));
+        break;
+      end
+    end
+  endtask
+
+  // register checks
+
+  task automatic check_reset_values(input string what);
+    logic [31:0] data;
+    logic [11:0] addr;
+    read_reg(AddrId, data);
+    if (data[31:4] != 28'h454C520 || data[3:0] != 4'(lanes))
+      fail($sformatf("%s: ID reads %h", what, data));
+    // the busy bits follow the core, which a control reset does not reach
+    expect_reg(AddrStatus, 32'h0, 32'hFFFF_FFE3, what);
+    for (int a = 2; a < 1024; a++) begin
+      addr = 12'(a * 4);
+      if (is_register(addr) && addr != AddrInvalidate)
+        expect_reg(addr, reset_value(addr), 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  task automatic register_test();
+    logic [31:0] old_value;
+    logic [11:0] addr;
+    logic [11:0] spare [0:9];
+
+    check_reset_values("reset value");
+
+    // all ones read back as the stored bits, then the reset value goes back
+    for (int a = 2; a < 1024; a++) begin
+      addr = 12'(a * 4);
+      if (is_register(addr) && addr != AddrInvalidate) begin
+        write_reg(addr, 32'hFFFF_FFFF);
+        expect_reg(addr, stored_bits(addr), 32'hFFFF_FFFF, "all ones");
+        if (addr == AddrScale)
+          expect_status(StatusRatioError, 1'b1, "SCALE of 65535");
+        write_reg(addr, reset_value(addr));
+      end
+    end
+    expect_status(StatusRatioError, 1'b0, "SCALE back to 32768");
+
+    // read-only registers ignore writes, and a zero leaves a W1C bit alone
+    write_reg(AddrId, 32'h0);
+    expect_reg(AddrId, reset_value(AddrId), 32'hFFFF_FFF0, "ID after a write");
+    write_reg(AddrStatus, 32'hFFFF_FFFF);
+    expect_reg(AddrStatus, 32'h0, 32'hFFFF_FFE3, "STATUS after writing ones");
+
+    // byte strobes
+    write_bytes(AddrElSize, 32'hFFFF_FFFF, 4'b0001);
+    expect_reg(AddrElSize, 32'h0870_0FFF, 32'hFFFF_FFFF, "EL_SIZE byte 0");
+    write_bytes(AddrElSize, 32'hAAAA_AAAA, 4'b1010);
+    expect_reg(AddrElSize, 32'h0A70_0AFF, 32'hFFFF_FFFF, "EL_SIZE bytes 1 and 3");
+    write_reg(AddrElSize, reset_value(AddrElSize));
+
+    // addresses that no register uses
+    spare[0] = 12'h030;
+    spare[1] = 12'h07C;
+    spare[2] = 12'h100;
+    spare[3] = 12'h3FC;
+    spare[4] = 12'h60C;
+    spare[5] = 12'h7FC;
+    spare[6] = 12'hA10;
+    spare[7] = 12'hBFC;
+    spare[8] = 12'hC00;
+    spare[9] = 12'hFFC;
+    for (int i = 0; i < 10; i++) begin
+      write_reg(spare[i], 32'hFFFF_FFFF);
+      expect_reg(spare[i], 32'h0, 32'hFFFF_FFFF, "unused address");
+    end
+
+    // a read beside a write returns the value from before it
+    write_reg(AddrElOffset, 32'h0012_0034);
+    lite_acquire();
+    read_while_write(AddrElOffset, 32'h0056_0078, old_value);
+    lite_release();
+    if (old_value != 32'h0012_0034)
+      fail($sformatf("read beside a write returned %h, expected the old value 00120034", old_value));
+    expect_reg(AddrElOffset, 32'h0056_0078, 32'hFFFF_FFFF, "write beside a read");
+    write_reg(AddrElOffset, 32'h0);
+
+    // invalidation runs and ends
+    write_reg(AddrInvalidate, 32'h3);
+    wait_status_clear(StatusInvalBusy, 2000, "INVALIDATE");
+
+    check_reset_values("after the register test");
+    $display("register test done at cycle %0d", cycle);
+  endtask
+
+  task automatic apply_case_registers();
+    for (int i = 0; i < reg_count; i++)
+      write_reg(regs_mem[i][43:32], regs_mem[i][31:0]);
+    attr_before = attr_now;
+    attr_now = image[AddrAxiAttr >> 2][6:0];
+  endtask
+
+  // SCALE outside 1.5 to 2.0 stops the block before it reads anything
+
+  task automatic ratio_test();
+    logic [31:0] legal;
+    int          reads_before;
+    legal = image[AddrScale >> 2];
+
+    write_reg(AddrScale, {16'd43691, 16'd43691});
+    expect_status(StatusRatioError, 1'b0, "ratio 1.5");
+    write_reg(AddrScale, {16'd32768, 16'd43692});
+    expect_status(StatusRatioError, 1'b1, "horizontal factor 43692");
+    write_reg(AddrScale, {16'd32767, 16'd32768});
+    expect_status(StatusRatioError, 1'b1, "vertical factor 32767");
+    write_reg(AddrScale, 32'h0000_0000);
+    expect_status(StatusRatioError, 1'b1, "factor 0");
+
+    // nearest to 1.0, since 65536 does not fit the field
+    write_reg(AddrScale, {16'd65535, 16'd65535});
+    expect_status(StatusRatioError, 1'b1, "ratio 1.0");
+    reads_before = fabric_reads;
+    desc_enable = 1;
+    hold_still(300, reads_before, "ratio 1.0");
+
+    // 65536 / 1.49
+    write_reg(AddrScale, {16'd43984, 16'd43984});
+    expect_status(StatusRatioError, 1'b1, "ratio 1.49");
+    hold_still(300, reads_before, "ratio 1.49");
+
+    write_reg(AddrScale, legal);
+    expect_status(StatusRatioError, 1'b0, "legal ratio");
+    $display("ratio check done at cycle %0d", cycle);
+  endtask
+
+  task automatic hold_still(input int count, input int reads_before, input string what);
+    bit waiting;
+    repeat (count) begin
+      @(posedge clk_core);
+      if (desc_valid && desc_ready)
+        fail($sformatf("%s: descriptor taken during a ratio error", what));
+      if (m_axi_arvalid)
+        fail($sformatf("%s: fabric read presented during a ratio error", what));
+    end
+    waiting = desc_valid;
+    #(skew_ns);
+    if (!waiting)
+      fail($sformatf("%s: no descriptor was waiting", what));
+    if (fabric_reads != reads_before)
+      fail($sformatf("%s: %0d fabric reads during a ratio error", what, fabric_reads - reads_before));
+  endtask
+
+  // main sequence
+
+  int ctrl_first;
+  int ctrl_end;
+
+  initial begin
+    logic [31:0] data;
+    longint      started;
+    wait (setup_done);
+
+    // power-on: both resets for ten control cycles
+    repeat (10)
+      ctrl_align();
+    rst_core_n = 1;
+    rst_ctrl_n = 1;
+
+    // an access in the first cycle after the reset
+    lite_acquire();
+    lite_read(AddrId, data, 0);
+    lite_release();
+    checks_on = 1;
+    lanes = int'(data[3:0]);
+    if (data[31:4] != 28'h454C520 || lanes < 1 || lanes > 3) begin
+      fail($sformatf("ID reads %h", data));
+      finish_run();
+    end
+    $display("ID %h: %0d lanes", data, lanes);
+
+    // the tag sweep of the power-on reset
+    expect_status(StatusSweepBusy, 1'b1, "after power-on");
+    wait_status_clear(StatusSweepBusy, 1000, "power-on sweep");
+
+    if (regtest)
+      register_test();
+
+    apply_case_registers();
+
+    if (ctrl_reset)
+      plan_ctrl_reset();
+    if (ratio_check)
+      ratio_test();
+
+    desc_enable = 1;
+    traffic_on = 1;
+
+    wait (out_block >= desc_count);
+    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done);
+
+    // quiet after the last beat, reads all answered, nothing busy
+    core_cycles(64);
+    if (rec_valid)
+      fail("rec_valid after the last expected beat");
+    started = cycle;
+    while (fabric_outstanding != 0 && cycle - started < 5000)
+      @(posedge clk_core);
+    if (fabric_outstanding != 0)
+      fail($sformatf("%0d fabric reads still unanswered at the end", fabric_outstanding));
+    expect_reg(AddrStatus, 32'h0, 32'hFFFF_FFFF, "STATUS at the end");
+
+    report();
+    finish_run();
+  end
+
+  task automatic report();
+    longint worst;
+    int     measured;
+    longint latency;
+    $display("%0d blocks, %0d beats, %0d fabric reads, %0d core resets, %0d cycles", desc_count, expect_count, fabric_reads,
+             core_reset_count, cycle);
+
+    if (section1_start >= 0 && section1_end > section1_start) begin
+      $display("section 1: %0d samples from cycle %0d to %0d", section1_samples, section1_start, section1_end);
+      if (figures)
+        $display("FIGURE bipred_samples_per_kcycle %0d", section1_samples * 1000 / (section1_end - section1_start + 1));
+    end else if (figures)
+      fail("no section 1 blocks to measure");
+
+    // blocks sent again after a core reset find no window resident, so only runs without one are timed
+    worst = -1;
+    measured = 0;
+    if (core_reset_count == 0)
+      for (int j = 0; j < desc_count; j++)
+        if (block_section[j] == 8'd2) begin
+          latency = first_valid_time[j] - desc_time[j];
+          if (!first_valid_seen[j])
+            fail($sformatf("latency block %0d: no rec_valid seen", j));
+          else begin
+            measured++;
+            if (latency > worst)
+              worst = latency;
+            if (latency_check)
+              $display("latency block %0d: %0d cycles", j, latency);
+            if (latency_check && latency > LatencyBound)
+              fail($sformatf("latency block %0d started after %0d cycles, more than %0d", j, latency, LatencyBound));
+          end
+        end
+    if (measured > 0) begin
+      $display("section 2: %0d blocks, worst start %0d cycles", measured, worst);
+      if (figures)
+        $display("FIGURE il_start_cycles %0d", worst);
+    end else if (figures || latency_check)
+      fail("no section 2 blocks to measure");
+  endtask
+
+  // core reset in mid-block with fills outstanding
+
+  initial begin
+    int target;
+    wait (traffic_on);
+    for (int r = 0; r < core_resets; r++) begin
+      target = desc_count * (r + 1) / (core_resets + 1);
+      do
+        @(posedge clk_core);
+      while (out_block < desc_count && !(out_block >= target && out_index > block_beat[out_block] && fabric_outstanding > 0));
+      if (out_block >= desc_count) begin
+        fail("the traffic ended before the core reset found fills outstanding");
+        break;
+      end
+      $display("core reset at cycle %0d in block %0d beat %0d with %0d reads outstanding", cycle, out_block,
+               out_index - block_beat[out_block], fabric_outstanding);
+      #(skew_ns);
+      rst_core_n = 0;
+      links_held = 1;
+      core_reset_count++;
+      core_cycles(3 + int'(xorshift(32'(seed + r)) % 12));
+      // every link offers its next transfer in the first cycle after the reset
+      rst_core_n = 1;
+      links_held = 0;
+      expect_status(StatusSweepBusy, 1'b1, "after the core reset");
+      wait_status_clear(StatusSweepBusy, 1000, "sweep after the core reset");
+    end
+    core_reset_done = 1;
+  end
+
+  // control reset: blocks from ctrl_first to ctrl_end are checked by count only
+
+  task automatic plan_ctrl_reset();
+    ctrl_first = -1;
+    for (int j = 0; j < desc_count; j++)
+      if (block_section[j] == 8'd3) begin
+        if (ctrl_first < 0)
+          ctrl_first = j;
+        ctrl_end = j + 1;
+      end
+    if (ctrl_first < 0) begin
+      ctrl_first = desc_count / 3;
+      while (ctrl_first < desc_count - 1 && block_touches_il(ctrl_first))
+        ctrl_first++;
+      ctrl_end = ctrl_first + 4 < desc_count ? ctrl_first + 4 : desc_count;
+    end
+    if (ctrl_first < 1 || ctrl_end >= desc_count)
+      fail("the case leaves no room for blocks before and after the control reset");
+    for (int j = ctrl_first; j < ctrl_end; j++)
+      count_only[j] = 1;
+    desc_limit = ctrl_first + 1;
+    $display("control reset planned over blocks %0d to %0d", ctrl_first, ctrl_end - 1);
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    longint      start;
+    wait (traffic_on);
+    if (ctrl_reset) begin
+      wait (out_block >= ctrl_first && desc_next > ctrl_first);
+      start = cycle;
+      while (fabric_outstanding == 0 && !m_axi_arvalid && cycle - start < 2000 && out_block == ctrl_first)
+        @(posedge clk_core);
+      #(skew_ns);
+
+      // hold a read on AR across the reset, so that its attributes are seen not to move
+      hold_arready = 1;
+      start = cycle;
+      while (!m_axi_arvalid && cycle - start < 300)
+        @(posedge clk_core);
+      lite_acquire();
+      ctrl_align();
+      $display("control reset at cycle %0d in block %0d with %0d reads outstanding, AR %s", cycle, out_block, fabric_outstanding,
+               m_axi_arvalid ? "waiting" : "idle");
+      rst_ctrl_n = 0;
+      reset_planes_ok = 1;
+      attr_before = attr_now;
+      attr_before_ok = 1;
+      attr_now = 7'h02;
+      repeat (3)
+        ctrl_align();
+      desc_limit = ctrl_end;
+      repeat (10)
+        ctrl_align();
+      hold_arready = 0;
+      repeat (10)
+        ctrl_align();
+      while (out_block < ctrl_end)
+        ctrl_align();
+
+      // an access in the first cycle after the reset
+      rst_ctrl_n = 1;
+      lite_read(AddrId, data, 0);
+      lite_release();
+      if (data != {28'h454C520, 4'(lanes)})
+        fail($sformatf("ID read right after the control reset gives %h", data));
+      check_reset_values("after the control reset");
+
+      // software writes the registers again and drops the lines fetched with the reset values
+      apply_case_registers();
+      attr_before = 7'h02;
+      for (int s = 0; s < 16; s++) begin
+        write_reg(AddrInvalidate, 32'(s));
+        wait_status_clear(StatusInvalBusy, 4000, "invalidation after the control reset");
+      end
+      reset_planes_ok = 0;
+      desc_limit = desc_count;
+      $display("registers written again at cycle %0d", cycle);
+    end
+    ctrl_reset_done = 1;
+  end
+
+  // a bank rewritten while blocks of the other bank run, then restored before its next block
+
+  function automatic bit bank_free(input int bank);
+    for (int j = out_block; j < desc_next && j < desc_count; j++)
+      if (desc_mem[j][39] == bank)
+        return 0;
+    if (desc_present && desc_data[39] == bank)
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic bit bank_word(input logic [11:0] addr);
+    return is_register(addr) && (image_written[addr >> 2] || image_written[(addr ^ 12'hC00) >> 2] || bank_offset(addr) < 12'h040);
+  endfunction
+
+  initial begin
+    int          bank;
+    int          rounds;
+    logic [11:0] addr;
+    logic [31:0] twin;
+    wait (traffic_on);
+    rounds = 0;
+    if (bank_rewrite)
+      while (desc_next < desc_count - 2) begin
+        bank = rounds % 2;
+        bank_request[bank] = 1;
+        core_cycles(2);
+        while (!bank_free(bank) && out_block < desc_count)
+          @(posedge clk_core);
+        for (int a = 0; a < 256; a++) begin
+          addr = 12'h400 + 12'h400 * 12'(bank) + 12'(a * 4);
+          twin = image[(addr ^ 12'hC00) >> 2];
+          if (bank_word(addr))
+            write_reg(addr, twin != image[addr >> 2] ? twin : image[addr >> 2] ^ 32'h11);
+        end
+        for (int a = 0; a < 256; a++) begin
+          addr = 12'h400 + 12'h400 * 12'(bank) + 12'(a * 4);
+          if (bank_word(addr))
+            write_reg(addr, image[addr >> 2]);
+        end
+        bank_request[bank] = 0;
+        $display("bank %0d changed and restored by cycle %0d, block %0d", bank, cycle, out_block);
+        rounds++;
+        core_cycles(200);
+      end
+    bank_done = 1;
+  end
+
+  // error responses set read_error, which only a one clears
+
+  initial begin
+    wait (traffic_on);
+    if (read_errors > 0) begin
+      expect_status(StatusReadError, 1'b0, "before any error response");
+      for (int e = 1; e <= read_errors; e++) begin
+        core_cycles(200 + int'(xorshift(32'(seed * 7 + e)) % 400));
+        errors_wanted = e;
+        while (fabric_errors_sent < e && out_block < desc_count)
+          @(posedge clk_core);
+        if (fabric_errors_sent < e) begin
+          fail("the traffic ended before an error response could be sent");
+          break;
+        end
+        while (m_axi_rvalid && m_axi_rresp != 2'b00)
+          @(posedge clk_core);
+        core_cycles(20);
+        expect_status(StatusReadError, 1'b1, "after an error response");
+        write_reg(AddrStatus, 32'hFFFF_FFFD);
+        expect_status(StatusReadError, 1'b1, "after writing 0 to read_error");
+        write_reg(AddrStatus, 32'h0000_0002);
+        expect_status(StatusReadError, 1'b0, "after writing 1 to read_error");
+      end
+    end
+    error_done = 1;
+  end
+
+  // AXI_ATTR written while a read waits on AR
+
+  initial begin
+    longint start;
+    wait (traffic_on);
+    if (attr_write) begin
+      core_cycles(500);
+      hold_arready = 1;
+      start = cycle;
+      while (!m_axi_arvalid && cycle - start < 2000)
+        @(posedge clk_core);
+      #(skew_ns);
+      if (!m_axi_arvalid)
+        fail("no read presented to hold while AXI_ATTR changes");
+      attr_before = attr_now;
+      attr_before_ok = 1;
+      attr_now = 7'h35;
+      write_reg(AddrAxiAttr, 32'h0000_0035);
+      core_cycles(40);
+      hold_arready = 0;
+      core_cycles(3000);
+      attr_before_ok = 0;
+    end
+    attr_done = 1;
+  end
+
+endmodule
