@@ -53,6 +53,7 @@
   "bench": {
     "top": "elr_tb",
     "files": [
+      "tb/elr_tb_fabric.sv",
       "tb/elr_tb.sv"
     ],
     "inc": [],
@@ -61,7 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload"
+      "+case=workload +stall=0 +figures",
+      "+case=il_offsets +latency_check",
+      "+case=edges +seed=3",
+      "+case=ratios +ratio_check +seed=4",
+      "+case=bipred_extremes +seed=5",
+      "+case=banks +bank_rewrite +seed=6",
+      "+case=burst4k +stall=2 +seed=7",
+      "+case=small +stall=2 +read_errors=2 +attr_write +seed=8",
+      "+case=small +core_resets=2 +seed=9",
+      "+case=small +ctrl_reset +regtest +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
