@@ -6,6 +6,8 @@
     "rtl/elr_sram_256x32.sv",
     "rtl/elr_sram_64x256.sv",
     "rtl/elr_clock_gate.sv",
+    "rtl/elr_ctrl_byte.sv",
+    "rtl/elr_link_slice.sv",
     "rtl/elr_ctrl_regs.sv",
     "rtl/elr_desc_queue.sv",
     "rtl/elr_block_sched.sv",
