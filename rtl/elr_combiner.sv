@@ -155,7 +155,8 @@ module elr_combiner #(
   assign cr_weighting = pass[74:46];
   assign pass_shift = pass[78:75];
 
-  // source select; samples travel as q = p - 8192, which fits 16 bits over the whole range of p
+  // source select; samples travel as q = p - 8192, which fits 16 bits over the whole range of p,
+  // and the temporal path already delivers them so
   logic source_valid;
   logic source_last;
   logic [1:0] source_count;
@@ -171,8 +172,7 @@ module elr_combiner #(
 
     assign upsampled = il_out_sample[10*lane +: 10];
     assign temporal = tp_out_sample[16*lane +: 16];
-    // p arrives as its low 16 bits, so the bias is taken off modulo 2^16
-    assign source_q[lane] = pass_source ? {temporal[15:13] - 3'd1, temporal[12:0]} : {{3{~upsampled[9]}}, upsampled[8:0], 4'd0};
+    assign source_q[lane] = pass_source ? temporal : {{3{~upsampled[9]}}, upsampled[8:0], 4'd0};
   end
 
   // acceptance

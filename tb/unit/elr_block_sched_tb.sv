@@ -268,7 +268,8 @@ module elr_block_sched_tb #(
     return value - 16880;
   endfunction
 
-  // path models: a command becomes a list of beats, which stream after its latency with random gaps
+  // path models: a command becomes a list of beats, which stream after its latency with random gaps;
+  // the temporal path gives p - 8192
   typedef struct {
     int count;
     int sample [3];
@@ -314,7 +315,7 @@ module elr_block_sched_tb #(
                 if (inter_layer) begin
                   beat.sample[lane] = upsampled(plane, x + column + offset + lane, y + row, bank);
                 end else begin
-                  beat.sample[lane] = temporal(plane, x + column + offset + lane, y + row, mv_x, mv_y, slot);
+                  beat.sample[lane] = temporal(plane, x + column + offset + lane, y + row, mv_x, mv_y, slot) - 8192;
                 end
               end
             end
