@@ -226,6 +226,7 @@ module elr_tb;
   bit           links_held;
   bit           bank_request [0:1];
   int           errors;
+  bit           finished;
   int           core_reset_count;
   bit           lite_busy;
   longint       cycle;
@@ -285,12 +286,17 @@ module elr_tb;
   task automatic fail(input string text);
     $display("ERROR: at cycle %0d: %s", cycle, text);
     errors++;
-    if (errors >= 40)
+    if (errors >= 40 && !finished) begin
+      $display("ERROR: stopped after %0d errors", errors);
       finish_run();
+    end
   endtask
 
   task automatic finish_run();
     int total;
+    if (finished)
+      return;
+    finished = 1;
     total = errors + fabric_faults;
     if (total == 0)
       $display("BENCH PASS");
@@ -302,6 +308,7 @@ module elr_tb;
   // settings and case
 
   initial begin
+    finished = 0;
     setup_done = 0;
     traffic_on = 0;
     desc_enable = 0;
