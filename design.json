@@ -13,7 +13,9 @@
     "rtl/elr_block_sched.sv",
     "rtl/elr_resid_buf.sv",
     "rtl/elr_pos_gen.sv",
+    "rtl/elr_csa_reduce.sv",
     "rtl/elr_upsample_lane.sv",
+    "rtl/elr_strip_window.sv",
     "rtl/elr_base_fetch.sv",
     "rtl/elr_base_cache.sv",
     "rtl/elr_il_path.sv",

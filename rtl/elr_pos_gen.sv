@@ -22,8 +22,7 @@ module elr_pos_gen #(
   output logic [LANES*4-1:0] next_phase_x,
   output logic [3:0]         next_phase_y,
   output logic [1:0]         next_count,
-  output logic               next_last,
-  output logic               next_row_start
+  output logic               next_last
 );
 
   // position of the next item: window column in 20:16, sixteenths in 15:12
@@ -126,6 +125,5 @@ module elr_pos_gen #(
   assign next_phase_y = fraction_y[15:12];
   assign next_count = count;
   assign next_last = row_end && rows_left == 7'd1;
-  assign next_row_start = row_start;
 
 endmodule

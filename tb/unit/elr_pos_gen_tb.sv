@@ -24,7 +24,6 @@ module elr_pos_gen_tb;
   logic [3:0] next_phase_y;
   logic [1:0] next_count;
   logic next_last;
-  logic next_row_start;
 
   elr_pos_gen #(.LANES(LANES)) dut (.*);
 
@@ -98,7 +97,6 @@ module elr_pos_gen_tb;
       bad |= int'(next_phase_y) != want.phase_y;
       bad |= int'(next_count) != want.count;
       bad |= next_last != want.last;
-      bad |= next_row_start != want.row_start;
       bad |= window_shift != want.shift;
       bad |= int'(next_sel[(want.count-1)*5 +: 5]) + (chroma ? 5 : 7) > int'(loaded_limit);
       bad |= window_shift && !staging_ready;

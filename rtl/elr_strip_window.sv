@@ -1,0 +1,110 @@
+module elr_strip_window #(
+  parameter int LANES = 2
+) (
+  input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic                      active,
+  input  logic                      load_valid,
+  input  logic [3:0]                load_slot,
+  input  logic [7:0]                load_units,
+  input  logic [16*10-1:0]          load_data,
+  input  logic                      shift,
+  input  logic                      shift_pending,
+  input  logic [LANES*5-1:0]        next_sel,
+  output logic [LANES*8*8*10-1:0]   item_samples
+);
+
+  localparam int SPAN = 8 + LANES - 1;
+
+  // slots 0 to 7 feed the filters, slot 8 stages the next base row
+  logic [9:0] row [9][32];
+
+  for (genvar slot = 0; slot < 9; slot++) begin : g_slot
+    for (genvar unit = 0; unit < 8; unit++) begin : g_unit
+      logic write;
+      logic unit_clk;
+
+      assign write = load_valid && load_slot == 4'(slot) && load_units[unit];
+
+      elr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((slot < 8 && shift) || write),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+      );
+
+      for (genvar sample = 0; sample < 4; sample++) begin : g_sample
+        logic [9:0] stored;
+        always_ff @(posedge unit_clk) begin
+          if (slot < 8 && shift) begin
+            stored <= row[(slot < 8) ? slot + 1 : slot][unit*4+sample];
+          end else begin
+            stored <= load_data[((unit*4+sample)%16)*10 +: 10];
+          end
+        end
+        assign row[slot][unit*4+sample] = stored;
+      end
+    end
+  end
+
+  // the last slot of a fill is taken from the load in the cycle it arrives
+  logic [9:0] last_row [32];
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      if (load_valid && load_slot == 4'd7 && load_units[index/4]) begin
+        last_row[index] = load_data[(index%16)*10 +: 10];
+      end else begin
+        last_row[index] = row[7][index];
+      end
+    end
+  end
+
+  // shared selection of the taps of every lane, registered as the item issues
+  logic item_clk;
+
+  elr_clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (item_clk)
+  );
+
+  logic [4:0] first;
+  logic [1:0] offset [LANES];
+
+  assign first = next_sel[4:0];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      offset[lane] = 2'(next_sel[lane*5 +: 5] - first);
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_select
+    logic [9:0] source [32];
+    logic [9:0] shared [SPAN];
+
+    always_comb begin
+      for (int index = 0; index < 32; index++) begin
+        if (slot == 7) begin
+          source[index] = shift_pending ? row[8][index] : last_row[index];
+        end else begin
+          source[index] = shift_pending ? row[slot+1][index] : row[slot][index];
+        end
+      end
+      for (int tap = 0; tap < SPAN; tap++) begin
+        shared[tap] = (int'(first) + tap < 32) ? source[(int'(first) + tap) % 32] : 10'd0;
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      always_ff @(posedge item_clk) begin
+        for (int tap = 0; tap < 8; tap++) begin
+          item_samples[((lane*8+slot)*8+tap)*10 +: 10] <= shared[(tap + int'(offset[lane])) % SPAN];
+        end
+      end
+    end
+  end
+
+endmodule
