@@ -56,10 +56,19 @@ module elr_tp_steps #(
     return 6'((32'(width) + LANES - 1) / LANES);
   endfunction
 
+  // whether the next step ends its row is kept ready in a flop, so that row_ready is shallow
+  function automatic logic ends_row(logic [5:0] at, logic [5:0] count, logic emitting);
+    logic [5:0] after;
+    after = at + ((~emitting & (at + 6'd1 < count)) ? 6'd2 : 6'd1);
+    return after >= count;
+  endfunction
+
+  logic final_step;
+
   assign pair = ~emit & (beat + 6'd1 < beats);
   assign issue = loaded & (~emit | (credits != '0));
   assign next_beat = beat + (pair ? 6'd2 : 6'd1);
-  assign row_end = issue & (next_beat >= beats);
+  assign row_end = issue & final_step;
   assign row_ready = ~loaded | row_end;
 
   // columns used up by this step: luma moves on by the lanes' samples; chroma by a pair of
@@ -98,8 +107,10 @@ module elr_tp_steps #(
       last <= row_last;
       beats <= beat_count(row_chroma, row_width);
       beat <= 6'd0;
+      final_step <= ends_row(6'd0, beat_count(row_chroma, row_width), row_emit);
       remaining <= row_width;
     end else if (issue) begin
+      final_step <= ends_row(next_beat, beats, emit);
       for (int column = 0; column < 24; column++) begin
         if (column + int'(shift) < 24) begin
           main_row[column] <= main_row[column + int'(shift)];
@@ -165,6 +176,6 @@ module elr_tp_steps #(
   assign step_column = beat[4:0];
   assign step_hcode = hcode;
   assign step_vcode = vcode;
-  assign step_mark = {last & (next_beat >= beats), count};
+  assign step_mark = {last & final_step, count};
 
 endmodule
