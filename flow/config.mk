@@ -1,0 +1,49 @@
+# design
+export TOP = elr
+export LANES = 2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+
+# libraries: low Vt first, super-low Vt for critical paths, the port driver, the SRAMs last
+LIB_GROUPS = INVBUF_%_nldm_220122.lib.gz SIMPLE_%_nldm_211120.lib.gz AO_%_nldm_211120.lib.gz \
+             OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
+corner_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group)))) \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+              $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export LIBS_SLOW = $(call corner_libs,SS)
+export LIBS_FAST = $(call corner_libs,FF)
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# synthesis
+export SYNTH_EFFORT = high
+export DONT_USE = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT = 1.4
+export CORE_MARGIN = 3.0
+export FABRIC_BAND = 16
+export MACRO_HALO = 2
+export PIN_CHANNEL = 18.4
+export OUTPUT_STRIP = 20
+export MIN_ROW_WIDTH = 14
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# pins
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_CTRL_CHAINS = 3
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.70
