@@ -1,0 +1,325 @@
+"""Holds a placed layout and the flow's settings to the floorplan and scan targets.
+
+Run inside the layout tool's Python: openroad -python scripts/check_layout.py LAYOUT.def SYNTH.v
+"""
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+# targets of the specification
+UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 1.4
+HALO = 2.0
+MIN_ROW_WIDTH = 14.0
+CHAINS = 16
+CHAIN_SPREAD = 0.10
+TOP_SIGNAL_LAYER = "M7"
+SUPPLY_PIN_LAYER = "M9"
+PIN_PLAN = [
+    ("m_axi_", "top", "M5"),
+    ("desc_", "left", "M4"),
+    ("resid_", "left", "M4"),
+    ("rec_", "right", "M4"),
+    ("", "bottom", "M5"),
+]
+MACRO_ORIENTATIONS = {"R0", "MY"}
+# orientation by group: pins of the desc and resid SRAMs face east, those of the park west
+GROUP_ORIENTATIONS = [("desc_queue", {"MY"}), ("resid_buf", {"MY"}), ("bipred_park", {"R0"}), ("tag", {"R0"})]
+BUFFER = re.compile(r"^(BUF|HB|INV)")
+
+results = []
+
+
+def record(passed, name, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def load(def_path):
+    tech = Tech()
+    tech.readLef(os.environ["TECH_LEF"])
+    for lef in os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(def_path)
+    return tech, design, design.getBlock()
+
+
+def synthesized_area(db, netlist):
+    text = open(netlist).read()
+    area = 0.0
+    for cell in re.findall(r"^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\\?\S+\s*\($", text, re.M):
+        master = db.findMaster(cell)
+        if master:
+            area += master.getWidth() * master.getHeight() / 1e6
+    return area
+
+
+def check_settings():
+    settings = {
+        "CORE_UTILIZATION": (float, UTILIZATION),
+        "CORE_ASPECT": (float, ASPECT),
+        "MACRO_HALO": (float, HALO),
+        "MIN_ROW_WIDTH": (float, MIN_ROW_WIDTH),
+        "SCAN_CHAINS": (int, CHAINS),
+        "MAX_ROUTING_LAYER": (str, TOP_SIGNAL_LAYER),
+    }
+    for key, (kind, target) in settings.items():
+        value = os.environ.get(key)
+        record(value is not None and kind(value) == target, f"setting {key}", f"{value}, target {target}")
+    for key in ("PIN_LAYER_HORIZONTAL", "PIN_LAYER_VERTICAL", "MIN_ROUTING_LAYER"):
+        value = os.environ.get(key, "")
+        record(value.startswith("M") and int(value[1:]) <= int(TOP_SIGNAL_LAYER[1:]), f"setting {key}", f"{value}, at most {TOP_SIGNAL_LAYER}")
+
+
+def check_core(block, db, netlist):
+    core = block.getCoreArea()
+    width = microns(block, core.dx())
+    height = microns(block, core.dy())
+    record(abs(width / height - ASPECT) < 0.01, "core aspect", f"{width:.2f} x {height:.2f} um, {width / height:.3f}")
+    used = synthesized_area(db, netlist)
+    utilization = 100.0 * used / (width * height)
+    tall = max(microns(block, i.getMaster().getHeight()) for i in block.getInsts() if i.isBlock())
+    stacked = height <= 2 * tall + 2 * HALO + 16.0 + 0.3
+    good = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE or (stacked and utilization < UTILIZATION)
+    note = ", core raised to stack the SRAM columns" if stacked else ""
+    record(good, "starting utilization", f"{utilization:.1f}% of the core from the synthesized netlist{note}")
+
+
+def check_macros(block, tech):
+    grid = tech.getManufacturingGrid() if tech.hasManufacturingGrid() else 1
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.isBlock()]
+    for inst in macros:
+        box = inst.getBBox()
+        name = inst.getName()
+        orientation = inst.getOrient()
+        allowed = set(MACRO_ORIENTATIONS)
+        for key, group in GROUP_ORIENTATIONS:
+            if key in name:
+                allowed = group
+        record(orientation in allowed, f"macro orientation {name}", f"{orientation}, allowed {sorted(allowed)}")
+        on_grid = box.xMin() % grid == 0 and box.yMin() % grid == 0
+        inside = core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()
+        placed = inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
+        record(on_grid and inside and placed, f"macro legal {name}",
+               f"at ({microns(block, box.xMin()):.3f}, {microns(block, box.yMin()):.3f}), {inst.getPlacementStatus()}")
+    # halos of neighbours may touch, within one site of rounding
+    site = microns(block, block.getRows()[0].getSite().getWidth())
+    clashes = []
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            gap_x = microns(block, max(b.xMin() - a.xMax(), a.xMin() - b.xMax()))
+            gap_y = microns(block, max(b.yMin() - a.yMax(), a.yMin() - b.yMax()))
+            if max(gap_x, gap_y) < 2 * HALO - site:
+                clashes.append(f"{first.getName()} and {second.getName()}")
+    record(not clashes, "macro spacing", f"halos of {len(macros)} macros apart" if not clashes else "; ".join(clashes[:5]))
+
+
+def check_keepouts(block):
+    halo = int(HALO * block.getDbUnitsPerMicron())
+    boxes = []
+    for inst in block.getInsts():
+        if inst.isBlock():
+            box = inst.getBBox()
+            boxes.append((inst.getName(), box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    intruders = []
+    for inst in block.getInsts():
+        if inst.isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for name, x0, y0, x1, y1 in boxes:
+            if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+                intruders.append(f"{inst.getName()} in the halo of {name}")
+                break
+    record(not intruders, "macro keep-outs", f"{len(intruders)} cells inside a halo" + (f", first {intruders[0]}" if intruders else ""))
+    narrow = [row.getName() for row in block.getRows() if microns(block, row.getBBox().dx()) < MIN_ROW_WIDTH]
+    record(not narrow, "row widths", f"{len(narrow)} rows under {MIN_ROW_WIDTH} um" + (f", first {narrow[0]}" if narrow else ""))
+
+
+def check_pins(block):
+    die = block.getDieArea()
+    wrong = []
+    supply = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        pins = bterm.getBPins()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {box.getTechLayer().getName() for pin in pins for box in pin.getBoxes()}
+            supply.append((name, layers))
+            continue
+        box = pins[0].getBoxes()[0]
+        layer = box.getTechLayer().getName()
+        distances = {
+            "left": box.xMin() - die.xMin(),
+            "right": die.xMax() - box.xMax(),
+            "bottom": box.yMin() - die.yMin(),
+            "top": die.yMax() - box.yMax(),
+        }
+        side = min(distances, key=distances.get)
+        for prefix, want_side, want_layer in PIN_PLAN:
+            if name.startswith(prefix):
+                if side != want_side or layer != want_layer:
+                    wrong.append(f"{name} on {side} {layer}")
+                break
+    record(not wrong, "pin sides and layers", f"{len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
+    bad_supply = [f"{name} on {sorted(layers)}" for name, layers in supply if layers != {SUPPLY_PIN_LAYER}]
+    record(len(supply) == 2 and not bad_supply, "supply pins", f"{[n for n, _ in supply]} on {SUPPLY_PIN_LAYER}" if not bad_supply else "; ".join(bad_supply))
+
+
+def check_supplies(design, block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                if net is None or not net.isSpecial() or net.getSigType() != kind:
+                    loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    record(not loose, "supply pins of cells", f"{len(loose)} not on a supply net" + (f", first {loose[0]}" if loose else ""))
+    for net in ("VDD", "VSS"):
+        failed = design.evalTclString(f"catch {{check_power_grid -net {net}}} message; set message")
+        record(failed.strip() == "1", f"grid {net}", "every shape connected" if failed.strip() == "1" else f"not connected ({failed.strip()})")
+
+
+def sinks_through_buffers(net, seen=None):
+    """Input pins and ports that a net reaches, through buffers and inverters."""
+    seen = seen if seen is not None else set()
+    found = []
+    if net is None or net.getName() in seen:
+        return found
+    seen.add(net.getName())
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append(bterm)
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if BUFFER.match(inst.getMaster().getName()):
+            for out in inst.getITerms():
+                if out.isOutputSignal():
+                    found.extend(sinks_through_buffers(out.getNet(), seen))
+        else:
+            found.append(iterm)
+    return found
+
+
+def clock_port(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return ""
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if not drivers:
+            return ""
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A"
+        source = inst.findITerm(pin)
+        if source is None:
+            return ""
+        net = source.getNet()
+    return ""
+
+
+def sdc_ctrl_chains(path):
+    found = re.search(r"set ctrl_chains \{([0-9 ]*)\}", open(path).read())
+    return {int(value) for value in found.group(1).split()} if found else set()
+
+
+def check_chains(block, sdc):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"^DFF", inst.getMaster().getName())]
+    record(not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain flops" + (f", first {plain[0]}" if plain else ""))
+    ctrl = sdc_ctrl_chains(sdc)
+    lengths = {}
+    visited = set()
+    problems = []
+    for index in range(CHAINS):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        net = scan_in.getNet() if scan_in else None
+        length = 0
+        clocks = set()
+        end = None
+        while net is not None:
+            sinks = sinks_through_buffers(net)
+            ports = [s for s in sinks if isinstance(s, odb.dbBTerm)]
+            inputs = [s for s in sinks if not isinstance(s, odb.dbBTerm) and s.getMTerm().getName() == "SI"]
+            names = [port.getName() for port in ports]
+            if f"scan_out[{index}]" in names:
+                end = f"scan_out[{index}]"
+            elif names:
+                end = names[0]
+            if len(inputs) != 1:
+                if len(inputs) > 1:
+                    problems.append(f"chain {index} forks after {length} flops")
+                break
+            flop = inputs[0].getInst()
+            if flop.getName() in visited:
+                problems.append(f"chain {index} meets {flop.getName()} again")
+                break
+            visited.add(flop.getName())
+            clocks.add(clock_port(flop.findITerm("CLK")))
+            length += 1
+            net = flop.findITerm("QN").getNet()
+        lengths[index] = length
+        want_clock = "clk_ctrl" if index in ctrl else "clk_core"
+        if end != f"scan_out[{index}]":
+            problems.append(f"chain {index} ends at {end}")
+        if clocks != {want_clock}:
+            problems.append(f"chain {index} clocked by {sorted(clocks)}, its ports are timed on {want_clock}")
+    record(not problems, "chains", f"{CHAINS} chains from scan_in to scan_out, one clock each" if not problems else "; ".join(problems[:5]))
+    missing = len(flops) - len(visited)
+    record(missing == 0, "chain coverage", f"{len(visited)} of {len(flops)} scan flops in chains")
+    shortest, longest = min(lengths.values()), max(lengths.values())
+    record(shortest > 0 and longest <= shortest * (1 + CHAIN_SPREAD), "chain lengths",
+           f"{shortest} to {longest} flops ({100.0 * (longest - shortest) / max(shortest, 1):.1f}% apart)")
+
+
+def check_layers(block):
+    top = int(TOP_SIGNAL_LAYER[1:])
+    high = set()
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for shape in odb.dbWireShapeItr(wire) if hasattr(odb, "dbWireShapeItr") else []:
+            layer = shape.getTechLayer()
+            if layer and layer.getRoutingLevel() > top:
+                high.add(net.getName())
+    record(not high, "signal routing layers", f"no signal wire above {TOP_SIGNAL_LAYER}" if not high else f"{len(high)} nets above {TOP_SIGNAL_LAYER}")
+
+
+def main():
+    def_path, netlist = sys.argv[1], sys.argv[2]
+    sdc = sys.argv[3] if len(sys.argv) > 3 else "constraints/func.sdc"
+    tech, design, block = load(def_path)
+    db = design.getDb()
+    check_settings()
+    check_core(block, db, netlist)
+    check_macros(block, tech.getTech() if hasattr(tech, "getTech") else db.getTech())
+    check_keepouts(block)
+    check_pins(block)
+    check_supplies(design, block)
+    check_chains(block, sdc)
+    check_layers(block)
+    passed = sum(results)
+    print(f"layout check: {passed} passed, {len(results) - passed} failed")
+    sys.exit(0 if passed == len(results) else 1)
+
+
+main()
