@@ -1,0 +1,56 @@
+#!/bin/sh
+# tools/equiv.sh BUILD NETLIST: proves a layout netlist equal to the RTL of design.json.
+# The checker refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one folder below.
+set -e
+build=$(realpath "$1")
+netlist=$(realpath "$2")
+root=$(pwd)
+work=$build/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+libs=""
+for lib in $LIBS_SLOW; do
+  name=$(basename "$lib" .gz)
+  case "$lib" in
+    *.gz) gunzip -c "$lib" > "$work/in/$name" ;;
+    *) cp "$lib" "$work/in/$name" ;;
+  esac
+  libs="$libs --lib in/$name"
+  quoted="${quoted:+$quoted, }'in/$name'"
+done
+
+rtl=""
+for file in $RTL; do
+  rtl="$rtl $root/$file"
+done
+
+# scan outputs exist only in the layout, so both sides leave them out
+cd "$work"
+gatesyn ref --top "$TOP" -G "LANES=$LANES" $libs --remove-port scan_out --findings in/findings.txt -o in/ref.v $rtl
+perl -0pe 's/(module\s+\w+\s*\([^;]*?),\s*scan_out\b/$1/s; s/^(\s*)output(\s+\[15:0\]\s+scan_out;)/$1wire$2/m' \
+  "$netlist" > in/layout.v
+cp -r "$build/synth/stages" in/stages
+
+cat > job.yaml <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/layout.v', 'in/ref.v.boxes']
+verilog_design1_top: '$TOP'
+verilog_design2_top: '$TOP'
+liberty_files: [$quoted]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_ctrl']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $THREADS
+budget_wall_s: 3600
+report_json: report.json
+log_file: equiv.log
+JOB
+
+eqcheck --config job.yaml
