@@ -57,6 +57,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 # own checks of the placed design against the floorplan and scan targets
 check: $(BUILD)/place.odb
 	openroad -exit -no_splash -python scripts/check_layout.py $(BUILD)/place.def $(BUILD)/synth.v
+	scripts/check_layout_fails.sh $(BUILD)/place.def $(BUILD)/synth.v
 
 # constraints and taps before routing
 early: $(BUILD)/place.odb
