@@ -69,19 +69,11 @@ module elr_base_fetch (
   logic [4:0]  outstanding [2];
   logic        last_half;
 
-  // window geometry of the fetch in progress
-  typedef enum logic [2:0] {IDLE, SETUP, ROWS, DONE} state_t;
+  typedef enum logic [2:0] {IDLE, SETUP, DERIVE, ROWS, DONE} state_t;
   state_t      state;
   logic        target;
   logic [12:0] target_key;
   logic        prefetching;
-
-  // set-up products: luma x, luma y, chroma x, chroma y, luma rows, chroma rows
-  logic [2:0]         step;
-  logic [3:0]         bit_count;
-  logic signed [31:0] product;
-  logic signed [31:0] accumulator [4];
-  logic [23:0]        row_base [2];
 
   // next window in raster order
   logic [6:0]  ctb_columns;
@@ -106,92 +98,75 @@ module elr_base_fetch (
     end
   end
 
-  // window per component and axis, from the accumulators of the CTB's first sample
-  logic signed [15:0] first_ref [4];
-  logic signed [15:0] last_ref [4];
-  logic signed [15:0] first_need [4];
-  logic signed [15:0] last_need [4];
-
-  always_comb begin
-    logic signed [31:0] span;
-    for (int axis = 0; axis < 4; axis++) begin
-      span = (axis < 2) ? 32'sd63 : 32'sd31;
-      first_ref[axis] = 16'(accumulator[axis] >>> 16);
-      last_ref[axis] = 16'((accumulator[axis] + span * $signed({16'd0, (axis % 2 == 0) ? scale_x : scale_y})) >>> 16);
-      first_need[axis] = first_ref[axis] - ((axis < 2) ? 16'sd3 : 16'sd1);
-      last_need[axis] = last_ref[axis] + ((axis < 2) ? 16'sd4 : 16'sd2);
-    end
-  end
-
-  // luma words hold 8 samples, CbCr words 4 pairs
-  logic signed [15:0] word_first [2];
-  logic [4:0]         word_count [2];
-  logic signed [15:0] row_first [2];
-  logic [6:0]         row_count [2];
-  logic [12:0]        plane_width [2];
-  logic [12:0]        plane_height [2];
-  logic [12:0]        last_word [2];
-  logic [2:0]         edge_unit [2];
-
-  always_comb begin
-    plane_width[0] = bl_width;
-    plane_height[0] = bl_height;
-    plane_width[1] = bl_width >> 1;
-    plane_height[1] = bl_height >> 1;
-    word_first[0] = first_need[0] >>> 3;
-    word_first[1] = first_need[2] >>> 2;
-    word_count[0] = 5'((last_need[0] >>> 3) - word_first[0] + 16'sd1);
-    word_count[1] = 5'((last_need[2] >>> 2) - word_first[1] + 16'sd1);
-    row_first[0] = first_need[1];
-    row_first[1] = first_need[3];
-    row_count[0] = 7'(last_need[1] - first_need[1] + 16'sd1);
-    row_count[1] = 7'(last_need[3] - first_need[3] + 16'sd1);
-    last_word[0] = (plane_width[0] - 13'd1) >> 3;
-    last_word[1] = (plane_width[1] - 13'd1) >> 2;
-    edge_unit[0] = 3'(plane_width[0] - 13'd1);
-    edge_unit[1] = {1'b0, 2'(plane_width[1] - 13'd1)};
-  end
-
-  // set-up operands
-  logic signed [15:0] multiplicand;
+  // set-up products, one multiplier bit a cycle. Steps 0 to 3 give the accumulators
+  // of the CTB's first luma column and row and first chroma column and row, steps
+  // 4 to 7 those of the last ones, steps 8 and 9 the first row offsets of both planes.
+  // The accumulator is formed four times larger so that the rounding of addX needs
+  // no multiplier of its own: 4 acc = ((p - elOff) 4 + phase) sf + 2 + 8192 + ((blOff 4 - phase) << 16)
+  logic [3:0]         step;
+  logic [4:0]         bit_count;
+  logic signed [35:0] product;
+  logic signed [35:0] operand;
   logic [15:0]        multiplier;
-  logic signed [31:0] offset_term;
+  logic [15:0]        accumulator_high [8];
+  logic [15:0]        fraction [4];
+  logic [23:0]        row_base [2];
+
+  logic signed [17:0] step_operand;
+  logic [15:0]        step_multiplier;
+  logic signed [35:0] step_constant;
 
   always_comb begin
     logic [15:0]        scale;
     logic [2:0]         phase;
     logic signed [13:0] el_offset;
     logic signed [13:0] bl_offset;
-    logic [11:0]        origin;
-    logic signed [15:0] first_row;
-    scale = step[0] ? scale_y : scale_x;
-    case (step)
-      3'd0: begin phase = phase_luma_x;   el_offset = el_off_x;        bl_offset = bl_off_x;        origin = {target_key[11:6], 6'd0}; end
-      3'd1: begin phase = phase_luma_y;   el_offset = el_off_y;        bl_offset = bl_off_y;        origin = {target_key[5:0], 6'd0}; end
-      3'd2: begin phase = phase_chroma_x; el_offset = el_off_x >>> 1;  bl_offset = bl_off_x >>> 1;  origin = {1'b0, target_key[11:6], 5'd0}; end
-      default: begin phase = phase_chroma_y; el_offset = el_off_y >>> 1; bl_offset = bl_off_y >>> 1; origin = {1'b0, target_key[5:0], 5'd0}; end
+    logic signed [15:0] origin;
+    logic [1:0]         axis;
+    axis = step[1:0];
+    scale = axis[0] ? scale_y : scale_x;
+    case (axis)
+      2'd0: begin phase = phase_luma_x;   el_offset = el_off_x;         bl_offset = bl_off_x;         origin = {4'd0, target_key[11:6], 6'd0}; end
+      2'd1: begin phase = phase_luma_y;   el_offset = el_off_y;         bl_offset = bl_off_y;         origin = {4'd0, target_key[5:0], 6'd0}; end
+      2'd2: begin phase = phase_chroma_x; el_offset = el_off_x >>> 1;   bl_offset = bl_off_x >>> 1;   origin = {5'd0, target_key[11:6], 5'd0}; end
+      default: begin phase = phase_chroma_y; el_offset = el_off_y >>> 1; bl_offset = bl_off_y >>> 1; origin = {5'd0, target_key[5:0], 5'd0}; end
     endcase
-    // acc = (p - elOff) sf + ((sf phase + 2) >> 2) + 2048 - (phase << 14) + (blOff << 16)
-    offset_term = 32'sd2048 + $signed(32'((({16'd0, scale} * 32'(phase)) + 32'd2) >> 2))
-                - $signed(32'(phase) << 14) + ($signed(32'(bl_offset)) <<< 16);
-    first_row = step[0] ? row_first[1] : row_first[0];
-    if (step < 3'd4) begin
-      multiplicand = $signed({4'd0, origin}) - 16'(el_offset);
-      multiplier = scale;
+    if (step[2]) begin
+      origin = origin + ((axis < 2'd2) ? 16'sd63 : 16'sd31);
+    end
+    if (step < 4'd8) begin
+      step_operand = (18'(origin) - 18'(el_offset)) * 18'sd4 + $signed({15'd0, phase});
+      step_multiplier = scale;
+      step_constant = 36'sd8194 + ((36'(bl_offset) * 36'sd4 - $signed({33'd0, phase})) <<< 16);
     end else begin
-      // first row of the plane window, clamped into the picture
-      if (first_row < 16'sd0) begin
-        multiplicand = 16'sd0;
-      end else if (first_row > $signed({3'd0, plane_height[step[0]]}) - 16'sd1) begin
-        multiplicand = $signed({3'd0, plane_height[step[0]]}) - 16'sd1;
-      end else begin
-        multiplicand = first_row;
-      end
-      multiplier = {4'd0, bl_pitch};
+      step_operand = 18'(clamped_first[step[0]]);
+      step_multiplier = {4'd0, bl_pitch};
+      step_constant = '0;
     end
   end
 
-  // request generation over rows and words
+  // window per component and axis
+  logic signed [15:0] need_first [4];
+  logic signed [15:0] need_last [4];
+  logic signed [15:0] word_first [2];
+  logic [4:0]         word_count [2];
+  logic signed [15:0] row_first [2];
+  logic [6:0]         row_count [2];
+  logic [15:0]        clamped_first [2];
+  logic [12:0]        plane_height [2];
+  logic [12:0]        last_word [2];
+  logic [2:0]         edge_unit [2];
+
+  always_comb begin
+    plane_height[0] = bl_height;
+    plane_height[1] = bl_height >> 1;
+    last_word[0] = (bl_width - 13'd1) >> 3;
+    last_word[1] = ((bl_width >> 1) - 13'd1) >> 2;
+    edge_unit[0] = 3'(bl_width - 13'd1);
+    edge_unit[1] = {1'b0, 2'((bl_width >> 1) - 13'd1)};
+  end
+
+  // request generation over rows and words, prepared a cycle before it issues
   logic               plane;
   logic [6:0]         row;
   logic signed [15:0] row_unclamped;
@@ -200,6 +175,13 @@ module elr_base_fetch (
   logic [15:0]        entry_busy;
   logic [3:0]         free_entry;
   logic               entry_free;
+  logic               prepared;
+  logic [27:0]        prepared_unit;
+  logic [4:0]         prepared_beats;
+  logic               prepared_force;
+  logic               prepared_partial;
+  logic [2:0]         prepared_edge;
+  logic               prepared_row_end;
 
   always_comb begin
     entry_free = 1'b0;
@@ -212,47 +194,49 @@ module elr_base_fetch (
     end
   end
 
-  logic               request_ready;
   logic [27:0]        request_unit;
   logic [4:0]         request_beats;
   logic               request_force;
   logic               request_partial;
   logic [2:0]         request_edge;
-  logic signed [15:0] absolute_word;
 
   always_comb begin
-    logic [8:0] to_boundary;
-    logic [4:0] in_picture;
+    logic signed [15:0] absolute_word;
+    logic signed [15:0] to_picture;
+    logic [8:0]         to_boundary;
     absolute_word = word_first[plane] + 16'(word);
+    to_picture = $signed({3'd0, last_word[plane]}) - absolute_word + 16'sd1;
     request_force = 1'b0;
     request_partial = 1'b0;
-    request_edge = 3'd0;
+    request_edge = edge_unit[plane];
     request_beats = 5'd1;
     if (absolute_word < 16'sd0) begin
       request_force = 1'b1;
+      request_edge = 3'd0;
       request_unit = row_address;
-    end else if (absolute_word > $signed({3'd0, last_word[plane]})) begin
+    end else if (to_picture <= 16'sd0) begin
       request_force = 1'b1;
-      request_edge = edge_unit[plane];
       request_unit = row_address + 28'(last_word[plane]);
     end else begin
+      // beats to the window's last word, the picture's last word and the 4 KB boundary
       request_unit = row_address + 28'(absolute_word);
-      // beats to the 4 KB boundary, to the picture's last word and to the window's last word
       to_boundary = 9'd256 - {1'b0, request_unit[7:0]};
-      in_picture = 5'(($signed({3'd0, last_word[plane]}) - absolute_word + 16'sd1 > 16'sd16) ? 16'sd16 :
-                      ($signed({3'd0, last_word[plane]}) - absolute_word + 16'sd1));
       request_beats = word_count[plane] - word;
-      if (in_picture < request_beats) begin
-        request_beats = in_picture;
+      if (to_picture < 16'(request_beats)) begin
+        request_beats = 5'(to_picture);
       end
       if (to_boundary < 9'(request_beats)) begin
         request_beats = 5'(to_boundary);
       end
-      request_partial = absolute_word + 16'(request_beats) - 16'sd1 == $signed({3'd0, last_word[plane]});
-      request_edge = edge_unit[plane];
+      request_partial = to_picture == 16'(request_beats);
     end
-    request_ready = state == ROWS && entry_free && (!base_req_valid || base_req_ready);
   end
+
+  logic accept;
+  logic issue;
+
+  assign accept = base_req_valid && base_req_ready;
+  assign issue = state == ROWS && prepared && entry_free && (!base_req_valid || base_req_ready);
 
   // entry table
   logic        entry_half [16];
@@ -262,12 +246,6 @@ module elr_base_fetch (
   logic        entry_force [16];
   logic        entry_partial [16];
   logic [2:0]  entry_edge [16];
-
-  logic        accept;
-  assign accept = base_req_valid && base_req_ready;
-
-  logic        issue;
-  assign issue = request_ready;
 
   // beats, registered at the boundary
   logic         beat_valid;
@@ -305,6 +283,7 @@ module elr_base_fetch (
   logic demand_present;
   logic demand_target;
   logic abort;
+  logic dropping_target;
 
   always_comb begin
     demand_present = state != IDLE && target_key == demand_key;
@@ -314,9 +293,10 @@ module elr_base_fetch (
       end
     end
     demand_target = pass_active ? !pass_half : !last_half;
-    abort = demand_valid && !demand_present && state != IDLE && prefetching && target == demand_target;
+    abort = demand_valid && !demand_present && state != IDLE && state != DONE && prefetching && target == demand_target;
     start_demand = state == IDLE && demand_valid && !demand_present && outstanding[demand_target] == 5'd0;
     start_prefetch = state == IDLE && !demand_valid && prefetch_wanted && outstanding[!last_half] == 5'd0;
+    dropping_target = drop_all || drop_bank[target_key[12]];
   end
 
   always_ff @(posedge clk) begin
@@ -330,6 +310,7 @@ module elr_base_fetch (
       prefetch_wanted <= 1'b0;
       last_half <= 1'b0;
       prefetching <= 1'b0;
+      prepared <= 1'b0;
     end else begin
       if (pass_start) begin
         last_half <= pass_half;
@@ -354,47 +335,76 @@ module elr_base_fetch (
             valid[start_demand ? demand_target : !last_half] <= 1'b0;
             step <= '0;
             bit_count <= '0;
-            product <= '0;
           end
         end
         SETUP: begin
-          // one multiplier bit a cycle
-          if (multiplier[bit_count]) begin
-            product <= product + ($signed(32'(multiplicand)) <<< bit_count);
-          end
-          bit_count <= bit_count + 4'd1;
-          if (bit_count == 4'd15) begin
-            bit_count <= '0;
-            product <= '0;
-            if (step < 3'd4) begin
-              accumulator[step[1:0]] <= product + (multiplier[15] ? ($signed(32'(multiplicand)) <<< 15) : 32'sd0) + offset_term;
-            end else begin
-              row_base[step[0]] <= 24'(product + (multiplier[15] ? ($signed(32'(multiplicand)) <<< 15) : 32'sd0));
+          bit_count <= bit_count + 5'd1;
+          if (bit_count == 5'd0) begin
+            product <= step_constant;
+            operand <= 36'(step_operand);
+            multiplier <= step_multiplier;
+          end else begin
+            if (multiplier[0]) begin
+              product <= product + operand;
             end
-            step <= step + 3'd1;
-            if (step == 3'd5) begin
+            operand <= operand <<< 1;
+            multiplier <= multiplier >> 1;
+          end
+          if (bit_count == 5'd17) begin
+            bit_count <= '0;
+            step <= step + 4'd1;
+            if (step < 4'd8) begin
+              accumulator_high[step[2:0]] <= 16'(product >>> 18);
+              if (!step[2]) begin
+                fraction[step[1:0]] <= 16'(product >>> 2);
+              end
+            end else begin
+              row_base[step[0]] <= 24'(product);
+            end
+            if (step == 4'd7) begin
+              state <= DERIVE;
+              bit_count <= '0;
+            end
+            if (step == 4'd9) begin
               state <= ROWS;
               plane <= 1'b0;
               row <= '0;
               word <= '0;
+              prepared <= 1'b0;
             end
           end
         end
+        DERIVE: begin
+          bit_count <= bit_count + 5'd1;
+          if (bit_count == 5'd1) begin
+            state <= SETUP;
+            bit_count <= '0;
+          end
+        end
         ROWS: begin
-          if (issue) begin
+          if (!prepared) begin
+            prepared <= 1'b1;
+            prepared_unit <= request_unit;
+            prepared_beats <= request_beats;
+            prepared_force <= request_force;
+            prepared_partial <= request_partial;
+            prepared_edge <= request_edge;
+            prepared_row_end <= word + request_beats >= word_count[plane];
+          end else if (issue) begin
+            prepared <= 1'b0;
             base_req_valid <= 1'b1;
-            base_req_addr <= {request_unit, 4'd0};
-            base_req_len <= 4'(request_beats - 5'd1);
+            base_req_addr <= {prepared_unit, 4'd0};
+            base_req_len <= 4'(prepared_beats - 5'd1);
             base_req_entry <= free_entry;
             entry_half[free_entry] <= target;
             entry_chroma[free_entry] <= plane;
             entry_row[free_entry] <= row[5:0];
             entry_word[free_entry] <= word[2:0];
-            entry_force[free_entry] <= request_force;
-            entry_partial[free_entry] <= request_partial;
-            entry_edge[free_entry] <= request_edge;
-            if (word + request_beats < word_count[plane]) begin
-              word <= word + request_beats;
+            entry_force[free_entry] <= prepared_force;
+            entry_partial[free_entry] <= prepared_partial;
+            entry_edge[free_entry] <= prepared_edge;
+            if (!prepared_row_end) begin
+              word <= word + prepared_beats;
             end else begin
               word <= '0;
               row <= row + 7'd1;
@@ -411,14 +421,14 @@ module elr_base_fetch (
         default: begin
           if (outstanding[target] == 5'd0) begin
             state <= IDLE;
-            valid[target] <= !(drop_all || drop_bank[target_key[12]]);
+            valid[target] <= !dropping_target;
             key[target] <= target_key;
             prefetching <= 1'b0;
           end
         end
       endcase
 
-      if (state != IDLE && state != DONE && abort) begin
+      if (abort) begin
         state <= IDLE;
         prefetching <= 1'b0;
       end
@@ -444,11 +454,9 @@ module elr_base_fetch (
           valid[half] <= 1'b0;
         end
       end
-      if (drop_all || drop_bank[target_key[12]]) begin
-        if (state != IDLE) begin
-          state <= IDLE;
-          prefetching <= 1'b0;
-        end
+      if (dropping_target && state != IDLE) begin
+        state <= IDLE;
+        prefetching <= 1'b0;
       end
       if (drop_all || drop_bank[prefetch_key[12]]) begin
         prefetch_wanted <= 1'b0;
@@ -456,18 +464,48 @@ module elr_base_fetch (
     end
   end
 
+  // window bounds: luma needs taps -3 to +4 and CbCr taps -1 to +2 around each position;
+  // luma words hold 8 samples, CbCr words 4 pairs
+  always_ff @(posedge clk) begin
+    if (state == DERIVE && bit_count == 5'd0) begin
+      for (int axis = 0; axis < 4; axis++) begin
+        need_first[axis] <= $signed(accumulator_high[axis]) - ((axis < 2) ? 16'sd3 : 16'sd1);
+        need_last[axis] <= $signed(accumulator_high[axis+4]) + ((axis < 2) ? 16'sd4 : 16'sd2);
+      end
+    end
+    if (state == DERIVE && bit_count == 5'd1) begin
+      word_first[0] <= need_first[0] >>> 3;
+      word_first[1] <= need_first[2] >>> 2;
+      word_count[0] <= 5'((need_last[0] >>> 3) - (need_first[0] >>> 3) + 16'sd1);
+      word_count[1] <= 5'((need_last[2] >>> 2) - (need_first[2] >>> 2) + 16'sd1);
+      row_first[0] <= need_first[1];
+      row_first[1] <= need_first[3];
+      row_count[0] <= 7'(need_last[1] - need_first[1] + 16'sd1);
+      row_count[1] <= 7'(need_last[3] - need_first[3] + 16'sd1);
+      for (int index = 0; index < 2; index++) begin
+        if (need_first[2*index+1] < 16'sd0) begin
+          clamped_first[index] <= '0;
+        end else if (need_first[2*index+1] > $signed({3'd0, plane_height[index]}) - 16'sd1) begin
+          clamped_first[index] <= 16'(plane_height[index] - 13'd1);
+        end else begin
+          clamped_first[index] <= need_first[2*index+1];
+        end
+      end
+    end
+  end
+
   // running row address: it steps by the pitch while the unclamped row stays inside the plane
   always_ff @(posedge clk) begin
-    if (state == SETUP && step == 3'd5 && bit_count == 4'd15) begin
+    if (state == SETUP && step == 4'd9 && bit_count == 5'd17) begin
       row_unclamped <= row_first[0];
       row_address <= bl_luma[target_key[12]*28 +: 28] + 28'(row_base[0]);
-    end else if (state == ROWS && issue && word + request_beats >= word_count[plane]) begin
+    end else if (issue && prepared_row_end) begin
       if (row + 7'd1 == row_count[plane]) begin
         row_unclamped <= row_first[1];
         row_address <= bl_chroma[target_key[12]*28 +: 28] + 28'(row_base[1]);
       end else begin
         row_unclamped <= row_unclamped + 16'sd1;
-        if (row_unclamped + 16'sd1 >= 16'sd1 && row_unclamped + 16'sd1 <= $signed({3'd0, plane_height[plane]}) - 16'sd1) begin
+        if (row_unclamped >= 16'sd0 && row_unclamped < $signed({3'd0, plane_height[plane]}) - 16'sd1) begin
           row_address <= row_address + 28'(bl_pitch);
         end
       end
@@ -512,10 +550,10 @@ module elr_base_fetch (
 
   always_ff @(posedge clk) begin
     if (state == ROWS && row == '0 && word == '0 && !plane) begin
-      luma_x_constant[target] <= {3'(first_need[0]), accumulator[0][15:0]};
-      luma_y_constant[target] <= accumulator[1][15:0];
-      chroma_x_constant[target] <= {2'(first_need[2]), accumulator[2][15:0]};
-      chroma_y_constant[target] <= accumulator[3][15:0];
+      luma_x_constant[target] <= {3'(need_first[0]), fraction[0]};
+      luma_y_constant[target] <= fraction[1];
+      chroma_x_constant[target] <= {2'(need_first[2]), fraction[2]};
+      chroma_y_constant[target] <= fraction[3];
     end
   end
 

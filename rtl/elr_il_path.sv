@@ -401,7 +401,7 @@ module elr_il_path #(
   logic [127:0] chroma_data;
   logic         load_valid;
   logic [3:0]   load_target;
-  logic [7:0]   load_units;
+  logic [6:0]   load_units;
   logic [159:0] load_data;
   logic         load_current;
 
@@ -409,17 +409,18 @@ module elr_il_path #(
   assign load_valid = flight_valid[1];
   assign load_target = flight_fill[1] ? {1'b0, flight_slot[1]} : 4'd8;
 
-  // luma groups cover four units of four samples; a CbCr word lands on one unit after the first
+  // luma groups cover four units of four samples (the window keeps three of the
+  // second); a CbCr word lands on one unit after the first
   always_comb begin
     logic [127:0] low;
     logic [127:0] high;
     if (pass_chroma) begin
-      load_units = 8'(1) << (flight_group[1] + 3'd1);
+      load_units = 7'(1) << (flight_group[1] + 3'd1);
       for (int sample = 0; sample < 16; sample++) begin
         load_data[sample*10 +: 10] = chroma_data[(sample % 4) * 32 + (pass_cr ? 16 : 0) +: 10];
       end
     end else begin
-      load_units = flight_group[1][0] ? 8'hF0 : 8'h0F;
+      load_units = flight_group[1][0] ? 7'h70 : 7'h0F;
       low = pass_word[0] ? odd_data : even_data;
       high = pass_word[0] ? even_data : odd_data;
       for (int sample = 0; sample < 8; sample++) begin
@@ -460,7 +461,6 @@ module elr_il_path #(
 
   // position generator
   logic                 issue;
-  logic                 shift_pending;
   logic [LANES*5-1:0]   next_sel;
   logic [LANES*4-1:0]   next_phase_x;
   logic [3:0]           next_phase_y;
@@ -497,7 +497,6 @@ module elr_il_path #(
     .active         (pos_active),
     .issue          (issue),
     .window_shift   (window_shift),
-    .shift_pending  (shift_pending),
     .next_sel       (next_sel),
     .next_phase_x   (next_phase_x),
     .next_phase_y   (next_phase_y),
@@ -520,7 +519,6 @@ module elr_il_path #(
     .load_units    (load_units),
     .load_data     (load_data),
     .shift         (window_shift),
-    .shift_pending (shift_pending),
     .next_sel      (next_sel),
     .item_samples  (item_samples)
   );
@@ -582,9 +580,20 @@ module elr_il_path #(
     end
   end
 
+  // the head of the queue is the output register; a beat into an empty queue goes straight there
+  logic take;
+  logic [ENTRY-1:0] pushed;
+  logic [ENTRY-1:0] head;
+
+  assign take = !il_out_valid || pop;
+  assign pushed = {stage_last[3], stage_count[3], masked_sample};
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= {stage_last[3], stage_count[3], masked_sample};
+    if (push && !(take && queued == '0)) begin
+      queue[write_pointer] <= pushed;
+    end
+    if (take) begin
+      head <= (queued != '0) ? queue[read_pointer] : pushed;
     end
   end
 
@@ -596,19 +605,21 @@ module elr_il_path #(
       outstanding <= '0;
       il_out_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (push && !(take && queued == '0)) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (take && queued != '0) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      queued <= queued + (DEPTH_BITS+1)'(push) - (DEPTH_BITS+1)'(pop);
-      il_out_valid <= (queued + (DEPTH_BITS+1)'(push) - (DEPTH_BITS+1)'(pop)) != '0;
+      queued <= queued + (DEPTH_BITS+1)'(push && !(take && queued == '0)) - (DEPTH_BITS+1)'(take && queued != '0);
+      if (take) begin
+        il_out_valid <= queued != '0 || push;
+      end
       outstanding <= outstanding + (DEPTH_BITS+1)'(issue) - (DEPTH_BITS+1)'(pop);
     end
   end
 
-  assign {il_out_last, il_out_count, il_out_sample} = queue[read_pointer];
+  assign {il_out_last, il_out_count, il_out_sample} = head;
 
   // base windows
   elr_base_fetch u_fetch (

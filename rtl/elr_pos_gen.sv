@@ -17,7 +17,6 @@ module elr_pos_gen #(
   output logic               active,
   output logic               issue,
   output logic               window_shift,
-  output logic               shift_pending,
   output logic [LANES*5-1:0] next_sel,
   output logic [LANES*4-1:0] next_phase_x,
   output logic [3:0]         next_phase_y,
@@ -28,10 +27,8 @@ module elr_pos_gen #(
   // position of the next item: window column in 20:16, sixteenths in 15:12
   logic [20:0]        position [LANES];
   logic [15:0]        fraction_y;
-  logic               carry_pending;
   logic [4:0]         columns_left;
   logic [6:0]         rows_left;
-  logic               row_start;
 
   // pass constants
   logic [LANES*21-1:0] row_start_x;
@@ -44,6 +41,7 @@ module elr_pos_gen #(
   logic               columns_ready;
   logic               rows_ready;
   logic [16:0]        next_y;
+  logic               carry;
 
   assign row_end = columns_left <= 5'(LANES);
   assign count = row_end ? columns_left[1:0] : 2'(LANES);
@@ -60,30 +58,22 @@ module elr_pos_gen #(
     reach = last_column + (pass_chroma ? 5'd5 : 5'd7);
   end
 
-  assign columns_ready = reach <= loaded_limit;
-  assign rows_ready = !(row_start && carry_pending) || staging_ready;
-  assign issue = active && space && columns_ready && rows_ready;
-  assign shift_pending = row_start && carry_pending;
-  assign window_shift = issue && shift_pending;
+  // the carry out of the row step moves the window down one base row as the
+  // row's last item issues, which needs the staging row in place
   assign next_y = {1'b0, fraction_y} + {1'b0, step_y};
+  assign carry = next_y[16] && !next_last;
+  assign columns_ready = reach <= loaded_limit;
+  assign rows_ready = !(row_end && carry) || staging_ready;
+  assign issue = active && space && columns_ready && rows_ready;
+  assign window_shift = issue && row_end && carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      carry_pending <= 1'b0;
-      row_start <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-      carry_pending <= 1'b0;
-      row_start <= 1'b1;
-    end else if (issue) begin
-      row_start <= row_end;
-      if (row_end) begin
-        carry_pending <= next_y[16];
-        active <= rows_left != 7'd1;
-      end else if (row_start) begin
-        carry_pending <= 1'b0;
-      end
+    end else if (issue && next_last) begin
+      active <= 1'b0;
     end
   end
 

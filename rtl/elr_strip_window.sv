@@ -6,21 +6,23 @@ module elr_strip_window #(
   input  logic                      active,
   input  logic                      load_valid,
   input  logic [3:0]                load_slot,
-  input  logic [7:0]                load_units,
+  input  logic [6:0]                load_units,
   input  logic [16*10-1:0]          load_data,
   input  logic                      shift,
-  input  logic                      shift_pending,
   input  logic [LANES*5-1:0]        next_sel,
   output logic [LANES*8*8*10-1:0]   item_samples
 );
 
   localparam int SPAN = 8 + LANES - 1;
 
-  // slots 0 to 7 feed the filters, slot 8 stages the next base row
-  logic [9:0] row [9][32];
+  // slots 0 to 7 feed the filters, slot 8 stages the next base row; no item
+  // reads past column 27, so the last unit of each row is not kept
+  localparam int COLUMNS = 28;
+
+  logic [9:0] row [9][COLUMNS];
 
   for (genvar slot = 0; slot < 9; slot++) begin : g_slot
-    for (genvar unit = 0; unit < 8; unit++) begin : g_unit
+    for (genvar unit = 0; unit < COLUMNS / 4; unit++) begin : g_unit
       logic write;
       logic unit_clk;
 
@@ -48,10 +50,10 @@ module elr_strip_window #(
   end
 
   // the last slot of a fill is taken from the load in the cycle it arrives
-  logic [9:0] last_row [32];
+  logic [9:0] last_row [COLUMNS];
 
   always_comb begin
-    for (int index = 0; index < 32; index++) begin
+    for (int index = 0; index < COLUMNS; index++) begin
       if (load_valid && load_slot == 4'd7 && load_units[index/4]) begin
         last_row[index] = load_data[(index%16)*10 +: 10];
       end else begin
@@ -82,27 +84,22 @@ module elr_strip_window #(
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_select
-    logic [9:0] source [32];
-    logic [9:0] shared [SPAN];
+    logic [COLUMNS*10-1:0] source;
+    logic [SPAN*10-1:0]    shared;
 
     always_comb begin
-      for (int index = 0; index < 32; index++) begin
-        if (slot == 7) begin
-          source[index] = shift_pending ? row[8][index] : last_row[index];
-        end else begin
-          source[index] = shift_pending ? row[slot+1][index] : row[slot][index];
-        end
-      end
-      for (int tap = 0; tap < SPAN; tap++) begin
-        shared[tap] = (int'(first) + tap < 32) ? source[(int'(first) + tap) % 32] : 10'd0;
+      for (int index = 0; index < COLUMNS; index++) begin
+        source[index*10 +: 10] = (slot == 7) ? last_row[index] : row[slot][index];
       end
     end
 
+    assign shared = (SPAN*10)'(source >> (10 * first));
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [79:0] aligned;
+      assign aligned = 80'(shared >> (10 * offset[lane]));
       always_ff @(posedge item_clk) begin
-        for (int tap = 0; tap < 8; tap++) begin
-          item_samples[((lane*8+slot)*8+tap)*10 +: 10] <= shared[(tap + int'(offset[lane])) % SPAN];
-        end
+        item_samples[(lane*8+slot)*80 +: 80] <= aligned;
       end
     end
   end

@@ -1,6 +1,6 @@
 module elr_il_path_tb;
 
-  localparam int LANES = 2;
+  parameter int LANES = 2;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -261,6 +261,14 @@ module elr_il_path_tb;
   int ready_rate = 100;
   bit broken;
 
+  // control outputs are known from the first edge after reset
+  always @(posedge clk) begin
+    if (!rst && $isunknown({il_cmd_ready, il_out_valid, base_req_valid, il_busy})) begin
+      failed++;
+      $display("unknown control output");
+    end
+  end
+
   always @(posedge clk) begin
     il_out_ready <= ($urandom_range(0, 99) < ready_rate);
     if (il_out_valid && il_out_ready) begin
@@ -272,6 +280,10 @@ module elr_il_path_tb;
       end else begin
         want = expected.pop_front();
         if (broken && checked == 20) want.sample[0] ^= 1;
+        if ($isunknown({il_out_sample, il_out_count, il_out_last})) begin
+          failed++;
+          $display("unknown bits in beat %0d", checked);
+        end
         bad = int'(il_out_count) != want.count || il_out_last != want.last;
         for (int lane = 0; lane < want.count; lane++) begin
           bad |= int'(il_out_sample[lane*10 +: 10]) != want.sample[lane];
@@ -289,6 +301,10 @@ module elr_il_path_tb;
   end
 
   // edges from a command's handshake to the one after which its first beat is valid
+  int rate_samples = 0;
+  int rate_first = 0;
+  int rate_last = 0;
+  bit rate_on = 1'b0;
   int edge_count = 0;
   int handshake_edge = 0;
   int latency = 0;
@@ -296,6 +312,9 @@ module elr_il_path_tb;
   always @(posedge clk) begin
     edge_count++;
     if (il_cmd_valid && il_cmd_ready) handshake_edge = edge_count;
+    if ($test$plusargs("debug") && rate_on)
+      $display("%0d: issue %0d shift %0d pend %0d stg %0d lim %0d space %0d act %0d fill %0d sta %0d", edge_count, dut.issue, dut.window_shift,
+               dut.shift_pending, dut.staging_ready, dut.loaded_limit, dut.space, dut.pos_active, dut.fill_active, dut.staging_active);
     if (measuring && il_out_valid) begin
       latency = edge_count - 1 - handshake_edge;
       measuring = 1'b0;
@@ -458,6 +477,29 @@ module elr_il_path_tb;
     end
   endtask
 
+  // sustained rate of resident passes: output samples per 1,000 cycles from the first beat to the last
+
+  always @(posedge clk) begin
+    if (rate_on && il_out_valid && il_out_ready) begin
+      if (rate_samples == 0) rate_first = edge_count;
+      rate_samples += int'(il_out_count);
+      rate_last = edge_count;
+    end
+  end
+
+  task automatic rate_passes(int comp, int w, int h, int count);
+    send_pass(comp, 0, 0, w, h, 0, 1'b0);
+    drain();
+    rate_samples = 0;
+    rate_on = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      send_pass(comp, (index % (((comp == 0) ? 64 : 32) / w)) * w, 0, w, h, 0, 1'b0);
+    end
+    drain();
+    rate_on = 1'b0;
+    $display("FIGURE il_path_samples_per_kcycle %0d (component %0d, %0d by %0d passes)", rate_samples * 1000 / (rate_last - rate_first + 1), comp, w, h);
+  endtask
+
   initial begin
     string test;
     broken = $test$plusargs("break");
@@ -472,6 +514,17 @@ module elr_il_path_tb;
       latency_passes();
       $display("FIGURE il_path_start_cycles %0d", latency_worst);
       if (latency_worst > 14) failed++;
+    end else if (test == "rate") begin
+      configure(256, 128, 128, 64, 1'b0);
+      rate_passes(0, 16, 32, 8);
+      rate_passes(0, 16, 16, 8);
+      rate_passes(0, 8, 8, 16);
+      rate_passes(1, 16, 16, 8);
+      rate_passes(1, 4, 4, 16);
+      drain();
+      configure(192, 128, 128, 85, 1'b1);
+      rate_passes(0, 16, 32, 8);
+      rate_passes(1, 16, 16, 8);
     end else if (test == "odd") begin
       configure(200, 136, 132, 90, 1'b1);
       random_blocks(30);

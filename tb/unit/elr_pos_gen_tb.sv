@@ -18,7 +18,6 @@ module elr_pos_gen_tb;
   logic active;
   logic issue;
   logic window_shift;
-  logic shift_pending;
   logic [LANES*5-1:0] next_sel;
   logic [LANES*4-1:0] next_phase_x;
   logic [3:0] next_phase_y;
@@ -46,10 +45,10 @@ module elr_pos_gen_tb;
 
   task automatic plan_pass(int x0, int sfx, int y0, int sfy, int w, int h);
     longint y;
-    longint previous;
+    longint following;
     for (int r = 0; r < h; r++) begin
       y = longint'(y0) + longint'(r) * sfy;
-      previous = longint'(y0) + longint'(r - 1) * sfy;
+      following = longint'(y0) + longint'(r + 1) * sfy;
       for (int c = 0; c < w; c += LANES) begin
         item_t item;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -62,7 +61,7 @@ module elr_pos_gen_tb;
         item.count = (w - c < LANES) ? w - c : LANES;
         item.last = (r == h - 1) && (c + LANES >= w);
         item.row_start = (c == 0);
-        item.shift = (c == 0) && (r > 0) && ((y >> 16) != (previous >> 16));
+        item.shift = (c + LANES >= w) && (r < h - 1) && ((y >> 16) != (following >> 16));
         expected.push_back(item);
       end
     end
