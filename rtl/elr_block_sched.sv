@@ -94,8 +94,6 @@ module elr_block_sched (
   logic [3:0] current_slot [2];
   logic [11:0] current_x;
   logic [11:0] current_y;
-  logic [6:0] luma_width;
-  logic [6:0] luma_height;
 
   assign current = active ? block : head_data[111:0];
   assign current_chroma = active ? block_chroma : head_data[165];
@@ -106,8 +104,6 @@ module elr_block_sched (
   assign current_slot[1] = active ? block_slot[1] : head_slot[1];
   assign current_x = current[11:0];
   assign current_y = current[23:12];
-  assign luma_width = {1'b0, current[27:24], 2'b00} + 7'd4;
-  assign luma_height = {1'b0, current[31:28], 2'b00} + 7'd4;
 
   // lead position: component (luma, then chroma), strip and row half of the next sub-block
   logic lead_comp;
@@ -122,15 +118,19 @@ module elr_block_sched (
   assign position_strip = active ? lead_strip : 2'd0;
   assign position_row = active & lead_row;
 
-  // sub-block geometry
+  // sub-block geometry, from the size fields: strips of 16 with a last one of 2 to 16 columns, and a
+  // bi-predicted strip wider than 8 cut in two passes when it is taller than half the park allows
   logic [11:0] comp_x;
   logic [11:0] comp_y;
-  logic [6:0] comp_width;
+  logic [1:0] last_strip;
+  logic [4:0] last_width;
   logic [6:0] comp_height;
-  logic [6:0] width_left;
-  logic [6:0] height_left;
+  logic [6:0] second_height;
+  logic [6:0] half_rows;
+  logic wide_last;
+  logic final_strip;
+  logic split;
   logic [4:0] sub_width;
-  logic [6:0] sub_rows;
   logic [6:0] sub_height;
   logic [11:0] sub_x;
   logic [11:0] sub_y;
@@ -143,29 +143,35 @@ module elr_block_sched (
     if (~position_comp) begin
       comp_x = current_x;
       comp_y = current_y;
-      comp_width = luma_width;
-      comp_height = luma_height;
+      last_strip = current[27:26];
+      last_width = {3'(current[25:24]) + 3'd1, 2'b00};
+      wide_last = current[25];
+      comp_height = {5'(current[31:28]) + 5'd1, 2'b00};
+      second_height = {1'b0, 4'(current[30:28]) + 4'd1, 2'b00};
+      half_rows = 7'd32;
     end else begin
       comp_x = {1'b0, current_x[11:1]};
       comp_y = {1'b0, current_y[11:1]};
-      comp_width = {1'b0, luma_width[6:1]};
-      comp_height = {1'b0, luma_height[6:1]};
+      last_strip = {1'b0, current[27]};
+      last_width = {4'(current[26:24]) + 4'd1, 1'b0};
+      wide_last = current[26];
+      comp_height = {1'b0, 5'(current[31:28]) + 5'd1, 1'b0};
+      second_height = {2'b00, 4'(current[30:28]) + 4'd1, 1'b0};
+      half_rows = 7'd16;
     end
 
-    width_left = comp_width - {1'b0, position_strip, 4'd0};
-    sub_width = (width_left > 7'd16) ? 5'd16 : width_left[4:0];
-    // a bi-predicted pass must fit half the park, 512 samples; a chroma position holds Cb and Cr
-    if (current_bi) begin
-      sub_rows = ((sub_width > 5'd8) ? 7'd32 : 7'd64) >> position_comp;
+    final_strip = position_strip == last_strip;
+    sub_width = final_strip ? last_width : 5'd16;
+    split = current_bi & (~final_strip | wide_last) & current[31];
+    if (~split) begin
+      sub_height = comp_height;
     end else begin
-      sub_rows = 7'd64;
+      sub_height = position_row ? second_height : half_rows;
     end
-    height_left = comp_height - (position_row ? sub_rows : 7'd0);
-    sub_height = (height_left > sub_rows) ? sub_rows : height_left;
     sub_x = comp_x + {6'd0, position_strip, 4'd0};
-    sub_y = comp_y + (position_row ? {5'd0, sub_rows} : 12'd0);
-    more_rows = height_left > sub_rows;
-    more_strips = width_left > 7'd16;
+    sub_y = comp_y + (position_row ? {5'd0, half_rows} : 12'd0);
+    more_rows = split & ~position_row;
+    more_strips = ~final_strip;
     last_comp = position_comp | ~current_chroma;
     last_sub = ~more_rows & ~more_strips & last_comp;
   end

@@ -116,16 +116,21 @@ module elr_combiner #(
   end
 
   logic pass_clk;
+  logic pass_enter;
+  logic [78:0] next_pass;
+
+  assign pass_enter = pass_load & ((queue_count != 3'd0) | pass_push);
+  assign next_pass = (queue_count != 3'd0) ? queue[queue_head] : pass_data;
 
   elr_clock_gate u_pass_gate (
     .clk         (clk),
-    .enable      (pass_load & ((queue_count != 3'd0) | pass_push)),
+    .enable      (pass_enter),
     .test_enable (scan_en),
     .gated_clk   (pass_clk)
   );
 
   always_ff @(posedge pass_clk) begin
-    pass <= (queue_count != 3'd0) ? queue[queue_head] : pass_data;
+    pass <= next_pass;
   end
 
   // pass fields; a chroma pass carries the weighting of Cb and of Cr
@@ -248,17 +253,20 @@ module elr_combiner #(
 
   // pass position; a chroma row gives Cb(x), Cb(x + 1), Cr(x), Cr(x + 1) for each pair of columns
   logic [5:0] column;
+  logic [5:0] column_next;
   logic [5:0] row_samples;
   logic started;
   logic [15:0] held_q;
   logic [1:0] beat_comp;
+  logic [28:0] beat_weighting;
+  logic [28:0] next_weighting;
   logic signed [8:0] weight_new;
   logic signed [8:0] weight_park;
   logic signed [10:0] round_offset;
 
   assign row_samples = pass_chroma ? {pass_width, 1'b0} : {1'b0, pass_width};
+  assign column_next = (column + 6'(SLICES) == row_samples) ? 6'd0 : column + 6'(SLICES);
   assign beat_comp = pass_chroma ? (column[1] ? 2'd2 : 2'd1) : 2'd0;
-  assign {weight_new, weight_park, round_offset} = (beat_comp == 2'd2) ? cr_weighting : first_weighting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -266,11 +274,22 @@ module elr_combiner #(
       started <= 1'b0;
       odd <= 1'b0;
     end else if (take) begin
-      column <= (column + 6'(SLICES) == row_samples) ? 6'd0 : column + 6'(SLICES);
+      column <= column_next;
       started <= ~front_last;
       odd <= (SLICES == 1) & ~odd;
     end
   end
+
+  // the weighting of the next beat is chosen a cycle ahead, which keeps the choice out of the products
+  assign next_weighting = pass_enter ? next_pass[45:17] : ((pass_chroma & column_next[1]) ? cr_weighting : first_weighting);
+
+  always_ff @(posedge clk) begin
+    if (pass_enter | take) begin
+      beat_weighting <= next_weighting;
+    end
+  end
+
+  assign {weight_new, weight_park, round_offset} = beat_weighting;
 
   // a single lane parks and reads two samples a word
   always_ff @(posedge clk) begin
@@ -285,22 +304,24 @@ module elr_combiner #(
   assign park_write_data = (SLICES == 2) ? {front_q[SLICES-1], front_q[0]} : {front_q[0], held_q};
   assign park_write_last = front_last;
 
-  // stage m: products
+  // stage m: products, each weight split into its signed top four bits and its low five
   logic m_valid;
   logic m_clk;
-  logic signed [24:0] m_new [SLICES];
-  logic signed [24:0] m_park [SLICES];
+  logic signed [19:0] m_new_high [SLICES];
+  logic signed [20:0] m_new_low [SLICES];
+  logic signed [19:0] m_park_high [SLICES];
+  logic signed [20:0] m_park_low [SLICES];
   logic signed [15:0] m_resid [SLICES];
-  logic signed [23:0] m_round;
+  logic signed [21:0] m_round;
+  logic signed [9:0] m_weight_sum;
   logic [3:0] m_shift;
   logic [9:0] m_side;
   logic [9:0] side;
   logic signed [9:0] weight_sum;
-  logic signed [21:0] round_scaled;
 
   assign side = {pass_tag, pass_inter_layer, column == 6'd0, pass_last & front_last, pass_first & ~started, beat_comp};
-  assign weight_sum = (pass_kind == COMBINE) ? 10'(weight_new) + 10'(weight_park) : 10'(weight_new);
-  assign round_scaled = 22'(round_offset) <<< (pass_shift - 4'd1);
+  // q = p - 8192, so the sum takes 8192 times each weight back
+  assign weight_sum = 10'(weight_new) + 10'(weight_park);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -319,7 +340,20 @@ module elr_combiner #(
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : stage_m
     logic signed [15:0] parked;
+    logic signed [15:0] park_operand;
     logic signed [15:0] residual;
+    logic [17:0] slice_weights;
+    logic signed [8:0] slice_new;
+    logic signed [8:0] slice_park;
+
+    // each slice keeps its own copy of the weights, which halves their fan-out into the products
+    always_ff @(posedge clk) begin
+      if (pass_enter | take) begin
+        slice_weights <= next_weighting[28:11];
+      end
+    end
+
+    assign {slice_new, slice_park} = slice_weights;
 
     if (SLICES == 2) begin : pair
       assign parked = park_read_data[16*slice +: 16];
@@ -329,15 +363,21 @@ module elr_combiner #(
       assign residual = odd ? resid_data[31:16] : resid_data[15:0];
     end
 
+    // a pass without a parked sample multiplies zero, so nothing unknown enters the sum
+    assign park_operand = (pass_kind == COMBINE) ? parked : 16'sd0;
+
     always_ff @(posedge m_clk) begin
-      m_new[slice] <= $signed(front_q[slice]) * weight_new;
-      m_park[slice] <= (pass_kind == COMBINE) ? parked * weight_park : 25'sd0;
+      m_new_high[slice] <= $signed(front_q[slice]) * $signed(slice_new[8:5]);
+      m_new_low[slice] <= $signed(front_q[slice]) * $signed({1'b0, slice_new[4:0]});
+      m_park_high[slice] <= park_operand * $signed(slice_park[8:5]);
+      m_park_low[slice] <= park_operand * $signed({1'b0, slice_park[4:0]});
       m_resid[slice] <= pass_resid ? residual : 16'sd0;
     end
   end
 
   always_ff @(posedge m_clk) begin
-    m_round <= 24'(round_scaled) + (24'(weight_sum) <<< 13);
+    m_round <= 22'(round_offset) <<< (pass_shift - 4'd1);
+    m_weight_sum <= weight_sum;
     m_shift <= pass_shift;
     m_side <= side;
   end
@@ -367,7 +407,7 @@ module elr_combiner #(
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : stage_s
     always_ff @(posedge s_clk) begin
-      s_sum[slice] <= 26'(m_new[slice]) + 26'(m_park[slice]) + 26'(m_round);
+      s_sum[slice] <= (26'(m_new_high[slice]) <<< 5) + 26'(m_new_low[slice]) + (26'(m_park_high[slice]) <<< 5) + 26'(m_park_low[slice]) + 26'(m_round) + (26'(m_weight_sum) <<< 13);
       s_resid[slice] <= m_resid[slice];
     end
   end
