@@ -17,6 +17,7 @@ module elr_block_sched_tb #(
   int stall = 30;
   int gaps = 20;
   int bad = 0;
+  bit extremes = 1'b0;
 
   // descriptor and residual inputs
   logic         desc_valid;
@@ -531,6 +532,9 @@ module elr_block_sched_tb #(
                 if ($urandom % 4 == 0) begin
                   residual = residual % 40;
                 end
+                if (extremes && $urandom % 3 == 0) begin
+                  residual = ($urandom % 2 == 0) ? -32768 : 32767;
+                end
                 residuals.push_back(32'(residual));
               end
               samples[lane] = clip(longint'(clip(pred)) + residual);
@@ -574,6 +578,9 @@ module elr_block_sched_tb #(
     return d;
   endfunction
 
+  logic [8:0] weight_ends [6] = '{9'h100, 9'h0ff, 9'h1ff, 9'h000, 9'h001, 9'h080};
+  logic [7:0] offset_ends [4] = '{8'h80, 8'h7f, 8'h00, 8'hff};
+
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
     end
@@ -586,6 +593,7 @@ module elr_block_sched_tb #(
     if ($value$plusargs("bad=%d", bad)) begin
     end
     verbose = $test$plusargs("verbose");
+    extremes = $test$plusargs("extremes");
     void'($urandom(seed));
 
     cfg_ratio_error = 1'b0;
@@ -595,11 +603,16 @@ module elr_block_sched_tb #(
     for (int i = 0; i < 192; i++) begin
       cfg_weight[9*i +: 9] = 9'($urandom);
       cfg_offset[8*i +: 8] = 8'($urandom);
+      // with +extremes every weight and offset sits at an end of its range or next to zero
+      if (extremes) begin
+        cfg_weight[9*i +: 9] = weight_ends[$urandom % 6];
+        cfg_offset[8*i +: 8] = offset_ends[$urandom % 4];
+      end
     end
     cfg_wp_uni = 2'b10;
     cfg_wp_bi = 2'b10;
-    cfg_denom_luma = 6'($urandom);
-    cfg_denom_chroma = 6'($urandom);
+    cfg_denom_luma = extremes ? 6'o70 : 6'($urandom);
+    cfg_denom_chroma = extremes ? 6'o07 : 6'($urandom);
 
     for (int i = 0; i < blocks; i++) begin
       logic [111:0] d;
