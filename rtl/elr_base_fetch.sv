@@ -110,7 +110,7 @@ module elr_base_fetch (
   logic [15:0]        multiplier;
   logic [15:0]        accumulator_high [8];
   logic [15:0]        fraction [4];
-  logic [23:0]        row_base [2];
+  logic [27:0]        row_base [2];
 
   logic signed [17:0] step_operand;
   logic [15:0]        step_multiplier;
@@ -139,9 +139,10 @@ module elr_base_fetch (
       step_multiplier = scale;
       step_constant = 36'sd8194 + ((36'(bl_offset) * 36'sd4 - $signed({33'd0, phase})) <<< 16);
     end else begin
+      // row offsets start from the plane's address, so the product is the first row's address
       step_operand = 18'(clamped_first[step[0]]);
       step_multiplier = {4'd0, bl_pitch};
-      step_constant = '0;
+      step_constant = 36'(step[0] ? bl_chroma[target_key[12]*28 +: 28] : bl_luma[target_key[12]*28 +: 28]);
     end
   end
 
@@ -183,6 +184,25 @@ module elr_base_fetch (
   logic [2:0]         prepared_edge;
   logic               prepared_row_end;
 
+  // geometry of the plane being fetched
+  logic signed [15:0] plane_word_first;
+  logic [4:0]         plane_word_count;
+  logic [6:0]         plane_row_count;
+  logic [12:0]        plane_last_word;
+  logic [2:0]         plane_edge;
+  logic [12:0]        plane_rows;
+
+  always_ff @(posedge clk) begin
+    if ((state == SETUP && step == 4'd9 && bit_count == 5'd17) || (issue && prepared_row_end && row + 7'd1 == plane_row_count)) begin
+      plane_word_first <= word_first[!(state == SETUP)];
+      plane_word_count <= word_count[!(state == SETUP)];
+      plane_row_count <= row_count[!(state == SETUP)];
+      plane_last_word <= last_word[!(state == SETUP)];
+      plane_edge <= edge_unit[!(state == SETUP)];
+      plane_rows <= plane_height[!(state == SETUP)];
+    end
+  end
+
   always_comb begin
     entry_free = 1'b0;
     free_entry = '0;
@@ -196,6 +216,7 @@ module elr_base_fetch (
 
   logic [27:0]        request_unit;
   logic [4:0]         request_beats;
+  logic               request_row_end;
   logic               request_force;
   logic               request_partial;
   logic [2:0]         request_edge;
@@ -204,24 +225,27 @@ module elr_base_fetch (
     logic signed [15:0] absolute_word;
     logic signed [15:0] to_picture;
     logic [8:0]         to_boundary;
-    absolute_word = word_first[plane] + 16'(word);
-    to_picture = $signed({3'd0, last_word[plane]}) - absolute_word + 16'sd1;
+    logic [4:0]         remaining;
+    absolute_word = plane_word_first + 16'(word);
+    to_picture = $signed({3'd0, plane_last_word}) - absolute_word + 16'sd1;
+    remaining = plane_word_count - word;
     request_force = 1'b0;
     request_partial = 1'b0;
-    request_edge = edge_unit[plane];
+    request_edge = plane_edge;
     request_beats = 5'd1;
+    request_row_end = remaining <= 5'd1;
     if (absolute_word < 16'sd0) begin
       request_force = 1'b1;
       request_edge = 3'd0;
       request_unit = row_address;
     end else if (to_picture <= 16'sd0) begin
       request_force = 1'b1;
-      request_unit = row_address + 28'(last_word[plane]);
+      request_unit = row_address + 28'(plane_last_word);
     end else begin
       // beats to the window's last word, the picture's last word and the 4 KB boundary
       request_unit = row_address + 28'(absolute_word);
       to_boundary = 9'd256 - {1'b0, request_unit[7:0]};
-      request_beats = word_count[plane] - word;
+      request_beats = plane_word_count - word;
       if (to_picture < 16'(request_beats)) begin
         request_beats = 5'(to_picture);
       end
@@ -229,6 +253,7 @@ module elr_base_fetch (
         request_beats = 5'(to_boundary);
       end
       request_partial = to_picture == 16'(request_beats);
+      request_row_end = 16'(remaining) <= to_picture && 9'(remaining) <= to_boundary;
     end
   end
 
@@ -359,7 +384,7 @@ module elr_base_fetch (
                 fraction[step[1:0]] <= 16'(product >>> 2);
               end
             end else begin
-              row_base[step[0]] <= 24'(product);
+              row_base[step[0]] <= 28'(product);
             end
             if (step == 4'd7) begin
               state <= DERIVE;
@@ -389,7 +414,7 @@ module elr_base_fetch (
             prepared_force <= request_force;
             prepared_partial <= request_partial;
             prepared_edge <= request_edge;
-            prepared_row_end <= word + request_beats >= word_count[plane];
+            prepared_row_end <= request_row_end;
           end else if (issue) begin
             prepared <= 1'b0;
             base_req_valid <= 1'b1;
@@ -408,7 +433,7 @@ module elr_base_fetch (
             end else begin
               word <= '0;
               row <= row + 7'd1;
-              if (row + 7'd1 == row_count[plane]) begin
+              if (row + 7'd1 == plane_row_count) begin
                 row <= '0;
                 plane <= 1'b1;
                 if (plane) begin
@@ -498,14 +523,14 @@ module elr_base_fetch (
   always_ff @(posedge clk) begin
     if (state == SETUP && step == 4'd9 && bit_count == 5'd17) begin
       row_unclamped <= row_first[0];
-      row_address <= bl_luma[target_key[12]*28 +: 28] + 28'(row_base[0]);
+      row_address <= row_base[0];
     end else if (issue && prepared_row_end) begin
-      if (row + 7'd1 == row_count[plane]) begin
+      if (row + 7'd1 == plane_row_count) begin
         row_unclamped <= row_first[1];
-        row_address <= bl_chroma[target_key[12]*28 +: 28] + 28'(row_base[1]);
+        row_address <= row_base[1];
       end else begin
         row_unclamped <= row_unclamped + 16'sd1;
-        if (row_unclamped >= 16'sd0 && row_unclamped < $signed({3'd0, plane_height[plane]}) - 16'sd1) begin
+        if (row_unclamped >= 16'sd0 && row_unclamped < $signed({3'd0, plane_rows}) - 16'sd1) begin
           row_address <= row_address + 28'(bl_pitch);
         end
       end

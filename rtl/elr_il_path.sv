@@ -191,8 +191,10 @@ module elr_il_path #(
   // pass set-up: the first row and word come from the window's fractions and a
   // small product, so the first read leaves in the cycle after the command
   logic        chroma;
-  logic [18:0] fraction_x;
-  logic [15:0] fraction_y;
+  logic [18:0] fraction_x [2];
+  logic [15:0] fraction_y [2];
+  logic [22:0] product_x;
+  logic [21:0] product_y;
   logic [5:0]  column_in_ctb;
   logic [5:0]  row_in_ctb;
   logic [22:0] position_x;
@@ -202,12 +204,20 @@ module elr_il_path #(
   logic [2:0]  first_word;
 
   assign chroma = command_comp != 2'd0;
-  assign fraction_x = chroma ? {1'b0, chroma_x[half*18 +: 18]} : luma_x[half*19 +: 19];
-  assign fraction_y = chroma ? chroma_y[half*16 +: 16] : luma_y[half*16 +: 16];
+  // both halves are summed and the hit picks one, to keep the key compare off the adders
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      fraction_x[index] = chroma ? {1'b0, chroma_x[index*18 +: 18]} : luma_x[index*19 +: 19];
+      fraction_y[index] = chroma ? chroma_y[index*16 +: 16] : luma_y[index*16 +: 16];
+    end
+  end
+
   assign column_in_ctb = chroma ? {1'b0, command_x[4:0]} : command_x[5:0];
   assign row_in_ctb = chroma ? {1'b0, command_y[4:0]} : command_y[5:0];
-  assign position_x = 23'(fraction_x) + 23'(column_in_ctb) * 23'(scale_x);
-  assign position_y = 22'(fraction_y) + 22'(row_in_ctb) * 22'(scale_y);
+  assign product_x = 23'(column_in_ctb) * 23'(scale_x);
+  assign product_y = 22'(row_in_ctb) * 22'(scale_y);
+  assign position_x = half ? 23'(fraction_x[1]) + product_x : 23'(fraction_x[0]) + product_x;
+  assign position_y = half ? 22'(fraction_y[1]) + product_y : 22'(fraction_y[0]) + product_y;
   assign first_column = position_x[22:16];
   assign first_row = position_y[21:16];
   assign first_word = chroma ? 3'(first_column >> 2) : 3'(first_column >> 3);
@@ -317,6 +327,12 @@ module elr_il_path #(
     even_address = {read_row, 2'b00} + {3'd0, even_word};
     odd_address = {read_row, 2'b00} + {3'd0, odd_word};
     chroma_address = {read_row[4:0], 3'b000} + 8'(read_word) + 8'(read_group);
+    // the first read of a pass is on group 0, whose words never pass the row's fourth pair
+    if (start) begin
+      even_address = {first_row, 2'((first_word + 3'd1) >> 1)};
+      odd_address = {first_row, 2'(first_word >> 1)};
+      chroma_address = {first_row[4:0], first_word};
+    end
   end
 
   // the fill's last group is counted once the set-up knows it
@@ -431,12 +447,13 @@ module elr_il_path #(
   end
 
   // columns the items may read, counting the fill's last row in the cycle it lands
+  // while that row's load stays within the first sixteen columns
   logic [4:0] limit;
   logic [4:0] loaded_limit;
   logic [4:0] group_limit;
 
   assign group_limit = pass_chroma ? 5'd7 + {flight_group[1], 2'b00} : {flight_group[1][0], 4'b1111};
-  assign loaded_limit = (load_current && flight_fill[1] && flight_slot[1] == 3'd7) ? group_limit : limit;
+  assign loaded_limit = (load_current && flight_fill[1] && flight_slot[1] == 3'd7 && group_limit <= 5'd15) ? group_limit : limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin

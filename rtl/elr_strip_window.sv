@@ -49,16 +49,17 @@ module elr_strip_window #(
     end
   end
 
-  // the last slot of a fill is taken from the load in the cycle it arrives
-  logic [9:0] last_row [COLUMNS];
+  // the first items of a pass take the last slot's first four units from the load
+  // in the cycle it arrives; they start within the first eight columns, so a short
+  // shifter over sixteen columns serves them
+  logic       bypass;
+  logic [9:0] arriving [16];
+
+  assign bypass = load_valid && load_slot == 4'd7 && load_units[6:4] == 3'b000;
 
   always_comb begin
-    for (int index = 0; index < COLUMNS; index++) begin
-      if (load_valid && load_slot == 4'd7 && load_units[index/4]) begin
-        last_row[index] = load_data[(index%16)*10 +: 10];
-      end else begin
-        last_row[index] = row[7][index];
-      end
+    for (int index = 0; index < 16; index++) begin
+      arriving[index] = load_units[index/4] ? load_data[index*10 +: 10] : row[7][index];
     end
   end
 
@@ -89,11 +90,21 @@ module elr_strip_window #(
 
     always_comb begin
       for (int index = 0; index < COLUMNS; index++) begin
-        source[index*10 +: 10] = (slot == 7) ? last_row[index] : row[slot][index];
+        source[index*10 +: 10] = row[slot][index];
       end
     end
 
-    assign shared = (SPAN*10)'(source >> (10 * first));
+    if (slot == 7) begin : g_bypass
+      logic [16*10-1:0] early;
+      always_comb begin
+        for (int index = 0; index < 16; index++) begin
+          early[index*10 +: 10] = arriving[index];
+        end
+      end
+      assign shared = bypass ? (SPAN*10)'(early >> (10 * first[2:0])) : (SPAN*10)'(source >> (10 * first));
+    end else begin : g_stored
+      assign shared = (SPAN*10)'(source >> (10 * first));
+    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [79:0] aligned;

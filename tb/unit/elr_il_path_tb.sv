@@ -312,9 +312,6 @@ module elr_il_path_tb;
   always @(posedge clk) begin
     edge_count++;
     if (il_cmd_valid && il_cmd_ready) handshake_edge = edge_count;
-    if ($test$plusargs("debug") && rate_on)
-      $display("%0d: issue %0d shift %0d pend %0d stg %0d lim %0d space %0d act %0d fill %0d sta %0d", edge_count, dut.issue, dut.window_shift,
-               dut.shift_pending, dut.staging_ready, dut.loaded_limit, dut.space, dut.pos_active, dut.fill_active, dut.staging_active);
     if (measuring && il_out_valid) begin
       latency = edge_count - 1 - handshake_edge;
       measuring = 1'b0;
