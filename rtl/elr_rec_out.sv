@@ -73,13 +73,17 @@ module elr_rec_out (
 
   elr_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (advance & ((stored != 3'd0) | in_valid)),
+    .enable      (rst | (advance & ((stored != 3'd0) | in_valid))),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    rec_data <= (stored != 3'd0) ? slots[head] : beat;
+    if (rst) begin
+      rec_data <= 32'h0;
+    end else begin
+      rec_data <= (stored != 3'd0) ? slots[head] : beat;
+    end
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : fifo
