@@ -55,7 +55,8 @@ module elr_combiner #(
   localparam logic [1:0] PARK = 2'd1;
   localparam logic [1:0] COMBINE = 2'd2;
 
-  // pass queue: a head register and seven entries behind it
+  // pass queue: seven entries and a head register; an entry always passes through the queue, so the
+  // scheduler's weighting logic ends at a register
   logic [78:0] queue [QUEUE];
   logic [2:0] queue_count;
   logic [2:0] queue_head;
@@ -64,6 +65,8 @@ module elr_combiner #(
   logic pass_valid;
   logic pass_done;
   logic pass_load;
+  logic pass_enter;
+  logic [78:0] next_pass;
   logic [3:0] pass_total;
 
   function automatic logic [2:0] step(input logic [2:0] pointer);
@@ -82,15 +85,15 @@ module elr_combiner #(
       pass_space <= 1'b0;
     end else begin
       if (pass_load) begin
-        pass_valid <= (queue_count != 3'd0) | pass_push;
+        pass_valid <= queue_count != 3'd0;
       end
-      if (pass_push & ~(pass_load & queue_count == 3'd0)) begin
+      if (pass_push) begin
         queue_tail <= step(queue_tail);
       end
-      if (pass_load & queue_count != 3'd0) begin
+      if (pass_enter) begin
         queue_head <= step(queue_head);
       end
-      queue_count <= queue_count + {2'd0, pass_push & ~(pass_load & queue_count == 3'd0)} - {2'd0, pass_load & queue_count != 3'd0};
+      queue_count <= queue_count + {2'd0, pass_push} - {2'd0, pass_enter};
       // room for the entry in flight in the scheduler and one more
       pass_space <= pass_total + {3'd0, pass_push} <= 4'(QUEUE - 1);
     end
@@ -116,11 +119,9 @@ module elr_combiner #(
   end
 
   logic pass_clk;
-  logic pass_enter;
-  logic [78:0] next_pass;
 
-  assign pass_enter = pass_load & ((queue_count != 3'd0) | pass_push);
-  assign next_pass = (queue_count != 3'd0) ? queue[queue_head] : pass_data;
+  assign pass_enter = pass_load & (queue_count != 3'd0);
+  assign next_pass = queue[queue_head];
 
   elr_clock_gate u_pass_gate (
     .clk         (clk),
