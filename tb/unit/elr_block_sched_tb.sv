@@ -18,6 +18,7 @@ module elr_block_sched_tb #(
   int gaps = 20;
   int bad = 0;
   bit extremes = 1'b0;
+  int shape = 0;
 
   // descriptor and residual inputs
   logic         desc_valid;
@@ -594,6 +595,9 @@ module elr_block_sched_tb #(
     end
     verbose = $test$plusargs("verbose");
     extremes = $test$plusargs("extremes");
+    // +shape=1: every block 8x8 bi-predicted from two temporal lists; +shape=2: every block 16x16 uni-predicted
+    if ($value$plusargs("shape=%d", shape)) begin
+    end
     void'($urandom(seed));
 
     cfg_ratio_error = 1'b0;
@@ -620,6 +624,11 @@ module elr_block_sched_tb #(
       // a few blocks at the largest size
       if (i % 17 == 5) begin
         d[31:24] = 8'hff;
+      end
+      if (shape != 0) begin
+        d[31:24] = (shape == 1) ? 8'h11 : 8'h33;
+        d[33:32] = 2'd3;
+        d[37:34] = (shape == 1) ? 4'b0011 : 4'b0001;
       end
       descriptors.push_back(d);
       make_block(d, i);
@@ -694,6 +703,8 @@ module elr_block_sched_tb #(
   // check every beat
   int received = 0;
   int errors = 0;
+  longint first_beat = 0;
+  longint last_beat = 0;
 
   always_ff @(posedge clk) begin
     if (!rst && rec_valid && rec_ready) begin
@@ -707,6 +718,10 @@ module elr_block_sched_tb #(
         errors++;
       end
       received <= received + 1;
+      if (received == 0) begin
+        first_beat = cycle;
+      end
+      last_beat = cycle;
     end
   end
 
@@ -726,6 +741,7 @@ module elr_block_sched_tb #(
       errors++;
     end
     $display("%0d blocks, %0d beats, %0d cycles, %0d errors", blocks, received, cycle, errors);
+    $display("%0d samples per 1,000 cycles from the first beat to the last", 1000 * SLICES * received / (last_beat - first_beat + 1));
     if (errors == 0) begin
       $display("PASS");
     end else begin
