@@ -43,17 +43,17 @@ proc put_facing_pairs {insts x y} {
   return $x
 }
 
-set base_cache [find_macros fakeram_256x128 *base_cache*]
-set ref_tags [find_macros fakeram_256x128 *ref_cache*tag*]
+set base_cache [find_macros fakeram_256x128 u_il_path.*]
+set ref_tags [find_macros fakeram_256x128 u_tp_path.*tag*]
 set ref_ways {}
-foreach inst [find_macros fakeram_256x128 *ref_cache*] {
+foreach inst [find_macros fakeram_256x128 u_tp_path.*] {
   if {![string match *tag* [$inst getName]]} {
     lappend ref_ways $inst
   }
 }
-set desc_queue [find_macros fakeram7_64x256 *desc_queue*]
-set resid_buffer [find_macros fakeram_256x64 *resid_buf*]
-set park [find_macros fakeram7_256x32 *bipred_park*]
+set desc_queue [find_macros fakeram7_64x256 u_desc_queue.*]
+set resid_buffer [find_macros fakeram_256x64 u_resid_buf.*]
+set park [find_macros fakeram7_256x32 u_bipred_park.*]
 expect_count "base tile cache" $base_cache 6
 expect_count "reference tag" $ref_tags 1
 expect_count "reference data" $ref_ways 4
