@@ -25,54 +25,74 @@ module elr_pos_gen #(
 );
 
   // position of the next item: window column in 20:16, sixteenths in 15:12
-  logic [20:0]        position [LANES];
-  logic [15:0]        fraction_y;
-  logic [4:0]         columns_left;
-  logic [6:0]         rows_left;
+  logic [20:0] position [LANES];
+  logic [15:0] fraction_y;
+  logic [4:0]  columns_left;
+  logic [6:0]  rows_left;
+
+  // facts of the next item, kept ready so that the issue decision stays short
+  logic        row_end;
+  logic [1:0]  count;
+  logic        last;
+  logic [4:0]  reach;
 
   // pass constants
   logic [LANES*21-1:0] row_start_x;
   logic [4:0]          pass_width;
-  logic                pass_chroma;
+  logic [2:0]          tap_reach;
 
-  logic               row_end;
-  logic [1:0]         count;
-  logic [4:0]         reach;
-  logic               columns_ready;
-  logic               rows_ready;
-  logic [16:0]        next_y;
-  logic               carry;
-
-  assign row_end = columns_left <= 5'(LANES);
-  assign count = row_end ? columns_left[1:0] : 2'(LANES);
-
-  // highest window sample the item reads: tap 7 for luma, tap 5 for chroma
-  always_comb begin
-    logic [4:0] last_column;
-    last_column = position[0][20:16];
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (2'(lane) < count) begin
-        last_column = position[lane][20:16];
-      end
-    end
-    reach = last_column + (pass_chroma ? 5'd5 : 5'd7);
-  end
+  logic [16:0] next_y;
+  logic        carry;
 
   // the carry out of the row step moves the window down one base row as the
   // row's last item issues, which needs the staging row in place
   assign next_y = {1'b0, fraction_y} + {1'b0, step_y};
-  assign carry = next_y[16] && !next_last;
-  assign columns_ready = reach <= loaded_limit;
-  assign rows_ready = !(row_end && carry) || staging_ready;
-  assign issue = active && space && columns_ready && rows_ready;
+  assign carry = next_y[16] && !last;
+  assign issue = active && space && reach <= loaded_limit && (!(row_end && carry) || staging_ready);
   assign window_shift = issue && row_end && carry;
+
+  // the next item after this one, and the highest window column it reads
+  // (tap 7 for luma, tap 5 for chroma, on its last valid lane)
+  logic [20:0] following [LANES];
+  logic [4:0]  following_left;
+  logic        following_row_end;
+  logic [1:0]  following_count;
+  logic [4:0]  following_reach;
+  logic [4:0]  start_columns;
+  logic [1:0]  start_count;
+  logic [4:0]  start_reach;
+
+  function automatic logic [1:0] lanes_used(logic [4:0] columns);
+    return (columns < 5'(LANES)) ? columns[1:0] : 2'(LANES);
+  endfunction
+
+  always_comb begin
+    following_left = row_end ? pass_width : columns_left - 5'(LANES);
+    following_row_end = following_left <= 5'(LANES);
+    following_count = lanes_used(following_left);
+    for (int lane = 0; lane < LANES; lane++) begin
+      following[lane] = row_end ? row_start_x[lane*21 +: 21] : position[lane] + 21'(step_x);
+    end
+    following_reach = following[0][20:16] + 5'(tap_reach);
+    start_columns = width;
+    start_count = lanes_used(width);
+    start_reach = start_x[20:16] + (chroma ? 5'd5 : 5'd7);
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (2'(lane) < following_count) begin
+        following_reach = following[lane][20:16] + 5'(tap_reach);
+      end
+      if (2'(lane) < start_count) begin
+        start_reach = start_x[lane*21+16 +: 5] + (chroma ? 5'd5 : 5'd7);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-    end else if (issue && next_last) begin
+    end else if (issue && last) begin
       active <= 1'b0;
     end
   end
@@ -83,25 +103,26 @@ module elr_pos_gen #(
         position[lane] <= start_x[lane*21 +: 21];
       end
       fraction_y <= start_y;
-      columns_left <= width;
+      columns_left <= start_columns;
       rows_left <= height;
+      row_end <= start_columns <= 5'(LANES);
+      count <= start_count;
+      last <= start_columns <= 5'(LANES) && height == 7'd1;
+      reach <= start_reach;
       row_start_x <= start_x;
       pass_width <= width;
-      pass_chroma <= chroma;
+      tap_reach <= chroma ? 3'd5 : 3'd7;
     end else if (issue) begin
+      position <= following;
+      columns_left <= following_left;
+      row_end <= following_row_end;
+      count <= following_count;
+      reach <= following_reach;
       if (row_end) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          position[lane] <= row_start_x[lane*21 +: 21];
-        end
         fraction_y <= next_y[15:0];
-        columns_left <= pass_width;
         rows_left <= rows_left - 7'd1;
-      end else begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          position[lane] <= position[lane] + 21'(step_x);
-        end
-        columns_left <= columns_left - 5'(LANES);
       end
+      last <= following_row_end && (row_end ? rows_left == 7'd2 : rows_left == 7'd1);
     end
   end
 
@@ -114,6 +135,6 @@ module elr_pos_gen #(
 
   assign next_phase_y = fraction_y[15:12];
   assign next_count = count;
-  assign next_last = row_end && rows_left == 7'd1;
+  assign next_last = last;
 
 endmodule

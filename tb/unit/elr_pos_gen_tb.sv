@@ -1,6 +1,6 @@
 module elr_pos_gen_tb;
 
-  localparam int LANES = 2;
+  parameter int LANES = 2;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
