@@ -104,13 +104,18 @@ module elr_il_path_tb;
     return floor_div(longint'(p - el_offset) * scale + add + 2048, 4096) - (phase << 2) + (longint'(bl_offset) << 4);
   endfunction
 
-  function automatic int base_sample(int comp, int x, int y);
-    if (comp == 0) return int'(luma[clip3(0, bl_h - 1, y)][clip3(0, bl_w - 1, x)][9:0]);
-    if (comp == 1) return int'(cb[clip3(0, bl_h / 2 - 1, y)][clip3(0, bl_w / 2 - 1, x)][9:0]);
-    return int'(cr[clip3(0, bl_h / 2 - 1, y)][clip3(0, bl_w / 2 - 1, x)][9:0]);
+  // the second bank's pictures differ from the first's in a fixed bit pattern
+  localparam logic [15:0] BANK_PATTERN = 16'h02A5;
+
+  function automatic int base_sample(int bank, int comp, int x, int y);
+    logic [15:0] value;
+    if (comp == 0) value = luma[clip3(0, bl_h - 1, y)][clip3(0, bl_w - 1, x)];
+    else if (comp == 1) value = cb[clip3(0, bl_h / 2 - 1, y)][clip3(0, bl_w / 2 - 1, x)];
+    else value = cr[clip3(0, bl_h / 2 - 1, y)][clip3(0, bl_w / 2 - 1, x)];
+    return int'(value[9:0] ^ (bank != 0 ? BANK_PATTERN[9:0] : 10'd0));
   endfunction
 
-  function automatic int upsample(int comp, int xp, int yp);
+  function automatic int upsample(int bank, int comp, int xp, int yp);
     int el_x;
     int el_y;
     int bl_x;
@@ -146,7 +151,7 @@ module elr_il_path_tb;
       for (int k = 0; k < taps; k++) begin
         int weight;
         weight = (comp == 0) ? luma_table[x16 & 15][k] : chroma_table[x16 & 15][k];
-        sum += weight * base_sample(comp, int'(floor_div(x16, 16)) + k - a, int'(floor_div(y16, 16)) + n - a);
+        sum += weight * base_sample(bank, comp, int'(floor_div(x16, 16)) + k - a, int'(floor_div(y16, 16)) + n - a);
       end
       t[n] = floor_div(sum, 4);
     end
@@ -179,7 +184,7 @@ module elr_il_path_tb;
         for (int s = 0; s < 8; s++) begin
           int x;
           x = (offset % pitch) * 8 + s;
-          word[s*16 +: 16] = (x < bl_w) ? luma[offset / pitch][x] : 16'($urandom);
+          word[s*16 +: 16] = (x < bl_w) ? luma[offset / pitch][x] ^ (bank != 0 ? BANK_PATTERN : 16'd0) : 16'($urandom);
         end
         return word;
       end
@@ -188,8 +193,8 @@ module elr_il_path_tb;
         for (int s = 0; s < 4; s++) begin
           int x;
           x = (offset % pitch) * 4 + s;
-          word[s*32 +: 16] = (x < bl_w / 2) ? cb[offset / pitch][x] : 16'($urandom);
-          word[s*32+16 +: 16] = (x < bl_w / 2) ? cr[offset / pitch][x] : 16'($urandom);
+          word[s*32 +: 16] = (x < bl_w / 2) ? cb[offset / pitch][x] ^ (bank != 0 ? BANK_PATTERN : 16'd0) : 16'($urandom);
+          word[s*32+16 +: 16] = (x < bl_w / 2) ? cr[offset / pitch][x] ^ (bank != 0 ? BANK_PATTERN : 16'd0) : 16'($urandom);
         end
         return word;
       end
@@ -339,7 +344,7 @@ module elr_il_path_tb;
         beat.count = (w - c < LANES) ? w - c : LANES;
         beat.last = (r == h - 1) && (c + LANES >= w);
         for (int lane = 0; lane < LANES; lane++) begin
-          beat.sample[lane] = (lane < beat.count) ? upsample(comp, x + c + lane, y + r) : 0;
+          beat.sample[lane] = (lane < beat.count) ? upsample(bank, comp, x + c + lane, y + r) : 0;
         end
         expected.push_back(beat);
       end
