@@ -37,7 +37,9 @@ the lines as they are read, with the picture's edge samples replicated. The
 fabric port issues the reads of both paths on the AXI4 master and steers each
 returning beat by its ID to its own SRAM, way and word.
 
-The combiner has one slice per lane. It weights the samples of a pass, adds
+The combiner has one slice for each sample of an output beat (two, or one
+with one lane; three lanes are regrouped into pairs, because the park and
+``rec_`` carry two samples a cycle). It weights the samples of a pass, adds
 the residuals and clips. A bi-predicted block runs its list 0 pass into the
 park and its list 1 pass into the combiner, where the two meet. The output
 unit packs the samples into ``rec_`` beats. The register banks run on
@@ -261,7 +263,7 @@ Signal              Bits        Meaning
 ``*_out_valid``     1
 ``*_out_ready``     1           from the combiner
 ``il_out_sample``   10 LANES    upsampled samples u, lane 0 (leftmost) in the low bits
-``tp_out_sample``   16 LANES    intermediates p (signed), lane 0 in the low bits
+``tp_out_sample``   16 LANES    intermediates p - 8192 (signed), lane 0 in the low bits
 ``*_out_count``     2           valid lanes in the beat (fewer only at a row's end)
 ``*_out_last``      1           last beat of the pass
 ==================  ==========  ============================================
@@ -476,10 +478,10 @@ cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
      - kept
      - cleared
    * - invalidate handshake
-     - ``inval_done_seq`` clears, and an invalidation then runs if
-       ``inval_seq`` is 1
-     - ``inval_seq`` and ``inval_slot`` clear, and an invalidation of slot 0
-       then runs if ``inval_done_seq`` is 1
+     - ``inval_done_seq`` takes the value of ``inval_seq``, so no
+       invalidation starts
+     - ``inval_seq`` takes the value of ``inval_done_seq``, so no
+       invalidation starts
      - both clear
    * - read error
      - ``read_error_event`` clears
@@ -488,8 +490,7 @@ cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
 
 A core reset is the reset of the whole core video pipeline. The parser, the
 inverse transform and the in-loop filter are reset with it, so each link
-restarts at a block boundary. An invalidation that a reset of one domain
-starts in this way runs to its end and is harmless. A control reset alone can
+restarts at a block boundary. A control reset alone can
 leave reference lines fetched from the reset values of the slot addresses, so
 software invalidates every slot after it (Palau-ELR interface, section
 Resets).
@@ -626,9 +627,8 @@ Descriptor queue
 
 Each of the 64 words holds a descriptor in bits 159:0 as received. The spare
 96 bits hold fields decoded as the descriptor enters the queue or its bypass,
-which keeps them out of the two decode cycles of the start path. The planned
-fields are below. Unused bits are 0, and the queue's RTL may add fields
-there.
+which keeps them out of the decode cycles of the start path. The reserved
+bits 159:112 are not stored.
 
 .. list-table::
    :header-rows: 1
@@ -649,21 +649,13 @@ there.
    * - 169:168
      - ``il``
      - inter-layer flag of each used list, 0 for an unused list
-   * - 175:170
-     - ``ctb_x``
-     - ``x`` >> 6
-   * - 181:176
-     - ``ctb_y``
-     - ``y`` >> 6
-   * - 193:182
-     - ``resid_beats``
-     - residual beats of the block, 0 when ``resid`` is clear
-   * - 203:194
-     - ``resid_start``
-     - buffer index of the block's first residual
-   * - 255:204
+   * - 255:170
      -
      - 0
+
+Residuals are used in arrival order, so no residual index is stored. While
+everything behind it has drained, the residual buffer passes a beat around
+its SRAM, which keeps the SRAM's two cycles out of the start path.
 
 Throughput and latency
 ----------------------
