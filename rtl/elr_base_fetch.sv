@@ -98,11 +98,12 @@ module elr_base_fetch (
     end
   end
 
-  // set-up products, one multiplier bit a cycle. Steps 0 to 3 give the accumulators
-  // of the CTB's first luma column and row and first chroma column and row, steps
-  // 4 to 7 those of the last ones, steps 8 and 9 the first row offsets of both planes.
-  // The accumulator is formed four times larger so that the rounding of addX needs
-  // no multiplier of its own: 4 acc = ((p - elOff) 4 + phase) sf + 2 + 8192 + ((blOff 4 - phase) << 16)
+  // set-up products, one multiplier bit a cycle. Steps 0 to 3 give the accumulators of
+  // the CTB's first luma column and row and first chroma column and row, steps 4 to 7
+  // those of the last ones, and steps 8 and 9 the first row addresses of both planes.
+  // The accumulator is formed four times larger, so the rounding of addX needs no
+  // multiplier of its own (4 acc = ((p - elOff) 4 + phase) sf + 8194 + ((blOff 4 - phase) << 16),
+  // less the two low bits).
   logic [3:0]         step;
   logic [4:0]         bit_count;
   logic signed [35:0] product;
@@ -489,8 +490,8 @@ module elr_base_fetch (
     end
   end
 
-  // window bounds: luma needs taps -3 to +4 and CbCr taps -1 to +2 around each position;
-  // luma words hold 8 samples, CbCr words 4 pairs
+  // window bounds, for luma taps -3 to +4 and CbCr taps -1 to +2 around each position,
+  // in words of 8 luma samples or 4 CbCr pairs
   always_ff @(posedge clk) begin
     if (state == DERIVE && bit_count == 5'd0) begin
       for (int axis = 0; axis < 4; axis++) begin

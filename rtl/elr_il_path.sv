@@ -60,7 +60,7 @@ module elr_il_path #(
 
   localparam int DEPTH = 8;
 
-  // configuration, registered once; a change drops the windows built from it
+  // configuration registers, whose changes drop the windows built from them
   logic [12:0] el_width;
   logic [12:0] el_height;
   logic [12:0] bl_width;
@@ -425,8 +425,7 @@ module elr_il_path #(
   assign load_valid = flight_valid[1];
   assign load_target = flight_fill[1] ? {1'b0, flight_slot[1]} : 4'd8;
 
-  // luma groups cover four units of four samples (the window keeps three of the
-  // second); a CbCr word lands on one unit after the first
+  // a luma group covers four units of four samples, a CbCr word one unit after the first
   always_comb begin
     logic [127:0] low;
     logic [127:0] high;
@@ -577,7 +576,7 @@ module elr_il_path #(
     end
   end
 
-  // output queue; items issue only while they are sure of a place in it
+  // output queue, with room held for every item in flight
   localparam int ENTRY = 10 * LANES + 3;
 
   logic [ENTRY-1:0]      queue [DEPTH];
@@ -597,7 +596,7 @@ module elr_il_path #(
     end
   end
 
-  // the head of the queue is the output register; a beat into an empty queue goes straight there
+  // the queue's head is the output register, loaded straight from the lanes when the queue is empty
   logic take;
   logic [ENTRY-1:0] pushed;
   logic [ENTRY-1:0] head;

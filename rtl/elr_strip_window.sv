@@ -15,8 +15,8 @@ module elr_strip_window #(
 
   localparam int SPAN = 8 + LANES - 1;
 
-  // slots 0 to 7 feed the filters, slot 8 stages the next base row; no item
-  // reads past column 27, so the last unit of each row is not kept
+  // slots 0 to 7 feed the filters and slot 8 stages the next base row. No item
+  // reads past column 27, so the last unit of each row is not kept.
   localparam int COLUMNS = 28;
 
   logic [9:0] row [9][COLUMNS];
@@ -50,8 +50,8 @@ module elr_strip_window #(
   end
 
   // the first items of a pass take the last slot's first four units from the load
-  // in the cycle it arrives; they start within the first eight columns, so a short
-  // shifter over sixteen columns serves them
+  // in the cycle it arrives. They start within the first eight columns, so a short
+  // shifter over sixteen columns serves them.
   logic       bypass;
   logic [9:0] arriving [16];
 

@@ -87,8 +87,8 @@ module elr_upsample_lane (
     endcase
   endfunction
 
-  // a negative digit gives the complement, and the missing one comes back through the
-  // correction word; the sign bit is flipped and its extension moved into that word too
+  // a negative digit takes the complement, and the missing one comes back through the
+  // correction word, as does the sign extension removed by flipping the sign bit
   function automatic logic [VW-1:0] booth_term(logic [VW-1:0] value, logic [2:0] control, logic [2:0] shift, int width);
     logic [VW-1:0] magnitude;
     logic [VW-1:0] term;
