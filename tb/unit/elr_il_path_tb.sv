@@ -392,7 +392,8 @@ module elr_il_path_tb;
     end
   endtask
 
-  task automatic configure(int el_width, int el_height, int bl_width, int bl_height, bit offsets);
+  // offsets 0: none; 1: small offsets and phases; 2: a scaled region well inside the enhancement picture
+  task automatic configure(int el_width, int el_height, int bl_width, int bl_height, int offsets);
     el_w = el_width;
     el_h = el_height;
     bl_w = bl_width;
@@ -419,14 +420,14 @@ module elr_il_path_tb;
     cfg_bl_height <= 13'(bl_h);
     cfg_scale_x <= 16'((bl_w * 65536 + el_w / 2) / el_w);
     cfg_scale_y <= 16'((bl_h * 65536 + el_h / 2) / el_h);
-    cfg_el_off_x <= offsets ? 14'(-6) : '0;
-    cfg_el_off_y <= offsets ? 14'(8) : '0;
-    cfg_bl_off_x <= offsets ? 14'(2) : '0;
-    cfg_bl_off_y <= offsets ? 14'(-3) : '0;
-    cfg_phase_luma_x <= offsets ? 3'd2 : 3'd0;
-    cfg_phase_luma_y <= offsets ? 3'd5 : 3'd0;
-    cfg_phase_chroma_x <= offsets ? 3'd3 : 3'd0;
-    cfg_phase_chroma_y <= offsets ? 3'd1 : 3'd1;
+    cfg_el_off_x <= (offsets == 2) ? 14'(44) : (offsets == 1) ? 14'(-6) : '0;
+    cfg_el_off_y <= (offsets == 2) ? 14'(26) : (offsets == 1) ? 14'(8) : '0;
+    cfg_bl_off_x <= (offsets == 2) ? 14'(-7) : (offsets == 1) ? 14'(2) : '0;
+    cfg_bl_off_y <= (offsets == 2) ? 14'(5) : (offsets == 1) ? 14'(-3) : '0;
+    cfg_phase_luma_x <= (offsets != 0) ? 3'd2 : 3'd0;
+    cfg_phase_luma_y <= (offsets == 2) ? 3'd7 : (offsets == 1) ? 3'd5 : 3'd0;
+    cfg_phase_chroma_x <= (offsets == 2) ? 3'd6 : (offsets == 1) ? 3'd3 : 3'd0;
+    cfg_phase_chroma_y <= (offsets == 2) ? 3'd4 : 3'd1;
     cfg_bl_pitch <= 12'(pitch);
     cfg_bl_luma <= {28'(luma_base[1]), 28'(luma_base[0])};
     cfg_bl_chroma <= {28'(chroma_base[1]), 28'(chroma_base[0])};
@@ -474,7 +475,7 @@ module elr_il_path_tb;
       w = (index % 2 == 0) ? 16 : (comp == 0) ? 8 : 4;
       send_pass(comp, x, y, w, 8, 0, 1'b0);
       drain();
-      send_pass(comp, x, y, w, 8, 0, 1'b1);
+      send_pass(comp, x, y, w, 8, 0, 1);
       drain();
     end
   endtask
@@ -509,40 +510,46 @@ module elr_il_path_tb;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     if (test == "latency") begin
-      configure(256, 128, 128, 64, 1'b0);
+      configure(256, 128, 128, 64, 0);
       latency_passes();
       drain();
-      configure(192, 128, 128, 85, 1'b1);
+      configure(192, 128, 128, 85, 1);
       latency_passes();
       $display("FIGURE il_path_start_cycles %0d", latency_worst);
       if (latency_worst > 14) failed++;
     end else if (test == "rate") begin
-      configure(256, 128, 128, 64, 1'b0);
+      configure(256, 128, 128, 64, 0);
       rate_passes(0, 16, 32, 8);
       rate_passes(0, 16, 16, 8);
       rate_passes(0, 8, 8, 16);
       rate_passes(1, 16, 16, 8);
       rate_passes(1, 4, 4, 16);
       drain();
-      configure(192, 128, 128, 85, 1'b1);
+      configure(192, 128, 128, 85, 1);
       rate_passes(0, 16, 32, 8);
       rate_passes(1, 16, 16, 8);
     end else if (test == "odd") begin
-      configure(200, 136, 132, 90, 1'b1);
+      configure(200, 136, 132, 90, 1);
+      random_blocks(30);
+    end else if (test == "offsets") begin
+      configure(256, 128, 128, 64, 2);
+      random_blocks(30);
+      drain();
+      configure(192, 128, 128, 85, 2);
       random_blocks(30);
     end else if (test == "stalls") begin
       accept_rate = 30;
       ready_rate = 40;
-      configure(192, 128, 128, 85, 1'b1);
+      configure(192, 128, 128, 85, 1);
       random_blocks(40);
     end else begin
-      configure(256, 128, 128, 64, 1'b0);
+      configure(256, 128, 128, 64, 0);
       random_blocks(30);
       drain();
-      configure(192, 128, 128, 85, 1'b1);
+      configure(192, 128, 128, 85, 1);
       random_blocks(30);
       drain();
-      configure(200, 136, 132, 90, 1'b1);
+      configure(200, 136, 132, 90, 1);
       random_blocks(30);
     end
     drain();
