@@ -160,7 +160,9 @@ luma samples of the enhancement picture.
      - reserved
      - ignored
 
-A block with both ``pred_l0`` and ``pred_l1`` set is bi-predicted. A block
+A block never crosses a multiple of 64 in x or y, as no HEVC prediction
+block crosses its coding tree block. A block with both ``pred_l0`` and
+``pred_l1`` set is bi-predicted. A block
 with neither is processed as if ``pred_l0`` were set. The block must lie
 inside the enhancement picture. Vectors may point anywhere: reference
 samples outside the picture are replicated from its nearest edge sample.
