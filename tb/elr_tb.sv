@@ -283,13 +283,17 @@ module elr_tb;
     return y;
   endfunction
 
-  task automatic fail(input string text);
-    $display("ERROR: at cycle %0d: %s", cycle, text);
+  task automatic count_error();
     errors++;
     if (errors >= 40 && !finished) begin
       $display("ERROR: stopped after %0d errors", errors);
       finish_run();
     end
+  endtask
+
+  task automatic fail(input string text);
+    $display("ERROR: at cycle %0d: %s", cycle, text);
+    count_error();
   endtask
 
   task automatic finish_run();
@@ -677,7 +681,7 @@ module elr_tb;
             fail($sformatf("mismatch in block %0d beat %0d sample pair %0d: got %h, expected %h", out_block,
                            out_index - block_beat[out_block], out_sub, rec_data, expected));
           else
-            errors++;
+            count_error();
         end
         if (block_section[out_block] == 8'd1) begin
           section1_samples <= section1_samples + longint'(rec_data[21:20]);
