@@ -29,7 +29,7 @@ PIN_PLAN = [
 MACRO_ORIENTATIONS = {"R0", "MY"}
 # orientation by group: pins of the desc and resid SRAMs face east, those of the park west
 GROUP_ORIENTATIONS = [("desc_queue", {"MY"}), ("resid_buf", {"MY"}), ("bipred_park", {"R0"}), ("tag", {"R0"})]
-BUFFER = re.compile(r"^(BUF|HB|INV)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 results = []
 
