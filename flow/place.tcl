@@ -31,3 +31,6 @@ source flow/timing_report.tcl
 write_db $::env(BUILD)/place.odb
 write_def $::env(BUILD)/place.def
 write_verilog $::env(BUILD)/place.v
+
+# congestion estimate by global routing, not kept in the database
+global_route -verbose -allow_congestion
