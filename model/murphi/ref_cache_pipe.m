@@ -18,6 +18,9 @@ const
   -- 2: also, the invalidate pass starts on an idle pipeline and lookups wait for it
   RULES: 2;
 
+  -- 1: lines waiting for lookup are all different, which leaves two lines of one set as the shortest hazard
+  DISTINCT: 0;
+
 type
   set_t: 0..SETS-1;
   way_t: 0..WAYS-1;
@@ -248,6 +251,8 @@ end;
 ruleset new_line: 0..LINES; beat: 0..ENTRIES; lane_ready: boolean; software: 0..2 do
   rule "edge"
     (new_line < LINES -> request_count < QUEUE) &
+    (new_line < LINES & DISTINCT = 1 ->
+      !(exists q: 0..QUEUE-1 do q < request_count & requests[q].line = new_line endexists)) &
     (beat < ENTRIES -> (miss[beat].valid & !miss[beat].beat)) &
     (software = 1 -> (inval = IDLE & !changed)) &
     (software = 2 -> (changed & inval = IDLE))
@@ -301,10 +306,11 @@ ruleset new_line: 0..LINES; beat: 0..ENTRIES; lane_ready: boolean; software: 0..
         endif;
       endfor;
 
+      -- the miss table is compared by set and way: a hit way with a fill in flight waits for it
       pending := false;
       for e: entry_t do
-        if miss[e].valid then
-          if miss[e].line = line then
+        if hit & miss[e].valid then
+          if set_of(miss[e].line) = s & miss[e].way = hit_way then
             pending := true;
             pending_entry := e;
           endif;
@@ -338,11 +344,8 @@ ruleset new_line: 0..LINES; beat: 0..ENTRIES; lane_ready: boolean; software: 0..
         repeat := true;
       elsif ref_count = DEPTH then
         repeat := true;
-      elsif pending then
-        push_ref(line, miss[pending_entry].way, true, pending_entry, requests[0].checked);
-        pop_request();
       elsif hit then
-        push_ref(line, hit_way, false, 0, requests[0].checked);
+        push_ref(line, hit_way, pending, pending_entry, requests[0].checked);
         pop_request();
       elsif victim_found & free_found then
         miss[free_entry].valid := true;

@@ -20,21 +20,25 @@ done
 passed=0
 failed=0
 
-# check NAME MODEL CONSTANT VALUE EXPECTED
+# check NAME MODEL EXPECTED CONSTANT=VALUE...
 # EXPECTED is "pass" or the text of the error that the variant must hit
 check() {
   name=$1
   model=$2
-  constant=$3
-  value=$4
-  expected=$5
+  expected=$3
+  shift 3
   source=$out/$name.m
-  sed "s/^  $constant: [0-9]*;/  $constant: $value;/" "$here/$model" > "$source"
-  if ! grep -q "^  $constant: $value;" "$source"; then
-    echo "FAIL $name: constant $constant not found in $model"
-    failed=$((failed + 1))
-    return
-  fi
+  cp "$here/$model" "$source"
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    sed -i "s/^  $constant: [0-9]*;/  $constant: $value;/" "$source"
+    if ! grep -q "^  $constant: $value;" "$source"; then
+      echo "FAIL $name: constant $constant not found in $model"
+      failed=$((failed + 1))
+      return
+    fi
+  done
 
   if ! rumur --quiet --threads "$threads" --deadlock-detection stuck \
       --output "$out/$name.c" "$source" > "$out/$name.gen.log" 2>&1 ||
@@ -73,17 +77,18 @@ check() {
 }
 
 # message level
-check msg ref_cache_msg.m FAULT 0 pass
-check msg_stale_beats ref_cache_msg.m FAULT 1 "beat for an entry that has no read"
-check msg_evict_in_use ref_cache_msg.m FAULT 2 "read of a way never filled"
-check msg_inval_early ref_cache_msg.m FAULT 3 "pending line keeps its tag"
-check msg_id_reuse ref_cache_msg.m FAULT 4 "requested entry owns its ID"
-check msg_merge_4k ref_cache_msg.m FAULT 5 "burst crosses 4 KB"
+check msg ref_cache_msg.m pass
+check msg_stale_beats ref_cache_msg.m "beat for an entry that has no read" FAULT=1
+check msg_evict_in_use ref_cache_msg.m "read of a way never filled" FAULT=2
+check msg_inval_early ref_cache_msg.m "pending line keeps its tag" FAULT=3
+check msg_id_reuse ref_cache_msg.m "requested entry owns its ID" FAULT=4
+check msg_merge_4k ref_cache_msg.m "burst crosses 4 KB" FAULT=5
 
 # lookup pipeline
-check pipe ref_cache_pipe.m RULES 2 pass
-check pipe_plan ref_cache_pipe.m RULES 0 "pending line keeps its tag"
-check pipe_repeat_only ref_cache_pipe.m RULES 1 "fill into a way that another line owns"
+check pipe ref_cache_pipe.m pass
+check pipe_plan_same_line ref_cache_pipe.m "one fill per line" RULES=0
+check pipe_plan_two_lines ref_cache_pipe.m "pending line keeps its tag" RULES=0 DISTINCT=1
+check pipe_repeat_only ref_cache_pipe.m "pending line keeps its tag" RULES=1
 
 echo "model: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
