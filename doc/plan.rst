@@ -1172,3 +1172,269 @@ The project's own sign-off script prints the worst setup slack of the
 position loop and of the fabric port (``u_fabric_port`` and the ``m_axi_``
 ports) on lines of their own. Both must be positive, with no multicycle path
 on either.
+
+Reference cache protocol
+------------------------
+
+The reference cache holds lines of temporal reference pictures. A line is
+16 bytes of one row of one plane of one picture buffer slot: eight luma
+samples, or four CbCr pairs. It is named by its slot, its plane, its row
+(0 to 8,191) and its line number in the row (byte offset over 16, 0 to
+1,023). The tag SRAM holds one 128-bit word per set, with the tags of the
+set's four ways, and data way w lives in data SRAM w at the same set. The
+set of a line is ``{row[3:0], line[3:0]}``, so the sixteen lines of a row
+segment and sixteen successive rows fall into different sets.
+
+Each way's tag lies in bits ``32 w + 31`` to ``32 w`` of the tag word:
+
+==============  ==========  ==============================================
+Bits of way w   Field       Meaning
+==============  ==========  ==============================================
+31:21           zero        written as 0, ignored on compare
+20              valid
+19:16           slot        picture buffer slot
+15              plane       0 luma, 1 CbCr
+14:6            row         row bits 12:4
+5:0             line        line bits 9:4
+==============  ==========  ==============================================
+
+A lookup hits way w when bits 20:0 of that way equal
+``{1, slot, plane, row[12:4], line[9:4]}``. The tag SRAM has no write mask,
+so every tag write writes all four ways of a set.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+Lookups are accepted into a short queue and decided strictly in that
+order. The tag SRAM does one access per edge, loaded into its input flops
+one edge before. A lookup whose set is loaded at edge n runs as follows:
+
+========  ===============================================================
+Edge      Action
+========  ===============================================================
+n         the lookup's set is loaded into the tag SRAM's input flops
+n + 1     the tag SRAM reads the word
+n+1..n+2  the four tags, the miss table and the reference queue are compared
+          with the lookup, the victim is chosen and the outcome decided
+n + 2     a hit or a miss enters the reference queue; a miss loads its tag
+          write into the input flops and enters the miss table; a repeat
+          loads the lookup's set into the input flops again
+n + 3     a miss's tag write lands
+========  ===============================================================
+
+The input flops take, by priority: the sweep's write, a miss's tag write,
+the invalidation pass's write or read, a repeated lookup, then the next
+lookup. A lookup loaded at edge n + 1 behind one loaded at edge n is
+therefore read before the older one's tag write lands.
+
+The outcome of the compare cycle is one of:
+
+* **repeat**, when the input flops hold a tag write to the lookup's own
+  set, because that write lands after the word compared was read; also
+  when the reference queue is full, or when the lookup misses and no way
+  can be evicted or no miss table entry can take it. The lookup is loaded
+  again at edge n + 2 and the read behind it is discarded and issued again
+  after it, so the order holds.
+* **hit**, when a valid tag matches. The reference records the set and way.
+  When the miss table holds a pending fill for that set and way, the
+  reference also records the entry and the line's index in it.
+* **miss** otherwise. The victim is a way with no pending fill and not in
+  use, an invalid way first, otherwise in round-robin order. The tag word
+  written is the word compared with the victim's tag replaced.
+
+A hit costs one tag cycle. A miss costs two, or three when the next lookup
+is in the same set and repeats. Lookups of one block rarely share a set
+back to back, because consecutive lines and rows change the set.
+
+Miss table
+~~~~~~~~~~
+
+The miss table has 16 entries, and an entry's number is its fabric entry
+(AXI ID ``{1, entry}``). An entry is one burst of one to four adjacent
+lines of one row.
+
+==============  =====  ==================================================
+Field           Bits   Meaning
+==============  =====  ==================================================
+state           2      free, open (lines may still join), requested
+slot, plane     5      of every line of the burst
+row             13
+first line      10     line number of the first line
+address         28     byte address of the first line, bits 31:4
+count           3      lines, 1 to 4
+landed          3      lines whose beat has been written
+ways            8      the victim way of each line, 2 bits per line
+==============  =====  ==================================================
+
+Line i of an entry has the line number first + i and lies in the set after
+the one of line i - 1, since the line bits 3:0 are the set's low bits. A
+missing line joins the open entry when it has the same slot, plane and row,
+its line number is the entry's last plus one, the entry has fewer than four
+lines and the entry's last line does not end a 4 KB page (address bits
+11:4 all ones). Otherwise it takes a free entry. An entry stops taking
+lines once it is requested from the fabric port.
+
+A line is pending from its allocation until its beat is written into its
+data way. The lookup compares the queried set against every entry's
+pending lines and gives, for each of the four ways, whether a fill is
+pending and its entry and index.
+
+Fills
+~~~~~
+
+Beats of one entry arrive in order, and the beat's index selects the line,
+so beat i is written to line i's set and way. Fills have the data SRAM's
+port before the lanes' reads. A line stops pending at the edge at which its
+beat is written, and the entry becomes free with its last beat.
+
+The lanes read the references in order. A reference that records an entry
+and index is read only when that line is no longer pending: the entry is
+free, its landed count exceeds the index, or the entry now names another
+set and way for that index (the entry was freed and reused). A way is in
+use from the decision that puts it in the reference queue until its data
+SRAM read has happened.
+
+Invalidation and sweep
+~~~~~~~~~~~~~~~~~~~~~~
+
+When an ``INVALIDATE`` command arrives (``inval_seq`` differs from
+``inval_done_seq``) the cache stops accepting lookups. The pass starts when
+no lookup is undecided, no tag read or write is in the input flops or the
+compare cycle, and no fill of the slot is pending. It then reads each of
+the 256 words and writes it back with the slot's ways made invalid, where
+any was valid. ``inval_done_seq`` takes ``inval_seq`` after the last word,
+and lookups resume. A way cleared by the pass but still in use keeps its
+data until it is read, because the victim choice excludes ways in use
+whatever their tags say.
+
+After every core reset the sweep writes all 256 words to zero, one a cycle,
+and lookups wait for it. The sweep also ends any invalidation, so the core
+reset sets ``inval_done_seq`` to ``inval_seq``.
+
+Core reset and fabric IDs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric port marks an ID busy when it accepts a request and frees it
+with that read's last beat, and takes no request for a busy ID. A core
+reset clears the lookups, the reference queue and the miss table. The
+port, whose ID table only a power-on reset clears, marks every busy ID
+stale at the core reset, including the ID of a read presented on AR, which
+completes its handshake. Requests queued in the port and not presented are
+dropped and their IDs freed. Every beat of a stale ID is dropped before
+``rbeat_valid``, and the last one clears both marks. A beat held in the R
+pin slice across the reset is dropped the same way, and any register
+between that check and ``rbeat_valid`` is cleared by the core reset. So the
+miss table never receives a beat that it did not ask for, and a new read
+with a reused entry number waits until the old read's last beat is back.
+
+Software replaces the picture in a slot by writing the slot's addresses
+and then ``INVALIDATE``, and sends descriptors that use the new picture
+only after ``inval_busy`` reads 0. A block that looks up the slot between
+the address write and the end of the pass may see lines of either picture.
+
+Rules
+~~~~~
+
+The RTL must follow these rules. Each is needed for the models to pass,
+except where a rule is marked as implied.
+
+#. Lookups are decided in the order accepted. A repeat discards the read
+   behind it, which is issued again afterwards.
+#. A lookup whose set has a tag write in the input flops during its compare
+   cycle repeats. It neither hits nor allocates on that word.
+#. A victim never has a pending fill and is never in use. The first part
+   is implied by the second, because a pending line is in use until its
+   data is read and that read waits for the fill, but it costs little.
+#. A hit on a way with a pending fill waits for that fill before its data
+   read, as given under Fills.
+#. A burst never crosses a 4 KB page, and no line joins a requested entry.
+#. The port takes a request only for an ID with no read outstanding, and
+   after a core reset drops every beat of a read issued before it.
+#. The invalidation pass starts only on an empty lookup pipeline with no
+   fill of the slot pending, and no lookup is issued until it ends.
+
+The order of fill requests, the choice between joining an open entry and
+taking a free one, and the round-robin start are free. Letting lookups go
+on while the invalidation waits for fills keeps the data correct, but the
+wait could then go on without end, so lookups stop at the command.
+
+Model check
+~~~~~~~~~~~
+
+Two Murphi models in ``model/murphi`` check the protocol, and ``make
+model`` runs them with ``model/murphi/run.sh``, which fails on any error.
+Each model checks ownership (one fill per way and per line, and a pending
+line keeps its tag), data (each reference reads its own line, and after an
+invalidation the new picture), order (beats in order within an entry,
+references read in lookup order) and deadlock (from every state all work
+can drain). The message model has each unit step as one rule, and a beat
+or request that its receiver does not expect is an error. The pipeline
+model has one rule per clock edge, with the tag SRAM, its input flops, the
+compare cycle, the miss table, the reference queue, fill landing and the
+data read.
+
+==================  ==============================================  =========  ======  ========
+Run                 Size                                            States     Time    Result
+==================  ==============================================  =========  ======  ========
+message             2 sets of 2 ways, 3 lines of one row with a     1,798,526  58 s    pass
+                    page end after the second, 1 slot, 2 entries,
+                    bursts of 2, 2 references
+pipeline            1 set of 2 ways, 2 lines, 2 entries,            618,156    38 s    pass
+                    2 references, 2 lookups queued
+==================  ==============================================  =========  ======  ========
+
+The run script also breaks one rule at a time and requires the expected
+failure: beats of stale IDs delivered, a way in use evicted, the pass
+started with fills pending, an ID reused while busy, a burst across a page
+end, and the pipeline without rules 2 and 7 or without rule 7.
+
+The pipeline model with only the plan's stalls fails in three ways:
+
+* Two lookups of one missing line read at edges 1 and 2. The first
+  allocates way 1 and writes its tag at edge 3. The second compares the old
+  word, finds no tag and no pending fill in its ways, and allocates way 0
+  for the same line. Its write at edge 4 drops the first tag.
+* Lookups A and B of two lines of one set read at edges 1 and 2, both miss.
+  A takes way 1 and its word lands at edge 3. B sees way 1 pending, takes
+  way 0, and writes its own old copy at edge 4, so way 1 is invalid again
+  while A's fill is in flight.
+* With rule 2 alone, the pass starts in the cycle in which a lookup of the
+  slot is still being compared. The lookup allocates, and the pass reads
+  the word before that write lands and writes it back cleared, so the line
+  is filled into a way without its tag.
+
+With all rules, both models pass.
+
+What the models leave out: lines of more than one slot and both planes,
+bursts of three and four lines, 16 entries and 16 references, the base
+fetch client and AR arbitration, a queue of requests in the port behind the
+presented one, read errors, and a core reset in the pipeline model (the
+sweep there runs at power-on only). The pipeline model has one set, a
+one-line entry per miss and a fixed victim order. A run of the pipeline
+model with two sets, three lines and one reference is not part of the
+script because it takes close to five minutes.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+Each counterexample is a case of the reference cache's testbench:
+
+#. Two lookups of one missing line on consecutive cycles. One fill request,
+   one valid tag for the line, and both return its data.
+#. Lookups of two missing lines of one set on consecutive cycles, with the
+   set's ways empty, then again with the ways valid and free to evict. Both
+   tags are present after the second write, and each lookup and a later
+   hit return their own line.
+#. ``INVALIDATE`` in the cycle in which a lookup of the slot misses, and
+   again with the fabric holding back the slot's beats. The pass starts
+   after the last beat, no beat lands in a way without its tag, and lookups
+   after ``inval_busy`` clears read the slot's new addresses.
+#. A core reset with reads outstanding, a beat in the R pin slice and an AR
+   presented with ``m_axi_arready`` low, then a temporal block in the
+   first cycle after the sweep. Old beats are dropped, no ID is reissued
+   before its last old beat, and the block's samples are correct.
+#. A set whose four ways are all in use by queued references, and a fifth
+   line of that set missing. The lookup waits, and every reference returns
+   its own line.
+#. Misses on lines 255 to 257 of a luma row at a 7,680-byte pitch with the
+   fabric idle. No burst crosses the 4 KB page end.
