@@ -17,6 +17,7 @@ HALO = 2.0
 MIN_ROW_WIDTH = 14.0
 CHAINS = 16
 CHAIN_SPREAD = 0.10
+SLVT_SHARE = 32.0
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
 PIN_PLAN = [
@@ -288,6 +289,16 @@ def check_chains(block, sdc):
            f"{shortest} to {longest} flops ({100.0 * (longest - shortest) / max(shortest, 1):.1f}% apart)")
 
 
+def check_threshold_mix(block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.isBlock() and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for name in cells if name.endswith("_SL"))
+    regular = sum(1 for name in cells if name.endswith("_R"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    record(share <= SLVT_SHARE and regular == 0, "threshold mix",
+           f"{share:.1f}% of {len(cells)} cells super-low Vt (at most {SLVT_SHARE:.0f}%), {regular} regular Vt")
+
+
 def check_layers(block):
     top = int(TOP_SIGNAL_LAYER[1:])
     high = set()
@@ -316,6 +327,7 @@ def main():
     check_pins(block)
     check_supplies(design, block)
     check_chains(block, sdc)
+    check_threshold_mix(block)
     check_layers(block)
     passed = sum(results)
     print(f"layout check: {passed} passed, {len(results) - passed} failed")
