@@ -33,6 +33,13 @@ perl -0pe 's/(module\s+\w+\s*\([^;]*?),\s*scan_out\b/$1/s; s/^(\s*)output(\s+\[1
   "$netlist" > in/layout.v
 cp -r "$build/synth/stages" in/stages
 
+# an x of the RTL (a read past the end of an array) lets any value pass, as the reference's findings ask
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt; then
+  golden_x=dont_care
+  echo "equivalence: the RTL holds x values, see in/findings.txt; golden_x is dont_care"
+fi
+
 cat > job.yaml <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -41,7 +48,7 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$quoted]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_core', 'clk_ctrl']
 control_rule: off
