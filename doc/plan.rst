@@ -1354,7 +1354,9 @@ except where a rule is marked as implied.
    fill of the slot pending, and no lookup is issued until it ends.
 
 The order of fill requests, the choice between joining an open entry and
-taking a free one, and the round-robin start are free. Letting lookups go
+taking a free one, and the round-robin start are free. The deadlock check
+assumes that an open entry is requested in bounded time, so an open entry
+must not wait for a line to join while no lookup is being decided. Letting lookups go
 on while the invalidation waits for fills keeps the data correct, but the
 wait could then go on without end, so lookups stop at the command.
 
@@ -1381,6 +1383,9 @@ message             2 sets of 2 ways, 3 lines of one row with a     1,798,526  5
                     bursts of 2, 2 references
 pipeline            1 set of 2 ways, 2 lines, 2 entries,            618,156    38 s    pass
                     2 references, 2 lookups queued
+pipeline, 2 sets    2 sets of 2 ways, 3 lines (two in one set),     4,172,210  56 s    pass
+                    2 entries, 1 reference, 2 lookups queued,
+                    without the deadlock check
 ==================  ==============================================  =========  ======  ========
 
 The run script also breaks one rule at a time and requires the expected
@@ -1409,10 +1414,11 @@ What the models leave out: lines of more than one slot and both planes,
 bursts of three and four lines, 16 entries and 16 references, the base
 fetch client and AR arbitration, a queue of requests in the port behind the
 presented one, read errors, and a core reset in the pipeline model (the
-sweep there runs at power-on only). The pipeline model has one set, a
-one-line entry per miss and a fixed victim order. A run of the pipeline
-model with two sets, three lines and one reference is not part of the
-script because it takes close to five minutes.
+sweep there runs at power-on only). The pipeline model has a one-line
+entry per miss and a fixed victim order. At two sets it runs with one
+reference and without the deadlock check, whose second pass took longer
+than five minutes there. With two references it explored 70 million states
+without finishing in five minutes.
 
 Testbench cases
 ~~~~~~~~~~~~~~~

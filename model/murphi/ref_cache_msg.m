@@ -1,5 +1,3 @@
--- reference cache miss handling, message level
---
 -- Each rule is one message or one atomic step of a unit. A beat, request or
 -- command that arrives in a state that does not expect it is an error.
 
@@ -459,10 +457,25 @@ begin
   clear_beat(r_slice);
 end;
 
+-- the oldest reference waits while its line is pending in the entry it
+-- recorded; an entry freed and reused for another set or way does not hold it
+function ref_waits(): boolean;
+var e: entry_t;
+    i: index_t;
+begin
+  if !refs[0].waits then
+    return false;
+  endif;
+  e := refs[0].entry;
+  i := refs[0].index;
+  if !line_pending(e, i) then
+    return false;
+  endif;
+  return set_of(entry_line(e, i)) = refs[0].set & miss[e].way[i] = refs[0].way;
+end;
+
 -- interpolation lane reads the oldest looked-up line once it has landed
-rule "data read"
-  ref_count > 0 & !(refs[0].waits & line_pending(refs[0].entry, refs[0].index))
-==>
+rule "data read" ref_count > 0 & !ref_waits() ==>
 var s: set_t;
     w: way_t;
 begin

@@ -1,5 +1,3 @@
--- reference cache lookup pipeline, cycle by cycle
---
 -- One rule firing is one rising edge of clk_core; the ruleset parameters are
 -- the inputs of that cycle. Every SRAM input comes from a flop, so an access
 -- loaded at edge n happens at edge n + 1 and a read's word is compared in the
@@ -20,6 +18,9 @@ const
 
   -- 1: lines waiting for lookup are all different, which leaves two lines of one set as the shortest hazard
   DISTINCT: 0;
+
+  -- 0: skip the deadlock check, whose second pass is slow at two sets
+  DRAIN_CHECK: 1;
 
 type
   set_t: 0..SETS-1;
@@ -539,5 +540,6 @@ invariant "pending line keeps its tag"
 
 -- deadlock: from every state all work can drain
 liveness "drains"
+  DRAIN_CHECK = 0 |
   request_count = 0 & ref_count = 0 & !reader_valid & inval = IDLE & !sweeping &
   (forall e: entry_t do !miss[e].valid endforall);

@@ -1,6 +1,5 @@
 #!/bin/sh
-# Model-checks the reference cache protocol. Every model must pass as written,
-# and every broken variant must fail with its own message. Exits 1 otherwise.
+# A broken variant counts as passed only when it fails with its own message.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -86,6 +85,7 @@ check msg_merge_4k ref_cache_msg.m "burst crosses 4 KB" FAULT=5
 
 # lookup pipeline
 check pipe ref_cache_pipe.m pass
+check pipe_two_sets ref_cache_pipe.m pass SETS=2 LINES=3 DEPTH=1 DRAIN_CHECK=0
 check pipe_plan_same_line ref_cache_pipe.m "one fill per line" RULES=0
 check pipe_plan_two_lines ref_cache_pipe.m "pending line keeps its tag" RULES=0 DISTINCT=1
 check pipe_repeat_only ref_cache_pipe.m "pending line keeps its tag" RULES=1
