@@ -130,6 +130,7 @@ module elr_tb;
 
   logic         checks_on;
   logic         hold_arready;
+  logic         hold_rvalid;
   int           errors_wanted;
   logic         reset_planes_ok;
   logic [6:0]   attr_now;
@@ -140,12 +141,14 @@ module elr_tb;
   int           fabric_beats;
   int           fabric_errors_sent;
   int           fabric_faults;
+  int           fabric_most;
   longint       fabric_activity;
 
   elr_tb_fabric fabric (
     .clk             (clk_core),
     .checks_on       (checks_on),
     .hold_arready    (hold_arready),
+    .hold_rvalid     (hold_rvalid),
     .errors_wanted   (errors_wanted),
     .reset_planes_ok (reset_planes_ok),
     .attr            (attr_now),
@@ -169,6 +172,7 @@ module elr_tb;
     .beats           (fabric_beats),
     .errors_sent     (fabric_errors_sent),
     .faults          (fabric_faults),
+    .most_outstanding (fabric_most),
     .last_activity   (fabric_activity)
   );
 
@@ -212,6 +216,7 @@ module elr_tb;
   bit           bank_rewrite;
   bit           attr_write;
   longint       cycle_limit;
+  int           error_limit;
   int           desc_gap_pct;
   int           rec_stall_pct;
   int           lite_stall_pct;
@@ -285,7 +290,7 @@ module elr_tb;
 
   task automatic count_error();
     errors++;
-    if (errors >= 40 && !finished) begin
+    if (errors >= error_limit && !finished) begin
       $display("ERROR: stopped after %0d errors", errors);
       finish_run();
     end
@@ -329,6 +334,7 @@ module elr_tb;
     attr_done = 0;
     checks_on = 0;
     hold_arready = 0;
+    hold_rvalid = 0;
     errors_wanted = 0;
     reset_planes_ok = 0;
     attr_now = 7'h02;
@@ -367,6 +373,8 @@ module elr_tb;
       read_errors = 0;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 1000000;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 40;
     regtest = $test$plusargs("regtest");
     ratio_check = $test$plusargs("ratio_check");
     latency_check = $test$plusargs("latency_check");
@@ -1266,8 +1274,8 @@ module elr_tb;
     longint worst;
     int     measured;
     longint latency;
-    $display("%0d blocks, %0d beats, %0d fabric reads, %0d core resets, %0d cycles", desc_count, expect_count, fabric_reads,
-             core_reset_count, cycle);
+    $display("%0d blocks, %0d beats, %0d fabric reads (%0d beats, at most %0d outstanding), %0d core resets, %0d cycles",
+             desc_count, expect_count, fabric_reads, fabric_beats, fabric_most, core_reset_count, cycle);
 
     if (section1_start >= 0 && section1_end > section1_start) begin
       $display("section 1: %0d samples from cycle %0d to %0d", section1_samples, section1_start, section1_end);
@@ -1306,7 +1314,8 @@ module elr_tb;
   // core reset in mid-block with fills outstanding
 
   initial begin
-    int target;
+    int     target;
+    longint start;
     wait (traffic_on);
     for (int r = 0; r < core_resets; r++) begin
       target = desc_count * (r + 1) / (core_resets + 1);
@@ -1317,13 +1326,25 @@ module elr_tb;
         fail("the traffic ended before the core reset found fills outstanding");
         break;
       end
-      $display("core reset at cycle %0d in block %0d beat %0d with %0d reads outstanding", cycle, out_block,
-               out_index - block_beat[out_block], fabric_outstanding);
+      #(skew_ns);
+
+      // reads stay outstanding and one waits on AR as the reset comes
+      hold_arready = 1;
+      hold_rvalid = 1;
+      start = cycle;
+      while (!m_axi_arvalid && cycle - start < 300)
+        @(posedge clk_core);
+      $display("core reset at cycle %0d in block %0d beat %0d with %0d reads outstanding and %0d waiting on AR", cycle, out_block,
+               out_index - block_beat[out_block], fabric_outstanding, m_axi_arvalid);
       #(skew_ns);
       rst_core_n = 0;
       links_held = 1;
+      hold_rvalid = 0;
       core_reset_count++;
-      core_cycles(3 + int'(xorshift(32'(seed + r)) % 12));
+      core_cycles(3);
+      hold_arready = 0;
+      core_cycles(int'(xorshift(32'(seed + r)) % 12));
+
       // every link offers its next transfer in the first cycle after the reset
       rst_core_n = 1;
       links_held = 0;
@@ -1375,8 +1396,8 @@ module elr_tb;
         @(posedge clk_core);
       lite_acquire();
       ctrl_align();
-      $display("control reset at cycle %0d in block %0d with %0d reads outstanding, AR %s", cycle, out_block, fabric_outstanding,
-               m_axi_arvalid ? "waiting" : "idle");
+      $display("control reset at cycle %0d in block %0d with %0d reads outstanding and %0d waiting on AR", cycle, out_block,
+               fabric_outstanding, m_axi_arvalid);
       rst_ctrl_n = 0;
       reset_planes_ok = 1;
       attr_before = attr_now;

@@ -2,6 +2,7 @@ module elr_tb_fabric (
   input  logic         clk,
   input  logic         checks_on,
   input  logic         hold_arready,
+  input  logic         hold_rvalid,
   input  int           errors_wanted,
   input  logic         reset_planes_ok,
   input  logic [6:0]   attr,
@@ -27,6 +28,7 @@ module elr_tb_fabric (
   output int           beats,
   output int           errors_sent,
   output int           faults,
+  output int           most_outstanding,
   output longint       last_activity
 );
 
@@ -115,6 +117,7 @@ module elr_tb_fabric (
     beats = 0;
     errors_sent = 0;
     faults = 0;
+    most_outstanding = 0;
     last_activity = 0;
     cycle = 0;
     last_pending = 0;
@@ -195,6 +198,8 @@ module elr_tb_fabric (
     logic [31:0] word_addr;
 
     cycle <= cycle + 1;
+    if (outstanding > most_outstanding)
+      most_outstanding <= outstanding;
     payload = {m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arcache, m_axi_arprot};
 
     // address channel rules
@@ -251,7 +256,7 @@ module elr_tb_fabric (
 
     if (!m_axi_rvalid || beat_taken) begin
       pick = -1;
-      if (draw(100) >= r_gap_pct) begin
+      if (draw(100) >= r_gap_pct && !hold_rvalid) begin
         if (continue_ok && draw(4) != 0)
           pick = current_id;
         else begin
