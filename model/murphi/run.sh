@@ -39,7 +39,12 @@ check() {
     fi
   done
 
-  if ! rumur --quiet --threads "$threads" --deadlock-detection stuck \
+  # one thread makes the first error found, and so the message, repeatable
+  count=$threads
+  if [ "$expected" != pass ]; then
+    count=1
+  fi
+  if ! rumur --quiet --threads "$count" --deadlock-detection stuck \
       --output "$out/$name.c" "$source" > "$out/$name.gen.log" 2>&1 ||
      ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
     echo "FAIL $name: verifier did not build, see $out/$name.gen.log and $out/$name.cc.log"
@@ -88,7 +93,7 @@ check pipe ref_cache_pipe.m pass
 check pipe_two_sets ref_cache_pipe.m pass SETS=2 LINES=3 DEPTH=1 DRAIN_CHECK=0
 check pipe_plan_same_line ref_cache_pipe.m "one fill per line" RULES=0
 check pipe_plan_two_lines ref_cache_pipe.m "pending line keeps its tag" RULES=0 DISTINCT=1
-check pipe_repeat_only ref_cache_pipe.m "pending line keeps its tag" RULES=1
+check pipe_repeat_only ref_cache_pipe.m "fill into a way that another line owns" RULES=1
 
 echo "model: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
