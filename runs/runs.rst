@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design. Slacks are setup at SS;
+hold is given once clocks are built. Area counts the placed cells and the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `place-1 <place-1.rst>`_
+     - placement
+     - -6.4
+     - -30.5
+     - not judged
+     - 0
+     - not routed
+     - 38,427
