@@ -19,7 +19,7 @@ module elr_tp_fill (
 
   input  logic         line_valid,
   output logic         line_ready,
-  input  logic [127:0] line_data,
+  input  logic [79:0]  line_data,
 
   // one reference row: luma or Cb in main, Cr in second
   output logic         row_valid,
@@ -98,7 +98,7 @@ module elr_tp_fill (
     end
   end
 
-  // samples of the line: eight luma, or four Cb and four Cr
+  // samples of the line: eight luma, or four pairs of Cb and Cr
   logic [9:0] luma [8];
   logic [9:0] blue [4];
   logic [9:0] red [4];
@@ -108,14 +108,14 @@ module elr_tp_fill (
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      luma[index] = line_data[16 * index +: 10];
-      luma_turned[index] = line_data[16 * ((index + int'(rotate)) % 8) +: 10];
+      luma[index] = line_data[10 * index +: 10];
+      luma_turned[index] = line_data[10 * ((index + int'(rotate)) % 8) +: 10];
     end
     for (int index = 0; index < 4; index++) begin
-      blue[index] = line_data[32 * index +: 10];
-      red[index] = line_data[32 * index + 16 +: 10];
-      blue_turned[index] = line_data[32 * ((index + int'(rotate)) % 4) +: 10];
-      red_turned[index] = line_data[32 * ((index + int'(rotate)) % 4) + 16 +: 10];
+      blue[index] = line_data[20 * index +: 10];
+      red[index] = line_data[20 * index + 10 +: 10];
+      blue_turned[index] = line_data[20 * ((index + int'(rotate)) % 4) +: 10];
+      red_turned[index] = line_data[20 * ((index + int'(rotate)) % 4) + 10 +: 10];
     end
   end
 

@@ -27,7 +27,8 @@ module elr_tp_steps #(
   output logic [80*LANES-1:0]   step_even_taps,
   output logic [80*LANES-1:0]   step_odd_taps,
 
-  input  logic                  credit_return
+  input  logic                  credit_return,
+  output logic                  busy
 );
 
   // the row being stepped, shifted left as its columns are used
@@ -169,6 +170,7 @@ module elr_tp_steps #(
     end
   end
 
+  assign busy = loaded | (credits != ($clog2(CREDITS + 1))'(CREDITS));
   assign step_valid = issue;
   assign step_pair = pair;
   assign step_emit = emit;

@@ -45,7 +45,7 @@ module elr_tp_walk_tb #(
   logic         walk_busy;
   logic         line_valid = 1'b0;
   logic         line_ready;
-  logic [127:0] line_data;
+  logic [79:0]  line_data;
 
   logic         row_valid;
   logic         row_ready;
@@ -249,7 +249,7 @@ module elr_tp_walk_tb #(
 
   // lines served in order after a random delay
   typedef struct {
-    logic [127:0] data;
+    logic [79:0] data;
   } line_t;
 
   line_t served[$];
@@ -257,8 +257,8 @@ module elr_tp_walk_tb #(
   int cycle = 0;
   bit open_ports = 1'b0;
 
-  function automatic logic [127:0] line_of(int slot, bit chroma, int row, int line);
-    logic [127:0] data;
+  function automatic logic [79:0] line_of(int slot, bit chroma, int row, int line);
+    logic [79:0] data;
     data = '0;
     for (int word = 0; word < 8; word++) begin
       int value;
@@ -269,8 +269,7 @@ module elr_tp_walk_tb #(
       end else begin
         value = 0;
       end
-      // bits 15:10 of every word are junk that the block must ignore
-      data[16 * word +: 16] = {6'($urandom), 10'(value)};
+      data[10 * word +: 10] = 10'(value);
     end
     return data;
   endfunction
