@@ -258,7 +258,7 @@ module elr_tp_path_tb #(
         end
       end
     end
-    m_axi_arready = !rst_all && $urandom_range(0, 99) < arready_rate;
+    m_axi_arready = !rst_all && !hold_arready && $urandom_range(0, 99) < arready_rate;
     out_ready = $urandom_range(0, 99) < out_rate;
     #0.1;
     r_taken = m_axi_rvalid & m_axi_rready;
@@ -294,6 +294,7 @@ module elr_tp_path_tb #(
   end
 
   int out_rate = 70;
+  bit hold_arready = 1'b0;
 
   task automatic check_output();
     if (out_valid && out_ready && !rst) begin
@@ -355,7 +356,10 @@ module elr_tp_path_tb #(
     end
   endtask
 
+  // the fabric holds arready low across the reset, so that a read waits presented on AR
   task automatic reset_core(bit all);
+    hold_arready = 1'b1;
+    repeat (4) @(negedge clk);
     @(posedge clk);
     #0.05;
     rst = 1'b1;
@@ -365,6 +369,23 @@ module elr_tp_path_tb #(
     #0.05;
     rst = 1'b0;
     rst_all = 1'b0;
+    fork
+      begin
+        repeat (3) @(negedge clk);
+        hold_arready = 1'b0;
+      end
+    join_none
+  endtask
+
+  // a pass in the first cycle that lookups are open after the sweep
+  task automatic pass_after_sweep();
+    @(negedge clk);
+    #0.2;
+    while (sweep_busy) begin
+      @(negedge clk);
+      #0.2;
+    end
+    send_pass(0, 1'b0, 8, 8, 8, 8, 5, 7);
   endtask
 
   initial begin
@@ -489,6 +510,9 @@ module elr_tp_path_tb #(
       disable fork;
       cmd_valid = 1'b0;
       reset_core(1'b0);
+      // a pass in the first cycle after the reset, whose lookups wait for the sweep
+      send_pass(1, 1'b1, 2, 2, 6, 3, 9, 3);
+      pass_after_sweep();
       for (int pass = 0; pass < 30; pass++) begin
         random_pass(SLOTS);
       end
