@@ -22,6 +22,10 @@
     "rtl/elr_interp_lane.sv",
     "rtl/elr_ref_cache.sv",
     "rtl/elr_miss_sched.sv",
+    "rtl/elr_tp_fifo.sv",
+    "rtl/elr_tp_walk.sv",
+    "rtl/elr_tp_fill.sv",
+    "rtl/elr_tp_steps.sv",
     "rtl/elr_tp_path.sv",
     "rtl/elr_fabric_port.sv",
     "rtl/elr_combiner.sv",
