@@ -23,3 +23,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - not routed
      - 38,427
+   * - `place-2 <place-2.rst>`_
+     - placement
+     - 14.8
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 38,436
