@@ -1,12 +1,12 @@
 BUILD ?= build/elr
 export THREADS ?= 8
 export BUILD
-export RTL
 
 include flow/config.mk
 include tools/tools.mk
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL
 
 .PHONY: synth floorplan place check early equiv model signoff clean FORCE
 .DELETE_ON_ERROR:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Fails on negative setup slack in a stage's log that signoff/pending does not list.
+"""Fails on negative setup slack in a stage's log that the list of open items does not list.
 
-slack_gate.py STAGE.log signoff/pending STAGE
+slack_gate.py STAGE.log PENDING_LIST STAGE
 Figures: STAGE_setup_slack (worst of the design), STAGE_position_loop_slack, STAGE_fabric_port_slack.
 """
 import re
