@@ -220,11 +220,13 @@ module elr_miss_sched (
     if (beat) begin
       landed[beat_entry] <= {1'b0, rbeat_index[1:0]} + 3'd1;
     end
-    if (deciding) begin
+    if (deciding && any_free) begin
       first_set[free_entry] <= query_set;
       landed[free_entry] <= 3'd0;
       ways[free_entry][1:0] <= alloc_way;
       slot[free_entry] <= query_slot;
+    end
+    if (deciding) begin
       if (open_valid && count[open_entry] != 3'd4) begin
         ways[open_entry][2 * count[open_entry][1:0] +: 2] <= alloc_way;
       end
