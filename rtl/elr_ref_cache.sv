@@ -1,4 +1,7 @@
-module elr_ref_cache (
+module elr_ref_cache #(
+  // a power of two
+  parameter int REFS = 16
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -49,12 +52,15 @@ module elr_ref_cache (
   logic [2:0]  lookup_issue;
   logic [2:0]  lookup_tail;
   logic [2:0]  undecided;
-  logic [4:0]  ref_count;
+  localparam int REF_BITS = $clog2(REFS);
+
+  logic [REF_BITS:0] ref_count;
   logic        lookups_open;
   logic        accept;
 
   assign undecided = lookup_tail - lookup_head;
-  assign look_ready = lookups_open & (undecided != 3'd4) & (5'(undecided) + ref_count < 5'd16);
+  assign look_ready = lookups_open & (undecided != 3'd4)
+                      & ((REF_BITS + 1)'(undecided) + ref_count < (REF_BITS + 1)'(REFS));
   assign accept = look_valid & look_ready;
 
   always_ff @(posedge clk) begin
@@ -420,25 +426,25 @@ module elr_ref_cache (
   );
 
   // decided lookups in order: set and way, and the fill a missed line waits for
-  logic [7:0] ref_set [16];
-  logic [1:0] ref_way [16];
-  logic       ref_waits [16];
-  logic [3:0] ref_entry [16];
-  logic [1:0] ref_index [16];
-  logic [4:0] ref_head;
-  logic [4:0] ref_tail;
+  logic [7:0]        ref_set [REFS];
+  logic [1:0]        ref_way [REFS];
+  logic              ref_waits [REFS];
+  logic [3:0]        ref_entry [REFS];
+  logic [1:0]        ref_index [REFS];
+  logic [REF_BITS:0] ref_head;
+  logic [REF_BITS:0] ref_tail;
   logic       ref_ready;
   logic       read;
 
   assign ref_count = ref_tail - ref_head;
-  assign ref_head_entry = ref_entry[ref_head[3:0]];
-  assign ref_head_index = ref_index[ref_head[3:0]];
-  assign ref_ready = (ref_count != 5'd0) & (~ref_waits[ref_head[3:0]] | ~head_pending);
+  assign ref_head_entry = ref_entry[ref_head[REF_BITS-1:0]];
+  assign ref_head_index = ref_index[ref_head[REF_BITS-1:0]];
+  assign ref_ready = (ref_count != '0) & (~ref_waits[ref_head[REF_BITS-1:0]] | ~head_pending);
 
   always_comb begin
     read_used_ways = 4'd0;
-    for (int index = 0; index < 16; index++) begin
-      if ({1'b0, 4'(index) - ref_head[3:0]} < ref_count && ref_set[index] == tag_addr) begin
+    for (int index = 0; index < REFS; index++) begin
+      if ({1'b0, REF_BITS'(index) - ref_head[REF_BITS-1:0]} < ref_count && ref_set[index] == tag_addr) begin
         read_used_ways[ref_way[index]] = 1'b1;
       end
     end
@@ -447,24 +453,24 @@ module elr_ref_cache (
   // the entry past the tail is written in every compare cycle and counts only once the tail moves
   always_ff @(posedge clk) begin
     if (compare_lookup) begin
-      ref_set[ref_tail[3:0]] <= compare_set;
-      ref_way[ref_tail[3:0]] <= hit ? hit_way : victim;
-      ref_waits[ref_tail[3:0]] <= ~hit | pending_ways[hit_way];
-      ref_entry[ref_tail[3:0]] <= hit ? pending_entry[hit_way] : alloc_entry;
-      ref_index[ref_tail[3:0]] <= hit ? pending_index[hit_way] : alloc_index;
+      ref_set[ref_tail[REF_BITS-1:0]] <= compare_set;
+      ref_way[ref_tail[REF_BITS-1:0]] <= hit ? hit_way : victim;
+      ref_waits[ref_tail[REF_BITS-1:0]] <= ~hit | pending_ways[hit_way];
+      ref_entry[ref_tail[REF_BITS-1:0]] <= hit ? pending_entry[hit_way] : alloc_entry;
+      ref_index[ref_tail[REF_BITS-1:0]] <= hit ? pending_index[hit_way] : alloc_index;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_head <= 5'd0;
-      ref_tail <= 5'd0;
+      ref_head <= '0;
+      ref_tail <= '0;
     end else begin
       if (enqueue) begin
-        ref_tail <= ref_tail + 5'd1;
+        ref_tail <= ref_tail + 1'b1;
       end
       if (read) begin
-        ref_head <= ref_head + 5'd1;
+        ref_head <= ref_head + 1'b1;
       end
     end
   end
@@ -480,8 +486,8 @@ module elr_ref_cache (
   logic [1:0]   held;
   logic         line_take;
 
-  assign head_set = ref_set[ref_head[3:0]];
-  assign head_way = ref_way[ref_head[3:0]];
+  assign head_set = ref_set[ref_head[REF_BITS-1:0]];
+  assign head_way = ref_way[ref_head[REF_BITS-1:0]];
   assign line_take = line_valid & line_ready;
 
   // three places for lines: the output queue and the two read stages ahead of it
@@ -574,7 +580,7 @@ module elr_ref_cache (
   assign held = line_count;
 
   assign pipeline_empty = (undecided == 3'd0) & ~read_lookup & ~compare_lookup & ~tag_we;
-  assign busy = (undecided != 3'd0) | (ref_count != 5'd0) | line_valid | reading[0] | reading[1]
+  assign busy = (undecided != 3'd0) | (ref_count != '0) | line_valid | reading[0] | reading[1]
                 | miss_busy | sweeping | (inval_state != INVAL_IDLE);
 
 endmodule

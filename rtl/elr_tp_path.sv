@@ -122,13 +122,17 @@ module elr_tp_path #(
     .pop_data   (queued_fields)
   );
 
-  // reference cache
+  // reference cache; its lookups run ahead of the lanes by up to REFS lines
+  localparam int REFS = 16;
+
   logic         line_valid;
   logic         line_ready;
   logic [79:0]  line_data;
   logic         cache_busy;
 
-  elr_ref_cache u_cache (
+  elr_ref_cache #(
+    .REFS (REFS)
+  ) u_cache (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),

@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 // reference cache with lookups driven directly and fills answered at the fabric port's side
-module elr_ref_cache_tb;
+module elr_ref_cache_tb #(
+  parameter int REFS = 16
+);
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -40,7 +42,9 @@ module elr_ref_cache_tb;
   logic         sweep_busy;
   logic         busy;
 
-  elr_ref_cache dut (
+  elr_ref_cache #(
+    .REFS (REFS)
+  ) dut (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -312,6 +316,17 @@ module elr_ref_cache_tb;
     latency_min = 4;
     latency_span = 30;
 
+    // single lines scattered over many rows, with slow fills, so that every miss table
+    // entry is taken while more lookups are decided
+    latency_min = 120;
+    latency_span = 80;
+    for (int index = 0; index < 150; index++) begin
+      lookup($urandom_range(0, 3), 1'($urandom_range(0, 1)), $urandom_range(0, 47), 2 * $urandom_range(0, 5));
+    end
+    drain();
+    latency_min = 4;
+    latency_span = 30;
+
     // the cases that the protocol's model checking found
     begin
       int fills_before;
@@ -444,9 +459,9 @@ module elr_ref_cache_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS elr_ref_cache_tb: %0d lines, %0d fills", checked, fills);
+      $display("PASS elr_ref_cache_tb REFS=%0d: %0d lines, %0d fills", REFS, checked, fills);
     end else begin
-      $display("FAIL elr_ref_cache_tb: %0d errors", errors);
+      $display("FAIL elr_ref_cache_tb REFS=%0d: %0d errors", REFS, errors);
       $error("elr_ref_cache_tb failed");
     end
     $finish;
