@@ -54,12 +54,15 @@ module elr_tp_fill (
   logic               take;
   logic               row_done;
   logic               pass_done;
+  logic               complete [2];
+  logic               filling;
+  logic               taking;
 
   assign take = line_valid & line_ready;
   assign row_done = take & (line == lines - 3'd1);
   assign pass_done = row_done & (row == rows - 7'd1);
   assign pass_ready = ~active | pass_done;
-  assign line_ready = active & (~row_valid | row_ready);
+  assign line_ready = active & ~complete[filling];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,9 +122,11 @@ module elr_tp_fill (
     end
   end
 
-  // columns left of the picture take its first sample, columns right of it its last
-  logic [9:0] main_buffer [24];
-  logic [9:0] second_buffer [24];
+  // Two row buffers take turns, so that the next row fills while a finished one waits
+  // for the stepper. Columns left of the picture take its first sample, columns right
+  // of it its last.
+  logic [9:0] main_buffer [2][24];
+  logic [9:0] second_buffer [2][24];
   logic       first_line;
   logic       last_line;
 
@@ -141,17 +146,17 @@ module elr_tp_fill (
         covered = (distance >= 8'sd0) & (distance < (chroma ? 8'sd4 : 8'sd8));
         if (outside_left) begin
           if (first_line) begin
-            main_buffer[column] <= chroma ? blue[0] : luma[0];
-            second_buffer[column] <= red[0];
+            main_buffer[filling][column] <= chroma ? blue[0] : luma[0];
+            second_buffer[filling][column] <= red[0];
           end
         end else if (outside_right) begin
           if (last_line) begin
-            main_buffer[column] <= chroma ? blue[edge_sample[1:0]] : luma[edge_sample];
-            second_buffer[column] <= red[edge_sample[1:0]];
+            main_buffer[filling][column] <= chroma ? blue[edge_sample[1:0]] : luma[edge_sample];
+            second_buffer[filling][column] <= red[edge_sample[1:0]];
           end
         end else if (covered) begin
-          main_buffer[column] <= chroma ? blue_turned[column % 4] : luma_turned[column % 8];
-          second_buffer[column] <= red_turned[column % 4];
+          main_buffer[filling][column] <= chroma ? blue_turned[column % 4] : luma_turned[column % 8];
+          second_buffer[filling][column] <= red_turned[column % 4];
         end
       end
     end
@@ -159,30 +164,53 @@ module elr_tp_fill (
 
   always_comb begin
     for (int column = 0; column < 24; column++) begin
-      row_main[10 * column +: 10] = main_buffer[column];
-      row_second[10 * column +: 10] = second_buffer[column];
+      row_main[10 * column +: 10] = main_buffer[taking][column];
+      row_second[10 * column +: 10] = second_buffer[taking][column];
     end
   end
 
-  // the row waits here for the stepper with its own copy of the pass fields
+  // each row waits with its own copy of the pass fields
+  logic       done_chroma [2];
+  logic [4:0] done_width [2];
+  logic [3:0] done_hcode [2];
+  logic [3:0] done_vcode [2];
+  logic       done_emit [2];
+  logic       done_last [2];
+
+  assign row_valid = complete[taking];
+  assign row_chroma = done_chroma[taking];
+  assign row_width = done_width[taking];
+  assign row_hcode = done_hcode[taking];
+  assign row_vcode = done_vcode[taking];
+  assign row_emit = done_emit[taking];
+  assign row_last = done_last[taking];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_valid <= 1'b0;
-    end else if (row_done) begin
-      row_valid <= 1'b1;
-    end else if (row_ready) begin
-      row_valid <= 1'b0;
+      complete[0] <= 1'b0;
+      complete[1] <= 1'b0;
+      filling <= 1'b0;
+      taking <= 1'b0;
+    end else begin
+      if (row_valid && row_ready) begin
+        complete[taking] <= 1'b0;
+        taking <= ~taking;
+      end
+      if (row_done) begin
+        complete[filling] <= 1'b1;
+        filling <= ~filling;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_done) begin
-      row_chroma <= chroma;
-      row_width <= width;
-      row_hcode <= hcode;
-      row_vcode <= vcode;
-      row_emit <= row >= 7'(prologue);
-      row_last <= row == rows - 7'd1;
+      done_chroma[filling] <= chroma;
+      done_width[filling] <= width;
+      done_hcode[filling] <= hcode;
+      done_vcode[filling] <= vcode;
+      done_emit[filling] <= row >= 7'(prologue);
+      done_last[filling] <= row == rows - 7'd1;
     end
   end
 

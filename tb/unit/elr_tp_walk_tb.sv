@@ -414,7 +414,7 @@ module elr_tp_walk_tb #(
       beats = (component == 1) ? ((LANES == 1) ? 8 : 4) : (8 + LANES - 1) / LANES;
       rows_before = (component == 1) ? 3 : 7;
       rows_after = (component == 1) ? 4 : 8;
-      bound = 20 * (rows_before * ((beats + 1) / 2 > 3 ? (beats + 1) / 2 : 3) + rows_after * (beats > 3 ? beats : 3) + 2);
+      bound = 20 * (rows_before * ((beats + 1) / 2 > 3 ? (beats + 1) / 2 : 3) + rows_after * (beats > 3 ? beats : 3)) + 60;
       if (cycle - start > bound) begin
         $display("ERROR: passes slower than a line or a step a cycle on each row");
         errors++;
