@@ -31,3 +31,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - not routed
      - 38,436
+   * - `place-3 <place-3.rst>`_
+     - placement
+     - 15.6
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 38,483
