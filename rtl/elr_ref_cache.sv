@@ -58,10 +58,31 @@ module elr_ref_cache #(
   logic        lookups_open;
   logic        accept;
 
+  // Every accepted lookup holds a place in the reference queue until its line is read.
+  // The count of places taken is kept apart, so that look_ready comes from flops.
+  logic [REF_BITS:0] places_taken;
+  logic [REF_BITS:0] places_next;
+  logic              place_free;
+  logic              lookup_room;
+  logic              read;
+  logic              enqueue;
+
   assign undecided = lookup_tail - lookup_head;
-  assign look_ready = lookups_open & (undecided != 3'd4)
-                      & ((REF_BITS + 1)'(undecided) + ref_count < (REF_BITS + 1)'(REFS));
+  assign look_ready = lookups_open & place_free & lookup_room;
   assign accept = look_valid & look_ready;
+  assign places_next = places_taken + (REF_BITS + 1)'(accept) - (REF_BITS + 1)'(read);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      places_taken <= '0;
+      place_free <= 1'b1;
+      lookup_room <= 1'b1;
+    end else begin
+      places_taken <= places_next;
+      place_free <= places_next < (REF_BITS + 1)'(REFS);
+      lookup_room <= (lookup_tail + 3'(accept)) - (lookup_head + 3'(enqueue)) != 3'd4;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -198,7 +219,6 @@ module elr_ref_cache #(
   logic [1:0]  victim;
   logic [1:0]  victim_start;
   logic        allocate;
-  logic        enqueue;
   logic        repeat_lookup;
 
   always_comb begin
@@ -433,13 +453,19 @@ module elr_ref_cache #(
   logic [1:0]        ref_index [REFS];
   logic [REF_BITS:0] ref_head;
   logic [REF_BITS:0] ref_tail;
-  logic       ref_ready;
-  logic       read;
+  logic              ref_ready;
+  logic [7:0]        new_set;
+  logic [1:0]        new_way;
+  logic              new_waits;
+  logic [3:0]        new_entry;
+  logic [1:0]        new_index;
 
   assign ref_count = ref_tail - ref_head;
-  assign ref_head_entry = ref_entry[ref_head[REF_BITS-1:0]];
-  assign ref_head_index = ref_index[ref_head[REF_BITS-1:0]];
-  assign ref_ready = (ref_count != '0) & (~ref_waits[ref_head[REF_BITS-1:0]] | ~head_pending);
+  assign new_set = compare_set;
+  assign new_way = hit ? hit_way : victim;
+  assign new_waits = ~hit | pending_ways[hit_way];
+  assign new_entry = hit ? pending_entry[hit_way] : alloc_entry;
+  assign new_index = hit ? pending_index[hit_way] : alloc_index;
 
   always_comb begin
     read_used_ways = 4'd0;
@@ -453,11 +479,11 @@ module elr_ref_cache #(
   // the entry past the tail is written in every compare cycle and counts only once the tail moves
   always_ff @(posedge clk) begin
     if (compare_lookup) begin
-      ref_set[ref_tail[REF_BITS-1:0]] <= compare_set;
-      ref_way[ref_tail[REF_BITS-1:0]] <= hit ? hit_way : victim;
-      ref_waits[ref_tail[REF_BITS-1:0]] <= ~hit | pending_ways[hit_way];
-      ref_entry[ref_tail[REF_BITS-1:0]] <= hit ? pending_entry[hit_way] : alloc_entry;
-      ref_index[ref_tail[REF_BITS-1:0]] <= hit ? pending_index[hit_way] : alloc_index;
+      ref_set[ref_tail[REF_BITS-1:0]] <= new_set;
+      ref_way[ref_tail[REF_BITS-1:0]] <= new_way;
+      ref_waits[ref_tail[REF_BITS-1:0]] <= new_waits;
+      ref_entry[ref_tail[REF_BITS-1:0]] <= new_entry;
+      ref_index[ref_tail[REF_BITS-1:0]] <= new_index;
     end
   end
 
@@ -475,6 +501,40 @@ module elr_ref_cache #(
     end
   end
 
+  // The oldest reference is held in its own register, loaded with the next one as it is
+  // read, or straight from the compare cycle when it becomes the only one, so that its
+  // data read is decided from flops.
+  logic                head_valid;
+  logic                head_waits;
+  logic [REF_BITS-1:0] second;
+
+  assign second = ref_head[REF_BITS-1:0] + 1'b1;
+  assign ref_ready = head_valid & (~head_waits | ~head_pending);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (ref_count - (REF_BITS + 1)'(read) != '0) | enqueue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read ? (ref_count == (REF_BITS + 1)'(1)) : (ref_count == '0)) begin
+      head_set <= new_set;
+      head_way <= new_way;
+      head_waits <= new_waits;
+      ref_head_entry <= new_entry;
+      ref_head_index <= new_index;
+    end else if (read) begin
+      head_set <= ref_set[second];
+      head_way <= ref_way[second];
+      head_waits <= ref_waits[second];
+      ref_head_entry <= ref_entry[second];
+      ref_head_index <= ref_index[second];
+    end
+  end
+
   // data SRAMs, one a way; fills have their port first
   logic [3:0]   data_ce;
   logic [3:0]   data_we;
@@ -486,8 +546,6 @@ module elr_ref_cache #(
   logic [1:0]   held;
   logic         line_take;
 
-  assign head_set = ref_set[ref_head[REF_BITS-1:0]];
-  assign head_way = ref_way[ref_head[REF_BITS-1:0]];
   assign line_take = line_valid & line_ready;
 
   // three places for lines: the output queue and the two read stages ahead of it

@@ -27,7 +27,8 @@ module elr_tp_fifo #(
   assign pop_valid = count != '0;
   assign push = push_valid & push_ready;
   assign pop = pop_valid & pop_ready;
-  assign pop_data = entries[read_index];
+  // an index past the last entry never occurs; the guard keeps it out of the read
+  assign pop_data = (32'(read_index) < DEPTH) ? entries[read_index] : entries[0];
 
   always_ff @(posedge clk) begin
     if (push) begin

@@ -112,13 +112,13 @@ module elr_tp_fill (
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       luma[index] = line_data[10 * index +: 10];
-      luma_turned[index] = line_data[10 * ((index + int'(rotate)) % 8) +: 10];
+      luma_turned[index] = line_data[10 * 3'(3'(index) + rotate) +: 10];
     end
     for (int index = 0; index < 4; index++) begin
       blue[index] = line_data[20 * index +: 10];
       red[index] = line_data[20 * index + 10 +: 10];
-      blue_turned[index] = line_data[20 * ((index + int'(rotate)) % 4) +: 10];
-      red_turned[index] = line_data[20 * ((index + int'(rotate)) % 4) + 10 +: 10];
+      blue_turned[index] = line_data[20 * 2'(2'(index) + rotate[1:0]) +: 10];
+      red_turned[index] = line_data[20 * 2'(2'(index) + rotate[1:0]) + 10 +: 10];
     end
   end
 

@@ -113,9 +113,11 @@ module elr_tp_steps #(
     end else if (issue) begin
       final_step <= ends_row(next_beat, beats, emit);
       for (int column = 0; column < 24; column++) begin
-        if (column + int'(shift) < 24) begin
-          main_row[column] <= main_row[column + int'(shift)];
-          second_row[column] <= second_row[column + int'(shift)];
+        for (int amount = 1; amount <= 2 * LANES; amount++) begin
+          if (int'(shift) == amount && column + amount < 24) begin
+            main_row[column] <= main_row[column + amount];
+            second_row[column] <= second_row[column + amount];
+          end
         end
       end
       beat <= next_beat;
