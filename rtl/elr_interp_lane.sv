@@ -101,13 +101,24 @@ module elr_interp_lane #(
     s_mark <= step_mark;
   end
 
+  // A sample that a tap does not use is held at zero, so that storage never written
+  // (history rows and row ends beyond a pass) stays out of the sum in four-state
+  // simulation as it does in the gates.
+  function automatic logic [16:0] sample_times(logic [9:0] sample, logic [6:0] coefficient);
+    return 17'(sample & {10{coefficient != 7'd0}}) * 17'(coefficient);
+  endfunction
+
+  function automatic logic signed [22:0] row_times(logic [15:0] row, logic [7:0] coefficient);
+    return 23'($signed(row & {16{coefficient != 8'd0}})) * 23'($signed(coefficient));
+  endfunction
+
   // horizontal filters, even and odd history columns: products first, then their sum
   logic [16:0] h_product [2][8];
 
   always_comb begin
     for (int filter = 0; filter < 2; filter++) begin
       for (int tap = 0; tap < 8; tap++) begin
-        h_product[filter][tap] = s_taps[filter][10 * tap +: 10] * s_coefficients[7 * tap +: 7];
+        h_product[filter][tap] = sample_times(s_taps[filter][10 * tap +: 10], s_coefficients[7 * tap +: 7]);
       end
     end
   end
@@ -292,7 +303,7 @@ module elr_interp_lane #(
 
   always_comb begin
     for (int tap = 0; tap < 8; tap++) begin
-      v_product[tap] = 23'($signed(v1_rows[tap])) * 23'($signed(v1_coefficients[8 * tap +: 8]));
+      v_product[tap] = row_times(v1_rows[tap], v1_coefficients[8 * tap +: 8]);
     end
   end
 

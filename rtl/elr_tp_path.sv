@@ -310,8 +310,9 @@ module elr_tp_path #(
   assign out_take = out_valid & tp_out_ready;
   assign tp_out_valid = out_valid;
   assign tp_out_sample = out_beat[16 * LANES - 1:0];
-  assign tp_out_count = out_beat[16 * LANES +: 2];
-  assign tp_out_last = out_beat[16 * LANES + 2];
+  // the queue's places are not reset, so the sideband is held at zero while nothing is offered
+  assign tp_out_count = out_valid ? out_beat[16 * LANES +: 2] : 2'd0;
+  assign tp_out_last = out_valid & out_beat[16 * LANES + 2];
 
   assign tp_busy = walk_busy | queued_valid | cache_busy | row_valid | steps_busy;
 
