@@ -392,6 +392,10 @@ module elr_tb;
     lite_random = 32'h5EED_1234 ^ (32'(seed) * 32'h2545_F491);
 
     load_case();
+    if (errors > 0) begin
+      $display("ERROR: the case is not run");
+      finish_run();
+    end
     setup_done = 1;
   end
 
@@ -462,7 +466,29 @@ module elr_tb;
       image[regs_mem[i][43:34]] = regs_mem[i][31:0];
       image_written[regs_mem[i][43:34]] = 1;
     end
+
+    // descriptors the interface allows: on the 4-sample grid, inside the picture and one 64x64 region
+    for (int j = 0; j < desc_count; j++)
+      if (!block_legal(j))
+        fail($sformatf("desc.hex line %0d: block at %0d, %0d of %0d by %0d breaks the interface's rules", j, desc_mem[j][11:0],
+                       desc_mem[j][23:12], 4 * (desc_mem[j][27:24] + 1), 4 * (desc_mem[j][31:28] + 1)));
   endtask
+
+  function automatic bit block_legal(input int j);
+    int x;
+    int y;
+    int width;
+    int height;
+    x = int'(desc_mem[j][11:0]);
+    y = int'(desc_mem[j][23:12]);
+    width = 4 * (int'(desc_mem[j][27:24]) + 1);
+    height = 4 * (int'(desc_mem[j][31:28]) + 1);
+    if (x % 4 != 0 || y % 4 != 0)
+      return 0;
+    if (x + width > int'(image[AddrElSize >> 2][12:0]) || y + height > int'(image[AddrElSize >> 2][28:16]))
+      return 0;
+    return x / 64 == (x + width - 1) / 64 && y / 64 == (y + height - 1) / 64;
+  endfunction
 
   // register map
 
