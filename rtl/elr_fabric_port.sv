@@ -101,14 +101,35 @@ module elr_fabric_port (
   assign read_slot = read_ptr[1:0];
   assign queue_filled = write_ptr != read_ptr;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_addr[write_slot] <= take_base ? base_req_addr[31:4] : fill_req_addr[31:4];
-      queue_len[write_slot] <= take_base ? base_req_len : fill_req_len;
-      queue_id[write_slot] <= push_id;
-      queue_cache[write_slot] <= cfg_axi_cache;
-      queue_prot[write_slot] <= cfg_axi_prot;
+  // each queue place has its own clock gate, opened by the push that fills it
+  for (genvar place = 0; place < DEPTH; place++) begin : g_place
+    logic        place_clk;
+    logic [27:0] held_addr;
+    logic [4:0]  held_id;
+    logic [3:0]  held_len;
+    logic [3:0]  held_cache;
+    logic [2:0]  held_prot;
+
+    elr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_slot == 2'(place))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      held_addr <= take_base ? base_req_addr[31:4] : fill_req_addr[31:4];
+      held_len <= take_base ? base_req_len : fill_req_len;
+      held_id <= push_id;
+      held_cache <= cfg_axi_cache;
+      held_prot <= cfg_axi_prot;
     end
+
+    assign queue_addr[place] = held_addr;
+    assign queue_id[place] = held_id;
+    assign queue_len[place] = held_len;
+    assign queue_cache[place] = held_cache;
+    assign queue_prot[place] = held_prot;
   end
 
   // the write pointer and the count of unissued requests survive a core reset,

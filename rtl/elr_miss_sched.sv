@@ -1,6 +1,7 @@
 module elr_miss_sched (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // lines of a set still to land, asked in the cycle before the compare
   input  logic [7:0]   pending_set,
@@ -166,6 +167,7 @@ module elr_miss_sched (
   ) u_requests (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (close),
     .push_ready (request_space),
     .push_data  (request_in),

@@ -404,6 +404,7 @@ module elr_ref_cache #(
   elr_miss_sched u_miss (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .pending_set    (tag_addr),
     .pending_ways   (read_pending_ways),
     .pending_entry  (read_pending_entry),
@@ -618,6 +619,7 @@ module elr_ref_cache #(
   ) u_lines (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (reading[1]),
     .push_ready (),
     .push_data  (read_samples),

@@ -4,6 +4,7 @@ module elr_tp_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             push_valid,
   output logic             push_ready,
@@ -30,10 +31,23 @@ module elr_tp_fifo #(
   // an index past the last entry never occurs; the guard keeps it out of the read
   assign pop_data = (32'(read_index) < DEPTH) ? entries[read_index] : entries[0];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_data;
+  // each place has its own clock gate, opened by the push that fills it
+  for (genvar place = 0; place < DEPTH; place++) begin : g_place
+    logic             place_clk;
+    logic [WIDTH-1:0] held;
+
+    elr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_index == INDEX_BITS'(place))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      held <= push_data;
     end
+
+    assign entries[place] = held;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module elr_tp_fill (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         pass_valid,
   output logic         pass_ready,
@@ -129,36 +130,60 @@ module elr_tp_fill (
   logic [9:0] second_buffer [2][24];
   logic       first_line;
   logic       last_line;
+  logic       written [24];
+  logic [9:0] main_in [24];
+  logic [9:0] second_in [24];
 
   assign first_line = line == 3'd0;
   assign last_line = line == lines - 3'd1;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      for (int column = 0; column < 24; column++) begin
-        logic              outside_left;
-        logic              outside_right;
-        logic signed [7:0] distance;
-        logic              covered;
-        outside_left = 5'(column) < left;
-        outside_right = 5'(column) >= right;
-        distance = 8'sd0 + 8'(column) - 8'(line_start);
-        covered = (distance >= 8'sd0) & (distance < (chroma ? 8'sd4 : 8'sd8));
-        if (outside_left) begin
-          if (first_line) begin
-            main_buffer[filling][column] <= chroma ? blue[0] : luma[0];
-            second_buffer[filling][column] <= red[0];
-          end
-        end else if (outside_right) begin
-          if (last_line) begin
-            main_buffer[filling][column] <= chroma ? blue[edge_sample[1:0]] : luma[edge_sample];
-            second_buffer[filling][column] <= red[edge_sample[1:0]];
-          end
-        end else if (covered) begin
-          main_buffer[filling][column] <= chroma ? blue_turned[column % 4] : luma_turned[column % 8];
-          second_buffer[filling][column] <= red_turned[column % 4];
-        end
+  always_comb begin
+    for (int column = 0; column < 24; column++) begin
+      logic              outside_left;
+      logic              outside_right;
+      logic signed [7:0] distance;
+      logic              covered;
+      outside_left = 5'(column) < left;
+      outside_right = 5'(column) >= right;
+      distance = 8'sd0 + 8'(column) - 8'(line_start);
+      covered = (distance >= 8'sd0) & (distance < (chroma ? 8'sd4 : 8'sd8));
+      if (outside_left) begin
+        written[column] = first_line;
+        main_in[column] = chroma ? blue[0] : luma[0];
+        second_in[column] = red[0];
+      end else if (outside_right) begin
+        written[column] = last_line;
+        main_in[column] = chroma ? blue[edge_sample[1:0]] : luma[edge_sample];
+        second_in[column] = red[edge_sample[1:0]];
+      end else begin
+        written[column] = covered;
+        main_in[column] = chroma ? blue_turned[column % 4] : luma_turned[column % 8];
+        second_in[column] = red_turned[column % 4];
       end
+    end
+  end
+
+  // a clock gate for each column of each buffer
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    for (genvar column = 0; column < 24; column++) begin : g_column
+      logic       column_clk;
+      logic [9:0] main_held;
+      logic [9:0] second_held;
+
+      elr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take & (filling == 1'(buffer)) & written[column]),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+      );
+
+      always_ff @(posedge column_clk) begin
+        main_held <= main_in[column];
+        second_held <= second_in[column];
+      end
+
+      assign main_buffer[buffer][column] = main_held;
+      assign second_buffer[buffer][column] = second_held;
     end
   end
 

@@ -114,6 +114,7 @@ module elr_tp_path #(
   ) u_pass_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (pass_valid),
     .push_ready (pass_ready),
     .push_data  (pass_fields),
@@ -179,6 +180,7 @@ module elr_tp_path #(
   elr_tp_fill u_fill (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .pass_valid    (queued_valid),
     .pass_ready    (queued_ready),
     .pass_chroma   (queued_fields[48]),
@@ -230,6 +232,7 @@ module elr_tp_path #(
   ) u_steps (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .row_valid      (row_valid),
     .row_ready      (row_ready),
     .row_main       (row_main),
@@ -298,6 +301,7 @@ module elr_tp_path #(
   ) u_out_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (lane_valid[0]),
     .push_ready (),
     .push_data  (beat),

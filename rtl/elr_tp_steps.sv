@@ -4,6 +4,7 @@ module elr_tp_steps #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  row_valid,
   output logic                  row_ready,
@@ -95,12 +96,34 @@ module elr_tp_steps #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_ready) begin
-      for (int column = 0; column < 24; column++) begin
+  // the row's samples change only when a row is taken or a step uses columns
+  logic rows_clk;
+
+  elr_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (row_ready | issue),
+    .test_enable (scan_en),
+    .gated_clk   (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
+    for (int column = 0; column < 24; column++) begin
+      if (row_ready) begin
         main_row[column] <= row_main[10 * column +: 10];
         second_row[column] <= row_second[10 * column +: 10];
+      end else begin
+        for (int amount = 1; amount <= 2 * LANES; amount++) begin
+          if (int'(shift) == amount && column + amount < 24) begin
+            main_row[column] <= main_row[column + amount];
+            second_row[column] <= second_row[column + amount];
+          end
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_ready) begin
       chroma <= row_chroma;
       hcode <= row_hcode;
       vcode <= row_vcode;
@@ -112,14 +135,6 @@ module elr_tp_steps #(
       remaining <= row_width;
     end else if (issue) begin
       final_step <= ends_row(next_beat, beats, emit);
-      for (int column = 0; column < 24; column++) begin
-        for (int amount = 1; amount <= 2 * LANES; amount++) begin
-          if (int'(shift) == amount && column + amount < 24) begin
-            main_row[column] <= main_row[column + amount];
-            second_row[column] <= second_row[column + amount];
-          end
-        end
-      end
       beat <= next_beat;
       if (emit) begin
         remaining <= remaining - 5'(LANES);

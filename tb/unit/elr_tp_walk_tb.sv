@@ -124,6 +124,7 @@ module elr_tp_walk_tb #(
   ) u_pass_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (pass_valid),
     .push_ready (pass_ready),
     .push_data  (pass_fields),
@@ -135,6 +136,7 @@ module elr_tp_walk_tb #(
   elr_tp_fill u_fill (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .pass_valid    (queued_valid),
     .pass_ready    (queued_ready),
     .pass_chroma   (queued_fields[48]),
@@ -170,6 +172,7 @@ module elr_tp_walk_tb #(
   ) u_steps (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .row_valid      (row_valid),
     .row_ready      (row_ready),
     .row_main       (row_main),
@@ -227,6 +230,7 @@ module elr_tp_walk_tb #(
   ) u_out_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (lane_valid[0]),
     .push_ready (),
     .push_data  (beat_in),
