@@ -53,6 +53,9 @@ def inter_layer(ref_idx=0):
 
 
 def block(x, y, width, height, l0=None, l1=None, comp=3, bank=0, resid=False):
+    # a block never crosses a multiple of 64, as no prediction block leaves its coding tree block
+    x -= max(0, x % 64 + width - 64)
+    y -= max(0, y % 64 + height - 64)
     descriptor = Descriptor(x, y, width, height, comp=comp, bank=bank, resid=resid,
                             pred_l0=l0 is not None, pred_l1=l1 is not None)
     if l0 is not None:
