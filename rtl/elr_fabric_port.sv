@@ -194,7 +194,7 @@ module elr_fabric_port (
   assign m_axi_araddr = {ar_addr, 4'd0};
   assign m_axi_arlen[7:4] = 4'd0;
 
-  // R pin registers; the consumers never stall, so rready is low only at power-on
+  // R pin registers, with rready low only at power-on since the consumers never stall
   logic         r_valid;
   logic         r_open;
   logic [127:0] r_data;

@@ -28,7 +28,7 @@ module elr_interp_lane #(
   localparam int SLOTS = (LUMA_COLUMNS > CHROMA_COLUMNS / 2) ? LUMA_COLUMNS : CHROMA_COLUMNS / 2;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  // codes: 0 whole sample, 1 to 3 luma quarter phases, 9 to 15 chroma eighth phases
+  // codes 0 for the whole sample, 1 to 3 for luma quarter phases, 9 to 15 for chroma eighths
   function automatic logic [55:0] horizontal_taps(logic [3:0] code);
     case (code)
       4'd1:    return {7'd0, 7'd1, 7'd5, 7'd17, 7'd58, 7'd10, 7'd4, 7'd1};

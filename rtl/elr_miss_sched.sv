@@ -148,8 +148,8 @@ module elr_miss_sched (
   assign alloc_index = join_open ? 2'(count[open_entry]) : 2'd0;
   assign opens = alloc & ~join_open;
 
-  // the open burst goes out at four lines, when a lookup is decided that cannot join it,
-  // or when no lookup is on its way; never in a cycle in which it may grow
+  // The open burst goes out at four lines, when a lookup is decided that cannot join
+  // it, or when no lookup is on its way, and never in a cycle in which it may grow.
   assign close = open_valid & request_space & ~(deciding & join_open)
                  & ((count[open_entry] == 3'd4) | deciding | ~arriving);
 

@@ -100,7 +100,7 @@ module elr_ref_cache #(
   assign head_addr = lookup_addr[lookup_head[1:0]];
   assign {issue_slot, issue_chroma, issue_row, issue_line} = lookups[lookup_issue[1:0]];
 
-  // tag SRAM; its inputs come straight from these flops
+  // tag SRAM, whose inputs come straight from these flops
   logic         tag_ce;
   logic         tag_we;
   logic [7:0]   tag_addr;
@@ -142,7 +142,7 @@ module elr_ref_cache #(
 
   assign sweep_busy = sweeping;
 
-  // invalidation: lookups stop, the slot's fills land, then every tag word is read and written back
+  // invalidation pass after the slot's fills, over every tag word
   localparam logic [2:0] INVAL_IDLE = 3'd0;
   localparam logic [2:0] INVAL_DRAIN = 3'd1;
   localparam logic [2:0] INVAL_READ = 3'd2;
@@ -192,7 +192,7 @@ module elr_ref_cache #(
     end
   end
 
-  // compare cycle: the tag SRAM's output against the oldest lookup
+  // compare cycle of the tag SRAM's output against the oldest lookup
   logic [3:0]  hit_ways;
   logic [3:0]  valid_ways;
   logic [3:0]  read_pending_ways;
@@ -241,7 +241,7 @@ module elr_ref_cache #(
     end
   end
 
-  // A pending or in-use line is never evicted; an empty way goes first. Both masks are
+  // A pending or in-use line is never evicted, and an empty way goes first. Both masks are
   // formed in the read cycle, and the line decided at its end is added here.
   assign used_ways = read_used_ways_held
                      | ((last_valid & (last_set == compare_set)) ? 4'(1 << last_way) : 4'd0);
@@ -315,7 +315,7 @@ module elr_ref_cache #(
     end
   end
 
-  // the write word does not wait for the decision: tag_we does
+  // the write word is loaded in every cycle, and only tag_we waits for the decision
   always_ff @(posedge clk) begin
     if (sweeping) begin
       tag_wdata <= 128'd0;
@@ -446,7 +446,7 @@ module elr_ref_cache #(
     .busy           (miss_busy)
   );
 
-  // decided lookups in order: set and way, and the fill a missed line waits for
+  // decided lookups in order, with set, way and the fill a missed line waits for
   logic [7:0]        ref_set [REFS];
   logic [1:0]        ref_way [REFS];
   logic              ref_waits [REFS];
@@ -536,7 +536,7 @@ module elr_ref_cache #(
     end
   end
 
-  // data SRAMs, one a way; fills have their port first
+  // data SRAMs, one a way, with fills ahead of reads
   logic [3:0]   data_ce;
   logic [3:0]   data_we;
   logic [7:0]   data_addr [4];
@@ -549,7 +549,7 @@ module elr_ref_cache #(
 
   assign line_take = line_valid & line_ready;
 
-  // three places for lines: the output queue and the two read stages ahead of it
+  // three places for lines in the output queue and the two read stages ahead of it
   assign read = ref_ready & ~(land_valid & (land_way == head_way))
                 & (3'(held) + 3'(reading[0]) + 3'(reading[1]) - 3'(line_take) < 3'd3);
 

@@ -28,7 +28,7 @@ module elr_tp_fifo #(
   assign pop_valid = count != '0;
   assign push = push_valid & push_ready;
   assign pop = pop_valid & pop_ready;
-  // an index past the last entry never occurs; the guard keeps it out of the read
+  // an index past the last entry never occurs, and the guard keeps it out of the read
   assign pop_data = (32'(read_index) < DEPTH) ? entries[read_index] : entries[0];
 
   // each place has its own clock gate, opened by the push that fills it

@@ -22,7 +22,7 @@ module elr_tp_fill (
   output logic         line_ready,
   input  logic [79:0]  line_data,
 
-  // one reference row: luma or Cb in main, Cr in second
+  // one reference row, luma or Cb in main and Cr in second
   output logic         row_valid,
   input  logic         row_ready,
   output logic [239:0] row_main,
@@ -102,7 +102,7 @@ module elr_tp_fill (
     end
   end
 
-  // samples of the line: eight luma, or four pairs of Cb and Cr
+  // samples of the line, eight luma or four pairs of Cb and Cr
   logic [9:0] luma [8];
   logic [9:0] blue [4];
   logic [9:0] red [4];

@@ -123,7 +123,7 @@ module elr_tp_path #(
     .pop_data   (queued_fields)
   );
 
-  // reference cache; its lookups run ahead of the lanes by up to REFS lines
+  // reference cache, whose lookups run ahead of the lanes by up to REFS lines
   localparam int REFS = 16;
 
   logic         line_valid;
@@ -210,7 +210,7 @@ module elr_tp_path #(
     .row_last      (row_last)
   );
 
-  // steps through the lanes; emitting steps hold a credit for a place in the output queue
+  // steps through the lanes, each emitting step holding a credit for a place in the output queue
   localparam int OUT_DEPTH = 8;
 
   logic                step_valid;
@@ -290,7 +290,7 @@ module elr_tp_path #(
 
   assign beat[16 * LANES +: 3] = lane_mark[0];
 
-  // output queue; the credits keep it from overflowing
+  // output queue, kept from overflowing by the credits
   logic                out_valid;
   logic [16*LANES+2:0] out_beat;
 

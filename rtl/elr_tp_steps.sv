@@ -73,8 +73,8 @@ module elr_tp_steps #(
   assign row_end = issue & final_step;
   assign row_ready = ~loaded | row_end;
 
-  // columns used up by this step: luma moves on by the lanes' samples; chroma by a pair of
-  // columns once both its Cb and Cr have been taken
+  // Luma moves on by the lanes' samples at each step, and chroma by a pair of columns
+  // once both its Cb and Cr have been taken.
   always_comb begin
     shift = 3'd0;
     if (!chroma) begin
@@ -150,8 +150,8 @@ module elr_tp_steps #(
     end
   end
 
-  // tap windows: each lane's even filter reads from column 0 of its own, the odd one from the
-  // next beat's column in a luma pair, or the Cr row in chroma
+  // Each lane's even filter reads from its own column, and the odd one from the next
+  // beat's column in a luma pair or from the Cr row in chroma.
   function automatic logic [79:0] window(logic [9:0] samples [24], int start);
     logic [79:0] taps;
     for (int tap = 0; tap < 8; tap++) begin

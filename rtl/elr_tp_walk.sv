@@ -138,7 +138,7 @@ module elr_tp_walk (
         pitch <= cfg_el_pitch;
       end
 
-      // integer positions and fractions; chroma vectors count eighths
+      // integer positions and fractions, chroma vectors counting eighths
       4'd1: begin
         x_int <= $signed({5'd0, cmd_x}) + (chroma ? 17'($signed(mv_x) >>> 3) : 17'($signed(mv_x) >>> 2));
         y_int <= $signed({5'd0, cmd_y}) + (chroma ? 17'($signed(mv_y) >>> 3) : 17'($signed(mv_y) >>> 2));
@@ -146,8 +146,8 @@ module elr_tp_walk (
         y_frac <= chroma ? mv_y[2:0] : {1'b0, mv_y[1:0]};
       end
 
-      // column b of a row buffer is sample x_int - 3 + b; the taps reach 3 left and 4 right in
-      // luma, 1 and 2 in chroma, and only the sample itself at fraction 0
+      // Column b of a row buffer is sample x_int - 3 + b. The taps reach 3 left and 4 right
+      // in luma, 1 and 2 in chroma, and only the sample itself at fraction 0.
       4'd2: begin
         x_base <= x_int - 17'sd3;
         left_raw <= 17'sd3 - x_int;
