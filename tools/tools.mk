@@ -2,4 +2,5 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 SIM_RUN = poppy sim
+export SIMULATE = tools/simulate.sh
 EQUIV_RUN = tools/equiv.sh
