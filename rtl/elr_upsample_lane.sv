@@ -11,9 +11,10 @@ module elr_upsample_lane (
   output logic [9:0]        sample
 );
 
-  // horizontal sums stay within 18 bits, vertical sums within 22
+  // horizontal sums stay within 18 bits, vertical sums within 23: base rows that
+  // follow the signs of both filters at phase 8 reach 2,128,352
   localparam int HW = 18;
-  localparam int VW = 22;
+  localparam int VW = 23;
   localparam int HTERMS = 20;
   localparam int VTERMS = 24;
   localparam int HKEEP = 5;
@@ -307,7 +308,7 @@ module elr_upsample_lane (
 
   // vertical filter, second half: round, shift and clip
   logic [VW-1:0] v_total;
-  logic signed [11:0] v_scaled;
+  logic signed [12:0] v_scaled;
 
   always_comb begin
     v_total = '0;
@@ -317,6 +318,6 @@ module elr_upsample_lane (
   end
 
   assign v_scaled = v_total[VW-1:10];
-  assign sample = v_scaled[11] ? 10'd0 : (v_scaled[10] ? 10'd1023 : v_scaled[9:0]);
+  assign sample = v_scaled[12] ? 10'd0 : (v_scaled[11:10] != 2'd0 ? 10'd1023 : v_scaled[9:0]);
 
 endmodule
