@@ -14,10 +14,10 @@ module elr_base_fetch (
   input  logic signed [13:0] el_off_y,
   input  logic signed [13:0] bl_off_x,
   input  logic signed [13:0] bl_off_y,
-  input  logic [2:0]         phase_luma_x,
-  input  logic [2:0]         phase_luma_y,
-  input  logic [2:0]         phase_chroma_x,
-  input  logic [2:0]         phase_chroma_y,
+  input  logic [3:0]         phase_luma_x,
+  input  logic [3:0]         phase_luma_y,
+  input  logic [3:0]         phase_chroma_x,
+  input  logic [3:0]         phase_chroma_y,
   input  logic [11:0]        bl_pitch,
   input  logic [55:0]        bl_luma,
   input  logic [55:0]        bl_chroma,
@@ -101,9 +101,9 @@ module elr_base_fetch (
   // set-up products, one multiplier bit a cycle. Steps 0 to 3 give the accumulators of
   // the CTB's first luma column and row and first chroma column and row, steps 4 to 7
   // those of the last ones, and steps 8 and 9 the first row addresses of both planes.
-  // The accumulator is formed four times larger, so the rounding of addX needs no
-  // multiplier of its own (4 acc = ((p - elOff) 4 + phase) sf + 8194 + ((blOff 4 - phase) << 16),
-  // less the two low bits).
+  // The accumulator is formed sixteen times larger, so the rounding of addX needs no
+  // multiplier of its own: 16 acc = ((p - elOff) 16 - phase) sf + 32775 + (blOff << 20),
+  // less the four low bits.
   logic [3:0]         step;
   logic [4:0]         bit_count;
   logic signed [35:0] product;
@@ -113,13 +113,14 @@ module elr_base_fetch (
   logic [15:0]        fraction [4];
   logic [27:0]        row_base [2];
 
-  logic signed [17:0] step_operand;
+  logic signed [19:0] step_operand;
+  logic [15:0]        clamped_first [2];
   logic [15:0]        step_multiplier;
   logic signed [35:0] step_constant;
 
   always_comb begin
     logic [15:0]        scale;
-    logic [2:0]         phase;
+    logic [3:0]         phase;
     logic signed [13:0] el_offset;
     logic signed [13:0] bl_offset;
     logic signed [15:0] origin;
@@ -136,12 +137,12 @@ module elr_base_fetch (
       origin = origin + ((axis < 2'd2) ? 16'sd63 : 16'sd31);
     end
     if (step < 4'd8) begin
-      step_operand = (18'(origin) - 18'(el_offset)) * 18'sd4 + $signed({15'd0, phase});
+      step_operand = (20'(origin) - 20'(el_offset)) * 20'sd16 - $signed({16'd0, phase});
       step_multiplier = scale;
-      step_constant = 36'sd8194 + ((36'(bl_offset) * 36'sd4 - $signed({33'd0, phase})) <<< 16);
+      step_constant = 36'sd32775 + (36'(bl_offset) <<< 20);
     end else begin
       // row offsets start from the plane's address, so the product is the first row's address
-      step_operand = 18'(clamped_first[step[0]]);
+      step_operand = 20'(clamped_first[step[0]]);
       step_multiplier = {4'd0, bl_pitch};
       step_constant = 36'(step[0] ? bl_chroma[target_key[12]*28 +: 28] : bl_luma[target_key[12]*28 +: 28]);
     end
@@ -154,7 +155,6 @@ module elr_base_fetch (
   logic [4:0]         word_count [2];
   logic signed [15:0] row_first [2];
   logic [6:0]         row_count [2];
-  logic [15:0]        clamped_first [2];
   logic [12:0]        plane_height [2];
   logic [12:0]        last_word [2];
   logic [2:0]         edge_unit [2];
@@ -192,6 +192,7 @@ module elr_base_fetch (
   logic [12:0]        plane_last_word;
   logic [2:0]         plane_edge;
   logic [12:0]        plane_rows;
+  logic               issue;
 
   always_ff @(posedge clk) begin
     if ((state == SETUP && step == 4'd9 && bit_count == 5'd17) || (issue && prepared_row_end && row + 7'd1 == plane_row_count)) begin
@@ -230,6 +231,7 @@ module elr_base_fetch (
     absolute_word = plane_word_first + 16'(word);
     to_picture = $signed({3'd0, plane_last_word}) - absolute_word + 16'sd1;
     remaining = plane_word_count - word;
+    to_boundary = '0;
     request_force = 1'b0;
     request_partial = 1'b0;
     request_edge = plane_edge;
@@ -259,7 +261,6 @@ module elr_base_fetch (
   end
 
   logic accept;
-  logic issue;
 
   assign accept = base_req_valid && base_req_ready;
   assign issue = state == ROWS && prepared && entry_free && (!base_req_valid || base_req_ready);
@@ -380,9 +381,9 @@ module elr_base_fetch (
             bit_count <= '0;
             step <= step + 4'd1;
             if (step < 4'd8) begin
-              accumulator_high[step[2:0]] <= 16'(product >>> 18);
+              accumulator_high[step[2:0]] <= 16'(product >>> 20);
               if (!step[2]) begin
-                fraction[step[1:0]] <= 16'(product >>> 2);
+                fraction[step[1:0]] <= 16'(product >>> 4);
               end
             end else begin
               row_base[step[0]] <= 28'(product);
