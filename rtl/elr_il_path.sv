@@ -47,10 +47,10 @@ module elr_il_path #(
   input  logic [13:0]           cfg_el_off_y,
   input  logic [13:0]           cfg_bl_off_x,
   input  logic [13:0]           cfg_bl_off_y,
-  input  logic [2:0]            cfg_phase_luma_x,
-  input  logic [2:0]            cfg_phase_luma_y,
-  input  logic [2:0]            cfg_phase_chroma_x,
-  input  logic [2:0]            cfg_phase_chroma_y,
+  input  logic [3:0]            cfg_phase_luma_x,
+  input  logic [3:0]            cfg_phase_luma_y,
+  input  logic [3:0]            cfg_phase_chroma_x,
+  input  logic [3:0]            cfg_phase_chroma_y,
   input  logic [11:0]           cfg_bl_pitch,
   input  logic [55:0]           cfg_bl_luma,
   input  logic [55:0]           cfg_bl_chroma,
@@ -59,6 +59,10 @@ module elr_il_path #(
 );
 
   localparam int DEPTH = 8;
+
+  // columns between the positions of one item: a chroma item is one Cb or Cr pair,
+  // and one lane walks a pair column by column
+  localparam int CHROMA_STEP = (LANES == 1) ? 1 : 2;
 
   // configuration registers, whose changes drop the windows built from them
   logic [12:0] el_width;
@@ -71,14 +75,13 @@ module elr_il_path #(
   logic [13:0] el_off_y;
   logic [13:0] bl_off_x;
   logic [13:0] bl_off_y;
-  logic [2:0]  phase_luma_x;
-  logic [2:0]  phase_luma_y;
-  logic [2:0]  phase_chroma_x;
-  logic [2:0]  phase_chroma_y;
+  logic [3:0]  phase_luma_x;
+  logic [3:0]  phase_luma_y;
+  logic [3:0]  phase_chroma_x;
+  logic [3:0]  phase_chroma_y;
   logic [11:0] bl_pitch;
   logic [55:0] bl_luma;
   logic [55:0] bl_chroma;
-  logic [17:0] step_x;
   logic        drop_all;
   logic [1:0]  drop_bank;
   logic        geometry_changed;
@@ -108,7 +111,6 @@ module elr_il_path #(
     bl_pitch <= cfg_bl_pitch;
     bl_luma <= cfg_bl_luma;
     bl_chroma <= cfg_bl_chroma;
-    step_x <= 18'(cfg_scale_x) * 18'(LANES);
   end
 
   always_ff @(posedge clk) begin
@@ -224,7 +226,7 @@ module elr_il_path #(
 
   // pass constants
   logic        pass_chroma;
-  logic        pass_cr;
+  logic [17:0] pass_step;
   logic        pass_half;
   logic [2:0]  pass_word;
   logic [5:0]  pass_row;
@@ -236,6 +238,17 @@ module elr_il_path #(
   logic [5:0]  pass_span;
   logic [2:0]  pass_groups;
   logic [1:0]  setup_step;
+
+  // the position generator starts from a flop of its own, since its start fans out widely
+  logic pos_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos_start <= 1'b0;
+    end else begin
+      pos_start <= start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -254,7 +267,7 @@ module elr_il_path #(
   always_ff @(posedge clk) begin
     if (start) begin
       pass_chroma <= chroma;
-      pass_cr <= command_comp == 2'd2;
+      pass_step <= 18'(scale_x) * 18'(chroma ? CHROMA_STEP : LANES);
       pass_half <= half;
       pass_word <= first_word;
       pass_row <= first_row;
@@ -425,23 +438,28 @@ module elr_il_path #(
   assign load_valid = flight_valid[1];
   assign load_target = flight_fill[1] ? {1'b0, flight_slot[1]} : 4'd8;
 
-  // a luma group covers four units of four samples, a CbCr word one unit after the first
+  // A luma group covers four units of four samples, a CbCr word one unit after the
+  // first. The window's Cr slots (and luma rows 0 to 3) take a unit from the load's
+  // next group of four, so a CbCr word puts its Cb samples in the unit's own group and
+  // its Cr samples in the next one, and luma data for rows 0 to 3 comes rotated.
   always_comb begin
     logic [127:0] low;
     logic [127:0] high;
+    logic [159:0] luma;
+    low = pass_word[0] ? odd_data : even_data;
+    high = pass_word[0] ? even_data : odd_data;
+    for (int sample = 0; sample < 8; sample++) begin
+      luma[sample*10 +: 10] = low[sample*16 +: 10];
+      luma[(sample+8)*10 +: 10] = high[sample*16 +: 10];
+    end
     if (pass_chroma) begin
       load_units = 7'(1) << (flight_group[1] + 3'd1);
       for (int sample = 0; sample < 16; sample++) begin
-        load_data[sample*10 +: 10] = chroma_data[(sample % 4) * 32 + (pass_cr ? 16 : 0) +: 10];
+        load_data[sample*10 +: 10] = chroma_data[(sample % 4) * 32 + ((sample / 4) % 2 == int'(flight_group[1][0]) ? 16 : 0) +: 10];
       end
     end else begin
       load_units = flight_group[1][0] ? 7'h70 : 7'h0F;
-      low = pass_word[0] ? odd_data : even_data;
-      high = pass_word[0] ? even_data : odd_data;
-      for (int sample = 0; sample < 8; sample++) begin
-        load_data[sample*10 +: 10] = low[sample*16 +: 10];
-        load_data[(sample+8)*10 +: 10] = high[sample*16 +: 10];
-      end
+      load_data = (flight_fill[1] && flight_slot[1] < 3'd4) ? {luma[119:0], luma[159:120]} : luma;
     end
   end
 
@@ -480,17 +498,11 @@ module elr_il_path #(
   logic [LANES*5-1:0]   next_sel;
   logic [LANES*4-1:0]   next_phase_x;
   logic [3:0]           next_phase_y;
+  logic                 next_cr;
   logic [1:0]           next_count;
   logic                 next_last;
-  logic [LANES*21-1:0]  start_x;
   logic [DEPTH_BITS:0]  outstanding;
   logic                 space;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      start_x[lane*21 +: 21] = pass_x + 21'(lane) * 21'(scale_x);
-    end
-  end
 
   assign space = outstanding < (DEPTH_BITS+1)'(DEPTH);
 
@@ -499,13 +511,14 @@ module elr_il_path #(
   ) u_pos_gen (
     .clk            (clk),
     .rst            (rst),
-    .start          (setup_step == 2'd1),
-    .start_x        (start_x),
+    .start          (pos_start),
+    .start_x        (pass_x),
     .start_y        (pass_y),
     .width          (pass_w),
     .height         (pass_h),
     .chroma         (pass_chroma),
-    .step_x         (step_x),
+    .lane_step      (scale_x),
+    .step_x         (pass_step),
     .step_y         (scale_y),
     .space          (space),
     .staging_ready  (staging_ready),
@@ -516,6 +529,7 @@ module elr_il_path #(
     .next_sel       (next_sel),
     .next_phase_x   (next_phase_x),
     .next_phase_y   (next_phase_y),
+    .next_cr        (next_cr),
     .next_count     (next_count),
     .next_last      (next_last)
   );
@@ -530,6 +544,7 @@ module elr_il_path #(
     .clk           (clk),
     .scan_en       (scan_en),
     .active        (pos_active),
+    .chroma        (pass_chroma),
     .load_valid    (load_valid),
     .load_slot     (load_target),
     .load_units    (load_units),
@@ -548,6 +563,7 @@ module elr_il_path #(
       .issue        (issue),
       .next_phase_x (next_phase_x[lane*4 +: 4]),
       .next_phase_y (next_phase_y),
+      .next_cr      (next_cr),
       .chroma       (pass_chroma),
       .samples      (item_samples[lane*640 +: 640]),
       .sample       (lane_sample[lane*10 +: 10])

@@ -4,6 +4,7 @@ module elr_strip_window #(
   input  logic                      clk,
   input  logic                      scan_en,
   input  logic                      active,
+  input  logic                      chroma,
   input  logic                      load_valid,
   input  logic [3:0]                load_slot,
   input  logic [6:0]                load_units,
@@ -15,33 +16,55 @@ module elr_strip_window #(
 
   localparam int SPAN = 8 + LANES - 1;
 
-  // slots 0 to 7 feed the filters and slot 8 stages the next base row. No item
-  // reads past column 27, so the last unit of each row is not kept.
+  // slots 0 to 7 feed the filters, slot 8 stages the next base row and slot 9 its
+  // Cr samples. A chroma pass keeps Cb rows in slots 4 to 7 and Cr rows in slots 0
+  // to 3. No item reads past column 27, so the last unit of each row is not kept.
   localparam int COLUMNS = 28;
 
-  logic [9:0] row [9][COLUMNS];
+  logic [9:0] row [10][COLUMNS];
 
-  for (genvar slot = 0; slot < 9; slot++) begin : g_slot
-    for (genvar unit = 0; unit < COLUMNS / 4; unit++) begin : g_unit
+  for (genvar slot = 0; slot < 10; slot++) begin : g_slot
+    // Cr slots take each unit's samples from the next group of the load, so that one
+    // CbCr word fills a Cb slot and a Cr slot in the same cycle
+    localparam int ROTATE = (slot < 4 || slot == 9) ? 4 : 0;
+    localparam int FIRST_UNIT = (slot == 9) ? 1 : 0;
+
+    for (genvar unit = FIRST_UNIT; unit < COLUMNS / 4; unit++) begin : g_unit
       logic write;
+      logic move;
       logic unit_clk;
 
-      assign write = load_valid && load_slot == 4'(slot) && load_units[unit];
+      if (slot < 4) begin : g_cr_write
+        assign write = load_valid && load_units[unit] && (load_slot == 4'(slot) || (chroma && load_slot == 4'(slot + 4)));
+      end else if (slot == 9) begin : g_staging_write
+        assign write = load_valid && load_units[unit] && chroma && load_slot == 4'd8;
+      end else begin : g_write
+        assign write = load_valid && load_units[unit] && load_slot == 4'(slot);
+      end
+      assign move = slot < 8 && shift;
 
       elr_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((slot < 8 && shift) || write),
+        .enable      (move || write),
         .test_enable (scan_en),
         .gated_clk   (unit_clk)
       );
 
       for (genvar sample = 0; sample < 4; sample++) begin : g_sample
         logic [9:0] stored;
+        logic [9:0] below;
+
+        if (slot == 3 && unit > 0) begin : g_cr_shift
+          assign below = chroma ? row[9][unit*4+sample] : row[4][unit*4+sample];
+        end else begin : g_shift
+          assign below = row[(slot < 8) ? slot + 1 : slot][unit*4+sample];
+        end
+
         always_ff @(posedge unit_clk) begin
-          if (slot < 8 && shift) begin
-            stored <= row[(slot < 8) ? slot + 1 : slot][unit*4+sample];
+          if (move) begin
+            stored <= below;
           end else begin
-            stored <= load_data[((unit*4+sample)%16)*10 +: 10];
+            stored <= load_data[((unit*4+sample+ROTATE)%16)*10 +: 10];
           end
         end
         assign row[slot][unit*4+sample] = stored;

@@ -6,6 +6,7 @@ module elr_upsample_lane (
   input  logic              issue,
   input  logic [3:0]        next_phase_x,
   input  logic [3:0]        next_phase_y,
+  input  logic              next_cr,
   input  logic              chroma,
   input  logic [8*8*10-1:0] samples,
   output logic [9:0]        sample
@@ -202,6 +203,7 @@ module elr_upsample_lane (
   logic [HW-1:0] h_correction;
   logic [3:0]    item_phase_y;
   logic          item_chroma;
+  logic          item_cr;
 
   always_ff @(posedge lane_clk) begin
     for (int slot = 0; slot < HTERMS; slot++) begin
@@ -210,6 +212,7 @@ module elr_upsample_lane (
     h_correction <= HW'(H_CORRECTIONS[{chroma, next_phase_x}]);
     item_phase_y <= next_phase_y;
     item_chroma <= chroma;
+    item_cr <= next_cr;
   end
 
   // horizontal filter, first half: taps and partial compression
@@ -250,10 +253,14 @@ module elr_upsample_lane (
   // vertical digit controls, looked up a stage ahead of their use
   logic [3:0] h1_phase_y;
   logic       h1_chroma;
+  logic       h1_cr;
+  logic       h2_cr;
 
   always_ff @(posedge lane_clk) begin
     h1_phase_y <= item_phase_y;
     h1_chroma <= item_chroma;
+    h1_cr <= item_cr;
+    h2_cr <= h1_cr;
     for (int slot = 0; slot < VTERMS; slot++) begin
       v_control[slot] <= V_CONTROLS[{h1_chroma, h1_phase_y}][3*slot +: 3];
     end
@@ -276,17 +283,26 @@ module elr_upsample_lane (
     end
   end
 
-  // vertical filter, first half, with the rounding offset in the correction word
-  logic [VW-1:0] v_term [VTERMS+1];
-  logic [VW-1:0] v_kept [VKEEP];
-  logic [VW-1:0] v1_sum [VKEEP];
+  // vertical filter, first half, with the rounding offset in the correction word.
+  // Cr rows lie in rows 0 to 3 of the window and take the place of the Cb rows here.
+  logic signed [15:0] v_row [8];
+  logic [VW-1:0]      v_term [VTERMS+1];
+  logic [VW-1:0]      v_kept [VKEEP];
+  logic [VW-1:0]      v1_sum [VKEEP];
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      v_row[row] = h2_t[row];
+      v_row[row+4] = h2_cr ? h2_t[row] : h2_t[row+4];
+    end
+  end
 
   always_comb begin
     int slot;
     slot = 0;
     for (int row = 0; row < 8; row++) begin
       for (int digit = 0; digit < VDIGITS[row]; digit++) begin
-        v_term[slot] = booth_term(VW'(h2_t[row]), v_control[slot], 3'(2 * digit), VTERM_WIDTH);
+        v_term[slot] = booth_term(VW'(v_row[row]), v_control[slot], 3'(2 * digit), VTERM_WIDTH);
         slot = slot + 1;
       end
     end
