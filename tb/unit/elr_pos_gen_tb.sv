@@ -1,15 +1,20 @@
+// passes and the model's positions: python3 tb/unit/elr_il_vectors.py DIR, then +vectors=DIR/pos
 module elr_pos_gen_tb;
 
   parameter int LANES = 2;
 
+  localparam int CHROMA_STEP = (LANES == 1) ? 1 : 2;
+  localparam int MAX_LINES = 16384;
+
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic start = 1'b0;
-  logic [LANES*21-1:0] start_x = '0;
+  logic [20:0] start_x = '0;
   logic [15:0] start_y = '0;
   logic [4:0] width = '0;
   logic [6:0] height = '0;
   logic chroma = 1'b0;
+  logic [15:0] lane_step = '0;
   logic [17:0] step_x = '0;
   logic [15:0] step_y = '0;
   logic space = 1'b0;
@@ -21,6 +26,7 @@ module elr_pos_gen_tb;
   logic [LANES*5-1:0] next_sel;
   logic [LANES*4-1:0] next_phase_x;
   logic [3:0] next_phase_y;
+  logic next_cr;
   logic [1:0] next_count;
   logic next_last;
 
@@ -28,13 +34,17 @@ module elr_pos_gen_tb;
 
   always #5 clk = ~clk;
 
+  // a pass header (bit 95 set), then a line for each column and each row of the pass
+  logic [95:0] lines [MAX_LINES];
+  logic [31:0] counts [2];
+
   typedef struct {
     int sel [LANES];
     int phase [LANES];
     int phase_y;
     int count;
+    bit cr;
     bit last;
-    bit row_start;
     bit shift;
   } item_t;
 
@@ -43,26 +53,35 @@ module elr_pos_gen_tb;
   int failed = 0;
   bit broken;
 
-  task automatic plan_pass(int x0, int sfx, int y0, int sfy, int w, int h);
-    longint y;
-    longint following;
+  int column_sel [16];
+  int column_phase [16];
+  int row_phase [64];
+  bit row_step [64];
+
+  // items of a pass in the order of the interface: luma rows LANES columns an item, chroma
+  // rows a pair at a time, its Cb beat and then its Cr beat
+  task automatic plan_pass(int w, int h, bit is_chroma);
+    int lanes;
+    lanes = is_chroma ? CHROMA_STEP : LANES;
     for (int r = 0; r < h; r++) begin
-      y = longint'(y0) + longint'(r) * sfy;
-      following = longint'(y0) + longint'(r + 1) * sfy;
-      for (int c = 0; c < w; c += LANES) begin
-        item_t item;
-        for (int lane = 0; lane < LANES; lane++) begin
-          longint x;
-          x = longint'(x0) + longint'(c + lane) * sfx;
-          item.sel[lane] = int'((x >> 16) & 31);
-          item.phase[lane] = int'((x >> 12) & 15);
+      for (int c = 0; c < w; c += is_chroma ? 2 : LANES) begin
+        for (int part = 0; part < (is_chroma ? 2 * (2 / lanes) : 1); part++) begin
+          item_t item;
+          int first;
+          bit group_end;
+          first = c + (is_chroma ? (part % (2 / lanes)) * lanes : 0);
+          group_end = !is_chroma || part == 2 * (2 / lanes) - 1;
+          item.count = (w - first < lanes) ? w - first : lanes;
+          for (int lane = 0; lane < LANES; lane++) begin
+            item.sel[lane] = (lane < item.count) ? column_sel[first + lane] : 0;
+            item.phase[lane] = (lane < item.count) ? column_phase[first + lane] : 0;
+          end
+          item.phase_y = row_phase[r];
+          item.cr = is_chroma && part >= (2 / lanes);
+          item.last = group_end && (r == h - 1) && (first + lanes >= w);
+          item.shift = group_end && (first + lanes >= w) && (r < h - 1) && row_step[r];
+          expected.push_back(item);
         end
-        item.phase_y = int'((y >> 12) & 15);
-        item.count = (w - c < LANES) ? w - c : LANES;
-        item.last = (r == h - 1) && (c + LANES >= w);
-        item.row_start = (c == 0);
-        item.shift = (c + LANES >= w) && (r < h - 1) && ((y >> 16) != (following >> 16));
-        expected.push_back(item);
       end
     end
   endtask
@@ -95,6 +114,7 @@ module elr_pos_gen_tb;
       end
       bad |= int'(next_phase_y) != want.phase_y;
       bad |= int'(next_count) != want.count;
+      bad |= next_cr != want.cr;
       bad |= next_last != want.last;
       bad |= window_shift != want.shift;
       bad |= int'(next_sel[(want.count-1)*5 +: 5]) + (chroma ? 5 : 7) > int'(loaded_limit);
@@ -102,51 +122,74 @@ module elr_pos_gen_tb;
       checked++;
       if (bad) begin
         failed++;
-        if (failed < 10) $display("item %0d: sel %0d phase %0d/%0d count %0d last %0d shift %0d, want sel %0d phase %0d/%0d shift %0d",
-                                  checked, next_sel[4:0], next_phase_x[3:0], next_phase_y, next_count, next_last, window_shift,
-                                  want.sel[0], want.phase[0], want.phase_y, want.shift);
+        if (failed < 10) $display("item %0d: sel %0d phase %0d/%0d cr %0d count %0d last %0d shift %0d, want sel %0d phase %0d/%0d cr %0d count %0d last %0d shift %0d",
+                                  checked, next_sel[4:0], next_phase_x[3:0], next_phase_y, next_cr, next_count, next_last, window_shift,
+                                  want.sel[0], want.phase[0], want.phase_y, want.cr, want.count, want.last, want.shift);
       end
     end
   end
 
   initial begin
+    string folder;
     int passes;
+    int line;
     broken = $test$plusargs("break");
+    if (!$value$plusargs("vectors=%s", folder)) folder = "build/unit/il/pos";
+    $readmemh({folder, "/count.hex"}, counts);
+    $readmemh({folder, "/passes.hex"}, lines, 0, int'(counts[0]) - 1);
     repeat (3) @(posedge clk);
     rst <= 1'b0;
     passes = 0;
-    for (int round = 0; round < 400; round++) begin
-      int sfx, sfy, x0, y0, w, h;
-      sfx = (round % 3 == 0) ? 32768 : (round % 3 == 1) ? 43691 : $urandom_range(32768, 43691);
-      sfy = (round % 4 == 0) ? 32768 : (round % 4 == 1) ? 43691 : $urandom_range(32768, 43691);
-      x0 = $urandom_range(0, 7) * 65536 + $urandom_range(0, 65535);
-      y0 = $urandom_range(0, 65535);
-      w = 2 * $urandom_range(1, 8);
-      h = $urandom_range(1, (round % 5 == 0) ? 64 : 12);
-      plan_pass(x0, sfx, y0, sfy, w, h);
+    line = 0;
+    while (line < int'(counts[0])) begin
+      logic [95:0] header;
+      int sfx;
+      int w;
+      int h;
+      header = lines[line];
+      line++;
+      if (!header[95]) $fatal(1, "vector line %0d is not a pass header", line);
+      sfx = int'(header[55:40]);
+      w = int'(header[79:72]);
+      h = int'(header[87:80]);
+      for (int c = 0; c < w; c++) begin
+        column_sel[c] = int'(lines[line][7:0]);
+        column_phase[c] = int'(lines[line][11:8]);
+        line++;
+      end
+      for (int r = 0; r < h; r++) begin
+        row_phase[r] = int'(lines[line][3:0]);
+        row_step[r] = lines[line][8];
+        line++;
+      end
+      plan_pass(w, h, header[88]);
       @(negedge clk);
       start = 1'b1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        start_x[lane*21 +: 21] = 21'(x0 + lane * sfx);
-      end
-      start_y = 16'(y0);
+      start_x = header[20:0];
+      lane_step = 16'(sfx);
+      start_y = header[39:24];
       width = 5'(w);
       height = 7'(h);
-      chroma = round[0];
-      step_x = 18'(LANES * sfx);
-      step_y = 16'(sfy);
+      chroma = header[88];
+      step_x = 18'((header[88] ? CHROMA_STEP : LANES) * sfx);
+      step_y = header[71:56];
       loaded_limit = 5'd15;
       staging_ready = 1'b1;
       @(negedge clk);
       start = 1'b0;
       repeat ($urandom_range(0, 12)) @(negedge clk);
       loaded_limit = 5'd31;
-      wait (!active);
+      wait (expected.size() == 0);
+      @(negedge clk);
+      if (active) begin
+        failed++;
+        $display("pass %0d: still active after its last item", passes);
+      end
       passes++;
     end
     repeat (4) @(posedge clk);
-    $display("%0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0 || expected.size() != 0 || passes != 400) $fatal(1, "position generator mismatch");
+    $display("%0d passes, %0d items passed, %0d failed", passes, checked - failed, failed);
+    if (failed != 0 || expected.size() != 0 || passes != int'(counts[1]) || checked == 0) $fatal(1, "position generator mismatch");
     $finish;
   end
 
