@@ -1,0 +1,59 @@
+#!/bin/bash
+# a failure that the list of open items names leaves the run open; with --faults each check runs on
+# its broken input and must fail
+set -u
+out=${CHECKS_OUT:-${BUILD:-build/elr}/checks}
+mkdir -p "$out"
+faults=0
+if [ "${1:-}" = "--faults" ]; then
+  faults=1
+fi
+
+pending=/dev/null
+for list in tb/pending signoff/pending; do
+  [ -f "$list" ] && pending=$list
+done
+
+failed=0
+for check in scan_shift reset_x lanes clock_tree; do
+  case $check in
+    scan_shift) command=(python3 scripts/scan_shift.py) ;;
+    reset_x) command=(scripts/reset_x.sh) ;;
+    lanes) command=(scripts/lanes.sh) ;;
+    clock_tree) command=(openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl) ;;
+  esac
+  log=$out/$check.log
+  if [ $faults -eq 1 ]; then
+    log=$out/$check-fault.log
+    if [ $check = clock_tree ]; then
+      CLOCK_TREE_FAULT=1 "${command[@]}" > "$log" 2>&1
+    else
+      "${command[@]}" --fault > "$log" 2>&1
+    fi
+  else
+    "${command[@]}" > "$log" 2>&1
+  fi
+  status=$?
+  line=$(grep -E "^(PASS|FAIL) $check:" "$log" | tail -1)
+  if [ -z "$line" ]; then
+    line="FAIL $check: no verdict, see $log"
+    status=1
+  fi
+  echo "$line"
+
+  if [ $faults -eq 1 ]; then
+    if [ $status -eq 0 ]; then
+      echo "  the broken input passed"
+      failed=1
+    fi
+  elif [ $status -ne 0 ]; then
+    if grep -q "^$check " "$pending"; then
+      echo "  open: listed in $pending"
+    else
+      failed=1
+    fi
+  elif grep -q "^$check " "$pending"; then
+    echo "  note: passes, so its row in $pending is to be removed"
+  fi
+done
+exit $failed
