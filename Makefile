@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL
 
-.PHONY: synth floorplan place check early equiv model signoff clean FORCE
+.PHONY: synth floorplan place check early equiv model signoff own-checks own-faults clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -70,8 +70,16 @@ equiv: $(BUILD)/place.odb
 model:
 	model/murphi/run.sh
 
+# sign-off, then the project's own checks, which run whatever the verdict
 signoff: place
-	signoff run signoff/elr.toml
+	signoff run signoff/elr.toml; status=$$?; scripts/own_checks.sh || status=1; exit $$status
+
+# scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input
+own-checks:
+	scripts/own_checks.sh
+
+own-faults:
+	scripts/own_checks.sh --faults
 
 clean:
 	rm -rf $(BUILD)
