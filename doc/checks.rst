@@ -115,9 +115,11 @@ final stages. When no such stage exists, or the placement is newer than all
 of them, there is no tree and the check fails. ``CLOCK_TREE_DEF`` names
 another DEF. The clocks are created as in the functional mode, with the same
 port driver and ``scan_en`` at 0, and propagated through the tree with the
-slow Liberty files and no derates. Parasitics are extracted from the wires
-once the clock nets are routed, and are estimated from the placement before,
-with clock wires at the resistance and capacitance of M5.
+slow Liberty files and no derates. On a routed database the parasitics come
+from the stage's SPEF where it is as new as the DEF, and are extracted from
+the wires otherwise. Before routing, and on the broken copy, they are
+estimated from the placement, with clock wires at the resistance and
+capacitance of M5.
 
 A flop's arrival is the late arrival of the rising edge at its clock pin.
 SRAMs and clock gates are not counted among the flops.

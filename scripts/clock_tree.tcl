@@ -76,9 +76,14 @@ if {[info exists ::env(CLOCK_TREE_FAULT)]} {
   puts "fault: $name clocked from the clk_core port"
 }
 
-# parasitics: extracted from the wires once routed, else estimated with the tree on M5
-set root_wire [[$block findNet clk_core] getWire]
-if {$root_wire ne "NULL"} {
+# parasitics: the stage's own extraction, else extracted from the wires once routed, else
+# estimated with the tree on M5; a moved flop has no wire, so the broken copy is estimated
+set spef [file rootname $layout].spef
+set routed [expr {[[$block findNet clk_core] getWire] ne "NULL" && ![info exists ::env(CLOCK_TREE_FAULT)]}]
+if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $layout]} {
+  read_spef $spef
+  set parasitics "from [file tail $spef]"
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 slow
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set parasitics "extracted"
