@@ -572,14 +572,6 @@ module elr_tb;
     endcase
   endfunction
 
-  function automatic bit block_uses_il(input int j);
-    logic l0;
-    logic l1;
-    l0 = desc_mem[j][34] || !desc_mem[j][35];
-    l1 = desc_mem[j][35];
-    return (!l0 || desc_mem[j][36]) && (!l1 || desc_mem[j][37]);
-  endfunction
-
   function automatic bit block_touches_il(input int j);
     logic l0;
     logic l1;
