@@ -417,6 +417,8 @@ module elr_fabric_port_tb;
     // core reset in mid-traffic: presented AR completes, old beats are dropped
     for (int round = 0; round < 6; round++) begin
       run_phase("before reset", 300, 50, 70, 40, 50, 3);
+      // arready held low, so that requests wait in the queue when the reset comes
+      run_phase("arready held", 40, 100, 100, 0, 50, 3);
       // the reset changes just after a rising edge, as from the reset tree's flop
       @(posedge clk);
       #0.05;

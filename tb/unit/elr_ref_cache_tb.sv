@@ -119,8 +119,9 @@ module elr_ref_cache_tb #(
 
   always @(negedge clk) begin
     cycle++;
-    // the port holds a request whose ID still has beats of a read from before a reset
-    fill_ready = $urandom_range(0, 99) < 80 && !(burst_active[fill_entry] && burst_stale[fill_entry]);
+    // the port takes no request in a reset, and holds one whose ID still has beats of a
+    // read from before a reset
+    fill_ready = $urandom_range(0, 99) < 80 && !(burst_active[fill_entry] && burst_stale[fill_entry]) && !rst;
     line_ready = $urandom_range(0, 99) < 80;
     rbeat_valid = 1'b0;
     begin

@@ -392,7 +392,10 @@ module elr_tp_walk_tb #(
                 $urandom_range(0, 1) ? $urandom_range(0, 400) - 200 : $urandom_range(0, 32) - 16,
                 $urandom_range(0, 1) ? $urandom_range(0, 300) - 150 : $urandom_range(0, 32) - 16);
     end
-    repeat (300) @(negedge clk);
+    while (expected.size() != 0 && cycle < 200000) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
 
     // sustained rate of 8x8 luma and 4x4 chroma passes with every port open
     server_rate = 100;
