@@ -239,7 +239,8 @@ module elr_il_path #(
   logic [2:0]  pass_groups;
   logic [1:0]  setup_step;
 
-  // the position generator starts from a flop of its own, since its start fans out widely
+  // The position generator starts from a flop of its own, since its start fans out
+  // widely. Its step follows the pass a cycle later, which is before its first use.
   logic pos_start;
 
   always_ff @(posedge clk) begin
@@ -248,6 +249,10 @@ module elr_il_path #(
     end else begin
       pos_start <= start;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pass_step <= 18'(scale_x) * 18'(pass_chroma ? CHROMA_STEP : LANES);
   end
 
   always_ff @(posedge clk) begin
@@ -267,7 +272,6 @@ module elr_il_path #(
   always_ff @(posedge clk) begin
     if (start) begin
       pass_chroma <= chroma;
-      pass_step <= 18'(scale_x) * 18'(chroma ? CHROMA_STEP : LANES);
       pass_half <= half;
       pass_word <= first_word;
       pass_row <= first_row;

@@ -35,6 +35,7 @@ module elr_pos_gen #(
   // window's shifters take lane 0's column from a copy, which keeps their wide fan-out
   // off the loop's own register.
   logic [20:0] position [LANES];
+  logic [20:0] ahead [LANES];
   logic [4:0]  window_column;
   logic [20:0] pair_start;
   logic [3:0]  phase_y;
@@ -76,9 +77,10 @@ module elr_pos_gen #(
   assign window_shift = issue && row_end && carry;
 
   // the next group after this one, and the highest window column it reads
-  // (tap 7 for luma, tap 5 for chroma, on its last valid lane). The reach is summed
-  // with the step in one adder rather than after it, and a row's first reach is kept.
+  // (tap 7 for luma, tap 5 for chroma, on its last valid lane). Each lane's step is
+  // summed a group ahead, so that neither the position nor the reach waits on an adder.
   logic [20:0] following [LANES];
+  logic [20:0] stepped [LANES];
   logic [4:0]  ahead_reach [LANES];
   logic [20:0] lane_start [LANES];
   logic [4:0]  lane_reach [LANES];
@@ -106,10 +108,10 @@ module elr_pos_gen #(
     following_final = following_row_end && (row_end ? rows_left == 7'd2 : rows_left == 7'd1);
     following_count = lanes_used(following_left, pass_chroma);
     for (int lane = 0; lane < LANES; lane++) begin
-      following[lane] = row_end ? row_start_x[lane] : position[lane] + 21'(step_x);
-      ahead_reach[lane] = 5'((position[lane] + 21'(step_x) + 21'({tap_reach, 16'd0})) >> 16);
+      following[lane] = row_end ? row_start_x[lane] : ahead[lane];
+      ahead_reach[lane] = ahead[lane][20:16] + 5'(tap_reach);
       lane_start[lane] = position[0] + 21'(lane_step) * 21'(lane);
-      lane_reach[lane] = 5'((lane_start[lane] + 21'({tap_reach, 16'd0})) >> 16);
+      lane_reach[lane] = lane_start[lane][20:16] + 5'(tap_reach);
     end
     following_reach = ahead_reach[0];
     first_reach = lane_reach[0];
@@ -127,6 +129,9 @@ module elr_pos_gen #(
     if (LANES == 1 && !group_last && part == 2'd1) begin
       following[0] = pair_start;
       following_reach = pair_reach;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      stepped[lane] = following[lane] + 21'(step_x);
     end
     start_group = chroma ? 5'd2 : 5'(LANES);
   end
@@ -185,6 +190,9 @@ module elr_pos_gen #(
     end else if (fresh) begin
       position <= lane_start;
       row_start_x <= lane_start;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ahead[lane] <= lane_start[lane] + 21'(step_x);
+      end
       reach <= first_reach;
       row_start_reach <= first_reach;
       next_y <= {1'b0, next_y[15:0]} + {1'b0, step_y};
@@ -193,6 +201,7 @@ module elr_pos_gen #(
       group_last <= next_group_last;
       if (moves) begin
         position <= following;
+        ahead <= stepped;
         window_column <= following[0][20:16];
         reach <= following_reach;
       end
