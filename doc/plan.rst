@@ -1319,8 +1319,9 @@ with that read's last beat, and takes no request for a busy ID. A core
 reset clears the lookups, the reference queue and the miss table. The
 port, whose ID table only a power-on reset clears, marks every busy ID
 stale at the core reset, including the ID of a read presented on AR, which
-completes its handshake. Requests queued in the port and not presented are
-dropped and their IDs freed. Every beat of a stale ID is dropped before
+completes its handshake. Requests queued in the port and not yet presented
+are still issued, since the AR queue's read pointer is on the AR clock gate
+and not on the core reset; their IDs are stale from the start. Every beat of a stale ID is dropped before
 ``rbeat_valid``, and the last one clears both marks. A beat held in the R
 pin slice across the reset is dropped the same way, and any register
 between that check and ``rbeat_valid`` is cleared by the core reset. So the
