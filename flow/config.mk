@@ -47,3 +47,18 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.70
+
+# clock trees; the SRAM buffer delay is a first guess that a second round corrects
+export CTS_MAX_SKEW = 25
+export CLOCK_BALANCE_MARGIN = 10
+export CLOCK_ROOT_BUFFER = BUFx10_ASAP7_75t_SL
+export SRAM_CLOCK_LEAD = 60
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
+export SRAM_BUFFER_DELAY = 20
+
+# repair after the tree and at global routing
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 5
+
+# finishing
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -1,0 +1,104 @@
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(BUILD)/place.odb
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE)
+source flow/clock_arrival.tcl
+
+# the platform's clock wire values are four times M5's, on which the trunks run
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins stay off the tree and join it afterwards
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin
+    $pin disconnect
+  }
+}
+
+# the AR clock gate samples m_axi_arready, which leaves it no time for a wire across the fabric band
+foreach cell [get_fanout -from [get_ports m_axi_arready] -endpoints_only -only_cells] {
+  set gate [$block findInst [get_full_name $cell]]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    lassign [port_location m_axi_arready] x y
+    set row_top [expr {[[$block getCoreArea] yMax] - [[$gate getMaster] getHeight]}]
+    $gate setLocation [ord::microns_to_dbu $x] $row_top
+    puts "cts: [$gate getName] moved to the m_axi_arready pin"
+  }
+}
+detailed_placement
+
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# clk_ctrl starts earlier than clk_core, so delay its root until both means agree
+for {set step 0} {$step < 6} {incr step} {
+  set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_ctrl slow]}]
+  puts [format "cts: clk_ctrl mean arrival %.1f ps before clk_core" $gap]
+  if {$gap < $::env(CLOCK_BALANCE_MARGIN)} {
+    break
+  }
+  insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net clk_ctrl -location [port_location clk_ctrl] \
+    -buffer_name clk_ctrl_delay -net_name clk_ctrl_delay
+  estimate_parasitics -placement
+}
+
+# each SRAM from the ungated clk_core tree, through a buffer of its own, ahead of the registers;
+# a second round moves each buffer to a tap that makes up for the wire and load of the first
+set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
+set taps [ungated_tree_nets clk_core]
+foreach pin $sram_clocks {
+  set inst [$pin getInst]
+  lassign [iterm_location $pin] x y
+  $pin connect [nearest_tap $taps $x $y [expr {$sram_target - $::env(SRAM_BUFFER_DELAY)}]]
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "[$inst getName]/clk"] \
+    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+}
+estimate_parasitics -placement
+foreach pin $sram_clocks {
+  set buffer_input [[[driver_iterm [$pin getNet]] getInst] findITerm A]
+  set tap [$buffer_input getNet]
+  set late [expr {[rise_arrival [get_pins "[[$pin getInst] getName]/clk"] slow] - $sram_target}]
+  set tap_arrival [rise_arrival [driver_pin $tap] slow]
+  lassign [iterm_location $buffer_input] x y
+  $buffer_input disconnect
+  $buffer_input connect [nearest_tap $taps $x $y [expr {$tap_arrival - $late}]]
+}
+estimate_parasitics -placement
+foreach pin $sram_clocks {
+  set name "[[$pin getInst] getName]/clk"
+  puts [format "cts: %s at %.1f ps, aim %.1f ps" $name [rise_arrival [get_pins $name] slow] $sram_target]
+}
+
+# port budgets now count from the tree's mean arrival
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_port_registers
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source flow/timing_report.tcl
+report_worst_slack -min
+report_tns -min
+report_port_registers
+write_db $::env(BUILD)/cts.odb
+write_def $::env(BUILD)/cts.def

@@ -1,0 +1,36 @@
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(BUILD)/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE)
+source flow/clock_arrival.tcl
+
+# global routing must end without overflow
+global_route -congestion_report_file $::env(BUILD)/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on routed wire lengths
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/global_route_congestion.rpt
+check_placement
+
+estimate_parasitics -global_routing
+source flow/timing_report.tcl
+report_worst_slack -min
+report_tns -min
+report_port_registers
+write_db $::env(BUILD)/global_route.odb
