@@ -31,12 +31,9 @@ module elr_pos_gen #(
   localparam int CHROMA_LANES = (LANES == 1) ? 1 : 2;
   localparam int LAST_PART = (LANES == 1) ? 3 : 1;
 
-  // position of the next item: window column in 20:16, sixteenths in 15:12. The
-  // window's shifters take lane 0's column from a copy, which keeps their wide fan-out
-  // off the loop's own register.
+  // position of the next item: window column in 20:16, sixteenths in 15:12
   logic [20:0] position [LANES];
   logic [20:0] ahead [LANES];
-  logic [4:0]  window_column;
   logic [20:0] pair_start;
   logic [3:0]  phase_y;
   logic [4:0]  columns_left;
@@ -60,10 +57,10 @@ module elr_pos_gen #(
   logic        pass_chroma;
   logic [4:0]  group_width;
 
-  // The cycle after the start forms the other lanes' positions, the first reach and the
-  // first row step from the loaded registers. No item can issue then, since the window's
-  // first rows are still being read.
-  logic        fresh;
+  // The two cycles after the start form the other lanes' positions, then their first
+  // steps (through the loop's own adders), the first reach and the first row step. No
+  // item could issue then anyway, since the window's first rows are still being read.
+  logic [1:0]  warming;
 
   // the vertical fraction of the next row is kept a row ahead, so that its carry
   // comes from a register
@@ -111,7 +108,7 @@ module elr_pos_gen #(
       following[lane] = row_end ? row_start_x[lane] : ahead[lane];
       ahead_reach[lane] = ahead[lane][20:16] + 5'(tap_reach);
       lane_start[lane] = position[0] + 21'(lane_step) * 21'(lane);
-      lane_reach[lane] = lane_start[lane][20:16] + 5'(tap_reach);
+      lane_reach[lane] = position[lane][20:16] + 5'(tap_reach);
     end
     following_reach = ahead_reach[0];
     first_reach = lane_reach[0];
@@ -155,13 +152,15 @@ module elr_pos_gen #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fresh <= 1'b0;
+      warming <= '0;
       active <= 1'b0;
     end else if (start) begin
-      fresh <= 1'b1;
+      warming <= 2'd1;
       active <= 1'b0;
-    end else if (fresh) begin
-      fresh <= 1'b0;
+    end else if (warming == 2'd1) begin
+      warming <= 2'd2;
+    end else if (warming == 2'd2) begin
+      warming <= '0;
       active <= 1'b1;
     end else if (issue && last) begin
       active <= 1'b0;
@@ -171,7 +170,6 @@ module elr_pos_gen #(
   always_ff @(posedge clk) begin
     if (start) begin
       position[0] <= start_x;
-      window_column <= start_x[20:16];
       phase_y <= start_y[15:12];
       next_y <= {1'b0, start_y};
       columns_left <= width;
@@ -187,12 +185,12 @@ module elr_pos_gen #(
       tap_reach <= chroma ? 3'd5 : 3'd7;
       pass_chroma <= chroma;
       group_width <= start_group;
-    end else if (fresh) begin
+    end else if (warming == 2'd1) begin
       position <= lane_start;
+      ahead <= lane_start;
       row_start_x <= lane_start;
-      for (int lane = 0; lane < LANES; lane++) begin
-        ahead[lane] <= lane_start[lane] + 21'(step_x);
-      end
+    end else if (warming == 2'd2) begin
+      ahead <= stepped;
       reach <= first_reach;
       row_start_reach <= first_reach;
       next_y <= {1'b0, next_y[15:0]} + {1'b0, step_y};
@@ -202,7 +200,6 @@ module elr_pos_gen #(
       if (moves) begin
         position <= following;
         ahead <= stepped;
-        window_column <= following[0][20:16];
         reach <= following_reach;
       end
       if (group_last) begin
@@ -226,7 +223,7 @@ module elr_pos_gen #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      next_sel[lane*5 +: 5] = (lane == 0) ? window_column : position[lane][20:16];
+      next_sel[lane*5 +: 5] = position[lane][20:16];
       next_phase_x[lane*4 +: 4] = position[lane][15:12];
     end
   end
