@@ -131,7 +131,7 @@ def _register_layout():
         SCALE: (0xFFFFFFFF, 32768 | 32768 << 16),
         EL_OFFSET: (0x3FFF3FFF, 0),
         BL_OFFSET: (0x3FFF3FFF, 0),
-        PHASE: (0x7777, 1 << 12),
+        PHASE: (0xFFFF, 4 << 12),
         EL_PITCH: (0xFFF0, 7680),
         BL_PITCH: (0xFFF0, 3840),
     }
@@ -215,11 +215,11 @@ class Registers:
 
     @property
     def phase_luma(self):
-        return self.field(PHASE, 0, 3), self.field(PHASE, 4, 3)
+        return self.field(PHASE, 0, 4), self.field(PHASE, 4, 4)
 
     @property
     def phase_chroma(self):
-        return self.field(PHASE, 8, 3), self.field(PHASE, 12, 3)
+        return self.field(PHASE, 8, 4), self.field(PHASE, 12, 4)
 
     @property
     def el_pitch(self):
