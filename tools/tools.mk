@@ -4,3 +4,4 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 SIM_RUN = poppy sim
 export SIMULATE = tools/simulate.sh
 EQUIV_RUN = tools/equiv.sh
+export ROUTE_CHECKS = tools/route_checks.tcl
