@@ -8,12 +8,17 @@ include tools/tools.mk
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL
 
-.PHONY: synth floorplan place check early equiv model signoff own-checks own-faults clean FORCE
+.PHONY: synth floorplan place cts global_route detail_route finish gds check early equiv model signoff own-checks own-faults clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # a stage reruns only when the content of its inputs or the values of its settings change
 define stamp
@@ -54,6 +59,49 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(PNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place_picture.log 2>&1
 
+# clock trees, SRAM clocks, repair at both corners
+CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/timing_report.tcl
+CTS_SETTINGS = $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) \
+               $(SRAM_BUFFER_DELAY) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
+
+$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
+	$(call stamp,$(BUILD)/place.odb constraints/func.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(PNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/cts.log; exit 1; }
+
+# global routing and repair on its wires
+GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/timing_report.tcl
+
+$(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb
+	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	$(PNR_RUN) -log $(BUILD)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/global_route.log; exit 1; }
+
+# detailed routing
+$(BUILD)/detail_route.stamp: FORCE $(BUILD)/global_route.odb
+	$(call stamp,$(BUILD)/global_route.odb constraints/func.sdc flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
+	$(PNR_RUN) -log $(BUILD)/detail_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/detail_route.log; exit 1; }
+
+# fillers, checks of the wiring, final database, netlist and parasitics
+FINISH_SCRIPTS = flow/finish.tcl flow/clock_arrival.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb
+	$(call stamp,$(BUILD)/detail_route.odb constraints/func.sdc $(FINISH_SCRIPTS),$(FILL_CELLS))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(PNR_RUN) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(BUILD)/finish.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE_RESOLUTION=0.7 openroad -exit -no_splash flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
+
+# layout with the kit's cell layouts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
 # own checks of the placed design against the floorplan and scan targets
 check: $(BUILD)/place.odb
 	openroad -exit -no_splash -python scripts/check_layout.py $(BUILD)/place.def $(BUILD)/synth.v
@@ -64,14 +112,14 @@ early: $(BUILD)/place.odb
 	signoff run signoff/elr.toml --early $(BUILD)/place.def
 
 # last netlist against the RTL
-equiv: $(BUILD)/place.odb
-	$(EQUIV_RUN) $(BUILD) $(BUILD)/place.v
+equiv: $(BUILD)/final.odb
+	$(EQUIV_RUN) $(BUILD) $(BUILD)/final.v
 
 model:
 	model/murphi/run.sh
 
 # sign-off, then the project's own checks, which run whatever the verdict
-signoff: place
+signoff: gds
 	signoff run signoff/elr.toml; status=$$?; scripts/own_checks.sh || status=1; exit $$status
 
 # scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input

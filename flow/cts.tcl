@@ -44,7 +44,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # clk_ctrl starts earlier than clk_core, so delay its root until both means agree
-for {set step 0} {$step < 6} {incr step} {
+for {set step 0} {$step < 12} {incr step} {
   set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_ctrl slow]}]
   puts [format "cts: clk_ctrl mean arrival %.1f ps before clk_core" $gap]
   if {$gap < $::env(CLOCK_BALANCE_MARGIN)} {

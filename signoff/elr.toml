@@ -12,7 +12,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/elr/synth.v"
-def = "build/elr/place.def"
+def = "build/elr/final.def"
+gds = "build/elr/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
