@@ -195,6 +195,17 @@ module elr_tb;
   int           block_resid [0:MaxBlocks];
   logic [7:0]   block_section [0:MaxBlocks-1];
   logic         count_only [0:MaxBlocks-1];
+  logic         block_copy [0:MaxBlocks-1];
+  longint       beat_first_time [0:MaxBlocks-1];
+  longint       beat_last_time [0:MaxBlocks-1];
+
+  // the case before its blocks are doubled
+  logic [159:0] desc_single [0:MaxBlocks-1];
+  logic [31:0]  resid_single [0:MaxResid-1];
+  logic [31:0]  expect_single [0:MaxBeats-1];
+  int           beat_single [0:MaxBlocks];
+  int           resid_single_start [0:MaxBlocks];
+  logic [7:0]   section_single [0:MaxBlocks-1];
 
   // register values that the case sets, by word address
   logic [31:0]  image [0:1023];
@@ -215,6 +226,7 @@ module elr_tb;
   bit           ctrl_reset;
   bit           bank_rewrite;
   bit           attr_write;
+  bit           rate_check;
   longint       cycle_limit;
   int           error_limit;
   int           desc_gap_pct;
@@ -229,6 +241,7 @@ module elr_tb;
   bit           desc_enable;
   int           desc_limit;
   bit           links_held;
+  bit           rec_hold;
   bit           bank_request [0:1];
   int           errors;
   bit           finished;
@@ -322,6 +335,7 @@ module elr_tb;
     traffic_on = 0;
     desc_enable = 0;
     links_held = 0;
+    rec_hold = 0;
     bank_request[0] = 0;
     bank_request[1] = 0;
     errors = 0;
@@ -382,6 +396,7 @@ module elr_tb;
     ctrl_reset = $test$plusargs("ctrl_reset");
     bank_rewrite = $test$plusargs("bank_rewrite");
     attr_write = $test$plusargs("attr_write");
+    rate_check = $test$plusargs("rate_check");
 
     desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
     rec_stall_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
@@ -391,6 +406,8 @@ module elr_tb;
     rec_random = 32'h0BAD_F00D ^ (32'(seed) * 32'h9E37_79B9);
     lite_random = 32'h5EED_1234 ^ (32'(seed) * 32'h2545_F491);
 
+    if (rate_check && stall != 0)
+      fail("+rate_check needs every link ready (+stall=0)");
     load_case();
     if (errors > 0) begin
       $display("ERROR: the case is not run");
@@ -472,6 +489,61 @@ module elr_tb;
       if (!block_legal(j))
         fail($sformatf("desc.hex line %0d: block at %0d, %0d of %0d by %0d breaks the interface's rules", j, desc_mem[j][11:0],
                        desc_mem[j][23:12], 4 * (desc_mem[j][27:24] + 1), 4 * (desc_mem[j][31:28] + 1)));
+
+    for (int j = 0; j < MaxBlocks; j++) begin
+      block_copy[j] = 0;
+      beat_first_time[j] = -1;
+      beat_last_time[j] = -1;
+    end
+    if (rate_check)
+      double_blocks();
+  endtask
+
+  // Every block is sent twice in a row. The copy finds its reference lines cached and its
+  // base window resident, so it must leave at the full rate.
+  task automatic double_blocks();
+    int to;
+    if (2 * desc_count > MaxBlocks || 2 * expect_count > MaxBeats || 2 * resid_count > MaxResid) begin
+      fail("case too large to double");
+      return;
+    end
+    for (int j = 0; j < desc_count; j++) begin
+      desc_single[j] = desc_mem[j];
+      section_single[j] = block_section[j];
+    end
+    for (int j = 0; j <= desc_count; j++) begin
+      beat_single[j] = block_beat[j];
+      resid_single_start[j] = block_resid[j];
+    end
+    for (int i = 0; i < expect_count; i++)
+      expect_single[i] = expect_mem[i];
+    for (int i = 0; i < resid_count; i++)
+      resid_single[i] = resid_mem[i];
+
+    for (int j = 0; j < desc_count; j++)
+      for (int copy = 0; copy < 2; copy++) begin
+        desc_mem[2 * j + copy] = desc_single[j];
+        block_section[2 * j + copy] = section_single[j];
+        block_copy[2 * j + copy] = copy[0];
+        block_beat[2 * j + copy] = 2 * beat_single[j] + copy * (beat_single[j + 1] - beat_single[j]);
+        block_resid[2 * j + copy] = 2 * resid_single_start[j] + copy * (resid_single_start[j + 1] - resid_single_start[j]);
+        to = block_beat[2 * j + copy];
+        for (int i = beat_single[j]; i < beat_single[j + 1]; i++) begin
+          expect_mem[to] = {4'(2 * j + copy), expect_single[i][27:0]};
+          to++;
+        end
+        to = block_resid[2 * j + copy];
+        for (int i = resid_single_start[j]; i < resid_single_start[j + 1]; i++) begin
+          resid_mem[to] = resid_single[i];
+          to++;
+        end
+      end
+    desc_count = 2 * desc_count;
+    expect_count = 2 * expect_count;
+    resid_count = 2 * resid_count;
+    block_beat[desc_count] = expect_count;
+    block_resid[desc_count] = resid_count;
+    $display("every block sent twice: %0d blocks, %0d beats", desc_count, expect_count);
   endtask
 
   function automatic bit block_legal(input int j);
@@ -713,6 +785,9 @@ module elr_tb;
           section1_samples <= section1_samples + longint'(rec_data[21:20]);
           section1_end <= cycle;
         end
+        if (beat_first_time[out_block] < 0)
+          beat_first_time[out_block] <= cycle;
+        beat_last_time[out_block] <= cycle;
         split = lanes == 1 && expect_mem[out_index][21:20] == 2'd2;
         if (split && out_sub == 0)
           out_sub <= 1;
@@ -731,7 +806,7 @@ module elr_tb;
       first_valid_time[out_block] <= cycle;
     end
 
-    rec_take <= int'(rec_random % 100) >= rec_stall_pct;
+    rec_take <= !rec_hold && int'(rec_random % 100) >= rec_stall_pct;
   end
 
   always @(posedge clk_core) begin
@@ -1302,6 +1377,9 @@ module elr_tb;
     end else if (figures)
       fail("no section 1 blocks to measure");
 
+    if (rate_check)
+      check_rates();
+
     // blocks sent again after a core reset find no window resident, so only runs without one are timed
     worst = -1;
     measured = 0;
@@ -1329,6 +1407,37 @@ module elr_tb;
       fail("no section 2 blocks to measure");
   endtask
 
+  // With two lanes, every link ready and every line cached, a block gives two samples a cycle,
+  // or one when it is bi-predicted. A block is timed from its first beat to its last.
+  task automatic check_rates();
+    longint samples;
+    longint cycles;
+    longint rate;
+    longint worst;
+    longint needed;
+    int     slow;
+    worst = -1;
+    slow = 0;
+    for (int v = 1; v < desc_count; v += 2) begin
+      samples = 0;
+      for (int i = block_beat[v]; i < block_beat[v + 1]; i++)
+        samples += longint'(expect_mem[i][21:20]);
+      cycles = beat_last_time[v] - beat_first_time[v] + 1;
+      rate = samples * 1000 / cycles;
+      needed = desc_mem[v][34] && desc_mem[v][35] ? 1000 : 2000;
+      if (worst < 0 || rate * 2000 / needed < worst)
+        worst = rate * 2000 / needed;
+      if (lanes == 2 && rate < needed) begin
+        slow++;
+        if (slow <= 10)
+          fail($sformatf("copy of block %0d gives %0d samples per 1000 cycles (%0d samples in %0d cycles), below %0d",
+                         v / 2, rate, samples, cycles, needed));
+      end
+    end
+    $display("cached copies: %0d of %0d below the rate, the slowest at %0d per 1000 of the uni-predicted rate", slow,
+             desc_count / 2, worst);
+  endtask
+
   // core reset in mid-block with fills outstanding
 
   initial begin
@@ -1346,18 +1455,25 @@ module elr_tb;
       end
       #(skew_ns);
 
-      // reads stay outstanding and one waits on AR as the reset comes
-      hold_arready = 1;
-      hold_rvalid = 1;
-      start = cycle;
-      while (!m_axi_arvalid && cycle - start < 300)
-        @(posedge clk_core);
-      $display("core reset at cycle %0d in block %0d beat %0d with %0d reads outstanding and %0d waiting on AR", cycle, out_block,
-               out_index - block_beat[out_block], fabric_outstanding, m_axi_arvalid);
+      // Resets alternate between reads held outstanding with one waiting on AR, and the
+      // output stalled, so that the reset also finds the pipeline full.
+      if (r % 2 == 0) begin
+        hold_arready = 1;
+        hold_rvalid = 1;
+        start = cycle;
+        while (!m_axi_arvalid && cycle - start < 300)
+          @(posedge clk_core);
+      end else begin
+        rec_hold = 1;
+        core_cycles(60);
+      end
+      $display("core reset at cycle %0d in block %0d beat %0d with %0d reads outstanding, %0d waiting on AR and %0d on rec_ready",
+               cycle, out_block, out_index - block_beat[out_block], fabric_outstanding, m_axi_arvalid, rec_valid);
       #(skew_ns);
       rst_core_n = 0;
       links_held = 1;
       hold_rvalid = 0;
+      rec_hold = 0;
       core_reset_count++;
       core_cycles(3);
       hold_arready = 0;
