@@ -230,7 +230,11 @@ module elr_miss_sched (
     end
     if (deciding) begin
       if (open_valid && count[open_entry] != 3'd4) begin
-        ways[open_entry][2 * count[open_entry][1:0] +: 2] <= alloc_way;
+        for (int index = 0; index < 4; index++) begin
+          if (count[open_entry][1:0] == 2'(index)) begin
+            ways[open_entry][2 * index +: 2] <= alloc_way;
+          end
+        end
       end
     end
     if (alloc) begin

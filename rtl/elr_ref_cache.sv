@@ -1,5 +1,4 @@
 module elr_ref_cache #(
-  // a power of two
   parameter int REFS = 16
 ) (
   input  logic         clk,
@@ -267,13 +266,9 @@ module elr_ref_cache #(
   assign enqueue = compare_lookup & ~stale & (hit | allocate);
   assign repeat_lookup = compare_lookup & ~enqueue;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      victim_start <= 2'd0;
-    end else if (allocate) begin
-      victim_start <= victim_start + 2'd1;
-    end
-  end
+  // Each set keeps its own round-robin position in spare bits of way 0's tag, written with
+  // every allocation. A position shared by all sets often evicted the line just filled.
+  assign victim_start = tag_rdata[22:21];
 
   // the invalidation pass clears the slot's ways
   logic [127:0] cleared_word;
@@ -294,7 +289,12 @@ module elr_ref_cache #(
 
   always_comb begin
     allocated_word = tag_rdata;
-    allocated_word[32 * victim +: 32] = {11'd0, compare_tag};
+    for (int way = 0; way < 4; way++) begin
+      if (victim == 2'(way)) begin
+        allocated_word[32 * way +: 32] = {11'd0, compare_tag};
+      end
+    end
+    allocated_word[22:21] = victim + 2'd1;
   end
 
   // tag SRAM input flops, by priority
@@ -452,16 +452,16 @@ module elr_ref_cache #(
   logic              ref_waits [REFS];
   logic [3:0]        ref_entry [REFS];
   logic [1:0]        ref_index [REFS];
-  logic [REF_BITS:0] ref_head;
-  logic [REF_BITS:0] ref_tail;
-  logic              ref_ready;
+  logic [REFS-1:0]     ref_live;
+  logic [REF_BITS-1:0] ref_head;
+  logic [REF_BITS-1:0] ref_tail;
+  logic                ref_ready;
   logic [7:0]        new_set;
   logic [1:0]        new_way;
   logic              new_waits;
   logic [3:0]        new_entry;
   logic [1:0]        new_index;
 
-  assign ref_count = ref_tail - ref_head;
   assign new_set = compare_set;
   assign new_way = hit ? hit_way : victim;
   assign new_waits = ~hit | pending_ways[hit_way];
@@ -471,7 +471,7 @@ module elr_ref_cache #(
   always_comb begin
     read_used_ways = 4'd0;
     for (int index = 0; index < REFS; index++) begin
-      if ({1'b0, REF_BITS'(index) - ref_head[REF_BITS-1:0]} < ref_count && ref_set[index] == tag_addr) begin
+      if (ref_live[index] && ref_set[index] == tag_addr) begin
         read_used_ways[ref_way[index]] = 1'b1;
       end
     end
@@ -480,25 +480,35 @@ module elr_ref_cache #(
   // the entry past the tail is written in every compare cycle and counts only once the tail moves
   always_ff @(posedge clk) begin
     if (compare_lookup) begin
-      ref_set[ref_tail[REF_BITS-1:0]] <= new_set;
-      ref_way[ref_tail[REF_BITS-1:0]] <= new_way;
-      ref_waits[ref_tail[REF_BITS-1:0]] <= new_waits;
-      ref_entry[ref_tail[REF_BITS-1:0]] <= new_entry;
-      ref_index[ref_tail[REF_BITS-1:0]] <= new_index;
+      ref_set[ref_tail] <= new_set;
+      ref_way[ref_tail] <= new_way;
+      ref_waits[ref_tail] <= new_waits;
+      ref_entry[ref_tail] <= new_entry;
+      ref_index[ref_tail] <= new_index;
     end
   end
+
+  // each place has a live bit, which the in-use check reads instead of the pointers' distance
+  function automatic logic [REF_BITS-1:0] following(input logic [REF_BITS-1:0] index);
+    return (index == REF_BITS'(REFS - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ref_head <= '0;
       ref_tail <= '0;
+      ref_count <= '0;
+      ref_live <= '0;
     end else begin
       if (enqueue) begin
-        ref_tail <= ref_tail + 1'b1;
+        ref_tail <= following(ref_tail);
+        ref_live[ref_tail] <= 1'b1;
       end
       if (read) begin
-        ref_head <= ref_head + 1'b1;
+        ref_head <= following(ref_head);
+        ref_live[ref_head] <= 1'b0;
       end
+      ref_count <= ref_count + (REF_BITS + 1)'(enqueue) - (REF_BITS + 1)'(read);
     end
   end
 
@@ -509,7 +519,7 @@ module elr_ref_cache #(
   logic                head_waits;
   logic [REF_BITS-1:0] second;
 
-  assign second = ref_head[REF_BITS-1:0] + 1'b1;
+  assign second = following(ref_head);
   assign ref_ready = head_valid & (~head_waits | ~head_pending);
 
   always_ff @(posedge clk) begin
