@@ -121,7 +121,9 @@ module elr_combiner #(
   logic pass_clk;
 
   assign pass_enter = pass_load & (queue_count != 3'd0);
-  assign next_pass = queue[queue_head];
+  // queue_head never passes 6, so entry 6 also stands for 7 and no read goes past the last entry
+  assign next_pass = ~queue_head[2] ? queue[{1'b0, queue_head[1:0]}]
+                     : queue_head[1] ? queue[6] : queue[{2'b10, queue_head[0]}];
 
   elr_clock_gate u_pass_gate (
     .clk         (clk),
