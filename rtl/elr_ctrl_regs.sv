@@ -309,7 +309,8 @@ module elr_ctrl_regs #(
     if (read_word[7] == 1'b0) begin
       bank_read = bank_value[read_word[9]][{1'b0, read_word[6:0]}];
     end else if (read_word[6:2] == 5'h00 && read_word[1:0] != 2'b11) begin
-      bank_read = bank_value[read_word[9]][{6'b100000, read_word[1:0]}];
+      // word 131 does not exist, so bit 0 is not looked at for word 130
+      bank_read = read_word[1] ? bank_value[read_word[9]][130] : bank_value[read_word[9]][{7'b1000000, read_word[0]}];
     end else begin
       bank_read = 32'h0;
     end

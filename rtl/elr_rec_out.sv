@@ -69,6 +69,11 @@ module elr_rec_out (
     end
   end
 
+  // head never passes 5, so head[1] is left out above 3 and no read goes past the last slot
+  logic [31:0] head_data;
+
+  assign head_data = head[2] ? slots[{2'b10, head[0]}] : slots[{1'b0, head[1:0]}];
+
   logic out_clk;
 
   elr_clock_gate u_out_gate (
@@ -82,7 +87,7 @@ module elr_rec_out (
     if (rst) begin
       rec_data <= 32'h0;
     end else begin
-      rec_data <= (stored != 3'd0) ? slots[head] : beat;
+      rec_data <= (stored != 3'd0) ? head_data : beat;
     end
   end
 

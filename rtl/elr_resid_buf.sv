@@ -190,6 +190,7 @@ module elr_resid_buf (
   end
 
   assign out_valid = count != 3'd0;
-  assign out_data = slots[head];
+  // head never passes 5, so head[1] is left out above 3 and no read goes past the last slot
+  assign out_data = head[2] ? slots[{2'b10, head[0]}] : slots[{1'b0, head[1:0]}];
 
 endmodule
