@@ -6,8 +6,6 @@ module elr_miss_sched (
   // lines of a set still to land, asked in the cycle before the compare
   input  logic [7:0]   pending_set,
   output logic [3:0]   pending_ways,
-  output logic [3:0]   pending_entry [4],
-  output logic [1:0]   pending_index [4],
 
   // lookup in its compare cycle
   input  logic [7:0]   query_set,
@@ -18,8 +16,6 @@ module elr_miss_sched (
   input  logic [27:0]  query_addr,
   output logic         join_open,
   output logic         entry_free,
-  output logic [3:0]   alloc_entry,
-  output logic [1:0]   alloc_index,
 
   // the compare cycle's outcome, and whether another lookup follows closely
   input  logic         deciding,
@@ -28,8 +24,6 @@ module elr_miss_sched (
   input  logic [1:0]   alloc_way,
 
   // the oldest lookup's line, before its data is read
-  input  logic [3:0]   head_entry,
-  input  logic [1:0]   head_index,
   input  logic [7:0]   head_set,
   input  logic [1:0]   head_way,
   output logic         head_pending,
@@ -75,13 +69,11 @@ module elr_miss_sched (
   // pending lines of the set
   logic [15:0] entry_match;
   logic [1:0]  entry_way [16];
-  logic [1:0]  entry_index [16];
 
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
       logic [3:0] distance;
       distance = pending_set[3:0] - first_set[entry][3:0];
-      entry_index[entry] = distance[1:0];
       entry_way[entry] = ways[entry][2 * distance[1:0] +: 2];
       entry_match[entry] = (state[entry] != FREE) & (pending_set[7:4] == first_set[entry][7:4])
                            & ({1'b0, distance} < {2'b00, count[entry]}) & ({1'b0, distance} >= {2'b00, landed[entry]});
@@ -91,23 +83,29 @@ module elr_miss_sched (
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       pending_ways[way] = 1'b0;
-      pending_entry[way] = 4'd0;
-      pending_index[way] = 2'd0;
       for (int entry = 0; entry < 16; entry++) begin
         if (entry_match[entry] && entry_way[entry] == 2'(way)) begin
           pending_ways[way] = 1'b1;
-          pending_entry[way] = pending_entry[way] | 4'(entry);
-          pending_index[way] = pending_index[way] | entry_index[entry];
         end
       end
     end
   end
 
-  // an entry freed and taken again names other lines, so the line must still be this set and way
-  assign head_pending = (state[head_entry] != FREE) & ({1'b0, head_index} >= landed[head_entry])
-                        & ({1'b0, head_index} < count[head_entry])
-                        & (head_set == {first_set[head_entry][7:4], first_set[head_entry][3:0] + {2'b00, head_index}})
-                        & (head_way == ways[head_entry][2 * head_index +: 2]);
+  // The oldest reference's line is looked for in every entry by its set and way. Its way is
+  // in use, so no other line can take it, and any entry that holds it is the line's own fill.
+  logic [15:0] head_match;
+
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      logic [3:0] distance;
+      distance = head_set[3:0] - first_set[entry][3:0];
+      head_match[entry] = (state[entry] != FREE) & (head_set[7:4] == first_set[entry][7:4])
+                          & ({1'b0, distance} < {2'b00, count[entry]}) & ({1'b0, distance} >= {2'b00, landed[entry]})
+                          & (ways[entry][2 * distance[1:0] +: 2] == head_way);
+    end
+  end
+
+  assign head_pending = head_match != 16'd0;
 
   // the open burst takes the next line of its row within one 4 KB page
   logic        open_valid;
@@ -144,8 +142,6 @@ module elr_miss_sched (
 
   assign entry_free = any_free & (~open_valid | request_space);
 
-  assign alloc_entry = join_open ? open_entry : free_entry;
-  assign alloc_index = join_open ? 2'(count[open_entry]) : 2'd0;
   assign opens = alloc & ~join_open;
 
   // The open burst goes out at four lines, when a lookup is decided that cannot join

@@ -195,21 +195,15 @@ module elr_ref_cache #(
   logic [3:0]  hit_ways;
   logic [3:0]  valid_ways;
   logic [3:0]  read_pending_ways;
-  logic [3:0]  read_pending_entry [4];
-  logic [1:0]  read_pending_index [4];
   logic [3:0]  read_used_ways;
   logic [3:0]  read_used_ways_held;
   logic [3:0]  pending_ways;
-  logic [3:0]  pending_entry [4];
-  logic [1:0]  pending_index [4];
   logic [3:0]  used_ways;
   logic        last_valid;
   logic [7:0]  last_set;
   logic [1:0]  last_way;
   logic        join_open;
   logic        entry_free;
-  logic [3:0]  alloc_entry;
-  logic [1:0]  alloc_index;
   logic        stale;
   logic        hit;
   logic [1:0]  hit_way;
@@ -356,8 +350,6 @@ module elr_ref_cache #(
     compare_tag <= read_tag;
     read_used_ways_held <= read_used_ways;
     pending_ways <= read_pending_ways;
-    pending_entry <= read_pending_entry;
-    pending_index <= read_pending_index;
     last_set <= compare_set;
     last_way <= hit ? hit_way : victim;
   end
@@ -398,8 +390,6 @@ module elr_ref_cache #(
   logic [7:0] land_set;
   logic [1:0] land_way;
   logic       miss_busy;
-  logic [3:0] ref_head_entry;
-  logic [1:0] ref_head_index;
 
   elr_miss_sched u_miss (
     .clk            (clk),
@@ -407,8 +397,6 @@ module elr_ref_cache #(
     .scan_en        (scan_en),
     .pending_set    (tag_addr),
     .pending_ways   (read_pending_ways),
-    .pending_entry  (read_pending_entry),
-    .pending_index  (read_pending_index),
     .query_set      (compare_set),
     .query_slot     (compare_tag[19:16]),
     .query_chroma   (compare_tag[15]),
@@ -417,14 +405,10 @@ module elr_ref_cache #(
     .query_addr     (head_addr),
     .join_open      (join_open),
     .entry_free     (entry_free),
-    .alloc_entry    (alloc_entry),
-    .alloc_index    (alloc_index),
     .deciding       (compare_lookup & ~stale),
     .arriving       (read_lookup | (compare_lookup & stale) | (lookup_issue != lookup_tail)),
     .alloc          (allocate),
     .alloc_way      (victim),
-    .head_entry     (ref_head_entry),
-    .head_index     (ref_head_index),
     .head_set       (head_set),
     .head_way       (head_way),
     .head_pending   (head_pending),
@@ -446,46 +430,44 @@ module elr_ref_cache #(
     .busy           (miss_busy)
   );
 
-  // decided lookups in order, with set, way and the fill a missed line waits for
-  logic [7:0]        ref_set [REFS];
-  logic [1:0]        ref_way [REFS];
-  logic              ref_waits [REFS];
-  logic [3:0]        ref_entry [REFS];
-  logic [1:0]        ref_index [REFS];
+  // decided lookups in order, each with its set and way
+  logic [9:0]          ref_line [REFS];
   logic [REFS-1:0]     ref_live;
   logic [REF_BITS-1:0] ref_head;
   logic [REF_BITS-1:0] ref_tail;
   logic                ref_ready;
-  logic [7:0]        new_set;
-  logic [1:0]        new_way;
-  logic              new_waits;
-  logic [3:0]        new_entry;
-  logic [1:0]        new_index;
+  logic [7:0]          new_set;
+  logic [1:0]          new_way;
 
   assign new_set = compare_set;
   assign new_way = hit ? hit_way : victim;
-  assign new_waits = ~hit | pending_ways[hit_way];
-  assign new_entry = hit ? pending_entry[hit_way] : alloc_entry;
-  assign new_index = hit ? pending_index[hit_way] : alloc_index;
 
   always_comb begin
     read_used_ways = 4'd0;
     for (int index = 0; index < REFS; index++) begin
-      if (ref_live[index] && ref_set[index] == tag_addr) begin
-        read_used_ways[ref_way[index]] = 1'b1;
+      if (ref_live[index] && ref_line[index][9:2] == tag_addr) begin
+        read_used_ways[ref_line[index][1:0]] = 1'b1;
       end
     end
   end
 
-  // the entry past the tail is written in every compare cycle and counts only once the tail moves
-  always_ff @(posedge clk) begin
-    if (compare_lookup) begin
-      ref_set[ref_tail] <= new_set;
-      ref_way[ref_tail] <= new_way;
-      ref_waits[ref_tail] <= new_waits;
-      ref_entry[ref_tail] <= new_entry;
-      ref_index[ref_tail] <= new_index;
+  // the place past the tail is written in every compare cycle and counts only once the tail moves
+  for (genvar place = 0; place < REFS; place++) begin : g_ref
+    logic       place_clk;
+    logic [9:0] held;
+
+    elr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (compare_lookup & (ref_tail == REF_BITS'(place))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      held <= {new_set, new_way};
     end
+
+    assign ref_line[place] = held;
   end
 
   // each place has a live bit, which the in-use check reads instead of the pointers' distance
@@ -516,11 +498,10 @@ module elr_ref_cache #(
   // read, or straight from the compare cycle when it becomes the only one, so that its
   // data read is decided from flops.
   logic                head_valid;
-  logic                head_waits;
   logic [REF_BITS-1:0] second;
 
   assign second = following(ref_head);
-  assign ref_ready = head_valid & (~head_waits | ~head_pending);
+  assign ref_ready = head_valid & ~head_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -534,15 +515,8 @@ module elr_ref_cache #(
     if (read ? (ref_count == (REF_BITS + 1)'(1)) : (ref_count == '0)) begin
       head_set <= new_set;
       head_way <= new_way;
-      head_waits <= new_waits;
-      ref_head_entry <= new_entry;
-      ref_head_index <= new_index;
     end else if (read) begin
-      head_set <= ref_set[second];
-      head_way <= ref_way[second];
-      head_waits <= ref_waits[second];
-      ref_head_entry <= ref_entry[second];
-      ref_head_index <= ref_index[second];
+      {head_set, head_way} <= ref_line[second];
     end
   end
 
