@@ -265,7 +265,7 @@ address that no register uses complete with OKAY, read 0 and change nothing.
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x8 until the tag sweep after a core reset ends, then 0
      - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a block is in flight)
    * - 0x008
      - ``AXI_ATTR``
@@ -276,7 +276,7 @@ address that no register uses complete with OKAY, read 0 and change nothing.
      - ``INVALIDATE``
      - WO
      -
-     - 3:0 slot; a write starts the invalidation of that slot's lines
+     - 3:0 slot; a write starts the invalidation of that slot's lines; reads 0
    * - 0x010
      - ``EL_SIZE``
      - RW
@@ -320,16 +320,17 @@ address that no register uses complete with OKAY, read 0 and change nothing.
    * - 0x080 + 8 s
      - ``SLOT_LUMA[s]``
      - RW
-     - 0x1000_0000 + 0x0100_0000 s
+     - 0x1000_0000 + 0x0200_0000 s
      - 31:4 luma plane address of picture buffer slot s (0 to 15)
    * - 0x084 + 8 s
      - ``SLOT_CHROMA[s]``
      - RW
-     - 0x1080_0000 + 0x0100_0000 s
+     - 0x1100_0000 + 0x0200_0000 s
      - 31:4 CbCr plane address of slot s
 
 ``ratio_error`` is 1 while either scale factor lies outside 32768 to 43691
-(ratios from 2.0 to 1.5). While it is 1, no descriptor is accepted
+(ratios from 2.0 to 1.5). A ratio of 1.0 (65536) cannot be written; any
+factor above 43691 is refused. While it is 1, no descriptor is accepted
 (``desc_ready`` stays low) and nothing is read.
 
 .. list-table:: Bank registers (bank b at 0x400 + 0x400 b)
@@ -365,11 +366,11 @@ address that no register uses complete with OKAY, read 0 and change nothing.
      - 0 explicit weights for uni-predicted blocks; 1 for bi-predicted blocks; 6:4 luma log2 denominator; 10:8 chroma log2 denominator
    * - 0x204
      - ``BL_LUMA``
-     - 0x0800_0000 + 0x0040_0000 b
+     - 0x0800_0000 + 0x0080_0000 b
      - 31:4 base picture luma plane address
    * - 0x208
      - ``BL_CHROMA``
-     - 0x0820_0000 + 0x0040_0000 b
+     - 0x0840_0000 + 0x0080_0000 b
      - 31:4 base picture CbCr plane address
 
 The settings of a block are read from its bank when its descriptor is
@@ -462,8 +463,12 @@ at least 8 cycles of ``clk_ctrl``.
 Throughput and latency
 ----------------------
 
-With two lanes, every link ready and every reference line cached, a block
-gives two samples a cycle, or one a cycle when it is bi-predicted. An
+With two lanes and every link ready, a block gives up to two samples a
+cycle, or one when it is bi-predicted; rows, strips and passes cost a few
+cycles between them. The sustained rate is held to the specification's goal
+on the testbench's workload: at least 529 output samples per 1,000 cycles
+over its section of 8x8 bi-predicted blocks, with fabric reads answered 16 to
+48 cycles after their request. An
 inter-layer block whose base window is resident and whose residuals are
 waiting gives its first ``rec_valid`` within 24 cycles of its descriptor's
 handshake, when the block is otherwise idle.

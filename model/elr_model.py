@@ -136,8 +136,8 @@ def _register_layout():
         BL_PITCH: (0xFFF0, 3840),
     }
     for slot in range(16):
-        layout[slot_luma(slot)] = (0xFFFFFFF0, 0x1000_0000 + 0x0100_0000 * slot)
-        layout[slot_chroma(slot)] = (0xFFFFFFF0, 0x1080_0000 + 0x0100_0000 * slot)
+        layout[slot_luma(slot)] = (0xFFFFFFF0, 0x1000_0000 + 0x0200_0000 * slot)
+        layout[slot_chroma(slot)] = (0xFFFFFFF0, 0x1100_0000 + 0x0200_0000 * slot)
     for bank in range(2):
         for ref_list in range(2):
             for index in range(16):
@@ -145,8 +145,8 @@ def _register_layout():
                 for component in range(3):
                     layout[list_weight(bank, ref_list, index, component)] = (0x00FF01FF, 0)
         layout[bank_register(bank, WP)] = (0x773, 0)
-        layout[bank_register(bank, BL_LUMA)] = (0xFFFFFFF0, 0x0800_0000 + 0x0040_0000 * bank)
-        layout[bank_register(bank, BL_CHROMA)] = (0xFFFFFFF0, 0x0820_0000 + 0x0040_0000 * bank)
+        layout[bank_register(bank, BL_LUMA)] = (0xFFFFFFF0, 0x0800_0000 + 0x0080_0000 * bank)
+        layout[bank_register(bank, BL_CHROMA)] = (0xFFFFFFF0, 0x0840_0000 + 0x0080_0000 * bank)
     return layout
 
 

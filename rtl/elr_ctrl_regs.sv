@@ -99,8 +99,8 @@ module elr_ctrl_regs #(
 
   function automatic logic [31:0] slot_reset(input int word);
     logic [31:0] base;
-    base = word[0] ? 32'h1080_0000 : 32'h1000_0000;
-    return base + 32'h0100_0000 * 32'(word / 2);
+    base = word[0] ? 32'h1100_0000 : 32'h1000_0000;
+    return base + 32'h0200_0000 * 32'(word / 2);
   endfunction
 
   function automatic logic [31:0] bank_mask(input int word);
@@ -115,8 +115,8 @@ module elr_ctrl_regs #(
       return (word % 4 == 0) ? 32'((word % 64) / 4) : 32'h0;
     end
     case (word)
-      129:     return 32'h0800_0000 + 32'h0040_0000 * 32'(bank);
-      130:     return 32'h0820_0000 + 32'h0040_0000 * 32'(bank);
+      129:     return 32'h0800_0000 + 32'h0080_0000 * 32'(bank);
+      130:     return 32'h0840_0000 + 32'h0080_0000 * 32'(bank);
       default: return 32'h0;
     endcase
   endfunction

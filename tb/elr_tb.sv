@@ -591,14 +591,14 @@ module elr_tb;
     if (!is_register(addr))
       return 32'h0;
     if (addr >= 12'h080 && addr <= 12'h0FC)
-      return (addr[2] ? 32'h1080_0000 : 32'h1000_0000) + 32'h0100_0000 * 32'(addr[6:3]);
+      return (addr[2] ? 32'h1100_0000 : 32'h1000_0000) + 32'h0200_0000 * 32'(addr[6:3]);
     if (is_bank(addr)) begin
       offset = bank_offset(addr);
       bank = addr >= 12'h800 ? 1 : 0;
       if (offset == 12'h204)
-        return 32'h0800_0000 + 32'h0040_0000 * 32'(bank);
+        return 32'h0800_0000 + 32'h0080_0000 * 32'(bank);
       if (offset == 12'h208)
-        return 32'h0820_0000 + 32'h0040_0000 * 32'(bank);
+        return 32'h0840_0000 + 32'h0080_0000 * 32'(bank);
       if (offset < 12'h200 && offset[3:0] == 4'h0)
         return 32'(offset[7:4]);
       return 32'h0;

@@ -140,15 +140,15 @@ module elr_tb_fabric (
     plane_count = counts[4];
 
     for (int s = 0; s < 16; s++) begin
-      reset_first[2 * s] = 32'h1000_0000 + 32'h0100_0000 * s;
+      reset_first[2 * s] = 32'h1000_0000 + 32'h0200_0000 * s;
       reset_last[2 * s] = reset_first[2 * s] + 7680 * 2160 - 1;
-      reset_first[2 * s + 1] = 32'h1080_0000 + 32'h0100_0000 * s;
+      reset_first[2 * s + 1] = 32'h1100_0000 + 32'h0200_0000 * s;
       reset_last[2 * s + 1] = reset_first[2 * s + 1] + 7680 * 1080 - 1;
     end
     for (int b = 0; b < 2; b++) begin
-      reset_first[32 + 2 * b] = 32'h0800_0000 + 32'h0040_0000 * b;
+      reset_first[32 + 2 * b] = 32'h0800_0000 + 32'h0080_0000 * b;
       reset_last[32 + 2 * b] = reset_first[32 + 2 * b] + 3840 * 1080 - 1;
-      reset_first[33 + 2 * b] = 32'h0820_0000 + 32'h0040_0000 * b;
+      reset_first[33 + 2 * b] = 32'h0840_0000 + 32'h0080_0000 * b;
       reset_last[33 + 2 * b] = reset_first[33 + 2 * b] + 3840 * 540 - 1;
     end
   end

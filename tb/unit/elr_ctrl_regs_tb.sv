@@ -178,7 +178,7 @@ module elr_ctrl_regs_tb #(
       end
     endcase
     if (address >= 12'h080 && address < 12'h100) begin
-      return ((address % 8 == 0) ? 32'h1000_0000 : 32'h1080_0000) + 32'h0100_0000 * ((address - 12'h080) / 8);
+      return ((address % 8 == 0) ? 32'h1000_0000 : 32'h1100_0000) + 32'h0200_0000 * ((address - 12'h080) / 8);
     end
     if (address >= 12'h400 && address < 12'hc00) begin
       bank = address / 12'h400 - 1;
@@ -187,10 +187,10 @@ module elr_ctrl_regs_tb #(
         return (offset % 256) / 16;
       end
       if (offset == 12'h204) begin
-        return 32'h0800_0000 + 32'h0040_0000 * bank;
+        return 32'h0800_0000 + 32'h0080_0000 * bank;
       end
       if (offset == 12'h208) begin
-        return 32'h0820_0000 + 32'h0040_0000 * bank;
+        return 32'h0840_0000 + 32'h0080_0000 * bank;
       end
     end
     return 32'h0;
