@@ -124,7 +124,7 @@ module elr_tp_path #(
   );
 
   // reference cache, whose lookups run ahead of the lanes by up to REFS lines
-  localparam int REFS = 16;
+  localparam int REFS = 64;
 
   logic         line_valid;
   logic         line_ready;
