@@ -58,18 +58,20 @@ module elr_ref_cache #(
   logic        accept;
 
   // Every accepted lookup holds a place in the reference queue until its line is read.
-  // The count of places taken is kept apart, so that look_ready comes from flops.
+  // The count of places taken is kept apart, so that look_ready comes from flops. A place
+  // is given back a cycle after its read, which keeps the count off the read decision.
   logic [REF_BITS:0] places_taken;
   logic [REF_BITS:0] places_next;
   logic              place_free;
   logic              lookup_room;
   logic              read;
+  logic              reading [2];
   logic              enqueue;
 
   assign undecided = lookup_tail - lookup_head;
   assign look_ready = lookups_open & place_free & lookup_room;
   assign accept = look_valid & look_ready;
-  assign places_next = places_taken + (REF_BITS + 1)'(accept) - (REF_BITS + 1)'(read);
+  assign places_next = places_taken + (REF_BITS + 1)'(accept) - (REF_BITS + 1)'(reading[0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -526,7 +528,6 @@ module elr_ref_cache #(
   logic [7:0]   data_addr [4];
   logic [127:0] fill_data;
   logic [127:0] data_rdata [4];
-  logic         reading [2];
   logic [1:0]   reading_way [2];
   logic [1:0]   held;
   logic         line_take;
