@@ -548,6 +548,8 @@ module elr_base_fetch (
     logic [2:0]  edge_index;
     logic [31:0] edge_pair;
     logic [15:0] edge_sample;
+    logic [127:0] luma_data;
+    logic [127:0] chroma_data;
     chroma = entry_chroma[beat_entry];
     slot = entry_word[beat_entry] + beat_index;
     edge_index = entry_edge[beat_entry];
@@ -559,14 +561,12 @@ module elr_base_fetch (
     write_memory = (entry_half[beat_entry] ? 3'd3 : 3'd0) + (chroma ? 3'd2 : {2'd0, slot[0]});
     write_address = chroma ? {entry_row[beat_entry][4:0], slot[2:0]} : {entry_row[beat_entry], slot[2:1]};
     for (int unit = 0; unit < 8; unit++) begin
-      if (chroma) begin
-        if (unit < 4) begin
-          write_data[unit*32 +: 32] = (replicate_all || (replicate_tail && 3'(unit) > edge_index)) ? edge_pair : beat_data[unit*32 +: 32];
-        end
-      end else begin
-        write_data[unit*16 +: 16] = (replicate_all || (replicate_tail && 3'(unit) > edge_index)) ? edge_sample : beat_data[unit*16 +: 16];
-      end
+      luma_data[unit*16 +: 16] = (replicate_all || (replicate_tail && 3'(unit) > edge_index)) ? edge_sample : beat_data[unit*16 +: 16];
     end
+    for (int unit = 0; unit < 4; unit++) begin
+      chroma_data[unit*32 +: 32] = (replicate_all || (replicate_tail && 3'(unit) > edge_index)) ? edge_pair : beat_data[unit*32 +: 32];
+    end
+    write_data = chroma ? chroma_data : luma_data;
   end
 
   // window constants for the passes
