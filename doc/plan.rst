@@ -725,6 +725,31 @@ so up to 37% of lookups may miss. Were the Cr pass to repeat its lookups, an
 for only 4% misses. The standard does not bi-predict 8x4 and 4x8 blocks.
 Uni-predicted, they give at least 814 samples per 1,000 cycles.
 
+Temporal misses
+~~~~~~~~~~~~~~~
+
+A miss costs no lane cycles as long as its fill lands before the lanes
+reach its line. The first beat of a fill arrives 16 to 48 cycles after the
+request at the fabric port, and the miss table, its request queue and the
+port add about 8 cycles, so a line can wait up to about 60 cycles after
+its lookup. The lookups of 8x8 bi-predicted blocks run at about two every
+three cycles, which is the tag SRAM's rate with one miss in two, so about
+40 lines must be in flight. The reference queue holds 64 lines, because the
+measured rate still rises up to that depth: in the testbench's workload the
+bi-predicted section gives 453 samples per 1,000 cycles with 32 lines, 520
+with 48 and 537 with 64.
+
+With 64 lines the tag SRAM is busy in 99% of the cycles of that section.
+Its lookups miss in 51% of cases, of which 50% are first uses of their
+line, so nearly every miss is compulsory. The victim order is kept for
+each set (section Reference cache protocol), because one order shared by
+all sets often evicted a line that the next block still needed, and the
+section then missed in 59% of its lookups. The figure counts from the
+acceptance of the section's first descriptor, so it also covers about
+3,600 cycles in which the earlier blocks of the workload drain, with their
+base window fetches sharing the fabric's read data. Over the section's own
+blocks the rate is about 680 samples per 1,000 cycles.
+
 Inter-layer blocks
 ~~~~~~~~~~~~~~~~~~
 
@@ -1190,7 +1215,9 @@ Each way's tag lies in bits ``32 w + 31`` to ``32 w`` of the tag word:
 ==============  ==========  ==============================================
 Bits of way w   Field       Meaning
 ==============  ==========  ==============================================
-31:21           zero        written as 0, ignored on compare
+31:23           zero        written as 0, ignored on compare
+22:21           next        way 0 only: the set's round-robin position;
+                            0 in the other ways
 20              valid
 19:16           slot        picture buffer slot
 15              plane       0 luma, 1 CbCr
@@ -1200,7 +1227,8 @@ Bits of way w   Field       Meaning
 
 A lookup hits way w when bits 20:0 of that way equal
 ``{1, slot, plane, row[12:4], line[9:4]}``. The tag SRAM has no write mask,
-so every tag write writes all four ways of a set.
+so every tag write writes all four ways of a set. A miss's tag write sets
+``next`` to its victim plus one, modulo 4, and the sweep sets it to 0.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -1236,11 +1264,11 @@ The outcome of the compare cycle is one of:
   again at edge n + 2 and the read behind it is discarded and issued again
   after it, so the order holds.
 * **hit**, when a valid tag matches. The reference records the set and way.
-  When the miss table holds a pending fill for that set and way, the
-  reference also records the entry and the line's index in it.
 * **miss** otherwise. The victim is a way with no pending fill and not in
-  use, an invalid way first, otherwise in round-robin order. The tag word
-  written is the word compared with the victim's tag replaced.
+  use, an invalid way first, otherwise the first such way from the set's
+  ``next`` position on. The tag word written is the word compared with the
+  victim's tag and ``next`` replaced. The reference records the set and
+  the victim.
 
 A hit costs one tag cycle. A miss costs two, or three when the next lookup
 is in the same set and repeats. Lookups of one block rarely share a set
@@ -1277,7 +1305,8 @@ lines once it is requested from the fabric port.
 A line is pending from its allocation until its beat is written into its
 data way. The lookup compares the queried set against every entry's
 pending lines and gives, for each of the four ways, whether a fill is
-pending and its entry and index.
+pending. A second compare does the same for the set and way of the oldest
+reference.
 
 Fills
 ~~~~~
@@ -1287,12 +1316,13 @@ so beat i is written to line i's set and way. Fills have the data SRAM's
 port before the lanes' reads. A line stops pending at the edge at which its
 beat is written, and the entry becomes free with its last beat.
 
-The lanes read the references in order. A reference that records an entry
-and index is read only when that line is no longer pending: the entry is
-free, its landed count exceeds the index, or the entry now names another
-set and way for that index (the entry was freed and reused). A way is in
-use from the decision that puts it in the reference queue until its data
-SRAM read has happened.
+The lanes read the references in order. The oldest reference is read only
+when no miss table entry holds its set and way as a pending line. A way is
+in use from the decision that puts it in the reference queue until its data
+SRAM read has happened, so no other line can be allocated to it in that
+time, and a pending line with its set and way is always the reference's own
+fill. The reference queue gives a place back to the lookups in the cycle
+after its read.
 
 Invalidation and sweep
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1412,13 +1442,16 @@ The pipeline model with only the plan's stalls fails in three ways:
 With all rules, both models pass.
 
 What the models leave out: lines of more than one slot and both planes,
-bursts of three and four lines, 16 entries and 16 references, the base
+bursts of three and four lines, 16 entries and 64 references, the base
 fetch client and AR arbitration, a queue of requests in the port behind the
 presented one, read errors, and a core reset in the pipeline model (the
 sweep there runs at power-on only). The pipeline model has a one-line
-entry per miss and a fixed victim order. At two sets it runs with one
-reference and without the deadlock check, whose second pass took longer
-than five minutes there. With two references it explored 70 million states
+entry per miss and a fixed victim order, and a hit on a pending line
+records that line's entry, where the RTL looks for the oldest reference's
+set and way in the miss table. Both wait for the same fill, since a way in
+use takes no other line. At two sets it runs with one reference and
+without the deadlock check, whose second pass took longer than five
+minutes there. With two references it explored 70 million states
 without finishing in five minutes.
 
 Testbench cases
