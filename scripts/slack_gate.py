@@ -31,7 +31,12 @@ def main():
             failed += 1
             continue
         value = found[-1]
-        slack = float(value) if value != "none" else 0.0
+        try:
+            slack = float(value)
+        except ValueError:
+            print(f"FAIL {key}: no slack figure ({value}) in {log}")
+            failed += 1
+            continue
         if slack >= 0 and key in pending:
             print(f"PASS {key}: {value} ps; note: met, so its pending row is to be removed")
             passed += 1
