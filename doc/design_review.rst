@@ -8,9 +8,13 @@ could show with a failing case. Rows DR1 to DR14 come from that review. Rows
 R1 to R6 come from a second review of the revised plan. Every finding stood,
 and the plan was changed as the Fix column says.
 
-The last column names the bench run (by its case), the flow run or the Murphi
-model that covers the finding. A run marked open does not exist yet or has
-not passed.
+The last column names what covers each finding and its result. A top-level
+bench run is named by its case, and the three runs of the ``small`` case by
+their options (Top-level testbench, section Runs). All ten bench runs pass
+on the committed RTL. Unit benches are those of ``tb/unit``, the Murphi
+models are those of the plan (section Model check), ``reset_x`` and the lane
+check are described in the Palau-ELR project checks, and flow runs are named
+by their run record. Where no run checks a finding, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -29,12 +33,13 @@ not passed.
        over the limit of 24.
      - high
      - Even and odd words of a base row are kept in two luma SRAMs, so one
-       window row arrives a cycle. Each row is filtered horizontally as it
-       arrives, the vertical filter accumulates, and the base read starts
-       from the decoded position. The start path is 21 cycles.
-     - Bench run ``il_offsets`` (every block at each of the eight word
-       offsets, luma-first and chroma-first, asserts 24 cycles or fewer) and
-       the workload's figure ``il_start_cycles``. Open.
+       window row arrives a cycle, and the base read starts from the decoded
+       position. The start path stays within 24 cycles (plan, section Start
+       of an inter-layer block).
+     - ``il_offsets +latency_check`` (64 blocks at every word offset, luma-first
+       and chroma-first, each held to 24 cycles) passes with a worst start of
+       23 cycles, as does the workload's ``il_start_cycles`` (23). The
+       inter-layer path's unit bench holds its own share to 14 cycles.
    * - DR2
      - Two lanes on a 16x16 inter-layer block at ratio 2.0, each with its
        own 8x8 window, need 24 words per output row against two a cycle, so
@@ -43,15 +48,18 @@ not passed.
      - The lanes share one strip window of eight base rows that moves down
        one base row at a time, and blocks are walked in strips 16 samples
        wide.
-     - ``workload`` (two samples a cycle in its inter-layer section) and
-       ``il_offsets``. Open.
+     - Bit-exact in ``workload``, ``il_offsets`` and ``ratios``. The rate is
+       measured but asserted nowhere: the inter-layer path's unit bench gives
+       1,817 to 1,940 samples per 1,000 cycles on resident 16-wide passes,
+       against 2,000, and ``+rate_check`` is not among the runs.
    * - DR3
      - A bi-predicted block over a reference row alternating 0 and 1023 with
        half-sample vectors in both directions gives intermediates from
        -16,880 to 33,247, which a 14-bit park cannot hold.
      - high
      - The park holds p - 8192 in 16 bits (-25,072 to 25,055).
-     - ``bipred_extremes``, bit-exact with the model. Open.
+     - ``bipred_extremes`` (intermediates of -16,880 and 33,247, weights and
+       offsets at the ends of their fields), bit-exact with the model. Passes.
    * - DR4
      - Picture n uses bank 0, where index 0 names picture A, and picture n+1
        uses bank 1, where index 0 names picture B. Tags that hold the
@@ -61,9 +69,11 @@ not passed.
      - Tags hold the picture buffer slot and the plane. Each bank maps list
        and index to a slot, and a slot invalidate clears the slot's lines
        once its pending fills have landed.
-     - ``banks`` (alternating banks with equal indices naming different
-       slots, luma and CbCr lines at equal coordinates, a slot replaced and
-       invalidated between pictures) and the Murphi message model. Open.
+     - ``banks +bank_rewrite`` (equal indices naming other slots in the two
+       banks, luma and CbCr lines at equal coordinates) passes. A slot given
+       another picture and invalidated while lookups run is covered only by
+       the reference cache's unit bench and the Murphi message model, which
+       pass.
    * - DR5
      - An 8x8 bi-predicted block needs 132 lookups for 96 samples. With the
        pending bit in the tag word each miss costs four tag cycles, and
@@ -72,16 +82,18 @@ not passed.
      - Pending state is kept in the miss table, which every lookup compares,
        so a miss costs one tag write and up to 37% of lookups may miss. The
        tag budget is derived for each block size.
-     - ``workload``: figure ``bipred_samples_per_kcycle`` of at least 529
-       over 8x8 blocks whose lines partly miss. Open.
+     - ``workload``: ``bipred_samples_per_kcycle`` is 537 against the goal of
+       529. Only the goal judges the figure, since the bench itself passes at
+       any rate.
    * - DR6
      - A burst merged from lines 254 to 256 of a luma row with a 7,680-byte
        pitch crosses a 4 KB boundary, which AXI4 forbids. About 4,000 such
        points lie in each plane.
      - high
      - Fills and base fetches are split where address bit 12 changes.
-     - ``burst4k`` (row 0, x 2032 to 2063) and the testbench's check of
-       every AR in every run. Open.
+     - ``burst4k`` at stall level 2 passes, and the fabric model rejects an AR
+       that crosses 4 KB in every run. The reference cache's unit bench splits
+       lines 255 to 257 of a row at the page end.
    * - DR7
      - A fill outstanding at a core reset leaves its way pending in the tag
        SRAM, which no reset reaches, and the next block that needs the line
@@ -90,9 +102,11 @@ not passed.
      - After every core reset the 256 tag words are written clear, one a
        cycle, and temporal lookups wait for the sweep. Pending state lives in
        the miss table, which the reset clears.
-     - ``reset_core`` (a core reset with fills outstanding, then a temporal
-       block in the first cycle after it), the four-state reset simulation
-       (no unknown on ``m_axi_arvalid``) and the Murphi message model. Open.
+     - ``small +core_resets=2`` (two core resets with reads outstanding, a
+       read held on AR and a beat held on ``rec_``, the links offering their
+       next block in the first cycle after each) passes. So do the
+       four-state check ``reset_x``, with no unknown control output, and the
+       Murphi message model.
    * - DR8
      - A core reset alone in mid-block drops 20 of 48 residual beats. The
        inverse transform, which is not reset, sends the other 28, and every
@@ -101,8 +115,8 @@ not passed.
      - ``rst_core_n`` alone is the reset of the core clock's video pipeline.
        The parser, the inverse transform and the in-loop filter are reset
        with the block, so every link restarts at a block boundary.
-     - ``reset_core`` (the link models are reset with the block, and every
-       later block is bit-exact). Open.
+     - ``small +core_resets=2``: the link models restart with the first block
+       not completed and every later block is bit-exact. Passes.
    * - DR9
      - While ``m_axi_arready`` is low, a control reset or a register write
        changes ``m_axi_arcache`` under a presented request. A reset picture
@@ -112,9 +126,11 @@ not passed.
      - Each AR entry carries its own ARCACHE and ARPROT, copied when the
        request is queued. The register reset values describe a legal picture
        (3840x2160 over 1920x1080, ratio 2.0).
-     - ``reset_ctrl`` (a control reset and a register write with
-       ``m_axi_arready`` held low) and the testbench's AXI assertions in
-       every run. Open.
+     - ``small +ctrl_reset +regtest`` (a control reset while a read waits on
+       AR with ``m_axi_arready`` low, and reads of the blocks decoded under
+       it held inside the reset values' pictures) and ``small +read_errors=2
+       +attr_write`` (``AXI_ATTR`` written under a waiting AR) pass. The
+       fabric model checks ARCACHE, ARPROT and a stable AR in every run.
    * - DR10
      - With ``m_axi_arready`` captured in a flop, the AR register cannot tell
        at edge k whether edge k completed the handshake, so a request is
@@ -125,9 +141,12 @@ not passed.
        gate at the pin, which clocks the AR output register and the AR
        queue's read pointer. ``rec_ready`` enables the output register
        directly.
-     - ``stalls_errors`` (random ``arready`` and ``rec_ready`` stalls, with
-       assertions against repeated and withdrawn transfers) and the gating
-       check of sign-off's timing on that gate. Open.
+     - Every run but ``workload`` stalls ``m_axi_arready`` and ``rec_ready``
+       at random, and the bench fails on a withdrawn or changed AR or
+       ``rec_`` beat and on a reused ID. All pass, as does the fabric port's
+       unit bench. The gating check is part of sign-off's timing, which has
+       not run. In run record route-1 it missed by 4.9 ps after the clock
+       tree and was not among the failing endpoints after extraction.
    * - DR11
      - Eleven 16.72 um SRAMs in one north tier with 12 um pin channels need
        256 um plus halos, against a core 255 um wide, and the lower tier
@@ -135,13 +154,13 @@ not passed.
      - high
      - The large SRAMs form two tiers, the reference cache in the north-east
        corner and the base tile cache in the south-west corner. Pin channels
-       are 20 um wide, so that every row beside a macro is at least 14 um
-       long (the 12 um channels first planned left 8 um). The cell area was
-       re-estimated at 12,090 um2 with scan flops of 0.36 um2 (plan, section
+       are 18.4 um wide, so that every row beside a macro is at least 14 um
+       long (the 12 um channels first planned left 8 um). The core is sized
+       from the synthesized cells, 284 x 203 um at two lanes (plan, section
        Floorplan).
-     - Flow run ``floorplan`` with its picture, and the floorplan check
-       (utilization, macro overlap and orientation, row widths, pin sides).
-       Open.
+     - Runs place-1 to place-3: the layout check (utilization, macro
+       orientation and halos, row widths, pin sides, among 55 items) passes,
+       and it fails on a copy with a turned SRAM and a cut scan input.
    * - DR12
      - At ``LANES`` = 3 a ``rec_`` beat needs 36 bits, and the park takes 42
        bits a cycle through a 32-bit port, so the third lane adds no
@@ -149,8 +168,9 @@ not passed.
      - medium
      - ``rec_`` carries at most two samples a beat. ``LANES`` = 3 stays legal
        but is not used to reach the cell count.
-     - Elaboration and a short simulation at ``LANES`` = 1 and 3, outside
-       the bench, which cannot override parameters. Open.
+     - The lane check runs the top-level bench on the ``small`` case at
+       ``LANES`` = 1, 2 and 3 and passes at each. Synthesis gives 87,600 and
+       136,100 cells at one and three lanes.
    * - DR13
      - The interpolation lane's 15 horizontal rows for 8 output rows give
        545 samples per 1,000 cycles for 8x8 bi-predicted blocks, not the
@@ -159,16 +179,20 @@ not passed.
      - The horizontal stage gives two results a cycle. The tag SRAM then
        bounds 8x8 bi-predicted blocks at 727 samples per 1,000 cycles, a 27%
        margin over 2160p60.
-     - ``workload``: its 8x8 bi-predicted section and figure
-       ``bipred_samples_per_kcycle``. Open.
+     - ``workload``: ``bipred_samples_per_kcycle`` 537 against 529. Paired
+       steps, two horizontal results a cycle, carry every temporal block of
+       the bench runs bit-exact. No run asserts their rate: the temporal
+       path's unit bench times repeated passes against a bound that single
+       steps would also meet.
    * - DR14
      - At ratio 1.0 the luma window of a CTB is 71 rows of 10 words, 710
        words, against 512 in each half of the base cache.
      - medium
      - Ratios from 1.5 to 2.0 are supported. A scale factor outside 32768 to
        43691 sets ``STATUS.ratio_error``, and no descriptor is accepted.
-     - ``ratios`` (scale factors for 1.0 and 1.49 give the error status, no
-       read and no hang, and a legal ratio then recovers). Open.
+     - ``ratios +ratio_check``: factors for 1.0 and 1.49 set
+       ``ratio_error``, a waiting descriptor is not taken and nothing is read
+       for 300 cycles, and the legal ratio then lets it go. Passes.
    * - R1
      - A block bi-predicted from one temporal and one inter-layer reference
        cannot be described, and the combiner has no way to average an
@@ -177,8 +201,9 @@ not passed.
      - Each list has its own inter-layer flag in the descriptor (``il_l0``,
        ``il_l1``). Either pass of such a block takes its samples from the
        upsampling lanes (u << 4), into the park or into the combiner.
-     - ``banks`` and ``bipred_extremes`` (mixed blocks in both list orders),
-       bit-exact with the model. Open.
+     - ``banks`` and ``bipred_extremes`` (inter-layer list 0 with temporal
+       list 1 and the reverse, in both banks), bit-exact with the model.
+       Pass.
    * - R2
      - Two lookups of one set are in flight. Both read the same tag word,
        both miss, and each writes the whole four-way word from its own old
@@ -189,8 +214,9 @@ not passed.
      - A lookup whose set was written after its tag read is repeated before
        it may hit or allocate. No allocation is made in a set between the
        invalidate pass's read and write of its word.
-     - Murphi model of the lookup pipeline (the hazard without the rule, a
-       pass with it), and its counterexample as a bench case. Open.
+     - The Murphi pipeline model passes with the rules and fails without them
+       (plan, section Model check). Its counterexamples are cases of the
+       reference cache's unit bench, which passes.
    * - R3
      - The clock gate of the AR output register and queue read pointer is
        closed while ``m_axi_arready`` is low, so a synchronous reset never
@@ -200,9 +226,11 @@ not passed.
      - The gate is also open while both resets are asserted. A core reset
        alone leaves the AR queue as it is: its remaining requests are issued
        and their data dropped, as for reads already outstanding.
-     - ``reset_core`` (a core reset with requests queued behind a low
-       ``m_axi_arready``, which are issued and whose beats are dropped) and
-       the four-state reset simulation. Open.
+     - ``small +core_resets=2`` (a core reset with a read held on AR behind a
+       low ``m_axi_arready``) and the four-state check ``reset_x`` pass. The
+       fabric port's unit bench queues requests behind a low
+       ``m_axi_arready`` at six core resets, sees them issued and their beats
+       dropped, and passes.
    * - R4
      - One table of 16 slots, weights and offsets per bank cannot serve a
        bi-predicted block whose two lists use one index for different
@@ -210,8 +238,9 @@ not passed.
      - high
      - Each bank has a table for each list (slot, weights and offsets),
        selected by list and index.
-     - ``banks`` (both lists with equal indices naming different slots and
-       weights). Open.
+     - ``banks +bank_rewrite`` (both lists with equal indices naming different
+       slots and weights) passes. The rewrite in that run changes and
+       restores bank 0 once, before its first block.
    * - R5
      - The strip window of three words is too narrow at ratio 1.5. The
        second strip at 1.5 needs base samples 7 to 24, which lie in four
@@ -219,8 +248,8 @@ not passed.
      - high
      - The window is wide enough for every strip from 1.5 to 2.0, four luma
        words and five CbCr words, because CbCr words interleave Cb and Cr.
-     - ``ratios`` (16-wide strips at 1.5 that need four words) and
-       ``il_offsets``. Open.
+     - ``ratios`` (ratio 1.5 across, 16-wide strips at every start column)
+       and ``il_offsets``, bit-exact. Pass.
    * - R6
      - A block decoded during a control reset fetches reference lines from
        the reset values of the slot addresses. The lines stay tagged with
@@ -230,5 +259,5 @@ not passed.
        blocks decoded during the reset have left and the registers are
        written again, and before it sends further descriptors (interface,
        section Resets).
-     - ``reset_ctrl`` (every slot invalidated after the reset, later blocks
-       bit-exact). Open.
+     - ``small +ctrl_reset +regtest``: every slot is invalidated after the
+       reset, and the later blocks are bit-exact. Passes.
