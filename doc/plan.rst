@@ -3,7 +3,7 @@ Palau-ELR plan
 
 Palau-ELR rebuilds the 2160p enhancement layer of a scalable HEVC stream over
 a 1080p base layer. It is one flat ASAP7 macro (top module ``elr``) with 15
-SRAMs and about 80,000 cells at two lanes, clocked at 1.41 GHz (709 ps) at
+SRAMs and about 109,000 cells at two lanes, clocked at 1.41 GHz (709 ps) at
 the SS corner. Each prediction block is predicted from the upsampled base
 layer, from temporal reference pictures, or from one of each, then weighted,
 added to its residual, clipped to 10 bits and sent to the in-loop filter.
@@ -48,8 +48,82 @@ unit packs the samples into ``rec_`` beats. The register banks run on
 The parameter ``LANES`` (1 to 3, planned 2) sets the number of lanes. A lane
 is one upsampling lane, one interpolation lane and one combiner slice. It
 gives one sample a cycle, or one every two cycles for a bi-predicted block.
-The estimates are 52,000, 80,000 and 108,000 cells for one, two and three
-lanes.
+
+Size
+~~~~
+
+Synthesis gives 87,600, 109,400 and 136,100 cells for one, two and three
+lanes, before scan insertion and repair. They replace the planning estimate
+of 80,000 cells at two lanes, which allowed 28,000 cells for a lane and
+24,000 for the shared logic. A lane takes about 22,000 cells (an upsampling
+lane of 10,200, an interpolation lane of 9,500 and its combiner slice), so
+the excess lies in the shared logic, which takes about 66,000. Its largest
+parts are the strip window, the register banks and the reference cache with
+its 64-line reference queue.
+
+.. list-table:: Cells at two lanes
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - upsampling lanes (two)
+     - 20,338
+     - 2,350
+     - 3,196
+   * - interpolation lanes (two)
+     - 19,003
+     - 3,683
+     - 2,788
+   * - strip window
+     - 15,332
+     - 4,040
+     - 2,340
+   * - register banks and AXI4-Lite slave
+     - 10,974
+     - 4,774
+     - 2,160
+   * - temporal walker, row fill, steps and queues
+     - 10,054
+     - 2,553
+     - 1,604
+   * - reference cache and miss table
+     - 8,965
+     - 2,289
+     - 8,240
+   * - base fetch
+     - 5,338
+     - 1,324
+     - 781
+   * - position generator, base tile cache and the rest of the upsampling path
+     - 6,197
+     - 1,044
+     - 9,119
+   * - combiner
+     - 4,481
+     - 1,151
+     - 716
+   * - block scheduler
+     - 2,891
+     - 438
+     - 443
+   * - fabric port
+     - 1,640
+     - 673
+     - 287
+   * - descriptor queue, residual buffer, park, link slices, output and top
+     - 4,147
+     - 1,403
+     - 3,540
+   * - total
+     - 109,360
+     - 25,722
+     - 35,213
+
+Areas include the SRAMs of a unit. A third lane adds no throughput (section
+Throughput and latency), so ``LANES`` stays 2.
 
 .. list-table:: Units
    :header-rows: 1
@@ -771,12 +845,17 @@ waiting must give its first ``rec_valid`` within 24 cycles of its
 descriptor's handshake, when the units are otherwise idle. The first beat
 needs base columns for two output columns, which lie at most one base
 position apart. With the filter taps that is 9 luma samples or 5 CbCr pairs a
-row, at most two words at any alignment. So the eight luma rows arrive in
-eight cycles from the two luma SRAMs, and the four CbCr rows in eight cycles
-from the CbCr SRAM. The strip window loads these two words of every row
-first and the rest of the strip's words behind them. Each row is filtered
-horizontally as it arrives, and only the vertical filter's last add follows
-the last row.
+row, at most two words at any alignment. A window fill loads these words of
+every row first and the rest of the strip's words behind them, so the eight
+luma rows arrive in eight cycles from the two luma SRAMs, and the four CbCr
+rows in eight cycles from the CbCr SRAM. The position generator issues the
+first item in the cycle in which the last of these loads lands, and the lane
+then filters all eight rows of the item at once.
+
+Cycles are counted as the testbench counts them, from the edge that completes
+the descriptor's handshake to the edge at which ``rec_valid`` is first high,
+and each stage from the edge at which it takes the block to the edge at which
+the next stage does.
 
 .. list-table:: Start path
    :header-rows: 1
@@ -786,31 +865,37 @@ the last row.
      - Cycles
    * - ``desc_`` pin slice
      - 1
-   * - queue bypass
+   * - descriptor queue bypass
      - 1
-   * - decode, to ``il_cmd_valid``
-     - 2
-   * - base cache read
-     - 2
-   * - window rows
-     - 8
-   * - last horizontal filter
-     - 3
-   * - last vertical add
+   * - decode, to the ``il_cmd`` handshake
      - 1
-   * - combiner
+   * - window hit and first base cache address
+     - 1
+   * - base cache read, to the first window row
      - 2
+   * - seven more window rows
+     - 7
+   * - upsampling lane: item, horizontal filter in two stages, first vertical
+       stage
+     - 4
+   * - last vertical stage, into the path's output register
+     - 1
+   * - combiner: products, sum, weighted shift and clip, residual and clip
+     - 4
    * - ``rec_`` output slice
      - 1
    * - total, against 24
-     - 21
+     - 23
 
-The upsampling path's share, from the ``il_cmd`` handshake to its first
-``il_out`` beat, is 14 cycles. The testbench prints
-``FIGURE il_start_cycles N``, the worst count over the workload's qualifying
-blocks, and ``FIGURE bipred_samples_per_kcycle N`` over its section of 8x8
-bi-predicted blocks whose lines partly miss. The specification's limits
-hold them to at most 24 and at least 529.
+The ``il_offsets`` run measures 23 cycles on 60 of its 64 blocks, and 19 on
+four chroma blocks whose first item issues after the first four loads. The
+upsampling path's share is the 15 cycles from the window hit to its output
+register. Its unit bench counts from the ``il_cmd`` handshake to the edge
+that raises ``il_out_valid``, one edge fewer, and fails above 14. The
+testbench prints ``FIGURE il_start_cycles N``, the worst count over the
+workload's qualifying blocks, and ``FIGURE bipred_samples_per_kcycle N`` over
+its section of 8x8 bi-predicted blocks whose lines partly miss. The
+specification's limits hold them to at most 24 and at least 529.
 
 Supported ratios
 ----------------
@@ -861,14 +946,18 @@ Floorplan
 ---------
 
 The core is a 1.4:1 rectangle at 62% starting utilization, where utilization
-counts standard cells and macros over the core area. The planning estimate is
-80,000 cells, of which about 20,000 are scan flops (``SDFHx1``, 0.3645 um2)
-and 60,000 other cells at an assumed average of 0.08 um2. That is 7,290 +
-4,800 = 12,090 um2 of cells, 30,500 um2 with the macros, and a core of
-30,500 / 0.62 = 49,190 um2. At 1.4:1 it is 262.4 um wide and 187.4 um tall,
-which on the placement grid is 4,860 sites by 694 rows, 262.44 x 187.38 um
-(62.0%). First synthesis replaces the estimate, and the outline is derived in
-the same way from the synthesized cell area.
+counts the standard cells and SRAMs of the synthesized netlist over the core
+area. At two lanes they take 35,594 um2 (17,184 um2 of cells and 18,410 um2 of
+SRAMs), so the core needs 35,594 / 0.62 = 57,410 um2, or 283.5 x 202.5 um.
+Rounded up to whole rows and sites it is 751 rows of 5,257 sites,
+283.878 x 202.770 um (61.8%), and the die adds 3 um on every side. The
+outline is derived in this way on every run. Scan flops, port buffers and
+repair then raise the placed utilization to about 68%.
+
+The core must also be tall enough to stack the two SRAM tiers below: two
+84 um SRAMs with their halos and the 16 um band under the north edge take
+2 x 84 + 2 x 2 + 16 = 188 um. The area gives more, so it sets the height, and
+the rows between the tiers are 14.9 um tall where the tiers overlap in x.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -876,28 +965,28 @@ Macro arrangement
 Every SRAM of the kit has its pins on one long edge, the west edge in R0 and
 the east edge in MY. Two SRAMs face each other across a shared pin channel,
 and two SRAMs back to back stand 4 um apart, so that their 2 um halos meet
-and leave no row between them. A channel must leave rows of at least 14 um
-between the halos, which makes 18 um. Channels are 20 um, which leaves 16 um
-of rows for the pin registers of both SRAMs (about 2 x 139 inputs) and for
-rounding to sites.
+and leave no row between them. A row beside a macro must be at least 14 um
+long, or it gets no tap cells. Channels are therefore 18.4 um, which leaves
+14.4 um of rows between the halos for the SRAMs' pin registers.
 
 In one tier the eleven 256x128 SRAMs would need 11 x 16.72 um, six channels
-and five back-to-back gaps, 324 um against a core 262 um wide. Two SRAMs of 84
-um with their halos take 172 um of the 187.4 um height, so the eleven form two
-tiers, one flush with the north edge and one flush with the south edge. The
-rows between the tiers (y 86 to 101.4) are the passage at M1 to M4 from the
-north-west region to the south-east region, and M5 to M7 cross over the SRAMs.
+and five back-to-back gaps, 314 um against a core 284 um wide, so they form
+two tiers on opposite corners. The base tile cache is flush with the
+south-west corner as three facing pairs (MY west of R0), in the order of its
+memories: the even and odd luma SRAMs of half 0, the CbCr SRAM of half 0 with
+the even luma SRAM of half 1, and the odd luma and CbCr SRAMs of half 1. The
+reference cache is flush with the east edge under the 16 um band, as the tag
+SRAM, whose pins face west into the lookup logic, and two facing pairs of
+data ways. The band keeps the north edge free of SRAMs for the fabric port's
+pin registers.
 
-The base tile cache is flush with the south-west corner as three facing
-pairs (MY west of R0): the two luma SRAMs of half 0, the two luma SRAMs of
-half 1, and the two CbCr SRAMs. The reference cache is flush with the
-north-east corner as two facing pairs of data ways and the tag SRAM to their
-west, whose pins face west into the lookup logic. The descriptor queue and
-the residual buffer stand 20 um from the west edge with their pins facing
-east. The rows between them and the west edge hold the ``desc_`` and
-``resid_`` slices. The two park SRAMs face each other in the south-east.
+The descriptor queue stands flush with the west edge under the band and the
+residual buffer one channel east of it, both with their pins facing east.
+The two park SRAMs stand in R0 halfway between the south edge and the
+reference cache, one channel apart, with a 20 um strip for the output slice
+between them and the east edge.
 
-.. list-table:: Macro positions at the planned outline (lower-left corner, um)
+.. list-table:: Macro positions at the two-lane outline (lower-left corner in the core, um)
    :header-rows: 1
    :widths: 40 14 14 12 20
 
@@ -908,123 +997,92 @@ east. The rows between them and the west edge hold the ``desc_`` and
      - Pins face
    * - base, half 0 luma even
      - 0.00
-     - 0.00
+     - 0.02
      - MY
-     - channel 16.72 to 36.72
+     - channel 16.72 to 35.10
    * - base, half 0 luma odd
-     - 36.72
-     - 0.00
-     - R0
-     - same channel
-   * - base, half 1 luma even
-     - 57.44
-     - 0.00
-     - MY
-     - channel 74.16 to 94.16
-   * - base, half 1 luma odd
-     - 94.16
-     - 0.00
+     - 35.10
+     - 0.02
      - R0
      - same channel
    * - base, half 0 CbCr
-     - 114.88
-     - 0.00
+     - 55.84
+     - 0.02
      - MY
-     - channel 131.60 to 151.60
+     - channel 72.56 to 90.94
+   * - base, half 1 luma even
+     - 90.94
+     - 0.02
+     - R0
+     - same channel
+   * - base, half 1 luma odd
+     - 111.67
+     - 0.02
+     - MY
+     - channel 128.39 to 146.83
    * - base, half 1 CbCr
-     - 151.60
-     - 0.00
+     - 146.83
+     - 0.02
      - R0
      - same channel
    * - reference tags
-     - 130.84
-     - 103.38
+     - 155.47
+     - 102.89
      - R0
      - lookup logic, west
    * - reference way 0
-     - 151.56
-     - 103.38
+     - 176.20
+     - 102.89
      - MY
-     - channel 168.28 to 188.28
+     - channel 192.92 to 211.30
    * - reference way 1
-     - 188.28
-     - 103.38
+     - 211.30
+     - 102.89
      - R0
      - same channel
    * - reference way 2
-     - 209.00
-     - 103.38
+     - 232.04
+     - 102.89
      - MY
-     - channel 225.72 to 245.72
+     - channel 248.76 to 267.14
    * - reference way 3
-     - 245.72
-     - 103.38
+     - 267.14
+     - 102.89
      - R0
      - same channel
    * - descriptor queue
-     - 20.00
-     - 140.58
+     - 0.00
+     - 139.90
      - MY
-     - scheduler, east
+     - channel 33.25 to 51.62
    * - residual buffer
-     - 20.00
-     - 94.58
+     - 51.62
+     - 144.74
      - MY
-     - combiner feed, east
+     - east
    * - park half 0
-     - 205.00
-     - 30.00
-     - MY
-     - channel 213.36 to 233.36
-   * - park half 1
-     - 233.36
-     - 30.00
+     - 228.74
+     - 29.45
      - R0
-     - same channel
+     - combiner, west
+   * - park half 1
+     - 255.53
+     - 29.45
+     - R0
+     - channel 237.10 to 255.53
 
 The floorplan script finds the SRAMs by master and hierarchy and derives
-these positions from the core outline and the rules above. The tiers stay
-flush with their corners, and a larger core widens the rows between them.
-The arrangement needs a core at least 180 um tall (8 um of rows between the
-tiers), which holds at 62% while the synthesized cells take at least
-9,700 um2. Every macro lies on the manufacturing grid in R0 or MY with a 2 um
-halo, and no row beside a macro is shorter than 14 um (the shortest at these
-positions is 15.9 um).
+these positions from the core outline and the settings above, on the site
+and row grid. A larger core moves the east and north groups outward and
+widens the rows between the tiers. Every macro is placed in R0 or MY with a
+2 um halo, and the layout check finds no row beside a macro shorter than
+14 um.
 
-Regions and pins
-~~~~~~~~~~~~~~~~
+Pins and placement
+~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 28 50
-
-   * - Region
-     - Extent (um)
-     - Contents
-   * - north-west
-     - x 0 to 129, y 86 to 187
-     - ``desc_`` and ``resid_`` slices at the west edge, descriptor queue,
-       residual buffer, block scheduler, fabric port along the north edge,
-       base fetch, lookup pipeline and miss table at the tag SRAM's pins,
-       position generator and upsampling lanes above the base tier
-   * - middle rows
-     - y 86 to 101, full width
-     - strip window, and the passage between north-west and south-east
-   * - south-east
-     - x 170 to 262, y 0 to 101
-     - interpolation lanes under the reference cache's channels, combiner,
-       park, ``rec_`` slice at the east edge, register banks and the
-       AXI4-Lite slave along the south edge
-   * - channels
-     - between facing SRAMs
-     - the SRAMs' own pin registers
-
-The fabric port sits between the descriptor queue and the tag SRAM, so that
-misses reach it from the miss table directly. Fill data for the reference
-cache crosses the tag SRAM and way 0 on M5 to M7, and base fetches run south
-to the base tier's channels, whose data is needed a whole CTB later. The base
-channels open into the middle rows below the upsampling lanes, and the
-reference channels open downward toward the interpolation lanes.
+Each interface has a range on its edge, derived from the macro positions,
+and the pin placer spreads its pins within it.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1034,41 +1092,84 @@ reference channels open downward toward the interpolation lanes.
      - Pins
      - Edge
      - Layer
-     - Extent (um)
+     - Range (um)
    * - ``m_axi_``
      - 192
      - north
      - M5
-     - x 56 to 128, 0.38 um apart
+     - x 0 to 283.9, the whole edge
    * - ``desc_``, ``resid_``
      - 196
      - west
      - M4
-     - y 96 to 186, 0.46 um apart
+     - y 86.0 to 138.0, between the base tile cache and the descriptor queue
    * - ``rec_``
      - 34
      - east
      - M4
-     - y 40 to 90
+     - y 0 to 100.9, below the reference cache
    * - ``s_axil_``, clocks, resets, ``scan_``
      - 149
      - south
      - M5
-     - x 172 to 258, clocks at the middle
+     - x 165.5 to 283.9, east of the base tile cache
+
+Standard cells have no fences or regions. The SRAMs and pins fix the ends of
+the data flow and the placer puts the logic between them. In the routed run
+the strip window lies above the base tile cache, where its pin channels open
+(run record route-1). Signals cross the SRAMs on M5 to M7, since the SRAMs
+block only M1 to M4.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - row
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps, over the SRAMs too, joined to the M2 rails and to
+       every SRAM's M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps, joined to M5
+   * - M8
+     - 1.6
+     - 21.6
+     - horizontal mesh
+   * - M9
+     - 1.6
+     - 21.6
+     - vertical mesh, the block's supply pins
+
+M6 runs parallel to M8, so the straps reach the mesh through stacked vias
+from M6 to M9 where the M9 straps cross them. M8 and M9 are joined at every
+crossing.
 
 Clock tree, power and test
 --------------------------
 
-Both clocks enter at the middle of the south pin range. The ``clk_core``
-tree serves about 15,200 flops and the 15 SRAM clock pins. The ``clk_ctrl``
-tree serves about 4,800 flops, which are the register fields of section
-Configuration (1,824 for each bank and 1,079 global) and the AXI4-Lite
-slave. It is balanced to the insertion delay of the ``clk_core`` tree. The
-SRAM clock pins are taken from the register tree about 60 ps before the
-flops' mean arrival. That covers most of their 50 ps input hold against
-flops, and gives 60 ps more to their read data, the tag compare among them.
-The port registers are balanced to the mean arrival, from which every port
-budget counts.
+Both clocks enter on the south edge, near the west end of its pin range,
+where the pin placer puts them. The ``clk_core`` tree serves about 20,900
+flops and the 15 SRAM clock pins. The ``clk_ctrl`` tree serves about 4,800
+flops, which are the register fields of section Configuration (1,824 for each
+bank and 1,079 global) and the AXI4-Lite slave. It is balanced to the
+insertion delay of the ``clk_core`` tree. The SRAM clock pins are taken from
+the register tree about 60 ps before the flops' mean arrival. That covers
+most of their 50 ps input hold against flops, and gives 60 ps more to their
+read data, the tag compare among them. The port registers are balanced to the
+mean arrival, from which every port budget counts.
 
 Clock gates are the kit's ICG behind ``elr_clock_gate``, with ``scan_en`` as
 test enable. One stops each upsampling lane, each interpolation lane, the
@@ -1078,24 +1179,24 @@ the ``m_axi_arready`` pin. It is enabled by ``m_axi_arready``, and also open
 while ``m_axi_arvalid`` is low, in scan shift and while ``rst_all`` is high.
 Its enable is timed by a clock-gating check against its own clock arrival.
 
-The power grid has M1 and M2 rails under the cell rows, M5 and M6 straps
-that also cross every SRAM's M4 supply pins, and an M8 and M9 mesh whose M9
-straps are the block's supply pins. Signals use M1 to M7. The static drop
-must stay within 3% of the supply on each rail at the workload's power, which
-is 21 mV at the typical corner's 0.70 V. The block is one level of the SoC,
-so the 3% is its own share, from its M9 pins. The SRAMs count 2.0 mW for each
-256x128 and 1.0 mW for each other macro, 26 mW in all (37 mA a rail), and the
-cells add the workload's own power.
+The power grid (section Power grid) ends in the M9 straps, which are the
+block's supply pins. Signals use M1 to M7. The static drop must stay within
+3% of the supply on each rail at the workload's power, which is 21 mV at the
+typical corner's 0.70 V. The block is one level of the SoC, so the 3% is its
+own share, from its M9 pins. The SRAMs count 2.0 mW for each 256x128 and 1.0
+mW for each other macro, 26 mW in all (37 mA a rail), and the cells add the
+workload's own power.
 
 Cells are LVT, with SLVT on critical paths up to 32% of cells. Every flop is
 a scan flop. Sixteen chains, each within one clock domain, are stitched by
-location after global placement: four chains of about 1,200 flops on
-``clk_ctrl`` and twelve of about 1,270 on ``clk_core``, 6% apart against
-the 10% allowed. The ASAP7 scan flop has only an inverted output, so each
-chain inverts between cells. In the ``shift`` mode both clock ports carry the
-10 ns shift clock and ``scan_en`` is timed as a data input, so that its
-buffer tree meets the shift clock and the shift paths get hold repair. In the
-``func`` mode ``scan_en`` is 0.
+location after global placement: three chains on ``clk_ctrl`` and thirteen on
+``clk_core``. At two lanes the 4,774 and about 20,900 flops make chains of
+about 1,590 and 1,610 flops, about 1% apart against the 10% allowed. The
+ASAP7 scan flop has only an inverted output, so each chain inverts between
+cells. In the ``shift`` mode both clock ports carry the 10 ns shift clock and
+``scan_en`` is timed as a data input, so that its buffer tree meets the shift
+clock and the shift paths get hold repair. In the ``func`` mode ``scan_en``
+is 0.
 
 Timing budgets
 --------------
