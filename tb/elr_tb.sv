@@ -334,7 +334,8 @@ module elr_tb;
     setup_done = 0;
     traffic_on = 0;
     desc_enable = 0;
-    links_held = 0;
+    // no beat is taken before the power-on reset has acted
+    links_held = 1;
     rec_hold = 0;
     bank_request[0] = 0;
     bank_request[1] = 0;
@@ -1315,6 +1316,7 @@ module elr_tb;
       ctrl_align();
     rst_core_n = 1;
     rst_ctrl_n = 1;
+    links_held = 0;
 
     // an access in the first cycle after the reset
     lite_acquire();
