@@ -39,3 +39,19 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - not routed
      - 38,483
+   * - `route-1 <route-1.rst>`_
+     - detailed routing, GDS
+     - -22.6
+     - -900.1
+     - 3.9
+     - 0
+     - 0
+     - not recorded
+   * - `route-2 <route-2.rst>`_
+     - detailed routing (integration run)
+     - -1.5
+     - -1.5
+     - 4.35
+     - 2 tracks after global routing, 0 after detailed routing
+     - 0
+     - 35,213 synthesized
