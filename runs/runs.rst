@@ -55,3 +55,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 2 tracks after global routing, 0 after detailed routing
      - 0
      - 35,213 synthesized
+   * - `signoff-1 <signoff-1.rst>`_
+     - whole sign-off run on route-1: FAIL
+     - -14.8
+     - 
+     - -53.0 (shift mode)
+     - 
+     - LVS and routing pass; DRC not ended at the record
+     - 
