@@ -61,5 +61,5 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - -53.0 (shift mode)
      - 
-     - LVS and routing pass; DRC not ended at the record
+     - 5,338 grid markers (M7.W.2, V6.S.1-2-3); LVS and routing pass
      - 

@@ -6,7 +6,7 @@ database and GDS of run route-1, which the flow made from the RTL of commit
 8535d09. That snapshot predates the inter-layer path's interleaved chroma
 order and 4-bit phases, the part-select and array-read fixes and the 64-line
 reference queue, so the testbench fails on it and every check that needs the
-bench fails with it. The run took about two hours (DRC last) at 16 GB. The
+bench fails with it. The run took 2 hours 3 minutes (DRC last) at 16 GB. The
 verdict is FAIL, and the design is not signed off.
 
 .. list-table::
@@ -26,6 +26,14 @@ verdict is FAIL, and the design is not signed off.
        10 of 10 runs, coverage and mutants pass (26 of 30, 15 of 20). gatesim
        also failed at cycle 1 because the bench took a beat before the
        power-on reset acted, since mended in the bench
+   * - drc
+     - 3 of 5
+     - 176 markers of M7.W.2 (M7 over 640 nm where the grid's stacked vias
+       land) and 5,162 of V6.S.1-2-3 (grid via cuts 34 nm apart against 45);
+       122 of 609 windows checked
+   * - goals, record
+     - fail
+     - no figures from the failing bench; no ``runs/signoff.csv`` yet
    * - structure
      - 5 of 7
      - 4 constant outputs (``s_axil_bresp``, ``s_axil_rresp``) and 58 unread
@@ -58,5 +66,5 @@ verdict is FAIL, and the design is not signed off.
 
 What follows: a ``scan_en`` buffer tree and port buffers on the two ports,
 hold repair in the shift mode, the pin path of the fabric port's read data,
-and a whole run on the current RTL. Each failing item stands in ``tb/pending``
-with its figure. DRC had not ended when this record was written.
+the grid's via arrays above M6, and a whole run on the current RTL. Each
+failing item stands in ``tb/pending`` with its figure.
