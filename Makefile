@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL
 
-.PHONY: synth floorplan place cts global_route detail_route finish gds check early equiv model signoff own-checks own-faults clean FORCE
+.PHONY: synth floorplan place cts global_route detail_route finish eco gds check early equiv model signoff own-checks own-faults clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -18,7 +18,8 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 finish: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
+eco: $(BUILD)/eco.odb
+gds: $(BUILD)/eco.gds
 
 # a stage reruns only when the content of its inputs or the values of its settings change
 define stamp
@@ -60,21 +61,21 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place_picture.log 2>&1
 
 # clock trees, SRAM clocks, repair at both corners
-CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/timing_report.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 CTS_SETTINGS = $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) \
                $(SRAM_BUFFER_DELAY) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
-	$(call stamp,$(BUILD)/place.odb constraints/func.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/place.odb constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(PNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/cts.log; exit 1; }
 
 # global routing and repair on its wires
-GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/timing_report.tcl
+GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb
-	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(PNR_RUN) -log $(BUILD)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/global_route.log; exit 1; }
@@ -87,20 +88,29 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(PNR_RUN) -log $(BUILD)/detail_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/detail_route.log; exit 1; }
 
 # fillers, checks of the wiring, final database, netlist and parasitics
-FINISH_SCRIPTS = flow/finish.tcl flow/clock_arrival.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+FINISH_SCRIPTS = flow/finish.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb
-	$(call stamp,$(BUILD)/detail_route.odb constraints/func.sdc $(FINISH_SCRIPTS),$(FILL_CELLS))
+	$(call stamp,$(BUILD)/detail_route.odb constraints/func.sdc constraints/shift.sdc $(FINISH_SCRIPTS),$(FILL_CELLS))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(PNR_RUN) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(BUILD)/finish.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE_RESOLUTION=0.7 openroad -exit -no_splash flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
+# timing ECO on the routed database: repair on extracted wires, touched nets routed again
+ECO_SCRIPTS = flow/eco.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+
+$(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb
+	$(call stamp,$(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
+
 # layout with the kit's cell layouts
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+$(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/eco.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 # own checks of the placed design against the floorplan and scan targets
 check: $(BUILD)/place.odb
@@ -112,8 +122,8 @@ early: $(BUILD)/place.odb
 	signoff run signoff/elr.toml --early $(BUILD)/place.def
 
 # last netlist against the RTL
-equiv: $(BUILD)/final.odb
-	$(EQUIV_RUN) $(BUILD) $(BUILD)/final.v
+equiv: $(BUILD)/eco.odb
+	$(EQUIV_RUN) $(BUILD) $(BUILD)/eco.v
 
 model:
 	model/murphi/run.sh

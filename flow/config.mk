@@ -59,6 +59,7 @@ export SRAM_BUFFER_DELAY = 20
 # repair after the tree and at global routing
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
+export PORT_BUFFER = BUFx3_ASAP7_75t_SL
 
 # finishing
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -26,15 +26,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the AR clock gate samples m_axi_arready, which leaves it no time for a wire across the fabric band
+# the AR clock gate samples m_axi_arready, which leaves it no time for a wire across the fabric
+# band; its registers gather round it, so that the tree under it stays shallow and the gate is
+# clocked late enough for its enable
 foreach cell [get_fanout -from [get_ports m_axi_arready] -endpoints_only -only_cells] {
   set gate [$block findInst [get_full_name $cell]]
-  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-    lassign [port_location m_axi_arready] x y
-    set row_top [expr {[[$block getCoreArea] yMax] - [[$gate getMaster] getHeight]}]
-    $gate setLocation [ord::microns_to_dbu $x] $row_top
-    puts "cts: [$gate getName] moved to the m_axi_arready pin"
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
   }
+  lassign [port_location m_axi_arready] x y
+  set x [ord::microns_to_dbu $x]
+  set y [expr {[[$block getCoreArea] yMax] - [[$gate getMaster] getHeight]}]
+  $gate setLocation $x $y
+  set registers 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation $x $y
+      incr registers
+    }
+  }
+  puts "cts: [$gate getName] and its $registers registers moved to the m_axi_arready pin"
 }
 detailed_placement
 
@@ -83,7 +94,8 @@ foreach pin $sram_clocks {
 }
 
 # port budgets now count from the tree's mean arrival
-read_sdc constraints/func.sdc
+read_sdc -mode func constraints/func.sdc
+source flow/shift_mode.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_port_registers

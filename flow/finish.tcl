@@ -7,7 +7,8 @@ foreach lib $::env(LIBS_FAST) {
 }
 read_db $::env(BUILD)/detail_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc -mode func constraints/func.sdc
+source flow/shift_mode.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/clock_arrival.tcl
 
@@ -32,8 +33,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(BUILD)/final.v
 # extracted timing, after the database is written, since extraction drops the router's patches
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef
-read_spef -corner slow $::env(BUILD)/final.spef
-read_spef -corner fast $::env(BUILD)/final.spef
+read_spef $::env(BUILD)/final.spef
 source flow/timing_report.tcl
 report_worst_slack -min
 report_tns -min

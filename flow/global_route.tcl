@@ -7,7 +7,8 @@ foreach lib $::env(LIBS_FAST) {
 }
 read_db $::env(BUILD)/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc -mode func constraints/func.sdc
+source flow/shift_mode.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
@@ -24,6 +25,28 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# every port that switches keeps a buffer of its own, which repair may have removed;
+# scan_en, held constant in func, never got one at placement
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net isSpecial] || [llength [get_clocks -quiet [$bterm getName]]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+  if {![llength $iterms] || [llength [lsearch -all -glob $masters TIE*]]} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [lindex $masters 0]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "global route: $port_buffers ports buffered again"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/global_route_congestion.rpt
 check_placement

@@ -2,6 +2,10 @@ include = "signoff/elr.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+# the layout under judgement: eco, the last stage, or final, the routed layout before it
+[vars]
+layout = "eco"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -12,8 +16,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/elr/synth.v"
-def = "build/elr/final.def"
-gds = "build/elr/final.gds"
+def = "build/elr/$layout.def"
+gds = "build/elr/$layout.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,84 @@
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(BUILD)/final.odb
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+source flow/shift_mode.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE)
+source flow/clock_arrival.tcl
+
+# timing on the extracted wires of the routed design
+read_spef $::env(BUILD)/final.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# pins and places of every net, to find the nets that the repair touches
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }
+    dict set shapes [$net getName] $pins
+  }
+  return $shapes
+}
+
+remove_fillers
+set before [net_shapes]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# touched nets lose their wires and are routed again
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name pins} [net_shapes] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD)/eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+drt::check_drc -output_file $::env(BUILD)/eco_check_drc.rpt
+set report [open $::env(BUILD)/eco_check_drc.rpt]
+puts "router drc markers: [regexp -all {violation type} [read $report]]"
+close $report
+if {[info exists ::env(ROUTE_CHECKS)]} {
+  source $::env(ROUTE_CHECKS)
+}
+
+write_db $::env(BUILD)/eco.odb
+write_def $::env(BUILD)/eco.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(BUILD)/eco.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD)/eco.spef
+read_spef $::env(BUILD)/eco.spef
+source flow/timing_report.tcl
+report_worst_slack -min
+report_tns -min
+report_port_registers
