@@ -1144,6 +1144,10 @@ Power grid
      - 0.288
      - 5.4
      - horizontal straps, joined to M5
+   * - M7
+     - 0.544
+     - 21.6
+     - vertical straps centred under the M9 straps, joined to M6 and M8
    * - M8
      - 1.6
      - 21.6
@@ -1153,8 +1157,10 @@ Power grid
      - 21.6
      - vertical mesh, the block's supply pins
 
-M6 runs parallel to M8, so the straps reach the mesh through stacked vias
-from M6 to M9 where the M9 straps cross them. M8 and M9 are joined at every
+M6 runs parallel to M8, so the M6 straps reach the mesh through the M7
+straps. A via stack from M6 straight to M9 would leave M7 pads wider than the
+0.64 um that M7 allows. The V6 cuts stand at a 0.078 um pitch and the V8 cuts
+at 0.114 um, which the kit's via spacing needs. M8 and M9 are joined at every
 crossing.
 
 Clock tree, power and test
@@ -1175,7 +1181,9 @@ Clock gates are the kit's ICG behind ``elr_clock_gate``, with ``scan_en`` as
 test enable. One stops each upsampling lane, each interpolation lane, the
 park and the fill path while idle, and others stop register groups that have
 a write enable, the register banks among them. The AR clock gate stands at
-the ``m_axi_arready`` pin. It is enabled by ``m_axi_arready``, and also open
+the ``m_axi_arready`` pin with the 48 registers that it clocks beside it, so
+that a single tree level lies under it and it is clocked late enough for its
+enable. It is enabled by ``m_axi_arready``, and also open
 while ``m_axi_arvalid`` is low, in scan shift and while ``rst_all`` is high.
 Its enable is timed by a clock-gating check against its own clock arrival.
 

@@ -16,8 +16,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 runs parallel to M8, so it reaches the mesh through stacked vias under the M9 straps
-add_pdn_connect -grid core -layers {M6 M9}
+# M6 runs parallel to M8, so it reaches the mesh through narrow M7 straps centred under the
+# M9 straps; a via stack from M6 to M9 leaves M7 pads wider than the 0.64 um that M7 allows,
+# and pdngen's V6 arrays stand closer than the 45 nm that V6 needs without a cut pitch
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.056 -pitch 21.6 -offset 4.528
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins on M4, crossed by the M5 straps
