@@ -46,7 +46,7 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 3.9
      - 0
      - 0
-     - not recorded
+     - 40,184
    * - `route-2 <route-2.rst>`_
      - detailed routing (integration run)
      - -1.5
@@ -62,4 +62,20 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - -53.0 (shift mode)
      - 
      - 5,338 grid markers (M7.W.2, V6.S.1-2-3); LVS and routing pass
+     - 
+   * - `route-3 <route-3.rst>`_
+     - timing ECO, GDS
+     - 6.6
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 40,386
+   * - `route-3 <route-3.rst>`_, sign-off of slack and electrical
+     - ``--only slack,electrical`` on the ECO's layout: both pass
+     - 6.3
+     - 0
+     - 10.4
+     - 
+     - 
      - 
