@@ -79,3 +79,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 
      - 
+   * - `route-4 <route-4.rst>`_
+     - timing ECO, GDS (commit 025bef4)
+     - 4.5
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 40,556
