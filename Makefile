@@ -63,7 +63,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 # clock trees, SRAM clocks, repair at both corners
 CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 CTS_SETTINGS = $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) \
-               $(SRAM_BUFFER_DELAY) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
+               $(SRAM_BUFFER_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call stamp,$(BUILD)/place.odb constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))

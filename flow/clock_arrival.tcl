@@ -66,18 +66,13 @@ proc driver_pin {net} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# the tap nearest to x y whose arrival is near the aim, a micron counting as 0.2 ps
-proc nearest_tap {taps x y aim} {
-  set best ""
-  set best_cost 1e9
+# the count taps nearest to x y whose arrivals are near the aim, best first, a micron counting as 0.1 ps
+proc nearest_taps {taps x y aim count} {
+  set ranked {}
   foreach {net arrival tap_x tap_y} $taps {
-    set cost [expr {abs($arrival - $aim) + 0.2 * (abs($tap_x - $x) + abs($tap_y - $y))}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
+    lappend ranked [list [expr {abs($arrival - $aim) + 0.1 * (abs($tap_x - $x) + abs($tap_y - $y))}] $net]
   }
-  return $best
+  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
 }
 
 # registers that launch to an output port or capture from an input port, against their clock's mean

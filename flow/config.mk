@@ -48,13 +48,15 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.70
 
-# clock trees; the SRAM buffer delay is a first guess that a second round corrects
+# clock trees; the SRAM buffer delay is a first guess that the trials of other taps correct
 export CTS_MAX_SKEW = 25
 export CLOCK_BALANCE_MARGIN = 10
 export CLOCK_ROOT_BUFFER = BUFx10_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD = 60
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 export SRAM_BUFFER_DELAY = 20
+export SRAM_CLOCK_TOLERANCE = 8
+export SRAM_TAP_TRIALS = 8
 
 # repair after the tree and at global routing
 export SETUP_MARGIN = 5

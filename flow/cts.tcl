@@ -67,25 +67,44 @@ for {set step 0} {$step < 12} {incr step} {
 }
 
 # each SRAM from the ungated clk_core tree, through a buffer of its own, ahead of the registers;
-# a second round moves each buffer to a tap that makes up for the wire and load of the first
+# the buffer then tries the taps nearest to what its first tap missed by, and keeps the best
+proc sram_late {pin} {
+  estimate_parasitics -placement
+  return [expr {[rise_arrival [get_pins "[[$pin getInst] getName]/clk"] slow] - $::sram_target}]
+}
+
+proc move_input {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
 set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
 set taps [ungated_tree_nets clk_core]
 foreach pin $sram_clocks {
   set inst [$pin getInst]
   lassign [iterm_location $pin] x y
-  $pin connect [nearest_tap $taps $x $y [expr {$sram_target - $::env(SRAM_BUFFER_DELAY)}]]
+  $pin connect [lindex [nearest_taps $taps $x $y [expr {$sram_target - $::env(SRAM_BUFFER_DELAY)}] 1] 0]
   insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "[$inst getName]/clk"] \
     -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
 }
-estimate_parasitics -placement
 foreach pin $sram_clocks {
   set buffer_input [[[driver_iterm [$pin getNet]] getInst] findITerm A]
-  set tap [$buffer_input getNet]
-  set late [expr {[rise_arrival [get_pins "[[$pin getInst] getName]/clk"] slow] - $sram_target}]
-  set tap_arrival [rise_arrival [driver_pin $tap] slow]
+  set best [$buffer_input getNet]
+  set best_late [sram_late $pin]
+  set aim [expr {[rise_arrival [driver_pin $best] slow] - $best_late}]
   lassign [iterm_location $buffer_input] x y
-  $buffer_input disconnect
-  $buffer_input connect [nearest_tap $taps $x $y [expr {$tap_arrival - $late}]]
+  foreach tap [nearest_taps $taps $x $y $aim $::env(SRAM_TAP_TRIALS)] {
+    if {abs($best_late) <= $::env(SRAM_CLOCK_TOLERANCE)} {
+      break
+    }
+    move_input $buffer_input $tap
+    set late [sram_late $pin]
+    if {abs($late) < abs($best_late)} {
+      set best $tap
+      set best_late $late
+    }
+  }
+  move_input $buffer_input $best
 }
 estimate_parasitics -placement
 foreach pin $sram_clocks {
