@@ -53,7 +53,7 @@ Scan shift
 ----------
 
 The netlist is that of the newest layout stage in ``BUILD`` (placement,
-clock tree, global route, route or final). A stage that wrote only a DEF gets
+clock tree, global route, detailed route, final or timing ECO). A stage that wrote only a DEF gets
 its netlist written from the DEF by the layout tool. Each chain is traced
 from ``scan_out[i]`` back to ``scan_in[i]`` through buffers and inverters,
 which gives its length and whether it inverts. Every scan flop has only an
@@ -110,8 +110,8 @@ so the script names the case by a path relative to that folder.
 Clock trees
 -----------
 
-The check reads the newest DEF among the clock tree, global route, route and
-final stages. When no such stage exists, or the placement is newer than all
+The check reads the newest DEF among the clock tree, global route, detailed
+route, final and timing ECO stages. When no such stage exists, or the placement is newer than all
 of them, there is no tree and the check fails. ``CLOCK_TREE_DEF`` names
 another DEF. The clocks are created as in the functional mode, with the same
 port driver and ``scan_en`` at 0, and propagated through the tree with the

@@ -28,7 +28,7 @@ if {[info exists ::env(CLOCK_TREE_DEF)]} {
   set layout $::env(CLOCK_TREE_DEF)
 } else {
   set layout ""
-  foreach stage {place cts global_route route final} {
+  foreach stage {place cts global_route detail_route final eco} {
     set path $build/$stage.def
     if {[file exists $path] && ($layout eq "" || [file mtime $path] > [file mtime $layout])} {
       set layout $path

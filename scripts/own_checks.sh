@@ -57,9 +57,9 @@ for check in scan_shift reset_x lanes clock_tree; do
   fi
 done
 
-# routed slack with the position loop and fabric port on their own lines, and the layout rules
+# slack of the last stage, with the position loop and fabric port on their own lines, and the layout rules
 if [ $faults -eq 0 ]; then
-  python3 scripts/slack_gate.py "${BUILD:-build/elr}/finish.log" "$pending" route || failed=1
+  python3 scripts/slack_gate.py "${BUILD:-build/elr}/eco.log" "$pending" route || failed=1
   make -s check > "$out/layout_check.log" 2>&1 || failed=1
   grep -E "^layout check:" "$out/layout_check.log" || { echo "FAIL layout check: no verdict, see $out/layout_check.log"; failed=1; }
 fi

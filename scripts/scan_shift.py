@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 CHAINS = 16
-STAGES = ["place", "cts", "global_route", "route", "final"]
+STAGES = ["place", "cts", "global_route", "detail_route", "final", "eco"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)")
