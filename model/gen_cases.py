@@ -372,6 +372,19 @@ def edges():
         mv0 = (vector(x, aim0[0], int(rng.integers(0, 8))), vector(y, aim0[1], int(rng.integers(0, 8))))
         mv1 = (vector(x, aim1[0], int(rng.integers(0, 8))), vector(y, aim1[1], int(rng.integers(0, 8))))
         case.add(block(x, y, 16, 8, l0=temporal(0, *mv0), l1=temporal(1, *mv1), bank=index % 2))
+
+    # Blocks four samples wide with a vertical fraction, whose leading luma rows, and chroma
+    # rows two samples wide, end with their first step
+    for index, (y, height, comp, fraction_x, fraction_y) in enumerate((
+            (0, 8, 3, 0, 1), (8, 16, 3, 2, 2), (28, 4, 3, 1, 3), (32, 8, 3, 0, 4),
+            (40, 16, 1, 3, 6), (56, 8, 2, 5, 7), (48, 8, 3, 4, 5), (16, 4, 3, 7, 2))):
+        x = 4 + 8 * index
+        mv_x = 8 * int(rng.integers(-3, 4)) + fraction_x
+        mv_y = 8 * int(rng.integers(-3, 4)) + fraction_y
+        case.add(block(x, y, 4, height, l0=temporal(index % 2, mv_x, mv_y), comp=comp, resid=index % 3 == 1))
+    case.add(block(60, 0, 4, 8, l0=temporal(0, vector(60, width + 40, 3), vector(0, -50, 5)), bank=1))
+    case.add(block(60, 8, 4, 8, l0=temporal(0, 4, 9), l1=temporal(1, -6, 6), bank=1, resid=True))
+    case.add(block(0, 56, 4, 8, l0=temporal(1, 2, -3), l1=temporal(0, 16, 12), comp=2))
     return case
 
 
