@@ -5,6 +5,8 @@ module elr_tb;
   localparam int MaxBeats = 65536;
   localparam int MaxResid = 65536;
   localparam int LatencyBound = 24;
+  localparam int RateGoal = 529;
+  localparam int ResetDeferCycles = 640;
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrStatus = 12'h004;
@@ -131,6 +133,8 @@ module elr_tb;
   logic         checks_on;
   logic         hold_arready;
   logic         hold_rvalid;
+  logic         defer_reads;
+  int           defer_cycles;
   int           errors_wanted;
   logic         reset_planes_ok;
   logic [6:0]   attr_now;
@@ -149,6 +153,8 @@ module elr_tb;
     .checks_on       (checks_on),
     .hold_arready    (hold_arready),
     .hold_rvalid     (hold_rvalid),
+    .defer_reads     (defer_reads),
+    .defer_cycles    (defer_cycles),
     .errors_wanted   (errors_wanted),
     .reset_planes_ok (reset_planes_ok),
     .attr            (attr_now),
@@ -227,6 +233,7 @@ module elr_tb;
   bit           bank_rewrite;
   bit           attr_write;
   bit           rate_check;
+  bit           short_reset;
   longint       cycle_limit;
   int           error_limit;
   int           desc_gap_pct;
@@ -272,6 +279,7 @@ module elr_tb;
   int           out_block;
   int           tag_base;
   int           idle_run;
+  int           rec_streak;
   longint       desc_time [0:MaxBlocks-1];
   bit           desc_taken [0:MaxBlocks-1];
   longint       first_valid_time [0:MaxBlocks-1];
@@ -350,6 +358,8 @@ module elr_tb;
     checks_on = 0;
     hold_arready = 0;
     hold_rvalid = 0;
+    defer_reads = 0;
+    defer_cycles = 0;
     errors_wanted = 0;
     reset_planes_ok = 0;
     attr_now = 7'h02;
@@ -398,6 +408,7 @@ module elr_tb;
     bank_rewrite = $test$plusargs("bank_rewrite");
     attr_write = $test$plusargs("attr_write");
     rate_check = $test$plusargs("rate_check");
+    short_reset = $test$plusargs("short_reset");
 
     desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
     rec_stall_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
@@ -645,6 +656,19 @@ module elr_tb;
     endcase
   endfunction
 
+  // a different word for every register, whose stored bits never equal the reset value
+  function automatic logic [31:0] own_value(input logic [11:0] addr);
+    logic [15:0] count;
+    logic [31:0] value;
+    logic [31:0] stored;
+    count = 16'(addr >> 2) + 16'd1;
+    value = {count[15:8] ^ 8'hA5, count[7:0], count[7:0] ^ 8'h3C, count[7:0] * 8'd5};
+    stored = stored_bits(addr);
+    if (((value ^ reset_value(addr)) & stored) == 0)
+      value = value ^ (stored & -stored);
+    return value;
+  endfunction
+
   function automatic bit block_touches_il(input int j);
     logic l0;
     logic l1;
@@ -811,6 +835,13 @@ module elr_tb;
   end
 
   always @(posedge clk_core) begin
+    if (rec_valid && rec_ready)
+      rec_streak <= rec_streak + 1;
+    else
+      rec_streak <= 0;
+  end
+
+  always @(posedge clk_core) begin
     if (!m_axi_arvalid && fabric_outstanding == 0 && !rec_valid)
       idle_run <= idle_run + 1;
     else
@@ -830,6 +861,7 @@ module elr_tb;
     out_block = 0;
     tag_base = 0;
     idle_run = 0;
+    rec_streak = 0;
     section1_start = -1;
     section1_end = 0;
     section1_samples = 0;
@@ -1184,7 +1216,7 @@ module elr_tb;
 
     check_reset_values("reset value");
 
-    // all ones read back as the stored bits, then the reset value goes back
+    // all ones read back as the stored bits, then each register takes a value of its own
     for (int a = 2; a < 1024; a++) begin
       addr = 12'(a * 4);
       if (is_register(addr) && addr != AddrInvalidate) begin
@@ -1192,8 +1224,21 @@ module elr_tb;
         expect_reg(addr, stored_bits(addr), 32'hFFFF_FFFF, "all ones");
         if (addr == AddrScale)
           expect_status(StatusRatioError, 1'b1, "SCALE of 65535");
-        write_reg(addr, reset_value(addr));
+        write_reg(addr, own_value(addr));
       end
+    end
+
+    // Each value is read back only once every register has been written, so that a write
+    // that also lands in another register's bytes shows there.
+    for (int a = 2; a < 1024; a++) begin
+      addr = 12'(a * 4);
+      if (is_register(addr) && addr != AddrInvalidate)
+        expect_reg(addr, own_value(addr) & stored_bits(addr), 32'hFFFF_FFFF, "value of its own");
+    end
+    for (int a = 2; a < 1024; a++) begin
+      addr = 12'(a * 4);
+      if (is_register(addr) && addr != AddrInvalidate)
+        write_reg(addr, reset_value(addr));
     end
     expect_status(StatusRatioError, 1'b0, "SCALE back to 32768");
 
@@ -1369,13 +1414,18 @@ module elr_tb;
     longint worst;
     int     measured;
     longint latency;
+    longint rate;
     $display("%0d blocks, %0d beats, %0d fabric reads (%0d beats, at most %0d outstanding), %0d core resets, %0d cycles",
              desc_count, expect_count, fabric_reads, fabric_beats, fabric_most, core_reset_count, cycle);
 
     if (section1_start >= 0 && section1_end > section1_start) begin
       $display("section 1: %0d samples from cycle %0d to %0d", section1_samples, section1_start, section1_end);
+      rate = section1_samples * 1000 / (section1_end - section1_start + 1);
       if (figures)
-        $display("FIGURE bipred_samples_per_kcycle %0d", section1_samples * 1000 / (section1_end - section1_start + 1));
+        $display("FIGURE bipred_samples_per_kcycle %0d", rate);
+      // the goals assume every link ready
+      if (figures && stall == 0 && rate < RateGoal)
+        fail($sformatf("section 1 gives %0d samples per 1000 cycles, below the goal of %0d", rate, RateGoal));
     end else if (figures)
       fail("no section 1 blocks to measure");
 
@@ -1405,6 +1455,8 @@ module elr_tb;
       $display("section 2: %0d blocks, worst start %0d cycles", measured, worst);
       if (figures)
         $display("FIGURE il_start_cycles %0d", worst);
+      if (figures && stall == 0 && worst > LatencyBound)
+        fail($sformatf("a section 2 block starts after %0d cycles, more than the goal of %0d", worst, LatencyBound));
     end else if (figures || latency_check)
       fail("no section 2 blocks to measure");
   endtask
@@ -1474,10 +1526,17 @@ module elr_tb;
       #(skew_ns);
       rst_core_n = 0;
       links_held = 1;
-      hold_rvalid = 0;
       rec_hold = 0;
       core_reset_count++;
-      core_cycles(3);
+
+      // Reads held at the reset stay outstanding past the tag sweep, so that the fills issued
+      // after it meet IDs still in use.
+      defer_cycles = ResetDeferCycles;
+      defer_reads = hold_rvalid;
+      core_cycles(1);
+      defer_reads = 0;
+      hold_rvalid = 0;
+      core_cycles(2);
       hold_arready = 0;
       core_cycles(int'(xorshift(32'(seed + r)) % 12));
 
@@ -1486,6 +1545,31 @@ module elr_tb;
       links_held = 0;
       expect_status(StatusSweepBusy, 1'b1, "after the core reset");
       wait_status_clear(StatusSweepBusy, 1000, "sweep after the core reset");
+    end
+
+    // The pin goes low for a single cycle while beats stream out. The links stay held up to
+    // the edge at which the block takes the reset, because ready may still be high before it.
+    if (short_reset) begin
+      target = desc_count - 1;
+      do
+        @(posedge clk_core);
+      while (out_block < desc_count && !(out_block >= target && out_index > block_beat[out_block] + 8 && rec_streak >= 8));
+      if (out_block >= desc_count)
+        fail("the traffic ended before the one-cycle core reset found beats streaming");
+      else begin
+        #(skew_ns);
+        $display("one-cycle core reset at cycle %0d in block %0d beat %0d with %0d reads outstanding", cycle, out_block,
+                 out_index - block_beat[out_block], fabric_outstanding);
+        rst_core_n = 0;
+        links_held = 1;
+        core_reset_count++;
+        core_cycles(1);
+        rst_core_n = 1;
+        core_cycles(1);
+        links_held = 0;
+        expect_status(StatusSweepBusy, 1'b1, "after the one-cycle core reset");
+        wait_status_clear(StatusSweepBusy, 1000, "sweep after the one-cycle core reset");
+      end
     end
     core_reset_done = 1;
   end

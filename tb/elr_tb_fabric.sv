@@ -3,6 +3,8 @@ module elr_tb_fabric (
   input  logic         checks_on,
   input  logic         hold_arready,
   input  logic         hold_rvalid,
+  input  logic         defer_reads,
+  input  int           defer_cycles,
   input  int           errors_wanted,
   input  logic         reset_planes_ok,
   input  logic [6:0]   attr,
@@ -250,7 +252,7 @@ module elr_tb_fabric (
       burst_due[current_id] <= cycle + gap;
       if (burst_left[current_id] == 1)
         active[current_id] <= 0;
-      continue_ok = burst_left[current_id] > 1 && gap == 0;
+      continue_ok = burst_left[current_id] > 1 && gap == 0 && burst_due[current_id] <= cycle;
     end else
       continue_ok = active[current_id] && burst_due[current_id] <= cycle;
 
@@ -292,6 +294,12 @@ module elr_tb_fabric (
       end else
         m_axi_rvalid <= 0;
     end
+
+    // reads outstanding now get no beat for defer_cycles
+    if (defer_reads)
+      for (int i = 0; i < 32; i++)
+        if (active[i])
+          burst_due[i] <= cycle + defer_cycles;
   end
 
   always_comb begin
