@@ -239,7 +239,8 @@ module elr_tb_fabric (
       reads <= reads + 1;
       last_activity <= cycle;
     end
-    m_axi_arready <= !hold_arready && draw(100) >= ar_stall_pct;
+    // the fabric shares the power-on reset, so it takes no read before the bench's checks start
+    m_axi_arready <= !hold_arready && draw(100) >= ar_stall_pct && checks_on;
 
     // data channel: out of order across IDs, in order within one
     beat_taken = m_axi_rvalid && m_axi_rready;
