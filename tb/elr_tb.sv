@@ -249,6 +249,7 @@ module elr_tb;
   int           desc_limit;
   bit           links_held;
   bit           rec_hold;
+  bit           rec_open;
   bit           bank_request [0:1];
   int           errors;
   bit           finished;
@@ -345,6 +346,7 @@ module elr_tb;
     // no beat is taken before the power-on reset has acted
     links_held = 1;
     rec_hold = 0;
+    rec_open = 0;
     bank_request[0] = 0;
     bank_request[1] = 0;
     errors = 0;
@@ -831,7 +833,7 @@ module elr_tb;
       first_valid_time[out_block] <= cycle;
     end
 
-    rec_take <= !rec_hold && int'(rec_random % 100) >= rec_stall_pct;
+    rec_take <= rec_open || (!rec_hold && int'(rec_random % 100) >= rec_stall_pct);
   end
 
   always @(posedge clk_core) begin
@@ -1549,11 +1551,18 @@ module elr_tb;
 
     // The pin goes low for a single cycle while beats stream out. The links stay held up to
     // the edge at which the block takes the reset, because ready may still be high before it.
+    // rec_ready is kept high for a while before the pulse, so that the output has room and the
+    // combiner takes a beat in the cycle in which only the pin stage is in reset.
     if (short_reset) begin
       target = desc_count - 1;
       do
         @(posedge clk_core);
-      while (out_block < desc_count && !(out_block >= target && out_index > block_beat[out_block] + 8 && rec_streak >= 8));
+      while (out_block < desc_count && !(out_block >= target && out_index > block_beat[out_block] + 8));
+      rec_open = 1;
+      do
+        @(posedge clk_core);
+      while (out_block < desc_count && rec_streak < 16);
+      rec_open = 0;
       if (out_block >= desc_count)
         fail("the traffic ended before the one-cycle core reset found beats streaming");
       else begin
