@@ -58,12 +58,9 @@ module elr #(
 );
 
   // reset trees: a flop at each pin, then one more stage. The link handshake flops reset from the
-  // pin flop, so the ports close and reopen on the same edge as the reset itself changes. The
-  // output stays in reset through the second stage too, because after a one-cycle pulse it would
-  // otherwise leave reset as the combiner enters it and take a beat of a dropped block.
+  // pin flop, so the ports close and reopen on the same edge as the reset itself changes.
   logic link_rst;
   logic rst;
-  logic output_rst;
   logic ctrl_port_rst;
   logic ctrl_rst;
   logic rst_all;
@@ -73,8 +70,6 @@ module elr #(
     rst <= link_rst;
     rst_all <= link_rst & ctrl_port_rst;
   end
-
-  assign output_rst = link_rst | rst;
 
   always_ff @(posedge clk_ctrl) begin
     ctrl_port_rst <= ~rst_ctrl_n;
@@ -564,7 +559,7 @@ module elr #(
 
   elr_rec_out u_rec_out (
     .clk            (clk_core),
-    .rst            (output_rst),
+    .rst            (link_rst),
     .scan_en        (scan_en),
     .in_valid       (combined_valid),
     .in_samples     (combined_samples),
