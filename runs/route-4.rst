@@ -4,8 +4,7 @@ Routing of commit 025bef4 with the committed flow
 ``make gds`` ran in a clean copy of commit 025bef4, from synthesis through
 the timing ECO to the ECO's GDS, in 24.5 minutes on 8 threads. It is the
 first run of the committed clock tree, routing and ECO stages on the RTL
-whose testbench passes, and its layout went to the second whole sign-off
-run (signoff-2).
+whose testbench passes. No whole sign-off run was made on its layout.
 
 Results
 -------

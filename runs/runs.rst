@@ -87,3 +87,29 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - 0
      - 40,556
+   * - `route-5 <route-5.rst>`_
+     - timing ECO, GDS (commit b87564b)
+     - 5.5
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 40,844
+   * - `signoff-2 <signoff-2.rst>`_
+     - whole sign-off on route-5's layout: FAIL, 20 checks pass, 7 fail on
+       stale open items, netlist simulations open
+     - 4.3
+     - 0
+     - 7.4
+     - 
+     - 0 judged
+     - 
+   * - `route-6 <route-6.rst>`_
+     - global routing of the output reset fix (commit 022a077): overflow,
+       stopped; fix taken back
+     - -203.3
+     - 
+     - 
+     - 6,865
+     - not routed
+     - 
