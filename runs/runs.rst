@@ -113,3 +113,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 6,865
      - not routed
      - 
+   * - `checks-2 <checks-2.rst>`_
+     - own checks on route-5; continuous integration on 5cefd44: 9 of 9
+     - 5.5
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 
