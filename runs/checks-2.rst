@@ -32,10 +32,9 @@ the slack gate saw -6.4 ps where the ECO's layout has +5.5 ps.
 ``make own-faults`` then ran each check on its broken input at commit
 e3a790e, and each failed as it must: a chain that skips a flop (chain 7
 wrong), ``desc_valid`` driven unknown for three cycles (19,713 cycles with an
-unknown output),
-a flipped bit in each case's first expected beat (every lane count
-mismatches), and a
-flop moved to the clock root (``clk_core`` skew 282.4 ps).
+unknown output), a flipped bit in each case's first expected beat (every lane
+count mismatches), and a flop moved to the clock root (``clk_core`` skew
+282.4 ps).
 
 ``.ci/run`` ran in a clean clone of commit 5cefd44 with an empty
 ``HOME``, in 33.6 minutes beside a whole sign-off run: 9 steps passed and

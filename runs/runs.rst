@@ -121,3 +121,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - 0
      - 
+   * - `signoff-3 <signoff-3.rst>`_
+     - whole sign-off on route-5's layout at 5cefd44: SIGNOFF PASS
+     - 4.3
+     - 0
+     - 7.4
+     - 
+     - 0 judged
+     - 
