@@ -61,6 +61,11 @@ the excess lies in the shared logic, which takes about 66,000. Its largest
 parts are the strip window, the register banks and the reference cache with
 its 64-line reference queue.
 
+The planned size is 109,400 cells at two lanes (the specification's 110,000).
+LANES stays 2, because one lane cannot carry the bi-predicted rate: it gives
+at most one bi-predicted sample every two cycles, 500 per 1,000 cycles
+against the 529 that the goal asks.
+
 .. list-table:: Cells at two lanes
    :header-rows: 1
    :widths: 52 16 16 16

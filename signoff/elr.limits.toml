@@ -1,7 +1,8 @@
 # palau-elr limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 160000
+# planned size at two lanes, from synthesis
+cells = 110000
 
 [limits]
 ir_drop_pct = 3
@@ -100,3 +101,8 @@ min = 529
 [[goal]]
 figure = "bench_il_start_cycles"
 max = 24
+
+# frozen outline: 1.4:1 at 62% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 60700
