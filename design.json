@@ -78,7 +78,7 @@
       "+case=banks +bank_rewrite +seed=6",
       "+case=burst4k +stall=2 +seed=7",
       "+case=small +stall=2 +read_errors=2 +attr_write +seed=8",
-      "+case=small +core_resets=2 +seed=9",
+      "+case=small +core_resets=2 +short_reset +seed=9",
       "+case=small +ctrl_reset +regtest +seed=10"
     ]
   },

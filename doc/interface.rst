@@ -460,6 +460,54 @@ Both resets together (power-on) also clear the fabric port's pin registers
 and its table of outstanding IDs. At power-on both resets must be held for
 at least 8 cycles of ``clk_ctrl``.
 
+Outputs during a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each output valid and ready below is driven by a flop. Edge 0 is the first
+rising edge of the output's clock at which its reset is sampled asserted,
+and edge R the first at which it is sampled released. The output is low at
+every rising edge in the range given, so a partner that samples it there
+sees it low. The AXI valids reset straight from the pins, because AXI4 wants
+them low during reset. The link handshakes follow the pin flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Output
+     - Clock
+     - Reset
+     - Low at edges
+   * - ``m_axi_arvalid``, ``m_axi_rready``
+     - ``clk_core``
+     - both pins (power-on)
+     - 1 to R + 1
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``
+     - ``clk_ctrl``
+     - ``rst_ctrl_n``
+     - 1 to R + 1
+   * - ``desc_ready``, ``resid_ready``
+     - ``clk_core``
+     - ``rst_core_n``
+     - 2 to R + 1
+   * - ``rec_valid``
+     - ``clk_core``
+     - ``rst_core_n``
+     - 2 to R + 2
+
+For the power-on row, edges count on ``clk_core`` from the first edge at
+which both pins are sampled low, and R is the first at which either is
+sampled high. A core reset alone leaves ``m_axi_arvalid`` and
+``m_axi_rready`` as they are: a presented read keeps ARVALID high until its
+handshake, queued reads are still issued, and ``m_axi_rready`` stays high so
+that their beats are taken and dropped.
+
+At edge 0 of a power-on reset every output holds whatever the flops powered
+up with. The fabric and the link partners share the power-on reset, so they
+must ignore the block's valids and readies at that edge, and must not present
+a valid of their own before edge R.
+
 Throughput and latency
 ----------------------
 

@@ -58,9 +58,14 @@ module elr #(
 );
 
   // reset trees: a flop at each pin, then one more stage. The link handshake flops reset from the
-  // pin flop, so the ports close and reopen on the same edge as the reset itself changes.
+  // pin flop, so the ports close and reopen on the same edge as the reset itself changes. The
+  // output stays in reset through the second stage too, because after a one-cycle pulse it would
+  // otherwise leave reset as the combiner enters it and take a beat of a dropped block. The AXI
+  // valids reset straight from the pins, so that they are low from the first edge of a reset.
   logic link_rst;
   logic rst;
+  logic output_rst;
+  logic power_on_early;
   logic ctrl_port_rst;
   logic ctrl_rst;
   logic rst_all;
@@ -70,6 +75,10 @@ module elr #(
     rst <= link_rst;
     rst_all <= link_rst & ctrl_port_rst;
   end
+
+  assign output_rst = link_rst | rst;
+  // both pins low, or both pin flops set while the combined stage catches up
+  assign power_on_early = (~rst_core_n & ~rst_ctrl_n) | (link_rst & ctrl_port_rst);
 
   always_ff @(posedge clk_ctrl) begin
     ctrl_port_rst <= ~rst_ctrl_n;
@@ -122,6 +131,7 @@ module elr #(
     .clk                (clk_ctrl),
     .rst                (ctrl_rst),
     .rst_port           (ctrl_port_rst),
+    .rst_pin            (~rst_ctrl_n),
     .rst_all            (rst_all),
     .scan_en            (scan_en),
     .s_axil_awaddr      (s_axil_awaddr),
@@ -444,6 +454,7 @@ module elr #(
     .clk              (clk_core),
     .rst              (rst),
     .rst_all          (rst_all),
+    .rst_early        (power_on_early),
     .scan_en          (scan_en),
     .m_axi_araddr     (m_axi_araddr),
     .m_axi_arid       (m_axi_arid),
@@ -559,7 +570,7 @@ module elr #(
 
   elr_rec_out u_rec_out (
     .clk            (clk_core),
-    .rst            (link_rst),
+    .rst            (output_rst),
     .scan_en        (scan_en),
     .in_valid       (combined_valid),
     .in_samples     (combined_samples),

@@ -4,6 +4,7 @@ module elr_ctrl_regs #(
   input  logic          clk,
   input  logic          rst,
   input  logic          rst_port,
+  input  logic          rst_pin,
   input  logic          rst_all,
   input  logic          scan_en,
 
@@ -134,7 +135,7 @@ module elr_ctrl_regs #(
 
   // ready is raised one cycle after both address and data are seen, so it comes from a flop
   always_ff @(posedge clk) begin
-    if (rst_port) begin
+    if (rst_port | rst_pin) begin
       write_ready <= 1'b0;
       write_response <= 1'b0;
       read_ready <= 1'b0;

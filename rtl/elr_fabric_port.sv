@@ -2,6 +2,7 @@ module elr_fabric_port (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_all,
+  input  logic         rst_early,
   input  logic         scan_en,
 
   output logic [31:0]  m_axi_araddr,
@@ -165,14 +166,14 @@ module elr_fabric_port (
   elr_clock_gate u_ar_gate (
     .clk         (clk),
     .enable      (m_axi_arready),
-    .test_enable (scan_en | ~m_axi_arvalid | rst_all),
+    .test_enable (scan_en | ~m_axi_arvalid | rst_all | rst_early),
     .gated_clk   (ar_clk)
   );
 
   logic [27:0] ar_addr;
 
   always_ff @(posedge ar_clk) begin
-    if (rst_all) begin
+    if (rst_all | rst_early) begin
       m_axi_arvalid <= 1'b0;
       read_ptr <= 3'd0;
     end else begin
@@ -211,7 +212,7 @@ module elr_fabric_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_all) begin
+    if (rst_all | rst_early) begin
       m_axi_rready <= 1'b0;
       r_open <= 1'b0;
     end else begin

@@ -70,6 +70,7 @@ module elr_ctrl_regs_tb #(
     .clk                (clk),
     .rst                (rst),
     .rst_port           (rst_port),
+    .rst_pin            (rst_port),
     .rst_all            (rst_all),
     .scan_en            (1'b0),
     .s_axil_awaddr      (awaddr),
