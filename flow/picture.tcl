@@ -3,7 +3,8 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(BUILD)/$::env(STAGE).def
 
+set picture [expr {[info exists ::env(PICTURE_OUT)] ? $::env(PICTURE_OUT) : "$::env(BUILD)/$::env(STAGE).png"}]
+
 # the supply mesh would hide the cells
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
-save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(BUILD)/$::env(STAGE).png
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
