@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL
 
-.PHONY: synth floorplan place cts global_route detail_route finish eco gds check early equiv model signoff own-checks own-faults clean FORCE
+.PHONY: synth floorplan place cts global_route detail_route finish eco gds pictures check early equiv model signoff own-checks own-faults growth pin-plan clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -19,7 +19,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 finish: $(BUILD)/final.odb
 eco: $(BUILD)/eco.odb
-gds: $(BUILD)/eco.gds
+gds: $(BUILD)/eco.gds pictures
 
 # a stage reruns only when the content of its inputs or the values of its settings change
 define stamp
@@ -39,8 +39,8 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	cp $(BUILD)/synth/synth.v $@
 
 # floorplan: die, macros, taps, pins, power grid, scan flops
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(FABRIC_BAND) $(MACRO_HALO) $(PIN_CHANNEL) \
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pin_placement.tcl flow/grid.tcl flow/scan_swap.tcl
+FLOORPLAN_SETTINGS = $(DIE_AREA) $(CORE_AREA) $(FABRIC_BAND) $(MACRO_HALO) $(PIN_CHANNEL) \
                      $(OUTPUT_STRIP) $(MIN_ROW_WIDTH) $(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
@@ -58,11 +58,10 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(PNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place_picture.log 2>&1
 
 # clock trees, SRAM clocks, repair at both corners
-CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
-CTS_SETTINGS = $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) \
+CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl
+CTS_SETTINGS = $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) \
                $(SRAM_BUFFER_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
@@ -95,13 +94,12 @@ $(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(PNR_RUN) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(BUILD)/finish.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE_RESOLUTION=0.7 openroad -exit -no_splash flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 # timing ECO on the routed database: repair on extracted wires, touched nets routed again
 ECO_SCRIPTS = flow/eco.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
 
 $(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb
-	$(call stamp,$(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+	$(call stamp,$(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
@@ -111,6 +109,17 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/eco.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+# pictures of the placed floorplan and the routed layout, drawn from their DEFs
+PICTURE_SCRIPTS = flow/picture.tcl flow/picture_place.tcl
+
+pictures: $(BUILD)/place.png $(BUILD)/eco.png
+
+$(BUILD)/place.png: $(BUILD)/place.odb $(PICTURE_SCRIPTS)
+	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place_picture.log 2>&1 || { tail -20 $(BUILD)/place_picture.log; exit 1; }
+
+$(BUILD)/eco.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS)
+	QT_QPA_PLATFORM=offscreen STAGE=eco PICTURE_RESOLUTION=0.7 openroad -exit -no_splash flow/picture.tcl > $(BUILD)/eco_picture.log 2>&1 || { tail -20 $(BUILD)/eco_picture.log; exit 1; }
 
 # own checks of the placed design against the floorplan and scan targets
 check: $(BUILD)/place.odb
@@ -122,6 +131,14 @@ early: $(BUILD)/place.odb
 	signoff run signoff/elr.toml --early $(BUILD)/place.def
 
 # last netlist against the RTL
+# cells and area that each stage adds to the synthesized netlist
+growth: $(BUILD)/eco.odb
+	python3 scripts/repair_growth.py $(BUILD)
+
+# the frozen pin placement, from the ports of the RTL
+pin-plan:
+	python3 scripts/pin_plan.py rtl/elr.sv > flow/pin_placement.tcl
+
 equiv: $(BUILD)/eco.odb
 	$(EQUIV_RUN) $(BUILD) $(BUILD)/eco.v
 

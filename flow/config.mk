@@ -21,10 +21,9 @@ export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export SYNTH_EFFORT = high
 export DONT_USE = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
 
-# floorplan
-export CORE_UTILIZATION = 62
-export CORE_ASPECT = 1.4
-export CORE_MARGIN = 3.0
+# floorplan: the frozen outline, derived in the plan
+export DIE_AREA = 0 0 289.926 209.250
+export CORE_AREA = 3.024 3.240 286.902 206.010
 export FABRIC_BAND = 16
 export MACRO_HALO = 2
 export PIN_CHANNEL = 18.4
@@ -33,7 +32,7 @@ export MIN_ROW_WIDTH = 14
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
-# pins
+# pins, placed by flow/pin_placement.tcl
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 

@@ -90,9 +90,3 @@ set park_y [expr {($ref_y - $halo - $park_height) / 2}]
 set park_x [expr {$core_width - $::env(OUTPUT_STRIP) - $park_width}]
 put_macro [lindex $park 1] $park_x $park_y R0
 put_macro [lindex $park 0] [expr {$park_x - $::env(PIN_CHANNEL) - $park_width}] $park_y R0
-
-# figures for the pin plan
-set base_top [expr {$y0 + $tall}]
-set base_right [expr {$x0 + $base_east - 2 * $halo}]
-set desc_bottom [expr {$y0 + $core_height - $band - [macro_height $desc]}]
-set ref_bottom [expr {$y0 + $ref_y}]

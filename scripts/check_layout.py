@@ -13,6 +13,9 @@ from openroad import Design, Tech
 UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.4
+DIE = (0.0, 0.0, 289.926, 209.250)
+CORE = (3.024, 3.240, 286.902, 206.010)
+PIN_PLACEMENT = "flow/pin_placement.tcl"
 HALO = 2.0
 MIN_ROW_WIDTH = 14.0
 CHAINS = 16
@@ -66,8 +69,6 @@ def synthesized_area(db, netlist):
 
 def check_settings():
     settings = {
-        "CORE_UTILIZATION": (float, UTILIZATION),
-        "CORE_ASPECT": (float, ASPECT),
         "MACRO_HALO": (float, HALO),
         "MIN_ROW_WIDTH": (float, MIN_ROW_WIDTH),
         "SCAN_CHAINS": (int, CHAINS),
@@ -82,7 +83,12 @@ def check_settings():
 
 
 def check_core(block, db, netlist):
+    die = block.getDieArea()
     core = block.getCoreArea()
+    for name, box, frozen in (("die", die, DIE), ("core", core, CORE)):
+        found = tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        same = all(abs(a - b) < 0.0005 for a, b in zip(found, frozen))
+        record(same, f"frozen {name} outline", f"{' '.join(f'{v:.3f}' for v in found)}, frozen {' '.join(f'{v:.3f}' for v in frozen)}")
     width = microns(block, core.dx())
     height = microns(block, core.dy())
     record(abs(width / height - ASPECT) < 0.01, "core aspect", f"{width:.2f} x {height:.2f} um, {width / height:.3f}")
@@ -173,6 +179,21 @@ def check_pins(block):
                     wrong.append(f"{name} on {side} {layer}")
                 break
     record(not wrong, "pin sides and layers", f"{len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
+    frozen = {}
+    for name, layer, x, y in re.findall(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}", open(PIN_PLACEMENT).read()):
+        frozen[name] = (layer, float(x), float(y))
+    moved = []
+    signals = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+    for bterm in signals:
+        name = bterm.getName()
+        box = bterm.getBPins()[0].getBoxes()[0]
+        found = (box.getTechLayer().getName(), microns(block, (box.xMin() + box.xMax()) / 2), microns(block, (box.yMin() + box.yMax()) / 2))
+        want = frozen.get(name)
+        if want is None or found[0] != want[0] or abs(found[1] - want[1]) > 0.0005 or abs(found[2] - want[2]) > 0.0005:
+            moved.append(f"{name} at {found[0]} ({found[1]:.3f}, {found[2]:.3f}), frozen {want}")
+    extra = len(frozen) - len(signals)
+    record(not moved and extra == 0 and bool(frozen), "frozen pin placement",
+           f"{len(signals)} pins as {PIN_PLACEMENT}" if not moved and extra == 0 else f"{len(moved)} moved, {extra} frozen pins missing" + (f", first {moved[0]}" if moved else ""))
     bad_supply = [f"{name} on {sorted(layers)}" for name, layers in supply if layers != {SUPPLY_PIN_LAYER}]
     record(len(supply) == 2 and not bad_supply, "supply pins", f"{[n for n, _ in supply]} on {SUPPLY_PIN_LAYER}" if not bad_supply else "; ".join(bad_supply))
 
