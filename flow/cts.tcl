@@ -112,6 +112,10 @@ foreach pin $sram_clocks {
   puts [format "cts: %s at %.1f ps, aim %.1f ps" $name [rise_arrival [get_pins $name] slow] $sram_target]
 }
 
+# chains again, with the flops of each clock leaf next to each other
+set scan_order leaf_order
+source flow/scan_stitch.tcl
+
 # port budgets now count from the tree's mean arrival
 read_sdc -mode func constraints/func.sdc
 source flow/shift_mode.tcl
