@@ -38,12 +38,34 @@ proc net_shapes {} {
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
+
+# routing moves each SRAM clock by its own few ps; a buffer whose SRAM misses the lead by more
+# than the tolerance moves to the tap that arrives earlier or later by the miss
+set block [ord::get_db_block]
+set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
+set taps [ungated_tree_nets clk_core]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set late [expr {[rise_arrival [get_pins "[$inst getName]/clk"] slow] - $sram_target}]
+  if {abs($late) <= $::env(SRAM_CLOCK_TOLERANCE)} {
+    continue
+  }
+  set buffer_input [[[driver_iterm [[$inst findITerm clk] getNet]] getInst] findITerm A]
+  set aim [expr {[rise_arrival [driver_pin [$buffer_input getNet]] slow] - $late}]
+  lassign [iterm_location $buffer_input] x y
+  set tap [lindex [nearest_taps $taps $x $y $aim 1] 0]
+  $buffer_input disconnect
+  $buffer_input connect $tap
+  puts [format "eco: %s clock %.1f ps late, its buffer moved to %s" [$inst getName] $late [$tap getName]]
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
 # touched nets lose their wires and are routed again
-set block [ord::get_db_block]
 set rerouted 0
 dict for {name pins} [net_shapes] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
