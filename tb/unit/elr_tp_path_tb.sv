@@ -115,6 +115,7 @@ module elr_tp_path_tb #(
     .clk              (clk),
     .rst              (rst),
     .rst_all          (rst_all),
+    .rst_early        (rst_all),
     .scan_en          (scan_en),
     .m_axi_araddr     (m_axi_araddr),
     .m_axi_arid       (m_axi_arid),
