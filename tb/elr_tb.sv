@@ -150,7 +150,7 @@ module elr_tb;
 
   elr_tb_fabric fabric (
     .clk             (clk_core),
-    .checks_on       (checks_on),
+    .power_on        (!rst_core_n && !rst_ctrl_n),
     .hold_arready    (hold_arready),
     .hold_rvalid     (hold_rvalid),
     .defer_reads     (defer_reads),

@@ -1,6 +1,6 @@
 module elr_tb_fabric (
   input  logic         clk,
-  input  logic         checks_on,
+  input  logic         power_on,
   input  logic         hold_arready,
   input  logic         hold_rvalid,
   input  logic         defer_reads,
@@ -67,6 +67,7 @@ module elr_tb_fabric (
 
   logic [31:0]  random_state;
   longint       cycle;
+  logic         watching;
   logic         last_pending;
   logic [54:0]  last_payload;
   int           current_id;
@@ -122,6 +123,7 @@ module elr_tb_fabric (
     most_outstanding = 0;
     last_activity = 0;
     cycle = 0;
+    watching = 0;
     last_pending = 0;
     last_payload = '0;
     current_id = 0;
@@ -204,10 +206,11 @@ module elr_tb_fabric (
       most_outstanding <= outstanding;
     payload = {m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arcache, m_axi_arprot};
 
-    // address channel rules
-    if (checks_on) begin
+    // The fabric shares the power-on reset. It ignores AR only at that reset's edge 0, where the
+    // block's flops hold their power-up values, and keeps arready low while the reset is asserted.
+    if (watching) begin
       if ($isunknown(m_axi_arvalid) || $isunknown(m_axi_rready))
-        fault("m_axi_arvalid or m_axi_rready unknown after reset");
+        fault("m_axi_arvalid or m_axi_rready unknown");
       if (m_axi_arvalid && $isunknown(payload))
         fault("AR payload unknown while m_axi_arvalid is high");
       if (last_pending && !m_axi_arvalid)
@@ -215,10 +218,10 @@ module elr_tb_fabric (
       if (last_pending && m_axi_arvalid && payload != last_payload)
         fault($sformatf("AR payload changed while stalled: %h to %h", last_payload, payload));
     end
-    last_pending <= m_axi_arvalid && !m_axi_arready;
+    last_pending <= watching && m_axi_arvalid && !m_axi_arready;
     last_payload <= payload;
 
-    if (m_axi_arvalid && m_axi_arready) begin
+    if (watching && m_axi_arvalid && m_axi_arready) begin
       first = {m_axi_araddr[31:4], 4'h0};
       last = first + 32'(({24'h0, m_axi_arlen} + 1) * 16) - 1;
       if (active[m_axi_arid])
@@ -239,8 +242,9 @@ module elr_tb_fabric (
       reads <= reads + 1;
       last_activity <= cycle;
     end
-    // the fabric shares the power-on reset, so it takes no read before the bench's checks start
-    m_axi_arready <= !hold_arready && draw(100) >= ar_stall_pct && checks_on;
+    m_axi_arready <= !hold_arready && draw(100) >= ar_stall_pct && !power_on;
+    if (power_on)
+      watching <= 1;
 
     // data channel: out of order across IDs, in order within one
     beat_taken = m_axi_rvalid && m_axi_rready;
