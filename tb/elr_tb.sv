@@ -261,6 +261,13 @@ module elr_tb;
   longint       lite_activity;
   logic [2:0]   core_pin_history;
   logic [2:0]   ctrl_pin_history;
+  logic [1:0]   power_on_history;
+  int           core_edge;
+  int           core_release;
+  int           power_on_edge;
+  int           power_on_release;
+  int           ctrl_edge;
+  int           ctrl_release;
 
   bit           core_reset_done;
   bit           ctrl_reset_done;
@@ -876,18 +883,58 @@ module elr_tb;
     lite_activity = 0;
     core_pin_history = 3'b111;
     ctrl_pin_history = 3'b111;
+    power_on_history = 2'b00;
+    core_edge = 0;
+    core_release = -1;
+    power_on_edge = 0;
+    power_on_release = -1;
+    ctrl_edge = 0;
+    ctrl_release = -1;
     desc_limit = MaxBlocks;
   end
+
+  // Edge 0 of a reset is the first edge that samples it asserted and R the first that samples it
+  // released. The histories hold the samples of the edges before the current one, so an output
+  // low from edge a to R + b is checked where the pin was low a to b + 1 edges earlier.
+
+  function automatic string reset_edge(input int number, input int release_edge);
+    if (release_edge < 0 || number < release_edge)
+      return $sformatf("edge %0d", number);
+    return $sformatf("edge R + %0d (R = %0d)", number - release_edge, release_edge);
+  endfunction
+
+  task automatic count_edge(input logic asserted, input logic asserted_before, inout int number, inout int release_edge);
+    if (asserted && !asserted_before) begin
+      number = 0;
+      release_edge = -1;
+    end else
+      number++;
+    if (!asserted && asserted_before)
+      release_edge = number;
+  endtask
 
   // core-side rules: resets, stalls, unknowns, watchdog
 
   always @(posedge clk_core) begin
+    logic power_on;
     cycle <= cycle + 1;
+    power_on = !rst_core_n && !rst_ctrl_n;
+    count_edge(!rst_core_n, !core_pin_history[0], core_edge, core_release);
+    count_edge(power_on, power_on_history[0], power_on_edge, power_on_release);
     core_pin_history <= {core_pin_history[1:0], rst_core_n};
+    power_on_history <= {power_on_history[0], power_on};
 
-    // the block answers a reset pin two edges later
-    if (!core_pin_history[1] && (desc_ready !== 1'b0 || resid_ready !== 1'b0 || rec_valid !== 1'b0))
-      fail($sformatf("desc_ready %b, resid_ready %b, rec_valid %b during a core reset", desc_ready, resid_ready, rec_valid));
+    // low at edges 2 to R + 1 of a core reset, rec_valid to R + 2
+    if (!core_pin_history[1] && (desc_ready !== 1'b0 || resid_ready !== 1'b0))
+      fail($sformatf("desc_ready %b, resid_ready %b at %s of a core reset", desc_ready, resid_ready,
+                     reset_edge(core_edge, core_release)));
+    if ((!core_pin_history[1] || !core_pin_history[2]) && rec_valid !== 1'b0)
+      fail($sformatf("rec_valid %b at %s of a core reset", rec_valid, reset_edge(core_edge, core_release)));
+
+    // low at edges 1 to R + 1 of the power-on reset
+    if (power_on_history != 2'b00 && (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0))
+      fail($sformatf("m_axi_arvalid %b, m_axi_rready %b at %s of the power-on reset", m_axi_arvalid, m_axi_rready,
+                     reset_edge(power_on_edge, power_on_release)));
 
     if (checks_on && core_pin_history[1]) begin
       if ($isunknown({desc_ready, resid_ready, rec_valid}))
@@ -938,13 +985,18 @@ module elr_tb;
   end
 
   always @(posedge clk_ctrl) begin
+    bit in_reset;
     ctrl_cycle <= ctrl_cycle + 1;
+    count_edge(!rst_ctrl_n, !ctrl_pin_history[0], ctrl_edge, ctrl_release);
     ctrl_pin_history <= {ctrl_pin_history[1:0], rst_ctrl_n};
 
-    if (!ctrl_pin_history[1]) begin
+    // low at edges 1 to R + 1 of a control reset
+    in_reset = !ctrl_pin_history[0] || !ctrl_pin_history[1];
+    if (in_reset) begin
       if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0)
-        fail($sformatf("AXI4-Lite ready or valid high during a control reset (aw %b w %b b %b ar %b r %b)", s_axil_awready,
-                       s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+        fail($sformatf("AXI4-Lite ready or valid high at %s of a control reset (aw %b w %b b %b ar %b r %b)",
+                       reset_edge(ctrl_edge, ctrl_release), s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
+                       s_axil_rvalid));
       lite_aw_count <= 0;
       lite_w_count <= 0;
       lite_b_count <= 0;
@@ -973,8 +1025,8 @@ module elr_tb;
       lite_ar_count <= lite_ar_count + (s_axil_arvalid && s_axil_arready ? 1 : 0);
       lite_r_count <= lite_r_count + (s_axil_rvalid && s_axil_rready ? 1 : 0);
     end
-    lite_b_pending <= ctrl_pin_history[1] && s_axil_bvalid && !s_axil_bready;
-    lite_r_pending <= ctrl_pin_history[1] && s_axil_rvalid && !s_axil_rready;
+    lite_b_pending <= !in_reset && s_axil_bvalid && !s_axil_bready;
+    lite_r_pending <= !in_reset && s_axil_rvalid && !s_axil_rready;
     lite_b_last <= s_axil_bresp;
     lite_r_last <= {s_axil_rresp, s_axil_rdata};
   end
