@@ -79,7 +79,8 @@
       "+case=burst4k +stall=2 +seed=7",
       "+case=small +stall=2 +read_errors=2 +attr_write +seed=8",
       "+case=small +core_resets=2 +short_reset +seed=9",
-      "+case=small +ctrl_reset +regtest +seed=10"
+      "+case=small +ctrl_reset +regtest +seed=10",
+      "+case=burst4k +inval_hold +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,6 +7,9 @@ module elr_tb;
   localparam int LatencyBound = 24;
   localparam int RateGoal = 529;
   localparam int ResetDeferCycles = 640;
+  localparam int InvalHoldCycles = 1000;
+  localparam int InvalGatherCycles = 200;
+  localparam int InvalAttempts = 64;
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrStatus = 12'h004;
@@ -15,6 +18,8 @@ module elr_tb;
   localparam logic [11:0] AddrElSize = 12'h010;
   localparam logic [11:0] AddrScale = 12'h018;
   localparam logic [11:0] AddrElOffset = 12'h01C;
+  localparam logic [11:0] AddrElPitch = 12'h028;
+  localparam logic [11:0] AddrSlotLuma = 12'h080;
 
   localparam int StatusRatioError = 0;
   localparam int StatusReadError = 1;
@@ -133,6 +138,7 @@ module elr_tb;
   logic         checks_on;
   logic         hold_arready;
   logic         hold_rvalid;
+  int           keep_id;
   logic         defer_reads;
   int           defer_cycles;
   int           errors_wanted;
@@ -153,6 +159,7 @@ module elr_tb;
     .power_on        (!rst_core_n && !rst_ctrl_n),
     .hold_arready    (hold_arready),
     .hold_rvalid     (hold_rvalid),
+    .keep_id         (keep_id),
     .defer_reads     (defer_reads),
     .defer_cycles    (defer_cycles),
     .errors_wanted   (errors_wanted),
@@ -234,6 +241,7 @@ module elr_tb;
   bit           attr_write;
   bit           rate_check;
   bit           short_reset;
+  bit           inval_hold;
   longint       cycle_limit;
   int           error_limit;
   int           desc_gap_pct;
@@ -274,6 +282,7 @@ module elr_tb;
   bit           bank_done;
   bit           error_done;
   bit           attr_done;
+  bit           inval_done;
 
   // link drivers and output monitor
 
@@ -364,6 +373,8 @@ module elr_tb;
     bank_done = 0;
     error_done = 0;
     attr_done = 0;
+    inval_done = 0;
+    keep_id = -1;
     checks_on = 0;
     hold_arready = 0;
     hold_rvalid = 0;
@@ -418,6 +429,7 @@ module elr_tb;
     attr_write = $test$plusargs("attr_write");
     rate_check = $test$plusargs("rate_check");
     short_reset = $test$plusargs("short_reset");
+    inval_hold = $test$plusargs("inval_hold");
 
     desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
     rec_stall_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
@@ -1447,7 +1459,7 @@ module elr_tb;
     traffic_on = 1;
 
     wait (out_block >= desc_count);
-    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done);
+    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done && inval_done);
 
     // quiet after the last beat, reads all answered, nothing busy
     core_cycles(64);
@@ -1817,6 +1829,87 @@ module elr_tb;
       attr_before_ok = 0;
     end
     attr_done = 1;
+  end
+
+  // Invalidation with one fill of the slot held back. The miss table's entry e reads with ID
+  // {1, e}, so each round waits for that ID on a read of some slot, keeps its beats back and
+  // invalidates the slot. inval_busy must stay set while the fill is outstanding.
+
+  function automatic int slot_of(input logic [31:0] addr);
+    longint pitch;
+    longint height;
+    longint first;
+    int     found;
+    pitch = longint'(image[AddrElPitch >> 2][15:4]) * 16;
+    height = longint'(image[AddrElSize >> 2][28:16]);
+    found = -1;
+    for (int s = 0; s < 16; s++)
+      for (int plane = 0; plane < 2; plane++) begin
+        first = longint'({image[(AddrSlotLuma >> 2) + 2 * s + plane][31:4], 4'h0});
+        if (longint'(addr) >= first && longint'(addr) < first + pitch * (plane == 0 ? height : height / 2)) begin
+          if (found >= 0 && found != s)
+            return -1;
+          found = s;
+        end
+      end
+    return found;
+  endfunction
+
+  initial begin
+    int          id;
+    int          slot;
+    int          tested;
+    int          attempts;
+    logic [15:0] entries;
+    longint      start;
+    logic [31:0] data;
+    wait (traffic_on);
+    tested = 0;
+    attempts = 0;
+    entries = '0;
+    if (inval_hold) begin
+      while (entries != 16'hFFFF && attempts < InvalAttempts && out_block < desc_count) begin
+        attempts++;
+        core_cycles(50);
+
+        // misses gather while no beat returns; the highest entry not yet tested is taken
+        hold_rvalid = 1;
+        core_cycles(InvalGatherCycles);
+        id = -1;
+        slot = -1;
+        for (int entry = 0; entry < 16; entry++)
+          if (!entries[entry] && fabric.active[16 + entry] && slot_of(fabric.burst_addr[16 + entry]) >= 0) begin
+            id = 16 + entry;
+            slot = slot_of(fabric.burst_addr[id]);
+          end
+        if (id < 0) begin
+          hold_rvalid = 0;
+          continue;
+        end
+
+        keep_id = id;
+        hold_rvalid = 0;
+        write_reg(AddrInvalidate, 32'(slot));
+        start = cycle;
+        while (cycle - start < InvalHoldCycles) begin
+          read_reg(AddrStatus, data);
+          if (!data[StatusInvalBusy]) begin
+            fail($sformatf("inval_busy clear while the fill with ID %0d of slot %0d is outstanding", id, slot));
+            break;
+          end
+        end
+        keep_id = -1;
+        start = cycle;
+        wait_status_clear(StatusInvalBusy, 4000, "invalidation after its held fill");
+        entries[id - 16] = 1;
+        tested++;
+        $display("slot %0d invalidated with the fill of ID %0d held, pass over %0d cycles after it", slot, id, cycle - start);
+      end
+      $display("invalidation waited for a held fill on %0d of 16 miss table entries in %0d attempts", tested, attempts);
+      if (tested < 16)
+        fail($sformatf("only %0d of 16 miss table entries held a fill to wait for", tested));
+    end
+    inval_done = 1;
   end
 
 endmodule

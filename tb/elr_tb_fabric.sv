@@ -3,6 +3,7 @@ module elr_tb_fabric (
   input  logic         power_on,
   input  logic         hold_arready,
   input  logic         hold_rvalid,
+  input  int           keep_id,
   input  logic         defer_reads,
   input  int           defer_cycles,
   input  int           errors_wanted,
@@ -257,9 +258,9 @@ module elr_tb_fabric (
       burst_due[current_id] <= cycle + gap;
       if (burst_left[current_id] == 1)
         active[current_id] <= 0;
-      continue_ok = burst_left[current_id] > 1 && gap == 0 && burst_due[current_id] <= cycle;
+      continue_ok = burst_left[current_id] > 1 && gap == 0 && burst_due[current_id] <= cycle && current_id != keep_id;
     end else
-      continue_ok = active[current_id] && burst_due[current_id] <= cycle;
+      continue_ok = active[current_id] && burst_due[current_id] <= cycle && current_id != keep_id;
 
     if (!m_axi_rvalid || beat_taken) begin
       pick = -1;
@@ -270,7 +271,7 @@ module elr_tb_fabric (
           start = draw(32);
           for (int k = 0; k < 32; k++) begin
             id = (start + k) % 32;
-            if (pick < 0 && id != current_id && active[id] && burst_due[id] <= cycle)
+            if (pick < 0 && id != current_id && id != keep_id && active[id] && burst_due[id] <= cycle)
               pick = id;
           end
           if (pick < 0 && continue_ok)
