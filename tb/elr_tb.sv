@@ -7,6 +7,9 @@ module elr_tb;
   localparam int LatencyBound = 24;
   localparam int RateGoal = 529;
   localparam int ResetDeferCycles = 640;
+  localparam int InvalHoldCycles = 1000;
+  localparam int InvalGatherCycles = 200;
+  localparam int InvalAttempts = 64;
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrStatus = 12'h004;
@@ -15,6 +18,8 @@ module elr_tb;
   localparam logic [11:0] AddrElSize = 12'h010;
   localparam logic [11:0] AddrScale = 12'h018;
   localparam logic [11:0] AddrElOffset = 12'h01C;
+  localparam logic [11:0] AddrElPitch = 12'h028;
+  localparam logic [11:0] AddrSlotLuma = 12'h080;
 
   localparam int StatusRatioError = 0;
   localparam int StatusReadError = 1;
@@ -133,6 +138,7 @@ module elr_tb;
   logic         checks_on;
   logic         hold_arready;
   logic         hold_rvalid;
+  int           keep_id;
   logic         defer_reads;
   int           defer_cycles;
   int           errors_wanted;
@@ -150,9 +156,10 @@ module elr_tb;
 
   elr_tb_fabric fabric (
     .clk             (clk_core),
-    .checks_on       (checks_on),
+    .power_on        (!rst_core_n && !rst_ctrl_n),
     .hold_arready    (hold_arready),
     .hold_rvalid     (hold_rvalid),
+    .keep_id         (keep_id),
     .defer_reads     (defer_reads),
     .defer_cycles    (defer_cycles),
     .errors_wanted   (errors_wanted),
@@ -234,6 +241,7 @@ module elr_tb;
   bit           attr_write;
   bit           rate_check;
   bit           short_reset;
+  bit           inval_hold;
   longint       cycle_limit;
   int           error_limit;
   int           desc_gap_pct;
@@ -261,12 +269,20 @@ module elr_tb;
   longint       lite_activity;
   logic [2:0]   core_pin_history;
   logic [2:0]   ctrl_pin_history;
+  logic [1:0]   power_on_history;
+  int           core_edge;
+  int           core_release;
+  int           power_on_edge;
+  int           power_on_release;
+  int           ctrl_edge;
+  int           ctrl_release;
 
   bit           core_reset_done;
   bit           ctrl_reset_done;
   bit           bank_done;
   bit           error_done;
   bit           attr_done;
+  bit           inval_done;
 
   // link drivers and output monitor
 
@@ -357,6 +373,8 @@ module elr_tb;
     bank_done = 0;
     error_done = 0;
     attr_done = 0;
+    inval_done = 0;
+    keep_id = -1;
     checks_on = 0;
     hold_arready = 0;
     hold_rvalid = 0;
@@ -411,6 +429,7 @@ module elr_tb;
     attr_write = $test$plusargs("attr_write");
     rate_check = $test$plusargs("rate_check");
     short_reset = $test$plusargs("short_reset");
+    inval_hold = $test$plusargs("inval_hold");
 
     desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
     rec_stall_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
@@ -876,18 +895,58 @@ module elr_tb;
     lite_activity = 0;
     core_pin_history = 3'b111;
     ctrl_pin_history = 3'b111;
+    power_on_history = 2'b00;
+    core_edge = 0;
+    core_release = -1;
+    power_on_edge = 0;
+    power_on_release = -1;
+    ctrl_edge = 0;
+    ctrl_release = -1;
     desc_limit = MaxBlocks;
   end
+
+  // Edge 0 of a reset is the first edge that samples it asserted and R the first that samples it
+  // released. The histories hold the samples of the edges before the current one, so an output
+  // low from edge a to R + b is checked where the pin was low a to b + 1 edges earlier.
+
+  function automatic string reset_edge(input int number, input int release_edge);
+    if (release_edge < 0 || number < release_edge)
+      return $sformatf("edge %0d", number);
+    return $sformatf("edge R + %0d (R = %0d)", number - release_edge, release_edge);
+  endfunction
+
+  task automatic count_edge(input logic asserted, input logic asserted_before, inout int number, inout int release_edge);
+    if (asserted && !asserted_before) begin
+      number = 0;
+      release_edge = -1;
+    end else
+      number++;
+    if (!asserted && asserted_before)
+      release_edge = number;
+  endtask
 
   // core-side rules: resets, stalls, unknowns, watchdog
 
   always @(posedge clk_core) begin
+    logic power_on;
     cycle <= cycle + 1;
+    power_on = !rst_core_n && !rst_ctrl_n;
+    count_edge(!rst_core_n, !core_pin_history[0], core_edge, core_release);
+    count_edge(power_on, power_on_history[0], power_on_edge, power_on_release);
     core_pin_history <= {core_pin_history[1:0], rst_core_n};
+    power_on_history <= {power_on_history[0], power_on};
 
-    // the block answers a reset pin two edges later
-    if (!core_pin_history[1] && (desc_ready !== 1'b0 || resid_ready !== 1'b0 || rec_valid !== 1'b0))
-      fail($sformatf("desc_ready %b, resid_ready %b, rec_valid %b during a core reset", desc_ready, resid_ready, rec_valid));
+    // low at edges 2 to R + 1 of a core reset, rec_valid to R + 2
+    if (!core_pin_history[1] && (desc_ready !== 1'b0 || resid_ready !== 1'b0))
+      fail($sformatf("desc_ready %b, resid_ready %b at %s of a core reset", desc_ready, resid_ready,
+                     reset_edge(core_edge, core_release)));
+    if ((!core_pin_history[1] || !core_pin_history[2]) && rec_valid !== 1'b0)
+      fail($sformatf("rec_valid %b at %s of a core reset", rec_valid, reset_edge(core_edge, core_release)));
+
+    // low at edges 1 to R + 1 of the power-on reset
+    if (power_on_history != 2'b00 && (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0))
+      fail($sformatf("m_axi_arvalid %b, m_axi_rready %b at %s of the power-on reset", m_axi_arvalid, m_axi_rready,
+                     reset_edge(power_on_edge, power_on_release)));
 
     if (checks_on && core_pin_history[1]) begin
       if ($isunknown({desc_ready, resid_ready, rec_valid}))
@@ -938,13 +997,18 @@ module elr_tb;
   end
 
   always @(posedge clk_ctrl) begin
+    bit in_reset;
     ctrl_cycle <= ctrl_cycle + 1;
+    count_edge(!rst_ctrl_n, !ctrl_pin_history[0], ctrl_edge, ctrl_release);
     ctrl_pin_history <= {ctrl_pin_history[1:0], rst_ctrl_n};
 
-    if (!ctrl_pin_history[1]) begin
+    // low at edges 1 to R + 1 of a control reset
+    in_reset = !ctrl_pin_history[0] || !ctrl_pin_history[1];
+    if (in_reset) begin
       if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0)
-        fail($sformatf("AXI4-Lite ready or valid high during a control reset (aw %b w %b b %b ar %b r %b)", s_axil_awready,
-                       s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+        fail($sformatf("AXI4-Lite ready or valid high at %s of a control reset (aw %b w %b b %b ar %b r %b)",
+                       reset_edge(ctrl_edge, ctrl_release), s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready,
+                       s_axil_rvalid));
       lite_aw_count <= 0;
       lite_w_count <= 0;
       lite_b_count <= 0;
@@ -973,8 +1037,8 @@ module elr_tb;
       lite_ar_count <= lite_ar_count + (s_axil_arvalid && s_axil_arready ? 1 : 0);
       lite_r_count <= lite_r_count + (s_axil_rvalid && s_axil_rready ? 1 : 0);
     end
-    lite_b_pending <= ctrl_pin_history[1] && s_axil_bvalid && !s_axil_bready;
-    lite_r_pending <= ctrl_pin_history[1] && s_axil_rvalid && !s_axil_rready;
+    lite_b_pending <= !in_reset && s_axil_bvalid && !s_axil_bready;
+    lite_r_pending <= !in_reset && s_axil_rvalid && !s_axil_rready;
     lite_b_last <= s_axil_bresp;
     lite_r_last <= {s_axil_rresp, s_axil_rdata};
   end
@@ -1395,7 +1459,7 @@ module elr_tb;
     traffic_on = 1;
 
     wait (out_block >= desc_count);
-    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done);
+    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done && inval_done);
 
     // quiet after the last beat, reads all answered, nothing busy
     core_cycles(64);
@@ -1765,6 +1829,87 @@ module elr_tb;
       attr_before_ok = 0;
     end
     attr_done = 1;
+  end
+
+  // Invalidation with one fill of the slot held back. The miss table's entry e reads with ID
+  // {1, e}, so each round waits for that ID on a read of some slot, keeps its beats back and
+  // invalidates the slot. inval_busy must stay set while the fill is outstanding.
+
+  function automatic int slot_of(input logic [31:0] addr);
+    longint pitch;
+    longint height;
+    longint first;
+    int     found;
+    pitch = longint'(image[AddrElPitch >> 2][15:4]) * 16;
+    height = longint'(image[AddrElSize >> 2][28:16]);
+    found = -1;
+    for (int s = 0; s < 16; s++)
+      for (int plane = 0; plane < 2; plane++) begin
+        first = longint'({image[(AddrSlotLuma >> 2) + 2 * s + plane][31:4], 4'h0});
+        if (longint'(addr) >= first && longint'(addr) < first + pitch * (plane == 0 ? height : height / 2)) begin
+          if (found >= 0 && found != s)
+            return -1;
+          found = s;
+        end
+      end
+    return found;
+  endfunction
+
+  initial begin
+    int          id;
+    int          slot;
+    int          tested;
+    int          attempts;
+    logic [15:0] entries;
+    longint      start;
+    logic [31:0] data;
+    wait (traffic_on);
+    tested = 0;
+    attempts = 0;
+    entries = '0;
+    if (inval_hold) begin
+      while (entries != 16'hFFFF && attempts < InvalAttempts && out_block < desc_count) begin
+        attempts++;
+        core_cycles(50);
+
+        // misses gather while no beat returns; the highest entry not yet tested is taken
+        hold_rvalid = 1;
+        core_cycles(InvalGatherCycles);
+        id = -1;
+        slot = -1;
+        for (int entry = 0; entry < 16; entry++)
+          if (!entries[entry] && fabric.active[16 + entry] && slot_of(fabric.burst_addr[16 + entry]) >= 0) begin
+            id = 16 + entry;
+            slot = slot_of(fabric.burst_addr[id]);
+          end
+        if (id < 0) begin
+          hold_rvalid = 0;
+          continue;
+        end
+
+        keep_id = id;
+        hold_rvalid = 0;
+        write_reg(AddrInvalidate, 32'(slot));
+        start = cycle;
+        while (cycle - start < InvalHoldCycles) begin
+          read_reg(AddrStatus, data);
+          if (!data[StatusInvalBusy]) begin
+            fail($sformatf("inval_busy clear while the fill with ID %0d of slot %0d is outstanding", id, slot));
+            break;
+          end
+        end
+        keep_id = -1;
+        start = cycle;
+        wait_status_clear(StatusInvalBusy, 4000, "invalidation after its held fill");
+        entries[id - 16] = 1;
+        tested++;
+        $display("slot %0d invalidated with the fill of ID %0d held, pass over %0d cycles after it", slot, id, cycle - start);
+      end
+      $display("invalidation waited for a held fill on %0d of 16 miss table entries in %0d attempts", tested, attempts);
+      if (tested < 16)
+        fail($sformatf("only %0d of 16 miss table entries held a fill to wait for", tested));
+    end
+    inval_done = 1;
   end
 
 endmodule
