@@ -265,8 +265,8 @@ address that no register uses complete with OKAY, read 0 and change nothing.
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - 0x8 until the tag sweep after a core reset ends, then 0
-     - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a block is in flight)
+     - 0x18 while the tag sweep after a core reset runs, then 0
+     - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a descriptor taken and its block not yet left, a base window fetch, an invalidation or the tag sweep)
    * - 0x008
      - ``AXI_ATTR``
      - RW
@@ -329,9 +329,10 @@ address that no register uses complete with OKAY, read 0 and change nothing.
      - 31:4 CbCr plane address of slot s
 
 ``ratio_error`` is 1 while either scale factor lies outside 32768 to 43691
-(ratios from 2.0 to 1.5). A ratio of 1.0 (65536) cannot be written; any
-factor above 43691 is refused. While it is 1, no descriptor is accepted
-(``desc_ready`` stays low) and nothing is read.
+(ratios from 2.0 to 1.5). A factor outside that range is stored and reads
+back as written, and a ratio of 1.0 (65536) does not fit the field. While
+the flag is 1, no descriptor is accepted (``desc_ready`` stays low) and
+nothing is read.
 
 .. list-table:: Bank registers (bank b at 0x400 + 0x400 b)
    :header-rows: 1
