@@ -374,31 +374,36 @@ nothing is read.
      - 0x0840_0000 + 0x0080_0000 b
      - 31:4 base picture CbCr plane address
 
-The settings of a block are read from its bank when its descriptor is
-decoded. A register written while a block of that bank is in flight may be
-seen by that block or not: software writes a bank only while no descriptor
-names it. A descriptor that names a bank being written is processed with
-whatever values the bank holds when it is decoded.
+Software writes a bank only while no descriptor that names it is in flight.
+Blocks that use the other bank may run meanwhile. The global picture
+registers (``EL_SIZE`` to ``BL_PITCH``) are read by every block while it
+runs, so software writes them only while ``STATUS.busy`` is 0 and no
+descriptor is offered. ``AXI_ATTR`` may be written at any time.
 
 Slots name pictures for both banks, so a reference line cached for a slot
 stays true whichever bank names it. When software puts another picture into
-a slot it writes the slot's addresses and then writes ``INVALIDATE``.
+a slot it writes the slot's addresses, then writes ``INVALIDATE``, and sends
+descriptors that use the new picture only after ``inval_busy`` reads 0.
 
 Register access rules
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write completes when both the address and the data have been taken; the
-slave takes them together and answers with OKAY. A read and a write that
-arrive in the same cycle are both taken, and the read returns the value from
-before the write. One read and one write are outstanding at most.
+A write completes when both the address and the data have been taken. The
+slave takes them together, in the cycle after it sees both valids, and
+answers with OKAY. One read and one write are outstanding at most, so the
+slave takes the next write only after the response of the last one has been
+taken, and likewise for reads.
 
 Invalidation
 ~~~~~~~~~~~~
 
-A write to ``INVALIDATE`` sets ``inval_busy``. The block waits for the fills
-of the slot that are outstanding, then clears every cached line of the slot.
-Lookups of any slot wait while the clearing pass runs. ``inval_busy`` then
-clears. A second write while ``inval_busy`` is 1 is ignored.
+A write to ``INVALIDATE`` sets ``inval_busy``. From that write, temporal
+lookups of every slot wait, while inter-layer blocks go on. The lookups
+already taken are completed, and once no read of the slot is outstanding the
+block clears every cached line of the slot in one pass over the tags.
+``inval_busy`` then clears and the lookups resume. A write while
+``inval_busy`` is 1 completes with OKAY and is ignored. An invalidation
+written during the tag sweep after a core reset starts when the sweep ends.
 
 Picture memory
 --------------
