@@ -420,16 +420,86 @@ Fabric reads
 
 Every read is an INCR burst of 16-byte beats, 1 to 16 beats long, that never
 crosses a 4 KB boundary. The block never reads outside the planes of the
-pictures that the registers describe. ``m_axi_arcache`` and ``m_axi_arprot``
-are the values of ``AXI_ATTR`` when the read was queued. A presented read
-keeps its address, ID, length and attributes until ``m_axi_arready``; it is
-never withdrawn. Reads with different IDs may return in any order, and beats
-of one ID return in order. ``m_axi_rready`` may be low at times. An ID is
-used by one outstanding read at a time. ``rresp`` other than OKAY sets
-``read_error``; the data of that beat is used as returned.
+pictures that the registers describe. ``m_axi_arcache`` and
+``m_axi_arprot`` are the values of ``AXI_ATTR`` when the read was queued. A
+presented read keeps its address, ID, length and attributes until
+``m_axi_arready``, and it is never withdrawn. An ID is used by one
+outstanding read at a time. ``m_axi_rready`` may be low at times. An
+``rresp`` other than OKAY sets ``read_error``, also on a beat that the block
+drops after a core reset, and the data of that beat is used as returned.
 
-The order of reads, their lengths and the IDs are free, apart from the rules
-above.
+Requests on one resource
+------------------------
+
+Where two requests meet on one register, reference line, read ID or link,
+the outcome is the one below. Edges are rising edges of the clock of the
+ports concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - A read and a write of one register, handshaken at the same
+       ``clk_ctrl`` edge
+     - Both complete. The read returns the value from before the write, and
+       a read handshaken at a later edge returns the new value.
+   * - A write of 1 to ``read_error`` and a new error response
+     - The error wins, and ``read_error`` stays 1.
+   * - A bank register written while a block that names the bank is in
+       flight
+     - The block takes the slots, weights, offsets and ``WP`` of its bank
+       together, at one edge between its descriptor's handshake and its
+       first ``rec_`` beat. It sees every write handshaken before that edge
+       and none after it. A block whose descriptor is taken after the
+       write's response sees the new value.
+   * - ``BL_LUMA`` or ``BL_CHROMA`` written while base windows of the bank
+       are held or being fetched
+     - Every window fetched from the old address is dropped. Reads already
+       issued for it complete, and their data is not used. A block whose
+       descriptor is taken after the write's response uses the new picture,
+       and a block in flight may use either.
+   * - A global picture register written while ``STATUS.busy`` is 1
+     - Not allowed (section Registers). Every base window is dropped, and
+       the samples of the blocks in flight are not defined.
+   * - ``SLOT_LUMA`` or ``SLOT_CHROMA`` written while blocks use the slot
+     - Lines cached for the slot keep the old picture until the slot is
+       invalidated. A block whose lookups fall between the address write and
+       the end of the invalidation may take lines of either picture.
+   * - ``INVALIDATE`` while lines of the slot are being read
+     - The clearing pass waits for every outstanding read of the slot, so no
+       line of the slot is valid when ``inval_busy`` clears. Reads of other
+       slots go on during the pass.
+   * - ``AXI_ATTR`` written while reads are queued or presented
+     - A presented read keeps its attributes. Up to four reads presented
+       after the write, counting one already presented, may carry the old
+       value, and every later read carries the new one.
+   * - Two lookups of one reference line that both miss, or a lookup of a
+       line whose read is outstanding
+     - One fabric read fetches the line, and both lookups take its data.
+   * - A read returning into a cache set while other lines of that set are
+       looked up
+     - Every lookup takes its own line. A line is not replaced while a
+       lookup that found or fetched it has not read it, so a miss in a set
+       whose four ways are all held waits until one of them is read.
+       Lookups are completed in the order in which they were taken.
+   * - Reads with different IDs
+     - Their beats may return in any order and interleave at any beat. Each
+       beat is steered by its ID, and the beats of one ID must return in
+       order.
+   * - ``desc_`` and ``resid_``
+     - The block holds ``desc_ready`` low while its descriptor queue is
+       full, which can last until residuals of earlier blocks arrive, and
+       ``resid_ready`` low while its residual buffer is full, which can last
+       until descriptors of earlier blocks arrive. The parser and the
+       inverse transform must therefore never make one link wait for a
+       transfer on the other.
+
+Resets meet transfers as given in section Resets. Everything else is free:
+the order of reads, their lengths and IDs, which adjacent lines share a
+burst, which way a fetched line replaces, and when a base window is fetched
+ahead of its blocks.
 
 Resets
 ------
