@@ -504,37 +504,45 @@ ahead of its blocks.
 Resets
 ------
 
-Both resets are synchronous. A reset is taken at the second rising edge of
-its clock after the pin goes low, and released at the second rising edge
-after it goes high, so the block's response follows the pin by two cycles.
+Both resets are synchronous and active low, each on its own clock. Edge 0
+is the first rising edge of that clock at which the pin is sampled low, and
+edge R the first at which it is sampled high again. The state of the domain
+is cleared at edges 2 to R + 1, and its ports take transfers again from edge
+R + 2 (subsection Outputs during a reset). A pulse of any length has this
+full effect, a single cycle (R = 1) included.
 
 ``rst_core_n`` alone resets the video pipeline: the descriptor queue,
-residual buffer, lanes, combiner, output and the caches' state. While it is
-held, and for the two cycles after it, ``desc_ready``, ``resid_ready`` and
-``rec_valid`` are low. Blocks in flight are dropped; the parser, the inverse
-transform and the in-loop filter are reset with it, so the links restart at
-a block boundary. A read already presented on AR completes its handshake, and reads
-already queued inside the block are still issued.
-Beats of reads issued before the reset are accepted and dropped, and their
-IDs are not reused until their last beat has returned. After the reset the
-reference cache's tags are cleared, one set a cycle (256 cycles,
-``sweep_busy``); temporal lookups wait for the sweep, while descriptors and
-inter-layer blocks do not.
+residual buffer, lanes, combiner, output and the caches' state. Blocks in
+flight are dropped. The parser, the inverse transform and the in-loop filter
+are reset with it, so the links restart at a block boundary. A read already
+presented on AR completes its handshake, and reads already queued inside the
+block are still issued. Beats of reads issued before the reset are accepted
+and dropped, and their IDs are not reused until their last beat has
+returned, so the fabric must answer every read across a core reset. After
+the reset the reference cache's tags are cleared, one set a cycle (256
+cycles, ``sweep_busy``). Temporal lookups wait for the sweep, while
+descriptors and inter-layer blocks do not.
 
 ``rst_ctrl_n`` alone returns every register to its reset value and holds
-every ``s_axil_`` ready and valid low. The core goes on; a block decoded
-meanwhile uses the reset values and completes.
+every ``s_axil_`` ready and valid low. The core goes on. A block decoded
+meanwhile uses the reset values and completes, and a block in flight at the
+reset completes with samples that are defined only if the registers it uses
+already held their reset values.
 
 After a control reset, software must invalidate every slot before it sends
-further descriptors. It waits until the blocks decoded while the reset was
-held have left, writes the registers again, and then writes ``INVALIDATE``
-once for each of the 16 slots, each time after ``inval_busy`` has cleared.
-Reference lines fetched for those blocks came from the reset values of the
-slot addresses, and later blocks would otherwise hit them.
+further descriptors. It waits until ``STATUS.busy`` reads 0, so that the
+blocks decoded while the reset was held have left, writes the registers
+again, and then writes ``INVALIDATE`` once for each of the 16 slots, each
+time after ``inval_busy`` has cleared. Reference lines fetched for those
+blocks came from the reset values of the slot addresses, and later blocks
+would otherwise hit them.
 
-Both resets together (power-on) also clear the fabric port's pin registers
-and its table of outstanding IDs. At power-on both resets must be held for
-at least 8 cycles of ``clk_ctrl``.
+Both pins sampled low at one rising edge of ``clk_core`` make a power-on
+reset, whatever the length of either pulse. It also clears the fabric port's
+pin registers and its table of outstanding IDs and drops every read in
+flight, so the fabric, the link partners and the register master must be
+reset with it, and the two resets may overlap only then. At power-on both
+resets must be held for at least 8 cycles of ``clk_ctrl``.
 
 Outputs during a reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -583,6 +591,38 @@ At edge 0 of a power-on reset every output holds whatever the flops powered
 up with. The fabric and the link partners share the power-on reset, so they
 must ignore the block's valids and readies at that edge, and must not present
 a valid of their own before edge R.
+
+Transfers at a reset
+~~~~~~~~~~~~~~~~~~~~
+
+Edges count as in the subsection above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transfer
+     - Outcome
+   * - ``desc_`` and ``resid_`` at a core reset
+     - A descriptor or residual beat taken at edge 0 or 1 is dropped with
+       the blocks in flight. None is taken at edges 2 to R + 1.
+   * - ``rec_`` at a core reset
+     - A beat not taken by edge 1 is withdrawn without a handshake, and the
+       in-loop filter, reset with the block, discards it.
+       The first beat after the reset belongs to the first descriptor taken
+       after it and carries tag 0.
+   * - ``s_axil_`` at a control reset
+     - A request handshaken at edge 0 gets no response, a response not taken
+       by edge 0 is lost, and a write handshaken at edge 0 does not survive
+       the reset. The register master, or the interconnect in front of the
+       block, must therefore be reset with ``rst_ctrl_n`` or have no request
+       outstanding.
+   * - ``INVALIDATE`` at a core reset
+     - The invalidation ends and ``inval_busy`` clears, since the tag sweep
+       clears every line.
+   * - The other domain's ports
+     - A core reset alone leaves the ``s_axil_`` slave working, and a
+       control reset alone leaves the links and the fabric port working.
 
 Throughput and latency
 ----------------------
