@@ -1,0 +1,354 @@
+Palau-ELR integration notes
+===========================
+
+Palau-ELR is delivered as one hard macro, ``elr``, in the ASAP7 kit. It holds
+15 SRAMs and about 109,000 cells in a rectangle of 289.926 x 209.250 um. The
+fabric port lies on the north edge, the descriptor and residual links on the
+west edge, the sample output on the east edge, and the register slave,
+clocks, resets and scan on the south edge. The ports and registers are
+specified in the Palau-ELR interface, and the derivations of the figures
+below in the Palau-ELR plan.
+
+The outline and the pins below are frozen. The timing, power, IR-drop and
+clock figures come from run route-5 and from the whole sign-off run
+signoff-3 on its layout. That layout has the frozen outline, but an earlier
+pin placement and the RTL from before the reset changes of commit 178c8b7,
+so these figures will be replaced by those of the layout run with the frozen
+pins.
+
+Outline and placement
+---------------------
+
+The die is 289.926 x 209.250 um (60,667 um2). The core, which holds every
+cell and SRAM, runs from (3.024, 3.240) to (286.902, 206.010) um, that is
+283.878 x 202.770 um in 751 rows of 5,257 sites. The margin between core and
+die holds only the pin shapes. Positions are given in die coordinates, with
+the macro placed in R0.
+
+The SoC keeps a halo of at least 2 um around the macro, as the block does
+around its own SRAMs, and leaves no placement row beside it shorter than
+14 um, because the kit puts no tap cells in shorter rows.
+
+Inside the outline the block routes its signals on M1 to M7, and its power
+grid uses M1, M2 and M5 to M9 (Palau-ELR plan, section Power grid). M1 to M7
+are therefore blocked over the whole macro. On M8 and M9 the block has only
+its straps, 1.6 um wide, with a VDD and a VSS strap 3.6 um apart in every
+21.6 um (horizontal on M8, vertical on M9). The tracks between them are
+free for the SoC.
+
+Pins
+----
+
+Each interface is spread evenly over its range, in the order of the RTL's
+port list with bit 0 first. Every pin is a 0.024 x 0.084 um shape at the die
+edge, on a track of its layer. ``scripts/pin_plan.py`` writes every position
+into ``flow/pin_placement.tcl`` from the ports of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 8 9 8 25
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Range along the edge (um)
+   * - fabric reads, AR
+     - ``m_axi_ar*``
+     - 54
+     - north
+     - M5
+     - x 118.0 to 150.0
+   * - fabric reads, R
+     - ``m_axi_r*``
+     - 138
+     - north
+     - M5
+     - x 154.0 to 234.0
+   * - descriptors
+     - ``desc_*``
+     - 162
+     - west
+     - M4
+     - y 89.4 to 129.6
+   * - residuals
+     - ``resid_*``
+     - 34
+     - west
+     - M4
+     - y 130.4 to 141.0
+   * - reconstructed samples
+     - ``rec_*``
+     - 34
+     - east
+     - M4
+     - y 40.0 to 100.0
+   * - clocks and resets
+     - ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``
+     - 4
+     - south
+     - M5
+     - x 170.0 to 174.0
+   * - register slave
+     - ``s_axil_*``
+     - 112
+     - south
+     - M5
+     - x 176.0 to 262.0
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - south
+     - M5
+     - x 264.0 to 284.0
+   * - supply
+     - ``VDD``, ``VSS``
+     - 26 straps
+     - over the core
+     - M9
+     - section Power hookup
+
+The clock and reset pins stand in that order at x 169.980, 171.324,
+172.668 and 174.012 um.
+
+Power hookup
+------------
+
+``VDD`` and ``VSS`` each have 13 vertical M9 straps, 1.6 um wide, over the
+height of the core (y 3.23 to 206.04 um). The VDD straps are centred at
+x = 10.624 + 21.6 k um and the VSS straps at x = 7.024 + 21.6 k um, for k = 0
+to 12 (route-5's layout). The grid is placed from the core edge, which the
+frozen outline keeps. The SoC connects its M9 supply straps to these,
+preferably by continuing them across the macro at the same positions.
+
+The specification allows a static drop of 3% of the supply on each rail, from
+the SoC's supply to the cells, which is 21 mV at the typical corner's 0.70 V.
+The block and the SoC grid share it, because their drops add. The block's own
+drop was computed with every M9 strap held at the supply over its whole
+length:
+
+.. list-table:: Static IR drop on the workload (127.3 mW, about 182 mA a rail)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - Block, measured (signoff-3)
+     - Left for the SoC grid
+   * - VDD
+     - 11.8 mV (1.68%)
+     - 9.2 mV (1.32%)
+   * - VSS
+     - 13.0 mV (1.85%)
+     - 8.0 mV (1.15%)
+
+The SoC's share includes the drop along the block's M9 straps from the
+points where the SoC feeds them.
+
+Clocks
+------
+
+Both clocks come from one source. ``clk_core`` runs at 709 ps, and
+``clk_ctrl`` at 1,418 ps is ``clk_core`` divided by two outside the block,
+with the rising edges of the two aligned at the block's pins. The block
+times the paths between them as ordinary synchronous paths with a 709 ps
+window, and its sign-off took the two pins as having no skew between them.
+The margin of those paths has not been reported apart from the other paths.
+Until it is, the skew between the two pins must stay below the block's worst
+hold slack, +7.4 ps at FF (signoff-3).
+
+The port budgets count from the mean clock arrival at the block's registers.
+The SoC must therefore clock the registers that face a port at that mean
+arrival, so that each clock pin of the block is reached earlier than those
+registers by the insertion delay below. The ``clk_ctrl`` tree is balanced to
+the ``clk_core`` tree.
+
+.. list-table:: Insertion delay from the pin to the register clock pins (ps), signoff-3
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - ``clk_core``, mean (range), 20,946 registers
+     - ``clk_ctrl``, mean (range), 4,776 registers
+   * - SS
+     - 282.5 (272.5 to 300.1)
+     - 273.1 (266.3 to 284.7)
+   * - TT
+     - 216.6 (207.3 to 229.7)
+     - 211.5 (205.9 to 218.7)
+   * - FF
+     - 181.3 (171.2 to 191.1)
+     - 178.5 (173.3 to 184.0)
+
+The port registers lie within 16.4 ps (``clk_core``) and 11.6 ps
+(``clk_ctrl``) of their clock's mean at SS (signoff-3). In scan shift both
+clock pins carry the shift clock (section Scan).
+
+Resets
+------
+
+Both resets are synchronous and active low. Each pin is timed against its
+own clock with a 320 ps input budget, so the SoC drives it from a flop on
+that clock, and a reset from any other source is synchronized to the clock
+for assertion and release alike. A pulse of any length down to one cycle has
+the full effect (Palau-ELR interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - Resets the video pipeline and drops the blocks in flight. The parser,
+       the inverse transform and the in-loop filter must be reset with it.
+       The fabric must not be: reads already issued complete and their data
+       is dropped. The tag sweep then takes 256 cycles, during which
+       temporal blocks wait.
+   * - ``rst_ctrl_n`` alone
+     - Returns the registers to their reset values. The register master, or
+       the interconnect in front of the block, must be reset with it. The
+       core goes on.
+   * - both at one ``clk_core`` edge
+     - Power-on reset of everything, the fabric port's read IDs included.
+       The fabric, the link partners and the register master are reset
+       with it, and both pins are held for at least 8 ``clk_ctrl`` cycles.
+       The two resets overlap at no other time.
+
+In the first cycles of a power-on reset, edge 0 being the first ``clk_core``
+edge at which both pins are sampled low, every output holds its power-up
+value at edge 0, and the partners ignore it. ``m_axi_arvalid`` and
+``m_axi_rready`` are low from edge 1, the register slave's readies and
+valids from edge 1 of ``clk_ctrl``, and ``desc_ready``, ``resid_ready`` and
+``rec_valid`` from edge 2. No partner presents a valid before the release
+(Palau-ELR interface, subsection Outputs during a reset).
+
+After a control reset alone, software waits until ``STATUS.busy`` reads 0,
+writes the registers again, and invalidates the 16 slots one at a time before
+it sends further descriptors (Palau-ELR interface, section Resets).
+
+Fabric port
+-----------
+
+The AXI4 read master has a flop behind every pin. Its budgets leave 227 ps
+inside the 709 ps period, and ``m_axi_arready``, which also enables the
+clock gate of the AR register at the pin, meets its gating check within the
+same 227 ps. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Worst slack (signoff-3)
+   * - ``m_axi_`` inputs
+     - 461
+     - 227
+     - setup +4.3 ps at SS (``m_axi_rdata[124]``)
+   * - ``m_axi_`` outputs
+     - 461
+     - 227
+     - setup +60.2 ps at SS (``m_axi_arcache[2]``), hold +46.3 ps at FF
+       (``m_axi_arvalid``)
+
+The budgets of the other ports are given in the Palau-ELR plan, section
+Timing budgets.
+
+Every read is an INCR burst of 16-byte beats at a 16-byte aligned address,
+with ARLEN from 0 to 15 (bits 7:4 always 0), and never crosses a 4 KB
+boundary. ARSIZE and ARBURST are left out, and so are ARLOCK, ARQOS and
+ARREGION, so the SoC ties them to 16 bytes, INCR and 0. ARID takes all 32
+values, 0 to 15 for base window fetches and 16 to 31 for reference cache
+fills, so up to 32 reads can be outstanding. An ID is issued again only after
+the last beat of its previous read. Reads with different IDs may return in
+any order, with their beats interleaved at any beat, and the beats of one ID
+return in order. An error response sets ``STATUS.read_error``.
+
+``m_axi_arcache`` and ``m_axi_arprot`` come from ``AXI_ATTR`` (address
+0x008, bits 3:0 and 6:4), whose reset value 0x2 gives ARCACHE 0b0010
+(normal, non-cacheable) and ARPROT 0. Each read takes the value when it is
+queued, so software sets the register before the first descriptor if the
+SoC's memory map needs other attributes.
+
+The rate goal was met with reads answered 16 to 48 cycles after their
+request: 537 samples per 1,000 cycles against 529, and 23 cycles to an
+inter-layer start against 24, on the testbench's workload (signoff-3).
+
+Scan
+----
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched
+by location on every layout run, so their lengths and order come from the
+delivered netlist.
+
+.. list-table:: Chains of route-5's netlist (own check scan_shift, run record checks-2)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 12
+     - ``clk_core``
+     - 1,611 each, 1,612 in chains 4, 8 and 12
+   * - 13 to 15
+     - ``clk_ctrl``
+     - 1,592 each
+
+The scan flop has only an inverted output, so a chain delivers its bits
+either as shifted in or inverted. In route-5's netlist chains 4, 8 and 12 to
+15 do not invert and the others do.
+
+To shift, ``scan_en`` is held at 1 and both clock pins carry the same 10 ns
+shift clock, with their rising edges aligned. Every other port is timed with
+5 ns in and out of that clock. Loading the longest chain takes 1,612
+cycles. While ``scan_en`` is 1, every SRAM's chip enable is held low and
+every clock gate is open. ``scan_en`` is a data input with a buffer tree of
+its own, and the shift mode closes with +3.6 ns of setup (``scan_en`` into a
+clock gate) and +7.4 ps of hold at FF (signoff-3). In functional mode
+``scan_en`` is held at 0. No capture mode is timed and no test patterns have
+been made. The project checks the shift alone, and its check found every
+chain of route-5's netlist right.
+
+Power
+-----
+
+.. list-table:: Power on the testbench's workload at TT (signoff-3)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - mW
+   * - SRAMs
+     - 84.9
+   * - sequential cells
+     - 16.9
+   * - combinational cells
+     - 12.2
+   * - clock network
+     - 13.3
+   * - total, of which 2.5 mW leakage
+     - 127.3
+
+The activity covers 22.6 us of the workload run at stall level 0 and comes
+from a simulation without cell delays, so glitch power is left out. The SRAMs'
+84.9 mW is the 58.9 mW that their Liberty views give on this activity plus
+the 26.0 mW that the specification assigns them (2.0 mW for each 256x128 and
+1.0 mW for each other macro).
+
+The SRAMs have a typical timing and power view only. Their power, and with it
+the total above and both IR drops, are therefore estimates, and so is the
+timing of every path to or from an SRAM pin, which carries a 10% derate.
+
+Open items
+----------
+
+The block is not signed off. The clock tree check fails on one SRAM clock,
+which arrives 76.8 ps ahead of the registers' mean against 60 +/- 15 ps
+(route-5). The reset changes of commit 178c8b7 pass the testbench but have
+not been laid out, and the same change of the output reset in commit 022a077
+overflowed global routing (run route-6). The frozen pin placement has not yet
+been through the flow, and the margin of the paths between the two clocks is
+not reported on its own.
