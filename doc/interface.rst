@@ -378,7 +378,10 @@ Software writes a bank only while no descriptor that names it is in flight.
 Blocks that use the other bank may run meanwhile. The global picture
 registers (``EL_SIZE`` to ``BL_PITCH``) are read by every block while it
 runs, so software writes them only while ``STATUS.busy`` is 0 and no
-descriptor is offered. ``AXI_ATTR`` may be written at any time.
+descriptor is offered. Cached reference lines hold the rows of each slot as
+they were read at the old pitch, so after a write to ``EL_PITCH`` software
+also invalidates every slot (section Invalidation). ``AXI_ATTR`` may be
+written at any time.
 
 Slots name pictures for both banks, so a reference line cached for a slot
 stays true whichever bank names it. When software puts another picture into
