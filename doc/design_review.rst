@@ -6,7 +6,9 @@ it and who had only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and reported only faults that they
 could show with a failing case. Rows DR1 to DR14 come from that review. Rows
 R1 to R6 come from a second review of the revised plan. Every finding stood,
-and the plan was changed as the Fix column says.
+and the plan was changed as the Fix column says. Rows C1 and C2 record the
+two changes made to the frozen RTL, each with the failing case that called
+for it.
 
 The last column names what covers each finding and its result. A top-level
 bench run is named by its case, and the three runs of the ``small`` case by
@@ -261,3 +263,33 @@ by their run record. Where no run checks a finding, the row says so.
        section Resets).
      - ``small +ctrl_reset +regtest``: every slot is invalidated after the
        reset, and the later blocks are bit-exact. Passes.
+   * - C1
+     - ``rst_core_n`` is low for a single cycle while beats stream, with the
+       output empty, so that the combiner takes a beat in the cycle in which
+       only the pin stage is in reset. The output register, reset from the
+       pin flop alone, leaves reset at the edge at which the combiner enters
+       it and lets out a beat of a dropped block (block 9 beat 0 at cycle
+       5533 of ``small +core_resets=2 +short_reset``).
+     - high
+     - The output register stays in reset through both reset stages, so
+       ``rec_valid`` is low at edges 2 to R + 2 and a reset pulse of any
+       length drops every block in flight (interface, section Resets).
+     - ``small +core_resets=2 +short_reset`` passes in the bench check on
+       commit 178c8b7, as do the other nine runs. That RTL has not been laid
+       out, and the same change in commit 022a077 overflowed global routing
+       (run route-6).
+   * - C2
+     - From a random power-up state the netlist drives ``m_axi_arvalid``
+       high at the first two edges of a power-on reset, before the reset
+       tree reaches the AR register, and a fabric that does not wait for the
+       reset to end takes the read (netlist simulation of signoff-2). AXI4
+       wants ARVALID low during reset.
+     - medium
+     - ``m_axi_arvalid`` and ``m_axi_rready`` reset straight from the two
+       pins, and the register slave's readies and valids from
+       ``rst_ctrl_n``, so that they are low from edge 1 of a reset
+       (interface, subsection Outputs during a reset).
+     - The testbench's assertions on these outputs during every reset are
+       being written and have not run. Until then no run checks the edges.
+       The bench check on commit 178c8b7 passes, with a fabric that holds
+       ``m_axi_arready`` low until the power-on reset has ended.
