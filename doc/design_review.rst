@@ -8,7 +8,10 @@ could show with a failing case. Rows DR1 to DR14 come from that review. Rows
 R1 to R6 come from a second review of the revised plan. Every finding stood,
 and the plan was changed as the Fix column says. Rows C1 and C2 record the
 two changes made to the frozen RTL, each with the failing case that called
-for it.
+for it. Rows S1 to S5 are the faults found when the interface was swept for
+requests that meet on one register, line, ID or link, worked against the
+plan, the models and the RTL. Their fixes lie in the RTL or the interface,
+as the Fix column says.
 
 The last column names what covers each finding and its result. A top-level
 bench run is named by its case, and the three runs of the ``small`` case by
@@ -293,3 +296,66 @@ by their run record. Where no run checks a finding, the row says so.
        being written and have not run. Until then no run checks the edges.
        The bench check on commit 178c8b7 passes, with a fabric that holds
        ``m_axi_arready`` low until the power-on reset has ended.
+   * - S1
+     - An ``INVALIDATE`` of slot 3 is in its clearing pass at set 100 when
+       ``rst_ctrl_n`` is asserted alone. The control reset sets
+       ``inval_seq`` to ``inval_done_seq``, so ``inval_busy`` reads 0, but
+       the pass goes on over sets 100 to 255 with the reset slot number 0.
+       Software writes ``INVALIDATE`` for slot 5 at once, and the running
+       pass takes that write as its own. It clears slot 5 only in the sets
+       it has not yet reached and ends with ``inval_busy`` at 0, so lines of
+       slot 5 in sets 0 to 99 stay valid and later blocks hit them. An
+       ``INVALIDATE`` handshaken at edge 0 of the reset starts such a pass
+       too.
+     - medium
+     - After a control reset software waits until ``STATUS.busy`` reads 0
+       before it writes the registers and ``INVALIDATE`` (interface, section
+       Resets). ``busy`` stays 1 until the pass ends. The RTL is unchanged.
+       A pass that stopped at the control reset, or an ``inval_busy`` that
+       covered the pass, would remove the hazard, and that choice is open.
+     - No run. ``small +ctrl_reset +regtest`` takes the control reset with
+       no invalidation in progress.
+   * - S2
+     - ``EL_PITCH`` or ``SCALE`` is written while blocks run. The temporal
+       path takes the pitch at every pass, so later passes of a block read
+       rows at the new pitch and earlier ones at the old, and cached lines,
+       tagged by slot, row and line, keep the rows read at the old pitch for
+       every later block. The upsampling path steps by the new factor in
+       mid-pass. The interface restricted writes to the banks alone.
+     - medium
+     - The global picture registers are written only while ``STATUS.busy``
+       is 0 and no descriptor is offered, and every slot is invalidated
+       after a write to ``EL_PITCH`` (interface, section Registers). A
+       write also drops every base window.
+     - No run writes these registers while blocks run, and no check holds
+       software to the rule.
+   * - S3
+     - The parser sends the descriptor of a 64x64 block only after the
+       inverse transform has delivered all of its 3,072 residual beats. The
+       residual buffer holds 1,024 residuals (512 beats) and drains only as
+       the block is processed, so ``resid_ready`` stays low after about 512
+       beats and neither link moves again.
+     - medium
+     - The parser and the inverse transform never make one link wait for a
+       transfer on the other (interface, section Requests on one resource).
+     - No run. The bench's link models send independently of each other.
+   * - S4
+     - ``rst_ctrl_n`` is asserted alone while ``rst_core_n`` is held for a
+       core reset with reads outstanding. Both pins are low at one edge, so
+       the fabric port clears its ID table and AR register and withdraws a
+       presented read. After the reset, new reads reuse IDs whose old reads
+       the fabric has not finished, and the old beats land as the new reads'
+       data.
+     - high
+     - Both pins low at one ``clk_core`` edge make a power-on reset, so the
+       SoC resets the fabric with it and overlaps the two resets at no other
+       time (interface, section Resets).
+     - No run. The bench overlaps the two resets only at power-on.
+   * - S5
+     - The interface gave ``STATUS`` as 0x8 while the tag sweep after a core
+       reset runs. ``busy`` is set during the sweep as well, so ``STATUS``
+       reads 0x18, and a check written from the interface fails.
+     - low
+     - The interface gives 0x18 and names everything that ``busy`` covers.
+     - No run. The register test masks bits 2 to 4 of ``STATUS``, and the
+       reset runs test bit 3 alone.
