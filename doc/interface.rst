@@ -378,9 +378,9 @@ Software writes a bank only while no descriptor that names it is in flight.
 Blocks that use the other bank may run meanwhile. The global picture
 registers (``EL_SIZE`` to ``BL_PITCH``) are read by every block while it
 runs, so software writes them only while ``STATUS.busy`` is 0 and no
-descriptor is offered. Cached reference lines hold the rows of each slot as
-they were read at the old pitch, so after a write to ``EL_PITCH`` software
-also invalidates every slot (section Invalidation). ``AXI_ATTR`` may be
+descriptor is offered. A cached reference line holds its row as read at the
+pitch of that time, so after a write to ``EL_PITCH`` software also
+invalidates every slot (section Invalidation). ``AXI_ATTR`` may be
 written at any time.
 
 Slots name pictures for both banks, so a reference line cached for a slot
@@ -448,7 +448,8 @@ ports concerned.
        ``clk_ctrl`` edge
      - Both complete. The read returns the value from before the write, and
        a read handshaken at a later edge returns the new value.
-   * - A write of 1 to ``read_error`` and a new error response
+   * - A write of 1 to ``read_error`` and a new error response at the
+       same edge
      - The error wins, and ``read_error`` stays 1.
    * - A bank register written while a block that names the bank is in
        flight
@@ -470,7 +471,7 @@ ports concerned.
      - Lines cached for the slot keep the old picture until the slot is
        invalidated. A block whose lookups fall between the address write and
        the end of the invalidation may take lines of either picture.
-   * - ``INVALIDATE`` while lines of the slot are being read
+   * - ``INVALIDATE`` while reads of lines of the slot are outstanding
      - The clearing pass waits for every outstanding read of the slot, so no
        line of the slot is valid when ``inval_busy`` clears. Reads of other
        slots go on during the pass.
