@@ -154,8 +154,8 @@ with the rising edges of the two aligned at the block's pins. The block
 times the paths between them as ordinary synchronous paths with a 709 ps
 window, and its sign-off took the two pins as having no skew between them.
 The margin of those paths has not been reported apart from the other paths.
-Until it is, the skew between the two pins must stay below the block's worst
-hold slack, +7.4 ps at FF (signoff-3).
+Until it is, the skew between the two pins must stay within the block's
+worst slacks, +4.3 ps of setup at SS and +7.4 ps of hold at FF (signoff-3).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The SoC must therefore clock the registers that face a port at that mean
@@ -202,9 +202,9 @@ the full effect (Palau-ELR interface, section Resets).
    * - ``rst_core_n`` alone
      - Resets the video pipeline and drops the blocks in flight. The parser,
        the inverse transform and the in-loop filter must be reset with it.
-       The fabric must not be: reads already issued complete and their data
-       is dropped. The tag sweep then takes 256 cycles, during which
-       temporal blocks wait.
+       The fabric is not reset with it. It completes the reads already
+       issued, and the block drops their data. The tag sweep then takes 256
+       cycles, during which temporal blocks wait.
    * - ``rst_ctrl_n`` alone
      - Returns the registers to their reset values. The register master, or
        the interconnect in front of the block, must be reset with it. The
@@ -231,9 +231,9 @@ Fabric port
 -----------
 
 The AXI4 read master has a flop behind every pin. Its budgets leave 227 ps
-inside the 709 ps period, and ``m_axi_arready``, which also enables the
-clock gate of the AR register at the pin, meets its gating check within the
-same 227 ps. Minimum delays are 0.
+inside the 709 ps period. ``m_axi_arready`` also enables the clock gate of
+the AR register at the pin, and that enable is timed as a clock-gating check
+within the same 227 ps. Minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
