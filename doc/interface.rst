@@ -265,8 +265,8 @@ address that no register uses complete with OKAY, read 0 and change nothing.
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - 0x8 until the tag sweep after a core reset ends, then 0
-     - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a block is in flight)
+     - 0x18 while the tag sweep after a core reset runs, then 0
+     - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a descriptor taken and its block not yet left, a base window fetch, an invalidation or the tag sweep)
    * - 0x008
      - ``AXI_ATTR``
      - RW
@@ -329,9 +329,10 @@ address that no register uses complete with OKAY, read 0 and change nothing.
      - 31:4 CbCr plane address of slot s
 
 ``ratio_error`` is 1 while either scale factor lies outside 32768 to 43691
-(ratios from 2.0 to 1.5). A ratio of 1.0 (65536) cannot be written; any
-factor above 43691 is refused. While it is 1, no descriptor is accepted
-(``desc_ready`` stays low) and nothing is read.
+(ratios from 2.0 to 1.5). A factor outside that range is stored and reads
+back as written, and a ratio of 1.0 (65536) does not fit the field. While
+the flag is 1, no descriptor is accepted (``desc_ready`` stays low) and
+nothing is read.
 
 .. list-table:: Bank registers (bank b at 0x400 + 0x400 b)
    :header-rows: 1
@@ -373,31 +374,39 @@ factor above 43691 is refused. While it is 1, no descriptor is accepted
      - 0x0840_0000 + 0x0080_0000 b
      - 31:4 base picture CbCr plane address
 
-The settings of a block are read from its bank when its descriptor is
-decoded. A register written while a block of that bank is in flight may be
-seen by that block or not: software writes a bank only while no descriptor
-names it. A descriptor that names a bank being written is processed with
-whatever values the bank holds when it is decoded.
+Software writes a bank only while no descriptor that names it is in flight.
+Blocks that use the other bank may run meanwhile. The global picture
+registers (``EL_SIZE`` to ``BL_PITCH``) are read by every block while it
+runs, so software writes them only while ``STATUS.busy`` is 0 and no
+descriptor is offered. A cached reference line holds its row as read at the
+pitch of that time, so after a write to ``EL_PITCH`` software also
+invalidates every slot (section Invalidation). ``AXI_ATTR`` may be
+written at any time.
 
 Slots name pictures for both banks, so a reference line cached for a slot
 stays true whichever bank names it. When software puts another picture into
-a slot it writes the slot's addresses and then writes ``INVALIDATE``.
+a slot it writes the slot's addresses, then writes ``INVALIDATE``, and sends
+descriptors that use the new picture only after ``inval_busy`` reads 0.
 
 Register access rules
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write completes when both the address and the data have been taken; the
-slave takes them together and answers with OKAY. A read and a write that
-arrive in the same cycle are both taken, and the read returns the value from
-before the write. One read and one write are outstanding at most.
+A write completes when both the address and the data have been taken. The
+slave takes them together, in the cycle after it sees both valids, and
+answers with OKAY. One read and one write are outstanding at most, so the
+slave takes the next write only after the response of the last one has been
+taken, and likewise for reads.
 
 Invalidation
 ~~~~~~~~~~~~
 
-A write to ``INVALIDATE`` sets ``inval_busy``. The block waits for the fills
-of the slot that are outstanding, then clears every cached line of the slot.
-Lookups of any slot wait while the clearing pass runs. ``inval_busy`` then
-clears. A second write while ``inval_busy`` is 1 is ignored.
+A write to ``INVALIDATE`` sets ``inval_busy``. From that write, temporal
+lookups of every slot wait, while inter-layer blocks go on. The lookups
+already taken are completed, and once no read of the slot is outstanding the
+block clears every cached line of the slot in one pass over the tags.
+``inval_busy`` then clears and the lookups resume. A write while
+``inval_busy`` is 1 completes with OKAY and is ignored. An invalidation
+written during the tag sweep after a core reset starts when the sweep ends.
 
 Picture memory
 --------------
@@ -414,51 +423,130 @@ Fabric reads
 
 Every read is an INCR burst of 16-byte beats, 1 to 16 beats long, that never
 crosses a 4 KB boundary. The block never reads outside the planes of the
-pictures that the registers describe. ``m_axi_arcache`` and ``m_axi_arprot``
-are the values of ``AXI_ATTR`` when the read was queued. A presented read
-keeps its address, ID, length and attributes until ``m_axi_arready``; it is
-never withdrawn. Reads with different IDs may return in any order, and beats
-of one ID return in order. ``m_axi_rready`` may be low at times. An ID is
-used by one outstanding read at a time. ``rresp`` other than OKAY sets
-``read_error``; the data of that beat is used as returned.
+pictures that the registers describe. ``m_axi_arcache`` and
+``m_axi_arprot`` are the values of ``AXI_ATTR`` when the read was queued. A
+presented read keeps its address, ID, length and attributes until
+``m_axi_arready``, and it is never withdrawn. An ID is used by one
+outstanding read at a time. ``m_axi_rready`` may be low at times. An
+``rresp`` other than OKAY sets ``read_error``, also on a beat that the block
+drops after a core reset, and the data of that beat is used as returned.
 
-The order of reads, their lengths and the IDs are free, apart from the rules
-above.
+Requests on one resource
+------------------------
+
+Where two requests meet on one register, reference line, read ID or link,
+the outcome is the one below. Edges are rising edges of the clock of the
+ports concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - A read and a write of one register, handshaken at the same
+       ``clk_ctrl`` edge
+     - Both complete. The read returns the value from before the write, and
+       a read handshaken at a later edge returns the new value.
+   * - A write of 1 to ``read_error`` and a new error response at the
+       same edge
+     - The error wins, and ``read_error`` stays 1.
+   * - A bank register written while a block that names the bank is in
+       flight
+     - The block takes the slots, weights, offsets and ``WP`` of its bank
+       together, at one edge between its descriptor's handshake and its
+       first ``rec_`` beat. It sees every write handshaken before that edge
+       and none after it. A block whose descriptor is taken after the
+       write's response sees the new value.
+   * - ``BL_LUMA`` or ``BL_CHROMA`` written while base windows of the bank
+       are held or being fetched
+     - Every window fetched from the old address is dropped. Reads already
+       issued for it complete, and their data is not used. A block whose
+       descriptor is taken after the write's response uses the new picture,
+       and a block in flight may use either.
+   * - A global picture register written while ``STATUS.busy`` is 1
+     - Not allowed (section Registers). Every base window is dropped, and
+       the samples of the blocks in flight are not defined.
+   * - ``SLOT_LUMA`` or ``SLOT_CHROMA`` written while blocks use the slot
+     - Lines cached for the slot keep the old picture until the slot is
+       invalidated. A block whose lookups fall between the address write and
+       the end of the invalidation may take lines of either picture.
+   * - ``INVALIDATE`` while reads of lines of the slot are outstanding
+     - The clearing pass waits for every outstanding read of the slot, so no
+       line of the slot is valid when ``inval_busy`` clears. Reads of other
+       slots go on during the pass.
+   * - ``AXI_ATTR`` written while reads are queued or presented
+     - A presented read keeps its attributes. Up to four reads presented
+       after the write, counting one already presented, may carry the old
+       value, and every later read carries the new one.
+   * - Two lookups of one reference line that both miss, or a lookup of a
+       line whose read is outstanding
+     - One fabric read fetches the line, and both lookups take its data.
+   * - A read returning into a cache set while other lines of that set are
+       looked up
+     - Every lookup takes its own line. A line is not replaced while a
+       lookup that found or fetched it has not read it, so a miss in a set
+       whose four ways are all held waits until one of them is read.
+       Lookups are completed in the order in which they were taken.
+   * - Reads with different IDs
+     - Their beats may return in any order and interleave at any beat. Each
+       beat is steered by its ID, and the beats of one ID must return in
+       order.
+   * - ``desc_`` and ``resid_``
+     - The block holds ``desc_ready`` low while its descriptor queue is
+       full, which can last until residuals of earlier blocks arrive, and
+       ``resid_ready`` low while its residual buffer is full, which can last
+       until descriptors of earlier blocks arrive. The parser and the
+       inverse transform must therefore never make one link wait for a
+       transfer on the other.
+
+Resets meet transfers as given in section Resets. Everything else is free:
+the order of reads, their lengths and IDs, which adjacent lines share a
+burst, which way a fetched line replaces, and when a base window is fetched
+ahead of its blocks.
 
 Resets
 ------
 
-Both resets are synchronous. A reset is taken at the second rising edge of
-its clock after the pin goes low, and released at the second rising edge
-after it goes high, so the block's response follows the pin by two cycles.
+Both resets are synchronous and active low, each on its own clock. Edge 0
+is the first rising edge of that clock at which the pin is sampled low, and
+edge R the first at which it is sampled high again. The state of the domain
+is cleared at edges 2 to R + 1, and its ports take transfers again from edge
+R + 2 (subsection Outputs during a reset). A pulse of any length has this
+full effect, a single cycle (R = 1) included.
 
 ``rst_core_n`` alone resets the video pipeline: the descriptor queue,
-residual buffer, lanes, combiner, output and the caches' state. While it is
-held, and for the two cycles after it, ``desc_ready``, ``resid_ready`` and
-``rec_valid`` are low. Blocks in flight are dropped; the parser, the inverse
-transform and the in-loop filter are reset with it, so the links restart at
-a block boundary. A read already presented on AR completes its handshake, and reads
-already queued inside the block are still issued.
-Beats of reads issued before the reset are accepted and dropped, and their
-IDs are not reused until their last beat has returned. After the reset the
-reference cache's tags are cleared, one set a cycle (256 cycles,
-``sweep_busy``); temporal lookups wait for the sweep, while descriptors and
-inter-layer blocks do not.
+residual buffer, lanes, combiner, output and the caches' state. Blocks in
+flight are dropped. The parser, the inverse transform and the in-loop filter
+are reset with it, so the links restart at a block boundary. A read already
+presented on AR completes its handshake, and reads already queued inside the
+block are still issued. Beats of reads issued before the reset are accepted
+and dropped, and their IDs are not reused until their last beat has
+returned, so the fabric must answer every read across a core reset. After
+the reset the reference cache's tags are cleared, one set a cycle (256
+cycles, ``sweep_busy``). Temporal lookups wait for the sweep, while
+descriptors and inter-layer blocks do not.
 
 ``rst_ctrl_n`` alone returns every register to its reset value and holds
-every ``s_axil_`` ready and valid low. The core goes on; a block decoded
-meanwhile uses the reset values and completes.
+every ``s_axil_`` ready and valid low. The core goes on. A block decoded
+meanwhile uses the reset values and completes, and a block in flight at the
+reset completes with samples that are defined only if the registers it uses
+already held their reset values.
 
 After a control reset, software must invalidate every slot before it sends
-further descriptors. It waits until the blocks decoded while the reset was
-held have left, writes the registers again, and then writes ``INVALIDATE``
-once for each of the 16 slots, each time after ``inval_busy`` has cleared.
-Reference lines fetched for those blocks came from the reset values of the
-slot addresses, and later blocks would otherwise hit them.
+further descriptors. It waits until ``STATUS.busy`` reads 0, so that the
+blocks decoded while the reset was held have left, writes the registers
+again, and then writes ``INVALIDATE`` once for each of the 16 slots, each
+time after ``inval_busy`` has cleared. Reference lines fetched for those
+blocks came from the reset values of the slot addresses, and later blocks
+would otherwise hit them.
 
-Both resets together (power-on) also clear the fabric port's pin registers
-and its table of outstanding IDs. At power-on both resets must be held for
-at least 8 cycles of ``clk_ctrl``.
+Both pins sampled low at one rising edge of ``clk_core`` make a power-on
+reset, whatever the length of either pulse. It also clears the fabric port's
+pin registers and its table of outstanding IDs and drops every read in
+flight, so the fabric, the link partners and the register master must be
+reset with it, and the two resets may overlap only then. At power-on both
+resets must be held for at least 8 cycles of ``clk_ctrl``.
 
 Outputs during a reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -507,6 +595,38 @@ At edge 0 of a power-on reset every output holds whatever the flops powered
 up with. The fabric and the link partners share the power-on reset, so they
 must ignore the block's valids and readies at that edge, and must not present
 a valid of their own before edge R.
+
+Transfers at a reset
+~~~~~~~~~~~~~~~~~~~~
+
+Edges count as in the subsection above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transfer
+     - Outcome
+   * - ``desc_`` and ``resid_`` at a core reset
+     - A descriptor or residual beat taken at edge 0 or 1 is dropped with
+       the blocks in flight. None is taken at edges 2 to R + 1.
+   * - ``rec_`` at a core reset
+     - A beat not taken by edge 1 is withdrawn without a handshake, and the
+       in-loop filter, reset with the block, discards it.
+       The first beat after the reset belongs to the first descriptor taken
+       after it and carries tag 0.
+   * - ``s_axil_`` at a control reset
+     - A request handshaken at edge 0 gets no response, a response not taken
+       by edge 0 is lost, and a write handshaken at edge 0 does not survive
+       the reset. The register master, or the interconnect in front of the
+       block, must therefore be reset with ``rst_ctrl_n`` or have no request
+       outstanding.
+   * - ``INVALIDATE`` at a core reset
+     - The invalidation ends and ``inval_busy`` clears, since the tag sweep
+       clears every line.
+   * - The other domain's ports
+     - A core reset alone leaves the ``s_axil_`` slave working, and a
+       control reset alone leaves the links and the fabric port working.
 
 Throughput and latency
 ----------------------
