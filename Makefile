@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL
 
-.PHONY: synth floorplan place cts global_route detail_route finish eco gds pictures check early equiv model signoff own-checks own-faults growth pin-plan clean FORCE
+.PHONY: synth floorplan place cts global_route detail_route finish eco gds pictures congestion check early equiv model signoff own-checks own-faults growth pin-plan clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -120,6 +120,11 @@ $(BUILD)/place.png: $(BUILD)/place.odb $(PICTURE_SCRIPTS)
 
 $(BUILD)/eco.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS)
 	QT_QPA_PLATFORM=offscreen STAGE=eco PICTURE_RESOLUTION=0.7 openroad -exit -no_splash flow/picture.tcl > $(BUILD)/eco_picture.log 2>&1 || { tail -20 $(BUILD)/eco_picture.log; exit 1; }
+
+# routing demand after placement, from the global router's guides
+congestion: $(BUILD)/place.odb flow/congestion.tcl scripts/congestion_map.py
+	$(PNR_RUN) -log $(BUILD)/congestion.log flow/congestion.tcl > /dev/null || { tail -20 $(BUILD)/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py $(BUILD)/place_guides.txt $(BUILD)/place.def $(BUILD)/congestion.png $(MACRO_LEFS) | tee $(BUILD)/congestion.txt
 
 # own checks of the placed design against the floorplan and scan targets
 check: $(BUILD)/place.odb
