@@ -141,3 +141,4 @@ own-faults:
 
 clean:
 	rm -rf $(BUILD)
+include flow/views.mk
