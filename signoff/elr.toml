@@ -65,3 +65,16 @@ reason = "registers are 32-bit words, so the byte address bits select nothing"
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot"]
 reason = "the register file grants every access, whatever its protection attributes"
+
+# hand-off views committed beside the build, from make views
+[[rebuilt]]
+committed = "views/elr.lef"
+built = "build/elr/views/elr.lef"
+
+[[rebuilt]]
+committed = "views/elr_ss.lib"
+built = "build/elr/views/elr_ss.lib"
+
+[[rebuilt]]
+committed = "views/elr_ff.lib"
+built = "build/elr/views/elr_ff.lib"
