@@ -146,3 +146,174 @@ SRAMs and clock gates are not counted among the flops.
 
 The SRAM window is the flops' 30 ps skew allowance, centred on the planned
 60 ps lead.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the last layout stage, the timing ECO,
+into ``BUILD/views``. ``VIEWS_LAYOUT`` names the stage's files without their
+extension and defaults to ``BUILD/eco``. The abstract and both timing models
+are also committed in ``views/``. ``make views-update`` copies them there
+from the build, and the sign-off's ``rebuilt`` check compares the committed
+copies with the built ones. On the layout of run route-5, ``make views``
+took 104 s on four threads, and 72 s as ``make -j3`` with one thread for each
+job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``elr.gds``
+     - the layout merged with the SRAMs' layouts and filled, copied from the
+       GDS stage
+   * - ``elr.lef``
+     - outline, signal pins as placed, supply pins ``VDD`` and ``VSS`` on the
+       M9 straps, obstructions on M1 to M8 (committed)
+   * - ``elr_ss.lib``, ``elr_ff.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C) (committed)
+   * - ``elr.v``, ``elr_pg.v``
+     - the routed netlist without fillers, without and with supply pins
+   * - ``elr_slow.spef``, ``elr_fast.spef``
+     - parasitics of the routed layout
+   * - ``elr_func.sdc``, ``elr_shift.sdc``
+     - constraints of both modes, in ps and fF
+
+The router uses the margin between the core and the outline for signal wires
+on M2 to M7, so the obstructions cover the whole outline and not the core
+alone. M8 holds only the supply mesh under the M9 pins and is obstructed as
+well. Each signal pin is left open by one pitch around it, so that a wire of
+the top can reach it. The only metal left uncovered is the wire of each pin
+for that pitch behind it. The obstructions are marked with the layer's least
+width (``DESIGNRULEWIDTH``), which is the width of every wire near the pins.
+As wide metal they would keep a top wire 72 nm away from the edge of each
+cutout on M4 and M5, and the top's router then found no access point to the
+pins.
+
+The kit has one set of extraction rules, with no corner variation of
+resistance or capacitance. Both SPEF files are therefore copies of the one
+extraction of the timing ECO, and the corners differ only in the libraries of
+the cells and SRAMs.
+
+The constraints are read on the routed layout and written out again, so that
+they need neither the sign-off's helper nor the layout database. Each budget
+then stands as a plain number against the register whose clock arrival is
+nearest the mean, as the functional constraints define it. Port drivers are
+left out. OpenSTA read ``elr_func.sdc`` with ``elr.v``, ``elr_slow.spef`` and
+the SS libraries and gave +6.0 ps setup and +3.9 ps hold, in 3 minutes. That
+run was made once, outside ``make views``.
+
+Each model is written in a session that has only its own corner's libraries.
+With both loaded, the fast model would get the slow clock-to-output delays.
+The models are written from the functional constraints without port drivers,
+because the model would count the clock port's driver into every arc. The
+setup and hold checks of a model's inputs contain the block's 5% variation,
+but its delays from a clock to an output are nominal. A top must derate the
+instance's cell delays by 5% early and late, as the block derates its own
+cells. Without that derate the output slacks of the check below came out 12
+to 36 ps too large. ``scan_en`` has no arcs in the models, since it is held at
+0 in the functional mode.
+
+Hold at the fabric port's data inputs depends on the slew that drives them.
+With an ideal input, as in the views' constraints, ``m_axi_rdata[124]``,
+``[108]`` and ``[54]`` miss hold at FF by up to 2.5 ps in the layout tool's
+timing. With the ``BUFx2`` driver of the functional constraints, the
+sign-off's worst hold at FF is +7.4 ps (run signoff-3). A top must therefore drive these inputs no faster than that
+driver, or add delay in front of them.
+
+Views check
+-----------
+
+``make check-views`` times each model alone in a small top and compares every
+port's slack with that of the flat block on its routed layout. It also checks
+the abstract. ``scripts/check_views.sh`` runs these steps, each timing step at
+both corners with only that corner's libraries loaded:
+
+#. The flat block is timed from the routed database and its SPEF, with the
+   budgets of ``constraints/views_budgets.sdc``, propagated clocks and the
+   derates of the functional constraints. The mean clock arrival at the
+   registers of each clock is measured first, by the sign-off's helper.
+#. A top is generated from the abstract's pins, one port for each pin under
+   the same name, with the model as its only instance. OpenROAD times it with
+   the same budgets and the arrivals of the first step, propagated clocks and
+   the 5% derate on the instance.
+#. ``scripts/check_views.py`` takes each port's worst setup and hold slack,
+   of the paths from an input or to an output, and compares the two.
+#. At SS the top is then floorplanned with the block placed on the common
+   grid of all track pitches, its ports are placed on the die edges, and the
+   router wires every port to its pin.
+#. The abstract's geometry is read: every signal pin on the outline, no
+   obstruction over a pin, M1 to M8 at least 99% obstructed, and the supply
+   pins on M9 alone.
+
+The budgets are those of the functional constraints, given as plain numbers
+(461 ps on the fabric port, 320 ps on the descriptor, residual, reset and
+scan ports, 285 ps on ``rec_``, 700 ps on the register slave). They count from
+the mean clock arrival at the block's registers. The top has no registers, so
+the arrival measured on the layout is added to every input delay and taken
+from every output delay, on both sides alike.
+
+The check fails when a slack differs by more than 5 ps, when a port is timed
+on one side only, when nothing is timed, when the pins of the abstract or the
+model, or the ports of the netlist, differ from the layout's ports, when a
+net of the top is left unrouted or with a router violation, or on a fault of
+the abstract's geometry. 5 ps is the margin to which the flow repairs setup
+and hold at every endpoint (``SETUP_MARGIN``, ``HOLD_MARGIN``), so a model
+that is true within it cannot show a closed port path as failing, nor hide a
+failing one, by more than the flow itself allowed for. The clock ports are not
+compared.
+
+.. list-table:: Views check on the layout of run route-5
+   :header-rows: 1
+   :widths: 12 16 16 36 20
+
+   * - Corner
+     - Ports timed
+     - Slacks compared
+     - Largest difference
+     - Over 5 ps
+   * - SS
+     - 498
+     - 996
+     - 0.94 ps (``s_axil_rdata[7]``, setup)
+     - 0
+   * - FF
+     - 498
+     - 996
+     - 0.56 ps (``rec_data[25]``, setup)
+     - 0
+
+Of the other 73 signal ports, the two clocks are not compared, and the
+unread inputs, the constant outputs and ``scan_en`` are untimed on both
+sides. All 571 nets of the
+top were routed with no router violation. The check took 69 s on four
+threads, of which about 40 s were the routing.
+
+``make check-views-fails`` runs the check on three broken inputs, in 20 s,
+and passes only if each fails as stated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Broken input
+     - Failure
+   * - the SS model with the late delay tables from ``clk_core`` to
+       ``rec_valid`` scaled by 1.02
+     - setup slack of ``rec_valid`` 10.6 ps away from the layout's
+   * - the abstract without ``DESIGNRULEWIDTH``
+     - the router finds no access point to a pin
+   * - the abstract with an obstruction over the ``clk_core`` pin
+     - ``clk_core`` is covered
+
+The check compares the models with the layout tool's own timing, not with the
+sign-off's. On the same layout and SPEF at SS, OpenSTA gave port slacks up to
+13 ps (setup) and 19 ps (hold) away from the layout tool's. 39 ports differed
+by more than 2 ps in setup, 21 of them ``s_axil_rdata``, and 78 by more than
+5 ps in hold, most of them ``desc_data``. That comparison took six minutes
+and was run once, at SS only, outside the check. The router reaches a pin under an obstruction,
+so only the geometry step finds a covered pin.
+Paths between registers, the shift mode, pulse width and the abstract's
+metal against the GDS are not checked here.

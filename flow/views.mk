@@ -4,7 +4,7 @@ VIEWS_LAYOUT ?= $(BUILD)/eco
 VIEWS_COMMITTED = elr.lef elr_ss.lib elr_ff.lib
 VIEWS_RUN = VIEWS=$(VIEWS) VIEWS_LAYOUT=$(VIEWS_LAYOUT)
 
-.PHONY: views views-update
+.PHONY: views views-update check-views check-views-fails
 
 views: $(VIEWS)/elr.gds $(VIEWS)/elr_slow.spef $(VIEWS)/elr_fast.spef $(VIEWS)/elr.lef $(VIEWS)/elr.v $(VIEWS)/elr_pg.v \
        $(VIEWS)/elr_func.sdc $(VIEWS)/elr_shift.sdc $(VIEWS)/elr_ss.lib $(VIEWS)/elr_ff.lib
@@ -36,3 +36,9 @@ views-update: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 
+# the models against the flat layout, and the abstract in a small top; then each on its broken input
+check-views: views
+	$(VIEWS_RUN) PNR_RUN="$(PNR_RUN)" scripts/check_views.sh
+
+check-views-fails: views
+	$(VIEWS_RUN) PNR_RUN="$(PNR_RUN)" scripts/check_views.sh --fault
