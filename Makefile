@@ -163,3 +163,4 @@ own-faults:
 
 clean:
 	rm -rf $(BUILD)
+include flow/views.mk
