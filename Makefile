@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL
 
-.PHONY: synth floorplan place cts global_route detail_route finish eco gds pictures congestion check early equiv model signoff own-checks own-faults growth pin-plan clean FORCE
+.PHONY: synth floorplan place cts global_route detail_route finish eco gds pictures congestion unit check early equiv model signoff own-checks own-faults growth pin-plan clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -125,6 +125,10 @@ $(BUILD)/eco.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS)
 congestion: $(BUILD)/place.odb flow/congestion.tcl scripts/congestion_map.py
 	$(PNR_RUN) -log $(BUILD)/congestion.log flow/congestion.tcl > /dev/null || { tail -20 $(BUILD)/congestion.log; exit 1; }
 	python3 scripts/congestion_map.py $(BUILD)/place_guides.txt $(BUILD)/place.def $(BUILD)/congestion.png $(MACRO_LEFS) | tee $(BUILD)/congestion.txt
+
+# unit benches of the RTL
+unit:
+	tools/unit_benches.sh
 
 # own checks of the placed design against the floorplan and scan targets
 check: $(BUILD)/place.odb

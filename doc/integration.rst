@@ -342,6 +342,43 @@ The SRAMs have a typical timing and power view only. Their power, and with it
 the total above and both IR drops, are therefore estimates, and so is the
 timing of every path to or from an SRAM pin, which carries a 10% derate.
 
+Hand-off views
+--------------
+
+``make views`` builds the views below from the last stage of the flow. The
+LEF abstract and the two timing models are committed under ``views/`` and
+the sign-off command holds them to the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Contents
+   * - ``elr.lef``
+     - frozen outline and pins, obstructions on M1 to M8 over the outline
+       with a cut-out of one pitch at each signal pin, supply pins on M9
+   * - ``elr_ss.lib``, ``elr_ff.lib``
+     - timing models at the slow and fast corners, each written with only its
+       own corner loaded and without a driving cell on the clock ports
+   * - ``elr.v``, ``elr_pg.v``
+     - final netlist without and with supply pins
+   * - ``elr_slow.spef``, ``elr_fast.spef``
+     - parasitics of the routed block; ASAP7 has one set of extraction rules,
+       so both come from the same extraction and the corners differ only in
+       the libraries
+   * - ``elr_func.sdc``, ``elr_shift.sdc``
+     - the block's constraints with the budgets as plain numbers
+   * - ``elr.gds``
+     - the layout merged with the SRAMs' layouts and filled
+
+The models' setup and hold checks include the block's 5% variation, but
+their clock-to-output delays are nominal, so the SoC must derate the
+instance's cell delays by 5% as it does its own cells. The fast model meets
+hold at the fabric inputs with the specification's driver (``BUFx2``); an
+input driven faster than that can miss hold at FF by a few ps, so the SoC
+must not drive the block's inputs with a stronger cell.
+
 Open items
 ----------
 

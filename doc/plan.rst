@@ -955,9 +955,12 @@ counts the standard cells and SRAMs of the synthesized netlist over the core
 area. At two lanes they take 35,594 um2 (17,184 um2 of cells and 18,410 um2 of
 SRAMs), so the core needs 35,594 / 0.62 = 57,410 um2, or 283.5 x 202.5 um.
 Rounded up to whole rows and sites it is 751 rows of 5,257 sites,
-283.878 x 202.770 um (61.8%), and the die adds 3 um on every side. The
-outline is derived in this way on every run. Scan flops, port buffers and
-repair then raise the placed utilization to about 68%.
+283.878 x 202.770 um (61.8%), and the die adds 3 um on every side, which
+rounds to 3.024 um across and 3.240 um up and down. The outline was derived
+in this way from the netlist of the RTL freeze and is frozen: the flow takes
+the die (0, 0) to (289.926, 209.250) um and the core (3.024, 3.240) to
+(286.902, 206.010) um as numbers, 60,667 um2 of die. Scan flops, port
+buffers and repair then raise the placed utilization to about 68%.
 
 The core must also be tall enough to stack the two SRAM tiers below: two
 84 um SRAMs with their halos and the 16 um band under the north edge take
@@ -1086,10 +1089,14 @@ widens the rows between the tiers. Every macro is placed in R0 or MY with a
 Pins and placement
 ~~~~~~~~~~~~~~~~~~
 
-Each interface has a range on its edge, derived from the macro positions,
-and the pin placer spreads its pins within it.
+The pin placement is frozen with the outline. ``scripts/pin_plan.py``
+spreads each interface evenly over a range of its edge, in the order of the
+RTL's port list, bit 0 first, on the pin layer's tracks, and writes
+``flow/pin_placement.tcl``, which the floorplan reads. The layout check holds
+every pin to that file. Spreading the pins keeps their wires apart: the pin
+placer had put the 128 read-data pins within 13 um.
 
-.. list-table:: Pins
+.. list-table:: Pins (die coordinates, um)
    :header-rows: 1
    :widths: 34 10 10 10 36
 
@@ -1097,27 +1104,47 @@ and the pin placer spreads its pins within it.
      - Pins
      - Edge
      - Layer
-     - Range (um)
-   * - ``m_axi_``
-     - 192
+     - Range
+   * - ``m_axi_ar*``
+     - 54
      - north
      - M5
-     - x 0 to 283.9, the whole edge
-   * - ``desc_``, ``resid_``
-     - 196
+     - x 118 to 150
+   * - ``m_axi_r*``
+     - 138
+     - north
+     - M5
+     - x 154 to 234
+   * - ``desc_``
+     - 162
      - west
      - M4
-     - y 86.0 to 138.0, between the base tile cache and the descriptor queue
+     - y 89.4 to 129.6, between the base tile cache and the descriptor queue
+   * - ``resid_``
+     - 34
+     - west
+     - M4
+     - y 130.4 to 141.0
    * - ``rec_``
      - 34
      - east
      - M4
-     - y 0 to 100.9, below the reference cache
-   * - ``s_axil_``, clocks, resets, ``scan_``
-     - 149
+     - y 40 to 100, below the reference cache
+   * - clocks and resets
+     - 4
      - south
      - M5
-     - x 165.5 to 283.9, east of the base tile cache
+     - x 170 to 174
+   * - ``s_axil_``
+     - 112
+     - south
+     - M5
+     - x 176 to 262
+   * - ``scan_``
+     - 33
+     - south
+     - M5
+     - x 264 to 284
 
 Standard cells have no fences or regions. The SRAMs and pins fix the ends of
 the data flow and the placer puts the logic between them. In the routed run
@@ -1172,7 +1199,7 @@ Clock tree, power and test
 --------------------------
 
 Both clocks enter on the south edge, near the west end of its pin range,
-where the pin placer puts them. The ``clk_core`` tree serves about 20,900
+where the frozen pin placement puts them. The ``clk_core`` tree serves about 20,900
 flops and the 15 SRAM clock pins. The ``clk_ctrl`` tree serves about 4,800
 flops, which are the register fields of section Configuration (1,824 for each
 bank and 1,079 global) and the AXI4-Lite slave. It is balanced to the
@@ -1180,7 +1207,10 @@ insertion delay of the ``clk_core`` tree. The SRAM clock pins are taken from
 the register tree about 60 ps before the flops' mean arrival. That covers
 most of their 50 ps input hold against flops, and gives 60 ps more to their
 read data, the tag compare among them. The port registers are balanced to the
-mean arrival, from which every port budget counts.
+mean arrival, from which every port budget counts. Routing moves each SRAM clock by a few ps of its own, so the timing ECO
+measures every SRAM clock on the extracted wires, and moves the buffer of
+one that misses the lead by more than 8 ps to the tap that arrives earlier or
+later by the miss.
 
 Clock gates are the kit's ICG behind ``elr_clock_gate``, with ``scan_en`` as
 test enable. One stops each upsampling lane, each interpolation lane, the
@@ -1203,7 +1233,10 @@ workload's own power.
 Cells are LVT, with SLVT on critical paths up to 32% of cells. Every flop is
 a scan flop. Sixteen chains, each within one clock domain, are stitched by
 location after global placement: three chains on ``clk_ctrl`` and thirteen on
-``clk_core``. At two lanes the 4,774 and about 20,900 flops make chains of
+``clk_core``. Once the clock trees are built, the chains are stitched again
+with the flops of each leaf next to each other, because a shift between two
+leaves meets their skew and needs hold buffers, and a shift within a leaf
+does not. At two lanes the 4,774 and about 20,900 flops make chains of
 about 1,590 and 1,610 flops, about 1% apart against the 10% allowed. The
 ASAP7 scan flop has only an inverted output, so each chain inverts between
 cells. In the ``shift`` mode both clock ports carry the 10 ns shift clock and
