@@ -4,7 +4,7 @@
 # leaf next to each other, because a shift from a flop on another leaf meets
 # that leaf's skew and needs hold buffers.
 
-# clock port behind a clock pin, through clock gates and buffers
+# clock port behind a clock pin, through clock gates, buffers and inverters
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -23,7 +23,7 @@ proc clock_source {iterm} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       return ""
