@@ -154,9 +154,9 @@ equiv: $(BUILD)/eco.odb
 model:
 	model/murphi/run.sh
 
-# sign-off, then the project's own checks, which run whatever the verdict
+# sign-off, then the project's own checks and the views check, which run whatever the verdict
 signoff: gds
-	signoff run signoff/elr.toml; status=$$?; scripts/own_checks.sh || status=1; exit $$status
+	signoff run signoff/elr.toml; status=$$?; scripts/own_checks.sh || status=1; $(MAKE) check-views || status=1; exit $$status
 
 # scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input
 own-checks:
