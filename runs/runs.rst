@@ -129,3 +129,36 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 0 judged
      - 
+   * - `place-4 <place-4.rst>`_
+     - placement tries on the frozen and reset-fix netlists: frozen pins keep
+       both in the planned arrangement
+     - 
+     - 
+     - not judged
+     - estimate 7.3% and 10.9% of the die
+     - not routed
+     - 
+   * - `route-7 <route-7.rst>`_
+     - timing ECO, GDS: reset-fix RTL (178c8b7) with the flow of 7262292
+     - 12.3
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 39,622
+   * - `route-8 <route-7.rst>`_
+     - timing ECO, GDS: frozen RTL (b87564b) with the flow of 7262292
+     - 3.0
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 
+   * - `growth-1 <growth-1.rst>`_
+     - cells added by each stage, route-5 against route-7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
