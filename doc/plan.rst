@@ -507,10 +507,12 @@ clock that samples the pin's new level:
      - after assertion, every unit's state is cleared. After release, the
        first transfer can complete on every port of that domain.
 
-The fabric port's pin registers, AR queue and ID table are on ``rst_all``
-alone. While ``rst_all`` is high, ``m_axi_arvalid`` and ``m_axi_rready`` are
-low and the AR clock gate is held open, so that its registers take the
-reset. At power-on both resets must be held for at least eight ``clk_ctrl``
+The fabric port's AR queue and ID table are on ``rst_all`` alone. The
+pin registers of ``m_axi_arvalid`` and ``m_axi_rready`` also reset while both
+reset pins are low, and while both pin flops are set, so that these valids
+are low from the first edge of a power-on reset, as AXI4 wants, rather than
+from the third. While any of these is high the AR clock gate is held open,
+so that its registers take the reset. At power-on both resets must be held for at least eight ``clk_ctrl``
 cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
 
 .. list-table:: What each reset does
@@ -563,7 +565,8 @@ cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
        invalidation starts
      - both clear
    * - read error
-     - ``read_error_event`` clears
+     - kept: a beat of an earlier read that returns an error, and is dropped,
+       still raises ``read_error_event``
      - ``STATUS.read_error`` clears
      - both clear
 
@@ -1207,10 +1210,10 @@ insertion delay of the ``clk_core`` tree. The SRAM clock pins are taken from
 the register tree about 60 ps before the flops' mean arrival. That covers
 most of their 50 ps input hold against flops, and gives 60 ps more to their
 read data, the tag compare among them. The port registers are balanced to the
-mean arrival, from which every port budget counts. Routing moves each SRAM clock by a few ps of its own, so the timing ECO
-measures every SRAM clock on the extracted wires, and moves the buffer of
-one that misses the lead by more than 8 ps to the tap that arrives earlier or
-later by the miss.
+mean arrival, from which every port budget counts. Routing moves each SRAM
+clock by a few ps of its own, so the timing ECO measures every SRAM clock on
+the extracted wires, and moves the buffer of one that misses the lead by
+more than 8 ps to the tap that arrives earlier or later by the miss.
 
 Clock gates are the kit's ICG behind ``elr_clock_gate``, with ``scan_en`` as
 test enable. One stops each upsampling lane, each interpolation lane, the
@@ -1225,8 +1228,9 @@ Its enable is timed by a clock-gating check against its own clock arrival.
 The power grid (section Power grid) ends in the M9 straps, which are the
 block's supply pins. Signals use M1 to M7. The static drop must stay within
 3% of the supply on each rail at the workload's power, which is 21 mV at the
-typical corner's 0.70 V. The block is one level of the SoC, so the 3% is its
-own share, from its M9 pins. The SRAMs count 2.0 mW for each 256x128 and 1.0
+typical corner's 0.70 V. The block's own drop is measured from its M9 pins,
+and the SoC grid's drop adds to it, so the two share the 3% (Palau-ELR
+integration notes, section Power hookup). The SRAMs count 2.0 mW for each 256x128 and 1.0
 mW for each other macro, 26 mW in all (37 mA a rail), and the cells add the
 workload's own power.
 
