@@ -147,6 +147,24 @@ SRAMs and clock gates are not counted among the flops.
 The SRAM window is the flops' 30 ps skew allowance, centred on the planned
 60 ps lead.
 
+Layout rules
+------------
+
+``make check`` holds the placed layout and the flow's settings to the
+floorplan and scan targets (``scripts/check_layout.py``), and continuous
+integration runs it on every landing. It checks the settings of halo, row
+width, chains and routing layers; the die and core against the frozen
+outline; the starting utilization and aspect; each SRAM's orientation,
+legality, spacing and keep-out; row widths; every signal pin against its
+place in ``flow/pin_placement.tcl``, to within half a nanometre; the pin
+sides and layers and the supply pins on M9; the supply connections of every
+cell and both grids; every flop a scan flop, the 16 chains from their
+``scan_in`` to their ``scan_out``, one clock each and within 10% of each
+other in length; the share of super-low Vt cells; and no signal wire above
+M7. ``scripts/check_layout_fails.sh`` then turns one SRAM by 180 degrees,
+cuts one scan input and moves one signal pin by one track, and fails unless
+the check reports all three.
+
 Hand-off views
 --------------
 
