@@ -43,7 +43,13 @@ global_route -start_incremental
 # than the tolerance moves to the tap that arrives earlier or later by the miss
 set block [ord::get_db_block]
 set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
-set taps [ungated_tree_nets clk_core]
+# the SRAM clock buffers' own nets are no taps: a buffer moved onto one drives itself
+set taps {}
+foreach {net arrival x y} [ungated_tree_nets clk_core] {
+  if {![string match sram_clock* [$net getName]]} {
+    lappend taps $net $arrival $x $y
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
