@@ -90,9 +90,24 @@ skew of 19.0 ps (route-7) and 16.8 ps (route-8) and warned that routing may
 add about 20 ps; routing added 18 and 24 ps. In route-7 the earliest flops
 are the fabric beat registers of the base fetch (301.7 ps) and the latest
 the strip window's row registers behind their unit clock gates (339.0 ps);
-between the 1st and 99th percentile the flops lie within 25 ps. Two attempts
-did not close it. The router's own clock repair on route-7's routed tree
-undid its round (skew unchanged). A tree built with a 12 ps limit used
-inverter pairs, which the second scan stitching could not trace (fixed in
-commit b165825) and left the SRAM clocks 30 to 50 ps late before trimming,
-so it was stopped after the clock trees. The skew stays open.
+between the 1st and 99th percentile the flops lie within 25 ps. Neither of
+two attempts closed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - ``clk_core`` skew after routing (ps)
+   * - route-7 as built (tree limit 25 ps)
+     - 37.4
+   * - the router's own clock repair on route-7's routed tree
+     - round undone, unchanged
+   * - tree limit 12 ps on route-7's placement, through the timing ECO
+       (after the inverter fix of commit b165825)
+     - 52.0 (tree 14.4); setup +3.7 ps
+
+The 12 ps tree left the SRAM clocks 30 to 50 ps off their aim before trimming,
+and the ECO's trim then moved one SRAM clock buffer onto its own output net,
+a loop that the check reports as an infinite lead. The ECO no longer offers
+those nets as taps (commit b2df1c8); on route-7 it gives the same DEF byte
+for byte. The skew stays open.
