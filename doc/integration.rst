@@ -2,19 +2,21 @@ Palau-ELR integration notes
 ===========================
 
 Palau-ELR is delivered as one hard macro, ``elr``, in the ASAP7 kit. It holds
-15 SRAMs and about 109,000 cells in a rectangle of 289.926 x 209.250 um. The
+15 SRAMs and about 110,000 cells in a rectangle of 289.926 x 209.250 um. The
 fabric port lies on the north edge, the descriptor and residual links on the
 west edge, the sample output on the east edge, and the register slave,
 clocks, resets and scan on the south edge. The ports and registers are
 specified in the Palau-ELR interface, and the derivations of the figures
 below in the Palau-ELR plan.
 
-The outline and the pins below are frozen. The timing, power, IR-drop and
-clock figures come from run route-5 and from the whole sign-off run
-signoff-3 on its layout. That layout has the frozen outline, but an earlier
-pin placement and the RTL from before the reset changes of commit 178c8b7,
-so these figures will be replaced by those of the layout run with the frozen
-pins.
+The outline and the pins below are frozen. The figures come from run
+route-7, the layout of the current RTL with that outline and those pins.
+Timing, power and area were measured on it by run rec-7, which ran the
+sign-off command's figure checks alone, and the scan chains and clock tree by
+the project's checks (run record checks-3). The IR drop, the insertion delays
+and the port register skew are still those of the whole sign-off run
+signoff-3 on route-5's layout, which had the same outline but an earlier pin
+placement and RTL.
 
 Outline and placement
 ---------------------
@@ -118,9 +120,10 @@ Power hookup
 ``VDD`` and ``VSS`` each have 13 vertical M9 straps, 1.6 um wide, over the
 height of the core (y 3.23 to 206.04 um). The VDD straps are centred at
 x = 10.624 + 21.6 k um and the VSS straps at x = 7.024 + 21.6 k um, for k = 0
-to 12 (route-5's layout). The grid is placed from the core edge, which the
-frozen outline keeps. The SoC connects its M9 supply straps to these,
-preferably by continuing them across the macro at the same positions.
+to 12 (route-7's layout, the same as route-5's). The grid is placed from the
+core edge, which the frozen outline keeps. The SoC connects its M9 supply
+straps to these, preferably by continuing them across the macro at the same
+positions.
 
 The specification allows a static drop of 3% of the supply on each rail, from
 the SoC's supply to the cells, which is 21 mV at the typical corner's 0.70 V.
@@ -155,7 +158,7 @@ times the paths between them as ordinary synchronous paths with a 709 ps
 window, and its sign-off took the two pins as having no skew between them.
 The margin of those paths has not been reported apart from the other paths.
 Until it is, the skew between the two pins must stay within the block's
-worst slacks, +4.3 ps of setup at SS and +7.4 ps of hold at FF (signoff-3).
+worst slacks, +8.4 ps of setup at SS and +10.0 ps of hold at FF (rec-7).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The SoC must therefore clock the registers that face a port at that mean
@@ -242,16 +245,16 @@ within the same 227 ps. Minimum delays are 0.
    * - Ports
      - Outside (ps)
      - Inside (ps)
-     - Worst slack (signoff-3)
+     - Worst slack (rec-7)
    * - ``m_axi_`` inputs
      - 461
      - 227
-     - setup +4.3 ps at SS (``m_axi_rdata[124]``)
+     - setup +8.4 ps at SS (``m_axi_rid[0]``)
    * - ``m_axi_`` outputs
      - 461
      - 227
-     - setup +60.2 ps at SS (``m_axi_arcache[2]``), hold +46.3 ps at FF
-       (``m_axi_arvalid``)
+     - setup +73.6 ps at SS (``m_axi_rready``), hold +43.7 ps at FF
+       (``m_axi_arcache[2]``)
 
 The budgets of the other ports are given in the Palau-ELR plan, section
 Timing budgets.
@@ -274,7 +277,7 @@ SoC's memory map needs other attributes.
 
 The rate goal was met with reads answered 16 to 48 cycles after their
 request: 537 samples per 1,000 cycles against 529, and 23 cycles to an
-inter-layer start against 24, on the testbench's workload (signoff-3).
+inter-layer start against 24, on the testbench's workload (rec-7).
 
 Scan
 ----
@@ -283,7 +286,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched
 by location on every layout run, so their lengths and order come from the
 delivered netlist.
 
-.. list-table:: Chains of route-5's netlist (own check scan_shift, run record checks-2)
+.. list-table:: Chains of route-7's netlist (own check scan_shift, run record checks-3)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -298,7 +301,7 @@ delivered netlist.
      - 1,592 each
 
 The scan flop has only an inverted output, so a chain delivers its bits
-either as shifted in or inverted. In route-5's netlist chains 4, 8 and 12 to
+either as shifted in or inverted. In route-7's netlist chains 4, 8 and 12 to
 15 do not invert and the others do.
 
 To shift, ``scan_en`` is held at 1 and both clock pins carry the same 10 ns
@@ -306,16 +309,16 @@ shift clock, with their rising edges aligned. Every other port is timed with
 5 ns in and out of that clock. Loading the longest chain takes 1,612
 cycles. While ``scan_en`` is 1, every SRAM's chip enable is held low and
 every clock gate is open. ``scan_en`` is a data input with a buffer tree of
-its own, and the shift mode closes with +3.6 ns of setup (``scan_en`` into a
-clock gate) and +7.4 ps of hold at FF (signoff-3). In functional mode
+its own, and the shift mode closes with +3.7 ns of setup (``scan_en`` into a
+clock gate) and +10.0 ps of hold at FF (rec-7). In functional mode
 ``scan_en`` is held at 0. No capture mode is timed and no test patterns have
 been made. The project checks the shift alone, and its check found every
-chain of route-5's netlist right.
+chain of route-7's netlist right.
 
 Power
 -----
 
-.. list-table:: Power on the testbench's workload at TT (signoff-3)
+.. list-table:: Power on the testbench's workload at TT (rec-7)
    :header-rows: 1
    :widths: 60 40
 
@@ -326,11 +329,11 @@ Power
    * - sequential cells
      - 16.9
    * - combinational cells
-     - 12.2
+     - 10.4
    * - clock network
-     - 13.3
+     - 12.7
    * - total, of which 2.5 mW leakage
-     - 127.3
+     - 124.8
 
 The activity covers 22.6 us of the workload run at stall level 0 and comes
 from a simulation without cell delays, so glitch power is left out. The SRAMs'
@@ -382,10 +385,10 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-The block is not signed off. The clock tree check fails on one SRAM clock,
-which arrives 76.8 ps ahead of the registers' mean against 60 +/- 15 ps
-(route-5). The reset changes of commit 178c8b7 pass the testbench but have
-not been laid out, and the same change of the output reset in commit 022a077
-overflowed global routing (run route-6). The frozen pin placement has not yet
-been through the flow, and the margin of the paths between the two clocks is
-not reported on its own.
+The block is not signed off. The clock tree check fails on the skew of
+``clk_core``, 37.4 ps against at most 30 ps (route-7), while the SRAM clocks
+meet their lead of 60 +/- 15 ps at 56.6 to 68.5 ps ahead of the registers'
+mean. After placement the router estimates that 7.3% of the die asks for more
+than detailed routing can fill, against a target of well under 4.9% (run
+record place-4). The SRAMs have a typical view only, so the timing of every
+path to or from an SRAM and the SRAM power are estimates.
