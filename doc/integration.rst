@@ -14,9 +14,8 @@ route-7, the layout of the current RTL with that outline and those pins.
 Timing, power and area were measured on it by run rec-7, which ran the
 sign-off command's figure checks alone, and the scan chains and clock tree by
 the project's checks (run record checks-3). The IR drop, the insertion delays
-and the port register skew are still those of the whole sign-off run
-signoff-3 on route-5's layout, which had the same outline but an earlier pin
-placement and RTL.
+and the port register skew come from the whole sign-off run signoff-4 on the
+same layout.
 
 Outline and placement
 ---------------------
@@ -131,19 +130,19 @@ The block and the SoC grid share it, because their drops add. The block's own
 drop was computed with every M9 strap held at the supply over its whole
 length:
 
-.. list-table:: Static IR drop on the workload (127.3 mW, about 182 mA a rail)
+.. list-table:: Static IR drop on the workload (124.8 mW, about 178 mA a rail)
    :header-rows: 1
    :widths: 20 40 40
 
    * - Rail
-     - Block, measured (signoff-3)
+     - Block, measured (signoff-4)
      - Left for the SoC grid
    * - VDD
-     - 11.8 mV (1.68%)
-     - 9.2 mV (1.32%)
+     - 11.6 mV (1.66%)
+     - 9.4 mV (1.34%)
    * - VSS
-     - 13.0 mV (1.85%)
-     - 8.0 mV (1.15%)
+     - 12.1 mV (1.73%)
+     - 8.9 mV (1.27%)
 
 The SoC's share includes the drop along the block's M9 straps from the
 points where the SoC feeds them.
@@ -166,7 +165,7 @@ arrival, so that each clock pin of the block is reached earlier than those
 registers by the insertion delay below. The ``clk_ctrl`` tree is balanced to
 the ``clk_core`` tree.
 
-.. list-table:: Insertion delay from the pin to the register clock pins (ps), signoff-3
+.. list-table:: Insertion delay from the pin to the register clock pins (ps), signoff-4
    :header-rows: 1
    :widths: 16 42 42
 
@@ -174,17 +173,17 @@ the ``clk_core`` tree.
      - ``clk_core``, mean (range), 20,946 registers
      - ``clk_ctrl``, mean (range), 4,776 registers
    * - SS
-     - 282.5 (272.5 to 300.1)
-     - 273.1 (266.3 to 284.7)
+     - 313.6 (300.2 to 336.3)
+     - 327.0 (315.5 to 340.5)
    * - TT
-     - 216.6 (207.3 to 229.7)
-     - 211.5 (205.9 to 218.7)
+     - 239.4 (228.4 to 258.3)
+     - 247.0 (240.2 to 254.1)
    * - FF
-     - 181.3 (171.2 to 191.1)
-     - 178.5 (173.3 to 184.0)
+     - 199.7 (188.8 to 217.1)
+     - 203.1 (197.0 to 209.5)
 
-The port registers lie within 16.4 ps (``clk_core``) and 11.6 ps
-(``clk_ctrl``) of their clock's mean at SS (signoff-3). In scan shift both
+The port registers lie within 9.3 ps (``clk_core``) and 13.5 ps
+(``clk_ctrl``) of their clock's mean at SS (signoff-4). In scan shift both
 clock pins carry the shift clock (section Scan).
 
 Resets
@@ -385,10 +384,11 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-The block is not signed off. The clock tree check fails on the skew of
-``clk_core``, 37.4 ps against at most 30 ps (route-7), while the SRAM clocks
-meet their lead of 60 +/- 15 ps at 56.6 to 68.5 ps ahead of the registers'
-mean. After placement the router estimates that 7.3% of the die asks for more
-than detailed routing can fill, against a target of well under 4.9% (run
-record place-4). The SRAMs have a typical view only, so the timing of every
-path to or from an SRAM and the SRAM power are estimates.
+The sign-off command passed on route-7's layout (signoff-4), but the block is
+not signed off. The clock tree check fails on the skew of ``clk_core``,
+37.4 ps against at most 30 ps (route-7), while the SRAM clocks meet their
+lead of 60 +/- 15 ps at 56.6 to 68.5 ps ahead of the registers' mean. After
+placement the router estimates that 7.3% of the die asks for more than
+detailed routing can fill, against a target of well under 4.9% (run record
+place-4). The SRAMs have a typical view only, so the timing of every path to
+or from an SRAM and the SRAM power are estimates.
