@@ -162,3 +162,39 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 
      - 
+   * - `rec-7 <signoff-4.rst>`_
+     - figure checks of the sign-off command on route-7's layout, with
+       ``--record``
+     - 8.4
+     - 0
+     - 10.0
+     - 
+     - 
+     - 
+   * - `checks-3 <checks-3.rst>`_
+     - own checks on route-7; continuous integration on acc33dc: 8 of 9, the
+       ninth passing once listed
+     - 12.3
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 
+   * - `signoff-4 <signoff-4.rst>`_
+     - whole sign-off on route-7's layout from a clean clone of e1d0762:
+       SIGNOFF PASS, 30 checks; own clock tree check open
+     - 8.4
+     - 0
+     - 10.0
+     - 
+     - 
+     - 
+   * - `release-1.0 <release-1.0.rst>`_
+     - release 1.0 from route-7's layout, not signed off (clock tree skew
+       open)
+     - 8.4
+     - 0
+     - 10.0
+     - 
+     - 0 judged
+     - 
