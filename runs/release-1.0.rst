@@ -57,9 +57,10 @@ sign-off command's ``rebuilt`` check passed 3 of 3. The netlists, GDS, SPEF
 and constraints stay in the build folder.
 
 The views check (``make check-views``), which times the models in a small
-top against the flat block, gave a largest difference of 0.94 ps at SS and
-0.56 ps at FF on route-5's layout, where it was written; on route-7's
-layout it runs last in ``make signoff`` (run record signoff-4).
+top against the flat block, passed on route-7's layout in the same run: the
+largest slack difference over 498 ports is 1.10 ps at SS and 0.70 ps at FF,
+against 5 ps, and all 571 pins of the abstract route from top ports without
+a router violation (run record signoff-4).
 
 Open
 ----

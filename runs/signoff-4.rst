@@ -71,3 +71,15 @@ check fails on the ``clk_core`` skew (37.4 ps against 30), which is listed in
 the open list; scan shift, four-state reset and lane counts pass (run record
 checks-3 for the figures). The routing estimate after placement also stays
 over its target (place-4).
+
+The views check, last in ``make signoff``, passed on route-7's layout:
+
+.. code-block:: text
+
+   PASS views abstract: 571 signal pins on the 289.926 x 209.25 um outline, 0 faults
+     slow: 498 ports timed, 996 slacks, largest difference 1.10 ps (s_axil_araddr[7] setup: layout 119.4, model 118.3), 0 over 5 ps
+     fast: 498 ports timed, 996 slacks, largest difference 0.70 ps (s_axil_araddr[7] setup: layout 359.0, model 358.3), 0 over 5 ps
+     abstract: 571 nets from top ports to its pins, 0 unrouted, 0 router violations
+
+``make signoff`` took 116.7 minutes and ended with status 0, the clock tree
+failure being listed.
