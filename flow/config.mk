@@ -57,6 +57,14 @@ export SRAM_BUFFER_DELAY = 20
 export SRAM_CLOCK_TOLERANCE = 8
 export SRAM_TAP_TRIALS = 8
 
+# after routing: the window round the clk_core flops' mean that clock path sizing brings them into (late arrivals
+# at the slow corner, derated, ps), the most steps a round, how many cells from a flop it sizes, and
+# the most rounds of repair and routing
+export CLOCK_SKEW_AIM = 26
+export CLOCK_SKEW_STEPS = 300
+export CLOCK_SKEW_DEPTH = 8
+export CLOCK_SKEW_ROUNDS = 3
+
 # repair after the tree and at global routing
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5

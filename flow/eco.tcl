@@ -19,7 +19,8 @@ read_spef $::env(BUILD)/final.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# pins and places of every net, to find the nets that the repair touches
+# pins, their cells' masters and places of every net, to find the nets that the repair touches;
+# a resized cell's pins have new shapes, so its nets are routed again too
 proc net_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
@@ -28,65 +29,225 @@ proc net_shapes {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] {*}[[$iterm getInst] getLocation]
     }
     dict set shapes [$net getName] $pins
   }
   return $shapes
 }
 
-remove_fillers
-set before [net_shapes]
-global_route -start_incremental
+# the tree builder hangs the strip window's clock gates on weak leaves of the ungated tree, and
+# routing lengthens their wires, so that their registers arrive up to 20 ps after the flops' mean
+# (route-7); while flops arrive outside a window round the mean as wide as the aim, the buffers and
+# gates on the clock path of the one farthest out are sized up one or two steps or take a faster
+# threshold voltage (a late flop), or are slowed in the same way (an early one), leaf first, and a
+# step stays only where it brings the flops nearer the window in sum; sizing keeps every net and
+# its extracted wires, so each step is timed on them; the SRAM clocks then follow the new mean
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set gate_steps {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL}
 
-# routing moves each SRAM clock by its own few ps; a buffer whose SRAM misses the lead by more
-# than the tolerance moves to the tap that arrives earlier or later by the miss
-set block [ord::get_db_block]
-set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
-# the SRAM clock buffers' own nets are no taps: a buffer moved onto one drives itself
-set taps {}
-foreach {net arrival x y} [ungated_tree_nets clk_core] {
-  if {![string match sram_clock* [$net getName]]} {
-    lappend taps $net $arrival $x $y
+proc clock_flops {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeram* $master] && ![string match ICG* $master]} {
+      lappend pins $pin
+    }
   }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set late [expr {[rise_arrival [get_pins "[$inst getName]/clk"] slow] - $sram_target}]
-  if {abs($late) <= $::env(SRAM_CLOCK_TOLERANCE)} {
-    continue
-  }
-  set buffer_input [[[driver_iterm [[$inst findITerm clk] getNet]] getInst] findITerm A]
-  set aim [expr {[rise_arrival [driver_pin [$buffer_input getNet]] slow] - $late}]
-  lassign [iterm_location $buffer_input] x y
-  set tap [lindex [nearest_taps $taps $x $y $aim 1] 0]
-  $buffer_input disconnect
-  $buffer_input connect $tap
-  puts [format "eco: %s clock %.1f ps late, its buffer moved to %s" [$inst getName] $late [$tap getName]]
+  return $pins
 }
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-
-# touched nets lose their wires and are routed again
-set rerouted 0
-dict for {name pins} [net_shapes] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+# the flops' arrivals, and how far in sum they lie outside the window
+proc clock_excess {pins low high} {
+  set arrivals {}
+  set excess 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    if {$arrival > $high} {
+      set excess [expr {$excess + $arrival - $high}]
+    } elseif {$arrival < $low} {
+      set excess [expr {$excess + $low - $arrival}]
+    }
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  return [list $excess $arrivals]
 }
-puts "eco: $rerouted nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# buffers and gates from the flop's clock pin towards the root, nearest first
+proc clock_path_cells {pin depth} {
+  set block [ord::get_db_block]
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set cells {}
+  while {$net ne "NULL" && [llength $cells] < $depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend cells $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^BUF} $master]} {
+      lappend cells $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+
+# the master some steps faster (positive) or slower along the cell's ladder of sizes, or of
+# threshold voltages for a buffer's threshold step, or ""
+proc sized_master {inst step kind} {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG* $name]} {
+    if {$kind eq "vt"} {
+      return ""
+    }
+    set ladder $::gate_steps
+    set at [lsearch -exact $ladder $name]
+    set prefix ""
+    set suffix ""
+  } elseif {$kind eq "vt"} {
+    regexp {^(BUFx[0-9]+f?_ASAP7_75t_)(.*)$} $name -> prefix vt
+    set ladder {R L SL}
+    set at [lsearch -exact $ladder $vt]
+    set suffix ""
+  } else {
+    regexp {^(BUFx[0-9]+f?)(_.*)$} $name -> size suffix
+    set ladder $::buffer_steps
+    set at [lsearch -exact $ladder $size]
+    set prefix ""
+  }
+  set next [expr {$at + $step}]
+  if {$at < 0 || $next < 0 || $next >= [llength $ladder]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $prefix[lindex $ladder $next]$suffix]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# rounds of repair on the extracted wires; a round after the first runs only while clock sizing
+# still had flops to bring into its window, on the wires that the last round routed again
+for {set round 1} {1} {incr round} {
+  remove_fillers
+  set before [net_shapes]
+  global_route -start_incremental
+
+  set flops [clock_flops clk_core]
+  lassign [clock_excess $flops 0 1e9] excess arrivals
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low [expr {$mean - $::env(CLOCK_SKEW_AIM) / 2.0}]
+  set high [expr {$mean + $::env(CLOCK_SKEW_AIM) / 2.0}]
+  lassign [clock_excess $flops $low $high] excess arrivals
+  puts [format "eco: clk_core flops %.1f to %.1f ps, %.0f ps in sum outside %.1f to %.1f" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $excess $low $high]
+  set stuck [dict create]
+  set resized 0
+  for {set trial 0} {$trial < $::env(CLOCK_SKEW_STEPS) && $excess > 0} {incr trial} {
+    # the flops farthest outside the window that no step has helped yet
+    set outside {}
+    foreach pin $flops arrival $arrivals {
+      if {($arrival > $high || $arrival < $low) && ![dict exists $stuck [get_full_name $pin]]} {
+        lappend outside [list [expr {max($arrival - $high, $low - $arrival)}] $pin [expr {$arrival > $high ? 1 : -1}]]
+      }
+    }
+    set kept 0
+    foreach entry [lrange [lsort -real -decreasing -index 0 $outside] 0 19] {
+      lassign $entry miss pin direction
+      foreach {inst step kind} [concat {*}[lmap inst [clock_path_cells $pin $::env(CLOCK_SKEW_DEPTH)] {
+        list $inst $direction size $inst [expr {2 * $direction}] size $inst $direction vt
+      }]] {
+        set master [sized_master $inst $step $kind]
+        if {$master eq ""} {
+          continue
+        }
+        set previous [$inst getMaster]
+        $inst swapMaster $master
+        lassign [clock_excess $flops $low $high] new_excess new_arrivals
+        if {$new_excess < $excess - 0.05} {
+          puts [format "eco: %s %s to %s, %.0f ps outside" [$inst getName] [$previous getName] [$master getName] $new_excess]
+          set excess $new_excess
+          set arrivals $new_arrivals
+          incr resized
+          set kept 1
+          break
+        }
+        $inst swapMaster $previous
+      }
+      if {$kept} {
+        break
+      }
+      dict set stuck [get_full_name $pin] 1
+    }
+    if {!$kept && ![llength $outside]} {
+      break
+    }
+  }
+  puts [format "eco: %d clock cells resized, clk_core flops %.1f to %.1f ps, %.0f ps in sum outside the window" \
+    $resized [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $excess]
+
+  # routing moves each SRAM clock by its own few ps; a buffer whose SRAM misses the lead by more
+  # than the tolerance moves to the tap that arrives earlier or later by the miss
+  set block [ord::get_db_block]
+  set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
+  # the SRAM clock buffers' own nets are no taps: a buffer moved onto one drives itself
+  set taps {}
+  foreach {net arrival x y} [ungated_tree_nets clk_core] {
+    if {![string match sram_clock* [$net getName]]} {
+      lappend taps $net $arrival $x $y
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set late [expr {[rise_arrival [get_pins "[$inst getName]/clk"] slow] - $sram_target}]
+    if {abs($late) <= $::env(SRAM_CLOCK_TOLERANCE)} {
+      continue
+    }
+    set buffer_input [[[driver_iterm [[$inst findITerm clk] getNet]] getInst] findITerm A]
+    set aim [expr {[rise_arrival [driver_pin [$buffer_input getNet]] slow] - $late}]
+    lassign [iterm_location $buffer_input] x y
+    set tap [lindex [nearest_taps $taps $x $y $aim 1] 0]
+    $buffer_input disconnect
+    $buffer_input connect $tap
+    puts [format "eco: %s clock %.1f ps late, its buffer moved to %s" [$inst getName] $late [$tap getName]]
+  }
+
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+
+  # touched nets lose their wires and are routed again
+  set rerouted 0
+  dict for {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD)/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+
+  if {$resized == 0 || $round >= $::env(CLOCK_SKEW_ROUNDS)} {
+    break
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/eco_round.spef
+  read_spef $::env(BUILD)/eco_round.spef
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
