@@ -155,11 +155,11 @@ model:
 	model/murphi/run.sh
 
 # sign-off, then the project's own checks and the views check, which run whatever the verdict
-# six cores keep the whole run within the machine's memory
+# six cores keep the whole run within the machine's memory; SIGNOFF_ARGS=--release adds the release bars
 SIGNOFF_JOBS ?= 6
 
 signoff: gds
-	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS); status=$$?; scripts/own_checks.sh || status=1; $(MAKE) check-views || status=1; exit $$status
+	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; $(MAKE) check-views || status=1; exit $$status
 
 # scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input
 own-checks:
