@@ -10,6 +10,7 @@ module elr_tb;
   localparam int InvalHoldCycles = 1000;
   localparam int InvalGatherCycles = 200;
   localparam int InvalAttempts = 64;
+  localparam int OverlapDeferCycles = 2000;
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrStatus = 12'h004;
@@ -146,6 +147,7 @@ module elr_tb;
   logic [6:0]   attr_now;
   logic [6:0]   attr_before;
   logic         attr_before_ok;
+  logic         keep_fabric;
   int           fabric_outstanding;
   int           fabric_reads;
   int           fabric_beats;
@@ -167,6 +169,7 @@ module elr_tb;
     .attr            (attr_now),
     .attr_before     (attr_before),
     .attr_before_ok  (attr_before_ok),
+    .keep_reads      (keep_fabric),
     .m_axi_araddr    (m_axi_araddr),
     .m_axi_arid      (m_axi_arid),
     .m_axi_arlen     (m_axi_arlen),
@@ -242,6 +245,8 @@ module elr_tb;
   bit           rate_check;
   bit           short_reset;
   bit           inval_hold;
+  int           overlap_resets;
+  int           overlap_edges;
   longint       cycle_limit;
   int           error_limit;
   int           desc_gap_pct;
@@ -274,6 +279,7 @@ module elr_tb;
   int           core_release;
   int           power_on_edge;
   int           power_on_release;
+  int           power_on_judged;
   int           ctrl_edge;
   int           ctrl_release;
 
@@ -283,6 +289,7 @@ module elr_tb;
   bit           error_done;
   bit           attr_done;
   bit           inval_done;
+  bit           overlap_done;
 
   // link drivers and output monitor
 
@@ -374,6 +381,7 @@ module elr_tb;
     error_done = 0;
     attr_done = 0;
     inval_done = 0;
+    overlap_done = 0;
     keep_id = -1;
     checks_on = 0;
     hold_arready = 0;
@@ -416,6 +424,10 @@ module elr_tb;
       core_resets = 0;
     if (!$value$plusargs("read_errors=%d", read_errors))
       read_errors = 0;
+    if (!$value$plusargs("overlap_resets=%d", overlap_resets))
+      overlap_resets = 0;
+    if (!$value$plusargs("overlap_edges=%d", overlap_edges))
+      overlap_edges = 1;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 1000000;
     if (!$value$plusargs("error_limit=%d", error_limit))
@@ -430,6 +442,7 @@ module elr_tb;
     rate_check = $test$plusargs("rate_check");
     short_reset = $test$plusargs("short_reset");
     inval_hold = $test$plusargs("inval_hold");
+    keep_fabric = $test$plusargs("keep_fabric");
 
     desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
     rec_stall_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
@@ -899,6 +912,7 @@ module elr_tb;
     core_edge = 0;
     core_release = -1;
     power_on_edge = 0;
+    power_on_judged = 0;
     power_on_release = -1;
     ctrl_edge = 0;
     ctrl_release = -1;
@@ -944,9 +958,12 @@ module elr_tb;
       fail($sformatf("rec_valid %b at %s of a core reset", rec_valid, reset_edge(core_edge, core_release)));
 
     // low at edges 1 to R + 1 of the power-on reset
-    if (power_on_history != 2'b00 && (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0))
-      fail($sformatf("m_axi_arvalid %b, m_axi_rready %b at %s of the power-on reset", m_axi_arvalid, m_axi_rready,
-                     reset_edge(power_on_edge, power_on_release)));
+    if (power_on_history != 2'b00) begin
+      power_on_judged <= power_on_judged + 1;
+      if (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0)
+        fail($sformatf("m_axi_arvalid %b, m_axi_rready %b at %s of the power-on reset", m_axi_arvalid, m_axi_rready,
+                       reset_edge(power_on_edge, power_on_release)));
+    end
 
     if (checks_on && core_pin_history[1]) begin
       if ($isunknown({desc_ready, resid_ready, rec_valid}))
@@ -967,7 +984,8 @@ module elr_tb;
       end
     end
     if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      fail($sformatf("watchdog: run longer than %0d cycles (block %0d of %0d, descriptor %0d)", cycle_limit, out_block, desc_count,
+                     desc_next));
       finish_run();
     end
   end
@@ -1459,7 +1477,7 @@ module elr_tb;
     traffic_on = 1;
 
     wait (out_block >= desc_count);
-    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done && inval_done);
+    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done && inval_done && overlap_done);
 
     // quiet after the last beat, reads all answered, nothing busy
     core_cycles(64);
@@ -1910,6 +1928,103 @@ module elr_tb;
         fail($sformatf("only %0d of 16 miss table entries held a fill to wait for", tested));
     end
     inval_done = 1;
+  end
+
+  // Both resets overlap while reads are outstanding, which is a power-on reset of the SoC. The
+  // fabric model drops every read in flight, the links and the register master restart, and
+  // software writes the registers again. In even resets the control reset lasts ten clk_ctrl
+  // cycles inside the core reset. In odd ones the core reset ends after +overlap_edges clk_core
+  // edges of overlap, one by default, and the control reset goes on alone.
+
+  initial begin
+    int          target;
+    longint      start;
+    int          judged_before;
+    logic [31:0] data;
+    wait (traffic_on);
+    for (int r = 0; r < overlap_resets; r++) begin
+      target = desc_count - (overlap_resets - r) * desc_count / 8;
+      do
+        @(posedge clk_core);
+      while (out_block < desc_count && !(out_block >= target && out_index > block_beat[out_block] && fabric_outstanding > 0));
+      if (out_block >= desc_count) begin
+        fail("the traffic ended before the overlapped reset found reads outstanding");
+        break;
+      end
+      #(skew_ns);
+
+      // misses gather while no beat returns, and one read waits on AR
+      hold_rvalid = 1;
+      start = cycle;
+      while (fabric_outstanding < 4 && cycle - start < 200)
+        @(posedge clk_core);
+      hold_arready = 1;
+      start = cycle;
+      while (!m_axi_arvalid && cycle - start < 300)
+        @(posedge clk_core);
+
+      // the register master is reset with the block, so it holds no access across the reset
+      lite_acquire();
+      ctrl_align();
+      judged_before = power_on_judged;
+      rst_core_n = 0;
+      links_held = 1;
+      desc_enable = 0;
+      core_reset_count++;
+
+      // a fabric that missed the reset would answer its reads only after new ones have gone out
+      defer_cycles = OverlapDeferCycles;
+      defer_reads = 1;
+      ctrl_align();
+      defer_reads = 0;
+      rst_ctrl_n = 0;
+      reset_planes_ok = 1;
+      attr_before = attr_now;
+      attr_before_ok = 1;
+      attr_now = 7'h02;
+      if (fabric_outstanding == 0)
+        fail("no read outstanding at the overlapped reset");
+      $display("overlapped reset %0d at cycle %0d in block %0d beat %0d with %0d reads outstanding and %0d waiting on AR", r, cycle,
+               out_block, out_index - block_beat[out_block], fabric_outstanding, m_axi_arvalid);
+
+      if (r % 2 == 0) begin
+        repeat (10)
+          ctrl_align();
+        hold_rvalid = 0;
+        hold_arready = 0;
+        rst_ctrl_n = 1;
+        lite_read(AddrId, data, 0);
+        rst_core_n = 1;
+        links_held = 0;
+      end else begin
+        core_cycles(overlap_edges);
+        rst_core_n = 1;
+        links_held = 0;
+        hold_rvalid = 0;
+        hold_arready = 0;
+        repeat (3)
+          ctrl_align();
+        rst_ctrl_n = 1;
+        lite_read(AddrId, data, 0);
+      end
+      lite_release();
+      if (data != {28'h454C520, 4'(lanes)})
+        fail($sformatf("ID read right after the overlapped reset gives %h", data));
+      $display("power-on reset over %0d clk_core edges; m_axi_arvalid and m_axi_rready judged at %0d edges", power_on_release,
+               power_on_judged - judged_before);
+
+      // the steps after a power-on reset
+      expect_status(StatusSweepBusy, 1'b1, "after the overlapped reset");
+      wait_status_clear(StatusSweepBusy, 1000, "sweep after the overlapped reset");
+      expect_reg(AddrElSize, reset_value(AddrElSize), 32'hFFFF_FFFF, "after the overlapped reset");
+      expect_reg(AddrSlotLuma, reset_value(AddrSlotLuma), 32'hFFFF_FFFF, "after the overlapped reset");
+      apply_case_registers();
+      reset_planes_ok = 0;
+      attr_before_ok = 0;
+      desc_enable = 1;
+      $display("registers written again at cycle %0d; block %0d is sent again", cycle, out_block);
+    end
+    overlap_done = 1;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module elr_tb_fabric (
   input  logic [6:0]   attr,
   input  logic [6:0]   attr_before,
   input  logic         attr_before_ok,
+  input  logic         keep_reads,
 
   input  logic [31:0]  m_axi_araddr,
   input  logic [4:0]   m_axi_arid,
@@ -69,6 +70,7 @@ module elr_tb_fabric (
   logic [31:0]  random_state;
   longint       cycle;
   logic         watching;
+  logic         power_on_before;
   logic         last_pending;
   logic [54:0]  last_payload;
   int           current_id;
@@ -125,6 +127,7 @@ module elr_tb_fabric (
     last_activity = 0;
     cycle = 0;
     watching = 0;
+    power_on_before = 0;
     last_pending = 0;
     last_payload = '0;
     current_id = 0;
@@ -201,6 +204,7 @@ module elr_tb_fabric (
     int          beat;
     int          left;
     logic [31:0] word_addr;
+    logic        first_edge;
 
     cycle <= cycle + 1;
     if (outstanding > most_outstanding)
@@ -208,8 +212,11 @@ module elr_tb_fabric (
     payload = {m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arcache, m_axi_arprot};
 
     // The fabric shares the power-on reset. It ignores AR only at that reset's edge 0, where the
-    // block's flops hold their power-up values, and keeps arready low while the reset is asserted.
-    if (watching) begin
+    // block's flops still hold their power-up or earlier values, and keeps arready low while the
+    // reset is asserted.
+    first_edge = power_on && !power_on_before;
+    power_on_before <= power_on;
+    if (watching && !first_edge) begin
       if ($isunknown(m_axi_arvalid) || $isunknown(m_axi_rready))
         fault("m_axi_arvalid or m_axi_rready unknown");
       if (m_axi_arvalid && $isunknown(payload))
@@ -219,10 +226,10 @@ module elr_tb_fabric (
       if (last_pending && m_axi_arvalid && payload != last_payload)
         fault($sformatf("AR payload changed while stalled: %h to %h", last_payload, payload));
     end
-    last_pending <= watching && m_axi_arvalid && !m_axi_arready;
+    last_pending <= watching && !first_edge && m_axi_arvalid && !m_axi_arready;
     last_payload <= payload;
 
-    if (watching && m_axi_arvalid && m_axi_arready) begin
+    if (watching && !first_edge && m_axi_arvalid && m_axi_arready) begin
       first = {m_axi_araddr[31:4], 4'h0};
       last = first + 32'(({24'h0, m_axi_arlen} + 1) * 16) - 1;
       if (active[m_axi_arid])
@@ -306,6 +313,13 @@ module elr_tb_fabric (
       for (int i = 0; i < 32; i++)
         if (active[i])
           burst_due[i] <= cycle + defer_cycles;
+
+    // a power-on reset of the SoC drops every read in flight
+    if (power_on && !keep_reads) begin
+      for (int i = 0; i < 32; i++)
+        active[i] <= 0;
+      m_axi_rvalid <= 0;
+    end
   end
 
   always_comb begin
