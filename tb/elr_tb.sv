@@ -10,6 +10,7 @@ module elr_tb;
   localparam int InvalHoldCycles = 1000;
   localparam int InvalGatherCycles = 200;
   localparam int InvalAttempts = 64;
+  localparam int BusyLimit = 20000;
   localparam int OverlapDeferCycles = 2000;
 
   localparam logic [11:0] AddrId = 12'h000;
@@ -21,6 +22,7 @@ module elr_tb;
   localparam logic [11:0] AddrElOffset = 12'h01C;
   localparam logic [11:0] AddrElPitch = 12'h028;
   localparam logic [11:0] AddrSlotLuma = 12'h080;
+  localparam logic [11:0] AddrSlotChroma = 12'h084;
 
   localparam int StatusRatioError = 0;
   localparam int StatusReadError = 1;
@@ -148,6 +150,9 @@ module elr_tb;
   logic [6:0]   attr_before;
   logic         attr_before_ok;
   logic         keep_fabric;
+  logic         old_picture;
+  logic [63:0]  old_luma;
+  logic [63:0]  old_chroma;
   int           fabric_outstanding;
   int           fabric_reads;
   int           fabric_beats;
@@ -170,6 +175,9 @@ module elr_tb;
     .attr_before     (attr_before),
     .attr_before_ok  (attr_before_ok),
     .keep_reads      (keep_fabric),
+    .old_picture     (old_picture),
+    .old_luma        (old_luma),
+    .old_chroma      (old_chroma),
     .m_axi_araddr    (m_axi_araddr),
     .m_axi_arid      (m_axi_arid),
     .m_axi_arlen     (m_axi_arlen),
@@ -245,8 +253,13 @@ module elr_tb;
   bit           rate_check;
   bit           short_reset;
   bit           inval_hold;
+  bit           inval_reset;
+  bit           trust_inval_busy;
   int           overlap_resets;
   int           overlap_edges;
+  int           inval_delay;
+  int           inval_slot;
+  int           inval_round;
   longint       cycle_limit;
   int           error_limit;
   int           desc_gap_pct;
@@ -289,6 +302,7 @@ module elr_tb;
   bit           error_done;
   bit           attr_done;
   bit           inval_done;
+  bit           inval_reset_done;
   bit           overlap_done;
 
   // link drivers and output monitor
@@ -381,6 +395,7 @@ module elr_tb;
     error_done = 0;
     attr_done = 0;
     inval_done = 0;
+    inval_reset_done = 0;
     overlap_done = 0;
     keep_id = -1;
     checks_on = 0;
@@ -393,6 +408,9 @@ module elr_tb;
     attr_now = 7'h02;
     attr_before = 7'h02;
     attr_before_ok = 0;
+    old_picture = 0;
+    old_luma = '0;
+    old_chroma = '0;
     lanes = 2;
 
     clk_core = 0;
@@ -428,6 +446,8 @@ module elr_tb;
       overlap_resets = 0;
     if (!$value$plusargs("overlap_edges=%d", overlap_edges))
       overlap_edges = 1;
+    if (!$value$plusargs("inval_delay=%d", inval_delay))
+      inval_delay = int'(xorshift(32'(seed) * 32'd7919) % 32);
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 1000000;
     if (!$value$plusargs("error_limit=%d", error_limit))
@@ -442,6 +462,8 @@ module elr_tb;
     rate_check = $test$plusargs("rate_check");
     short_reset = $test$plusargs("short_reset");
     inval_hold = $test$plusargs("inval_hold");
+    inval_reset = $test$plusargs("inval_reset");
+    trust_inval_busy = $test$plusargs("trust_inval_busy");
     keep_fabric = $test$plusargs("keep_fabric");
 
     desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
@@ -543,6 +565,40 @@ module elr_tb;
     end
     if (rate_check)
       double_blocks();
+    if (inval_reset)
+      repeat_case();
+  endtask
+
+  // The first half of the case goes ahead of the whole case, so that every reference line of
+  // the first round is looked up again in the second.
+  task automatic repeat_case();
+    int blocks;
+    int beats;
+    int resids;
+    blocks = desc_count / 2;
+    beats = block_beat[blocks];
+    resids = block_resid[blocks];
+    if (desc_count + blocks > MaxBlocks || expect_count + beats > MaxBeats || resid_count + resids > MaxResid) begin
+      fail("case too large to repeat");
+      return;
+    end
+    for (int j = desc_count - 1; j >= 0; j--) begin
+      desc_mem[blocks + j] = desc_mem[j];
+      block_section[blocks + j] = block_section[j];
+      block_beat[blocks + j] = beats + block_beat[j];
+      block_resid[blocks + j] = resids + block_resid[j];
+    end
+    for (int i = expect_count - 1; i >= 0; i--)
+      expect_mem[beats + i] = expect_mem[i];
+    for (int i = resid_count - 1; i >= 0; i--)
+      resid_mem[resids + i] = resid_mem[i];
+    inval_round = blocks;
+    desc_count = desc_count + blocks;
+    expect_count = expect_count + beats;
+    resid_count = resid_count + resids;
+    block_beat[desc_count] = expect_count;
+    block_resid[desc_count] = resid_count;
+    $display("blocks 0 to %0d sent ahead of the case: %0d blocks, %0d beats", blocks - 1, desc_count, expect_count);
   endtask
 
   // Every block is sent twice in a row. The copy finds its reference lines cached and its
@@ -1470,6 +1526,8 @@ module elr_tb;
 
     if (ctrl_reset)
       plan_ctrl_reset();
+    if (inval_reset)
+      plan_inval_reset();
     if (ratio_check)
       ratio_test();
 
@@ -1477,7 +1535,8 @@ module elr_tb;
     traffic_on = 1;
 
     wait (out_block >= desc_count);
-    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done && inval_done && overlap_done);
+    wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done && inval_done && inval_reset_done &&
+          overlap_done);
 
     // quiet after the last beat, reads all answered, nothing busy
     core_cycles(64);
@@ -1930,6 +1989,153 @@ module elr_tb;
     inval_done = 1;
   end
 
+  // Control reset during the invalidation of a slot. The slot first holds an older picture, which
+  // the first round of blocks reads. Its new picture is then put in and the slot invalidated, and
+  // the control reset falls in that clearing pass. Software follows the rule for a control reset,
+  // and the second round, which looks up every line of the first again, must be exact.
+
+  function automatic bit block_reads_slot(input int j, input int slot);
+    logic        list0;
+    logic        list1;
+    logic [11:0] bank_base;
+    list0 = desc_mem[j][34] || !desc_mem[j][35];
+    list1 = desc_mem[j][35];
+    bank_base = 12'h400 + 12'h400 * 12'(desc_mem[j][39]);
+    if (list0 && !desc_mem[j][36] && int'(image[(bank_base + 12'h010 * 12'(desc_mem[j][43:40])) >> 2][3:0]) == slot)
+      return 1;
+    if (list1 && !desc_mem[j][37] && int'(image[(bank_base + 12'h100 + 12'h010 * 12'(desc_mem[j][47:44])) >> 2][3:0]) == slot)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] slot_plane(input int slot, input int plane);
+    longint first;
+    longint size;
+    first = longint'({image[(AddrSlotLuma >> 2) + 2 * slot + plane][31:4], 4'h0});
+    size = longint'(image[AddrElPitch >> 2][15:4]) * 16 * longint'(image[AddrElSize >> 2][28:16]);
+    if (plane == 1)
+      size = size / 2;
+    return {32'(first), 32'(first + size - 1)};
+  endfunction
+
+  function automatic bit planes_meet(input logic [63:0] a, input logic [63:0] b);
+    return a[63:32] <= b[31:0] && b[63:32] <= a[31:0];
+  endfunction
+
+  task automatic plan_inval_reset();
+    int users [0:15];
+    int best;
+    int checked;
+    for (int slot = 0; slot < 16; slot++) begin
+      users[slot] = 0;
+      for (int j = inval_round; j < desc_count; j++)
+        if (block_reads_slot(j, slot))
+          users[slot]++;
+    end
+    best = 0;
+    for (int slot = 1; slot < 16; slot++)
+      if (users[slot] > users[best])
+        best = slot;
+    inval_slot = best;
+    if (users[best] == 0)
+      fail("no block of the case reads a temporal reference");
+
+    // the slot's picture must lie apart from every other picture that a block reads
+    for (int slot = 0; slot < 16; slot++)
+      if (slot != inval_slot && users[slot] > 0)
+        for (int plane = 0; plane < 2; plane++)
+          for (int other = 0; other < 2; other++)
+            if (planes_meet(slot_plane(inval_slot, plane), slot_plane(slot, other)))
+              fail($sformatf("slot %0d shares memory with slot %0d, so its picture cannot be replaced alone", inval_slot, slot));
+
+    old_luma = slot_plane(inval_slot, 0);
+    old_chroma = slot_plane(inval_slot, 1);
+    old_picture = 1;
+    checked = 0;
+    for (int j = 0; j < inval_round; j++)
+      if (block_reads_slot(j, inval_slot)) begin
+        count_only[j] = 1;
+        checked++;
+      end
+    desc_limit = inval_round;
+    $display("slot %0d holds an older picture for blocks 0 to %0d, %0d of which read it and are checked by count", inval_slot,
+             inval_round - 1, checked);
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int          reset_cycles;
+    wait (traffic_on);
+    if (inval_reset) begin
+      wait (out_block >= inval_round);
+      wait_status_clear(StatusBusy, BusyLimit, "first round");
+
+      // the slot takes its new picture and is invalidated
+      old_picture = 0;
+      write_reg(AddrSlotLuma + 12'(8 * inval_slot), image[(AddrSlotLuma >> 2) + 2 * inval_slot]);
+      write_reg(AddrSlotChroma + 12'(8 * inval_slot), image[(AddrSlotChroma >> 2) + 2 * inval_slot]);
+      write_reg(AddrInvalidate, 32'(inval_slot));
+      core_cycles(inval_delay);
+
+      // STATUS is read in the last clk_ctrl cycle before the reset
+      lite_acquire();
+      lite_read(AddrStatus, status_before, 1);
+      if (!status_before[StatusInvalBusy] || !status_before[StatusBusy])
+        fail($sformatf("the invalidation of slot %0d ended before the control reset: STATUS %h", inval_slot, status_before));
+      if (fabric_outstanding != 0 || m_axi_arvalid || desc_next != out_block)
+        fail($sformatf("the invalidation of slot %0d may still wait: %0d reads outstanding, %0d on AR, %0d blocks in flight",
+                       inval_slot, fabric_outstanding, m_axi_arvalid, desc_next - out_block));
+      $display("control reset at cycle %0d during the clearing pass of slot %0d: STATUS %h, no read outstanding, no block in flight",
+               cycle, inval_slot, status_before);
+      rst_ctrl_n = 0;
+      reset_planes_ok = 1;
+      attr_before = attr_now;
+      attr_before_ok = 1;
+      attr_now = 7'h02;
+      reset_cycles = 40 + int'(xorshift(32'(seed) * 32'd104729) % 64);
+      repeat (reset_cycles)
+        ctrl_align();
+
+      // an access in the first cycle after the reset
+      rst_ctrl_n = 1;
+      lite_read(AddrId, data, 0);
+      if (data != {28'h454C520, 4'(lanes)})
+        fail($sformatf("ID read right after the control reset gives %h", data));
+      lite_read(AddrStatus, status_after, 1);
+      lite_release();
+      $display("control reset held for %0d clk_ctrl cycles; STATUS %h after it", reset_cycles, status_after);
+
+      if (trust_inval_busy) begin
+        // Wrong on purpose: software takes inval_busy for the end of the invalidation, writes
+        // INVALIDATE again at once and skips the rule for a control reset.
+        $display("software skips the wait for STATUS.busy and the invalidation of every slot");
+        write_reg(AddrInvalidate, 32'(inval_slot));
+        wait_status_clear(StatusInvalBusy, BusyLimit, "invalidation written at once");
+        apply_case_registers();
+      end else begin
+        wait_status_clear(StatusBusy, BusyLimit, "control reset during an invalidation");
+        $display("STATUS.busy clear at cycle %0d", cycle);
+        apply_case_registers();
+        for (int slot = 0; slot < 16; slot++) begin
+          write_reg(AddrInvalidate, 32'(slot));
+          wait_status_clear(StatusInvalBusy, BusyLimit, "invalidation after the control reset");
+        end
+        write_reg(AddrSlotLuma + 12'(8 * inval_slot), image[(AddrSlotLuma >> 2) + 2 * inval_slot]);
+        write_reg(AddrSlotChroma + 12'(8 * inval_slot), image[(AddrSlotChroma >> 2) + 2 * inval_slot]);
+        write_reg(AddrInvalidate, 32'(inval_slot));
+        wait_status_clear(StatusInvalBusy, BusyLimit, "invalidation of the replaced slot");
+        $display("registers written again, every slot and then slot %0d invalidated", inval_slot);
+      end
+      reset_planes_ok = 0;
+      attr_before_ok = 0;
+      desc_limit = desc_count;
+      $display("second round from block %0d at cycle %0d", inval_round, cycle);
+    end
+    inval_reset_done = 1;
+  end
+
   // Both resets overlap while reads are outstanding, which is a power-on reset of the SoC. The
   // fabric model drops every read in flight, the links and the register master restart, and
   // software writes the registers again. In even resets the control reset lasts ten clk_ctrl
@@ -1942,6 +2148,7 @@ module elr_tb;
     int          judged_before;
     logic [31:0] data;
     wait (traffic_on);
+    wait (inval_reset_done);
     for (int r = 0; r < overlap_resets; r++) begin
       target = desc_count - (overlap_resets - r) * desc_count / 8;
       do

@@ -12,6 +12,9 @@ module elr_tb_fabric (
   input  logic [6:0]   attr_before,
   input  logic         attr_before_ok,
   input  logic         keep_reads,
+  input  logic         old_picture,
+  input  logic [63:0]  old_luma,
+  input  logic [63:0]  old_chroma,
 
   input  logic [31:0]  m_axi_araddr,
   input  logic [4:0]   m_axi_arid,
@@ -39,6 +42,7 @@ module elr_tb_fabric (
   localparam logic [31:0] WindowBase = 32'h1000_0000;
   localparam int WindowWords = 1048576;
   localparam int MaxPlanes = 256;
+  localparam logic [127:0] OldPattern = {8{16'h0155}};
 
   logic [127:0] memory [0:WindowWords-1];
   logic [63:0]  planes [0:MaxPlanes-1];
@@ -174,6 +178,11 @@ module elr_tb_fabric (
     return int'(random_state % 32'(span));
   endfunction
 
+  // the picture that a slot held before it was replaced
+  function automatic bit in_old_picture(input logic [31:0] addr);
+    return (addr >= old_luma[63:32] && addr <= old_luma[31:0]) || (addr >= old_chroma[63:32] && addr <= old_chroma[31:0]);
+  endfunction
+
   function automatic bit inside_planes(input logic [31:0] first, input logic [31:0] last);
     for (int p = 0; p < plane_count; p++)
       if (first >= planes[p][63:32] && last <= planes[p][31:0])
@@ -294,7 +303,7 @@ module elr_tb_fabric (
         m_axi_rid <= 5'(pick);
         m_axi_rlast <= left == 1;
         if (word_addr >= WindowBase && word_addr - WindowBase < 32'(WindowWords * 16))
-          m_axi_rdata <= memory[(word_addr - WindowBase) >> 4];
+          m_axi_rdata <= memory[(word_addr - WindowBase) >> 4] ^ (old_picture && in_old_picture(word_addr) ? OldPattern : '0);
         else
           m_axi_rdata <= '0;
         if (errors_sent < errors_wanted) begin
