@@ -80,7 +80,8 @@
       "+case=small +stall=2 +read_errors=2 +attr_write +seed=8",
       "+case=small +core_resets=2 +short_reset +seed=9",
       "+case=small +ctrl_reset +regtest +seed=10",
-      "+case=burst4k +inval_hold +seed=11"
+      "+case=burst4k +inval_hold +seed=11",
+      "+case=edges +inval_reset +overlap_resets=2 +cycle_limit=35000 +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
