@@ -313,8 +313,15 @@ by their run record. Where no run checks a finding, the row says so.
        Resets). ``busy`` stays 1 until the pass ends. The RTL is unchanged.
        A pass that stopped at the control reset, or an ``inval_busy`` that
        covered the pass, would remove the hazard, and that choice is open.
-     - No run. ``small +ctrl_reset +regtest`` takes the control reset with
-       no invalidation in progress.
+     - ``edges +inval_reset +overlap_resets=2``: slot 1 holds an older
+       picture for the first 43 blocks, takes its new one and is
+       invalidated, and the control reset falls in the clearing pass
+       (``STATUS`` 0x14 in the cycle before it). Software waits for
+       ``busy``, writes the registers, invalidates every slot and slot 1
+       again, and every later block is bit-exact. That part passes in
+       bench-3, and software that writes ``INVALIDATE`` at once and skips the
+       rest hits stale lines of slot 1. The run as a whole fails on its
+       single-edge overlap (row S4).
    * - S2
      - ``EL_PITCH`` or ``SCALE`` is written while blocks run. The temporal
        path takes the pitch at every pass, so later passes of a block read
@@ -350,7 +357,16 @@ by their run record. Where no run checks a finding, the row says so.
      - Both pins low at one ``clk_core`` edge make a power-on reset, so the
        SoC resets the fabric with it and overlaps the two resets at no other
        time (interface, section Resets).
-     - No run. The bench overlaps the two resets only at power-on.
+     - ``edges +inval_reset +overlap_resets=2`` overlaps the resets twice
+       with reads outstanding, and the fabric model drops them as at
+       power-on. Both pins low for 20 ``clk_core`` edges recover bit-exact,
+       with the power-on edge checks met, and a fabric left un-reset fails
+       on reused IDs. Both pins low at a single edge, between two
+       ``clk_ctrl`` edges, fail in bench-3:
+       ``m_axi_arvalid`` is 1 at edge R + 1 and no beat leaves after block
+       114, because the AR queue and ID table are cleared only by
+       ``rst_all``. Open, and listed with the testbench's misses. Two or
+       more edges pass.
    * - S5
      - The interface gave ``STATUS`` as 0x8 while the tag sweep after a core
        reset runs. ``busy`` is set during the sweep as well, so ``STATUS``
