@@ -6,8 +6,8 @@ it and who had only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and reported only faults that they
 could show with a failing case. Rows DR1 to DR14 come from that review. Rows
 R1 to R6 come from a second review of the revised plan. Every finding stood,
-and the plan was changed as the Fix column says. Rows C1 and C2 record the
-two changes made to the frozen RTL, each with the failing case that called
+and the plan was changed as the Fix column says. Rows C1 to C3 record the
+three changes made to the frozen RTL, each with the failing case that called
 for it. Rows S1 to S5 are the faults found when the interface was swept for
 requests that meet on one register, line, ID or link, worked against the
 plan, the models and the RTL. Their fixes lie in the RTL or the interface,
@@ -15,7 +15,7 @@ as the Fix column says.
 
 The last column names what covers each finding and its result. A top-level
 bench run is named by its case, and the three runs of the ``small`` case by
-their options (Top-level testbench, section Runs). All ten bench runs pass
+their options (Top-level testbench, section Runs). All twelve bench runs pass
 on the committed RTL. Unit benches are those of ``tb/unit``, the Murphi
 models are those of the plan (section Model check), ``reset_x`` and the lane
 check are described in the Palau-ELR project checks, and flow runs are named
@@ -292,10 +292,23 @@ by their run record. Where no run checks a finding, the row says so.
        pins, and the register slave's readies and valids from
        ``rst_ctrl_n``, so that they are low from edge 1 of a reset
        (interface, subsection Outputs during a reset).
-     - The testbench's assertions on these outputs during every reset are
-       being written and have not run. Until then no run checks the edges.
-       The bench check on commit 178c8b7 passes, with a fabric that holds
-       ``m_axi_arready`` low until the power-on reset has ended.
+     - The testbench asserts each of these outputs low at exactly those
+       edges in every reset run, and its fabric ignores ARVALID only at edge
+       0 of a power-on reset. The bench check passes (rec-7).
+   * - C3
+     - The core reset ends one ``clk_core`` edge after the control reset
+       starts, so that both pins are low at a single edge, which falls
+       between two ``clk_ctrl`` edges. The two pin flops are never set
+       together, so ``rst_all`` stays low, the AR queue and the ID table keep
+       reads that the fabric has dropped, ``m_axi_arvalid`` is 1 at edge
+       R + 1, and no beat leaves after block 114 of 130 (bench-3, row S4).
+     - high
+     - A ``clk_core`` flop records both pins low at one edge, and it sets
+       ``rst_all`` and holds ARVALID and RREADY low at the next edge, so
+       that any overlap is a power-on reset, as the interface states.
+     - ``edges +inval_reset +overlap_resets=2`` passes with its single-edge
+       overlap (bench-fix2, sign-off's lock, design and bench checks on the
+       RTL with the flop).
    * - S1
      - An ``INVALIDATE`` of slot 3 is in its clearing pass at set 100 when
        ``rst_ctrl_n`` is asserted alone. The control reset sets
@@ -362,11 +375,8 @@ by their run record. Where no run checks a finding, the row says so.
        power-on. Both pins low for 20 ``clk_core`` edges recover bit-exact,
        with the power-on edge checks met, and a fabric left un-reset fails
        on reused IDs. Both pins low at a single edge, between two
-       ``clk_ctrl`` edges, fail in bench-3:
-       ``m_axi_arvalid`` is 1 at edge R + 1 and no beat leaves after block
-       114, because the AR queue and ID table are cleared only by
-       ``rst_all``. Open, and listed with the testbench's misses. Two or
-       more edges pass.
+       ``clk_ctrl`` edges, failed in bench-3 (row C3) and pass since the
+       RTL records that edge.
    * - S5
      - The interface gave ``STATUS`` as 0x8 while the tag sweep after a core
        reset runs. ``busy`` is set during the sweep as well, so ``STATUS``
