@@ -63,7 +63,7 @@ export SRAM_TAP_TRIALS = 8
 export CLOCK_SKEW_AIM = 26
 export CLOCK_SKEW_STEPS = 300
 export CLOCK_SKEW_DEPTH = 8
-export CLOCK_SKEW_ROUNDS = 3
+export CLOCK_SKEW_ROUNDS = 5
 
 # repair after the tree and at global routing
 export SETUP_MARGIN = 5

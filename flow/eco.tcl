@@ -19,8 +19,9 @@ read_spef $::env(BUILD)/final.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# pins, their cells' masters and places of every net, to find the nets that the repair touches;
-# a resized cell's pins have new shapes, so its nets are routed again too
+# pins, their cells' footprints and places of every net, to find the nets that the repair touches;
+# a resized cell's pins have new shapes, so its nets are routed again too, while the threshold
+# voltages of one size share a layout
 proc net_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
@@ -29,7 +30,8 @@ proc net_shapes {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] {*}[[$iterm getInst] getLocation]
+      regsub {_(R|L|SL)$} [[[$iterm getInst] getMaster] getName] "" footprint
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $footprint {*}[[$iterm getInst] getLocation]
     }
     dict set shapes [$net getName] $pins
   }
@@ -42,7 +44,9 @@ proc net_shapes {} {
 # gates on the clock path of the one farthest out are sized up one or two steps or take a faster
 # threshold voltage (a late flop), or are slowed in the same way (an early one), leaf first, and a
 # step stays only where it brings the flops nearer the window in sum; sizing keeps every net and
-# its extracted wires, so each step is timed on them; the SRAM clocks then follow the new mean
+# its extracted wires, so each step is timed on them; the SRAM clocks then follow the new mean.
+# A threshold step comes first, because it keeps the cell's layout and so its wires, while a new
+# size is routed again
 set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set gate_steps {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_L
   ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL}
@@ -159,7 +163,7 @@ for {set round 1} {1} {incr round} {
     foreach entry [lrange [lsort -real -decreasing -index 0 $outside] 0 19] {
       lassign $entry miss pin direction
       foreach {inst step kind} [concat {*}[lmap inst [clock_path_cells $pin $::env(CLOCK_SKEW_DEPTH)] {
-        list $inst $direction size $inst [expr {2 * $direction}] size $inst $direction vt
+        list $inst $direction vt $inst $direction size $inst [expr {2 * $direction}] size
       }]] {
         set master [sized_master $inst $step $kind]
         if {$master eq ""} {
