@@ -65,8 +65,11 @@ export CLOCK_SKEW_STEPS = 300
 export CLOCK_SKEW_DEPTH = 8
 export CLOCK_SKEW_ROUNDS = 5
 
-# repair after the tree and at global routing
+# repair after the tree, at global routing and in the timing ECO
 export SETUP_MARGIN = 5
+# the sign-off's own extraction reads 4 to 5 ps less setup slack at SS than the timing ECO's
+# (route-7, signoff-5), so the ECO repairs to a wider margin
+export ECO_SETUP_MARGIN = 12
 export HOLD_MARGIN = 5
 export PORT_BUFFER = BUFx3_ASAP7_75t_SL
 

@@ -223,7 +223,7 @@ for {set round 1} {1} {incr round} {
     puts [format "eco: %s clock %.1f ps late, its buffer moved to %s" [$inst getName] $late [$tap getName]]
   }
 
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
 
