@@ -67,7 +67,7 @@ Timing ECO trials on the scratch build (clock tree check's measure):
      - 24.6 ps
      - +4.9 ps
    * - five rounds, setup margin 12 ps (route-10)
-     - see the clock tree check below
+     - 26.5 ps (268.6 to 295.1 ps)
      - +3.6 ps
 
 .. code-block:: text
@@ -86,10 +86,14 @@ Timing ECO trials on the scratch build (clock tree check's measure):
    fabric port worst setup slack: 14.3 ps
    worst slack min 9.64
 
-The ECO ends at +3.6 ps on one path, ``u_il_path.g_lane[0].u_lane.v1_sum[0][5]``
+The clock tree check passes on route-10: ``clk_core`` skew 26.5 ps,
+``clk_ctrl`` 22.4 ps, insertions 280.5 and 285.9 ps, and the SRAM clocks 58.4
+to 69.1 ps ahead of the flops' mean. The ECO ends at +3.6 ps on one path, ``u_il_path.g_lane[0].u_lane.v1_sum[0][5]``
 to ``u_il_path.head[7]`` (587 ps of logic), which setup repair could not
 improve (RSZ-0062). The next path has +10.6 ps. The 12 ps margin therefore
-changed no path that binds, and the ECO now takes about 20 minutes.
+changed no path that binds, and the ECO now takes about 20 minutes. The
+sign-off command's own extraction reads +9.0 ps of setup at SS on the
+fabric read data inputs as the worst (rec-10), so that path has more there.
 
 Open after this run: the routing estimate after placement (9.4%) and the
 overflow that global routing leaves to detailed routing, both listed; the

@@ -189,6 +189,51 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 
      - 
+   * - `clock-1 <clock-1.rst>`_
+     - timing ECO trials on route-7's routed database: gate re-tapping 49.5
+       to 64.9 ps of clk_core skew, three rounds of clock path sizing 26.4 ps
+     - 12.3
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 
+   * - `route-9 <signoff-5.rst>`_
+     - timing ECO, GDS: the RTL of 178c8b7 with the flow of d25cfd8 (three
+       rounds of clock path sizing), clean clone
+     - 12.3
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 39,631
+   * - `signoff-5 <signoff-5.rst>`_
+     - whole sign-off with the release bars on route-9: SIGNOFF PASS, 30
+       checks, every own check passing
+     - 7.4
+     - 0
+     - 10.1
+     - 
+     - 0 judged
+     - 
+   * - `route-10 <route-10.rst>`_
+     - timing ECO, GDS: the RTL of 30feda7 (overlapped-reset flop) with the
+       flow of d9ca234 (five rounds, 12 ps setup margin), clean clone
+     - 3.6
+     - 0
+     - 9.6
+     - 196 tracks, cleared by detailed routing
+     - 0
+     - 39,476
+   * - `rec-10 <route-10.rst>`_
+     - figure checks on route-10 with --record: 10 of 10 pass, record file
+       renewed
+     - 9.0
+     - 0
+     - 9.7
+     - 
+     - 
+     - 
    * - `release-1.0 <release-1.0.rst>`_
      - release 1.0 from route-7's layout, not signed off (clock tree skew
        open)
