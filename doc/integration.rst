@@ -10,12 +10,12 @@ specified in the Palau-ELR interface, and the derivations of the figures
 below in the Palau-ELR plan.
 
 The outline and the pins below are frozen. The figures come from run
-route-7, the layout of the current RTL with that outline and those pins.
-Timing, power and area were measured on it by run rec-7, which ran the
-sign-off command's figure checks alone, and the scan chains and clock tree by
-the project's checks (run record checks-3). The IR drop, the insertion delays
-and the port register skew come from the whole sign-off run signoff-4 on the
-same layout.
+route-10, the layout of the current RTL with that outline and those pins.
+Timing, power and area were measured on it by run rec-10, which ran the
+sign-off command's figure checks alone, and the scan chains and clock trees
+by the project's own checks on the same layout (run record route-10). The IR
+drop, the insertion delays and the port register skew come from the whole
+sign-off run signoff-6 on route-10.
 
 Outline and placement
 ---------------------
@@ -119,7 +119,7 @@ Power hookup
 ``VDD`` and ``VSS`` each have 13 vertical M9 straps, 1.6 um wide, over the
 height of the core (y 3.23 to 206.04 um). The VDD straps are centred at
 x = 10.624 + 21.6 k um and the VSS straps at x = 7.024 + 21.6 k um, for k = 0
-to 12 (route-7's layout, the same as route-5's). The grid is placed from the
+to 12 (route-10's layout, the same as route-5's). The grid is placed from the
 core edge, which the frozen outline keeps. The SoC connects its M9 supply
 straps to these, preferably by continuing them across the macro at the same
 positions.
@@ -130,19 +130,19 @@ The block and the SoC grid share it, because their drops add. The block's own
 drop was computed with every M9 strap held at the supply over its whole
 length:
 
-.. list-table:: Static IR drop on the workload (124.8 mW, about 178 mA a rail)
+.. list-table:: Static IR drop on the workload (123.1 mW, about 176 mA a rail)
    :header-rows: 1
    :widths: 20 40 40
 
    * - Rail
-     - Block, measured (signoff-4)
+     - Block, measured (signoff-6)
      - Left for the SoC grid
    * - VDD
-     - 11.6 mV (1.66%)
-     - 9.4 mV (1.34%)
+     - 11.4 mV (1.64%)
+     - 9.6 mV (1.36%)
    * - VSS
-     - 12.1 mV (1.73%)
-     - 8.9 mV (1.27%)
+     - 11.5 mV (1.65%)
+     - 9.5 mV (1.35%)
 
 The SoC's share includes the drop along the block's M9 straps from the
 points where the SoC feeds them.
@@ -157,7 +157,7 @@ times the paths between them as ordinary synchronous paths with a 709 ps
 window, and its sign-off took the two pins as having no skew between them.
 The margin of those paths has not been reported apart from the other paths.
 Until it is, the skew between the two pins must stay within the block's
-worst slacks, +8.4 ps of setup at SS and +10.0 ps of hold at FF (rec-7).
+worst slacks, +9.0 ps of setup at SS and +9.7 ps of hold at FF (rec-10).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The SoC must therefore clock the registers that face a port at that mean
@@ -165,25 +165,28 @@ arrival, so that each clock pin of the block is reached earlier than those
 registers by the insertion delay below. The ``clk_ctrl`` tree is balanced to
 the ``clk_core`` tree.
 
-.. list-table:: Insertion delay from the pin to the register clock pins (ps), signoff-4
+.. list-table:: Mean insertion delay from the pin to the register clock pins (ps), signoff-6
    :header-rows: 1
    :widths: 16 42 42
 
    * - Corner
-     - ``clk_core``, mean (range), 20,946 registers
-     - ``clk_ctrl``, mean (range), 4,776 registers
+     - ``clk_core``, 20,947 registers
+     - ``clk_ctrl``, 4,776 registers
    * - SS
-     - 313.6 (300.2 to 336.3)
-     - 327.0 (315.5 to 340.5)
+     - 277.9
+     - 278.5
    * - TT
-     - 239.4 (228.4 to 258.3)
-     - 247.0 (240.2 to 254.1)
+     - 213.0
+     - 213.6
    * - FF
-     - 199.7 (188.8 to 217.1)
-     - 203.1 (197.0 to 209.5)
+     - 178.4
+     - 178.5
 
-The port registers lie within 9.3 ps (``clk_core``) and 13.5 ps
-(``clk_ctrl``) of their clock's mean at SS (signoff-4). In scan shift both
+By the layout's own extraction at SS, without derates, the ``clk_core``
+registers are reached from 268.6 to 295.1 ps and the ``clk_ctrl`` registers
+from 274.3 to 296.7 ps (own clock tree check, route-10). The port registers
+lie within 11.0 ps (``clk_core``) and 12.1 ps
+(``clk_ctrl``) of their clock's mean at SS (signoff-6). In scan shift both
 clock pins carry the shift clock (section Scan).
 
 Resets
@@ -244,16 +247,16 @@ within the same 227 ps. Minimum delays are 0.
    * - Ports
      - Outside (ps)
      - Inside (ps)
-     - Worst slack (rec-7)
+     - Worst slack (rec-10)
    * - ``m_axi_`` inputs
      - 461
      - 227
-     - setup +8.4 ps at SS (``m_axi_rid[0]``)
+     - setup +9.0 ps at SS (``m_axi_rdata[109]``)
    * - ``m_axi_`` outputs
      - 461
      - 227
-     - setup +73.6 ps at SS (``m_axi_rready``), hold +43.7 ps at FF
-       (``m_axi_arcache[2]``)
+     - setup at least +59.6 ps at SS (the block's worst output), hold
+       +43.2 ps at FF (``m_axi_arcache[2]``)
 
 The budgets of the other ports are given in the Palau-ELR plan, section
 Timing budgets.
@@ -276,7 +279,7 @@ SoC's memory map needs other attributes.
 
 The rate goal was met with reads answered 16 to 48 cycles after their
 request: 537 samples per 1,000 cycles against 529, and 23 cycles to an
-inter-layer start against 24, on the testbench's workload (rec-7).
+inter-layer start against 24, on the testbench's workload (rec-10).
 
 Scan
 ----
@@ -285,7 +288,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched
 by location on every layout run, so their lengths and order come from the
 delivered netlist.
 
-.. list-table:: Chains of route-7's netlist (own check scan_shift, run record checks-3)
+.. list-table:: Chains of route-10's netlist (own check scan_shift)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -294,14 +297,14 @@ delivered netlist.
      - Flops
    * - 0 to 12
      - ``clk_core``
-     - 1,611 each, 1,612 in chains 4, 8 and 12
+     - 1,611 each, 1,612 in chains 3, 6, 9 and 12
    * - 13 to 15
      - ``clk_ctrl``
      - 1,592 each
 
 The scan flop has only an inverted output, so a chain delivers its bits
-either as shifted in or inverted. In route-7's netlist chains 4, 8 and 12 to
-15 do not invert and the others do.
+either as shifted in or inverted. In route-10's netlist chains 3, 6, 9 and 12
+to 15 do not invert and the others do.
 
 To shift, ``scan_en`` is held at 1 and both clock pins carry the same 10 ns
 shift clock, with their rising edges aligned. Every other port is timed with
@@ -309,15 +312,15 @@ shift clock, with their rising edges aligned. Every other port is timed with
 cycles. While ``scan_en`` is 1, every SRAM's chip enable is held low and
 every clock gate is open. ``scan_en`` is a data input with a buffer tree of
 its own, and the shift mode closes with +3.7 ns of setup (``scan_en`` into a
-clock gate) and +10.0 ps of hold at FF (rec-7). In functional mode
+clock gate) and +9.7 ps of hold at FF (rec-10). In functional mode
 ``scan_en`` is held at 0. No capture mode is timed and no test patterns have
 been made. The project checks the shift alone, and its check found every
-chain of route-7's netlist right.
+chain of route-10's netlist right.
 
 Power
 -----
 
-.. list-table:: Power on the testbench's workload at TT (rec-7)
+.. list-table:: Power on the testbench's workload at TT (rec-10)
    :header-rows: 1
    :widths: 60 40
 
@@ -326,13 +329,13 @@ Power
    * - SRAMs
      - 84.9
    * - sequential cells
-     - 16.9
+     - 16.8
    * - combinational cells
-     - 10.4
+     - 10.3
    * - clock network
-     - 12.7
-   * - total, of which 2.5 mW leakage
-     - 124.8
+     - 11.1
+   * - total, of which 2.4 mW leakage
+     - 123.1
 
 The activity covers 22.6 us of the workload run at stall level 0 and comes
 from a simulation without cell delays, so glitch power is left out. The SRAMs'
@@ -384,11 +387,11 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-The sign-off command passed on route-7's layout (signoff-4), but the block is
-not signed off. The clock tree check fails on the skew of ``clk_core``,
-37.4 ps against at most 30 ps (route-7), while the SRAM clocks meet their
-lead of 60 +/- 15 ps at 56.6 to 68.5 ps ahead of the registers' mean. After
-placement the router estimates that 7.3% of the die asks for more than
-detailed routing can fill, against a target of well under 4.9% (run record
-place-4). The SRAMs have a typical view only, so the timing of every path to
-or from an SRAM and the SRAM power are estimates.
+The block is signed off: the sign-off command gives SIGNOFF PASS with the release bars on
+route-10, and every own check passes (signoff-6). After placement the router
+estimates that 9.4% of the die asks for more than detailed routing can fill,
+against a target of well under 4.9%, and global routing leaves an overflow of
+196 tracks that detailed routing clears (run record route-10). That margin
+matters to a later change of the RTL, not to the delivered layout. The SRAMs
+have a typical view only, so the timing of every path to or from an SRAM and
+the SRAM power are estimates.

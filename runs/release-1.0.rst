@@ -1,27 +1,23 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``elr`` is cut from commit e1d0762 and the documents that follow it, whose layout is that of
-run route-7: the current RTL (commit 178c8b7) with the frozen outline and
-pins, rebuilt byte for byte from a clean checkout. The design is not signed
-off: the sign-off command's verdict on this layout is SIGNOFF PASS (run signoff-4), and two
-targets stay open after the attempts that the run records give, so the
-release goes out from this layout, the best routed database, with both
-listed.
+Release 1.0 of ``elr`` is the layout of run route-10 at commit 964ce21: the
+RTL of 30feda7 with the frozen outline and pins, built by the committed flow
+from synthesis in a clean clone. It is signed off. An earlier cut from
+route-7's layout (commit 6761b3b), recorded under this name while the clock
+tree check failed, is replaced by this one.
 
 Verdict
 -------
 
-``make signoff`` ran from a clean clone of the commit, with the
-specification's folder beside it so that the lock check was judged (run
-signoff-4). It rebuilt the layout, the GDS, the pictures and the hand-off
-views, then ran the sign-off command on six cores, the project's own checks
-and the views check.
-
-The sign-off command passed 30 checks, lock, rebuilt and record among them
-(run record signoff-4). Of the project's own checks, scan shift through all
-16 chains, the four-state reset and the lane counts pass, and the clock tree
-check fails on the ``clk_core`` skew, as listed in ``tb/pending``.
+``make signoff SIGNOFF_ARGS=--release`` ran in that clone beside the
+specification's folder, so that the lock check was judged (run record
+signoff-6). The sign-off command gives SIGNOFF PASS with the release bars:
+30 checks pass, frozen, antenna, levels and faults have nothing to judge, and
+nothing is open. The record check compared the run's figures with those of
+rec-10 on the same layout. Every own check passes: scan shift through all 16
+chains, the four-state reset, the lane counts, the clock trees, and the
+routed slacks of the position loop and the fabric port.
 
 .. list-table::
    :header-rows: 1
@@ -30,55 +26,55 @@ check fails on the ``clk_core`` skew, as listed in ``tb/pending``.
      - Value
      - Run
    * - setup at SS, hold at FF
-     - +8.4 ps, +10.0 ps
-     - signoff-4
+     - +9.0 ps, +9.7 ps
+     - signoff-6
+   * - ``clk_core`` and ``clk_ctrl`` skew, SRAM clock lead
+     - 26.5 ps and 22.4 ps, 58.4 to 69.1 ps ahead
+     - own check, signoff-6
    * - static IR drop, VDD and VSS
-     - 1.66%, 1.73%
-     - signoff-4
+     - 1.64%, 1.65%
+     - signoff-6
    * - power on the workload at TT
-     - 124.8 mW (84.9 mW SRAMs)
-     - signoff-4
+     - 123.1 mW (84.9 mW SRAMs)
+     - signoff-6
    * - bi-predicted rate, inter-layer start
      - 537 per 1,000 cycles, 23 cycles
-     - signoff-4
+     - signoff-6
    * - coverage, mutants
      - 99.5% lines, 99.2% branches; 28 of 30, 18 of 20
-     - signoff-4
-   * - ``clk_core`` skew, SRAM clock lead
-     - 37.4 ps (open), 56.6 to 68.5 ps ahead
-     - checks-3
+     - signoff-6
+   * - die, synthesized cells
+     - 60,667 um2, 110,061
+     - signoff-6
 
 Hand-off views
 --------------
 
-``make views`` in that clone rebuilt every view from the ECO's layout. The
-committed LEF abstract and both timing models equal the rebuilt ones: the
-sign-off command's ``rebuilt`` check passed 3 of 3. The netlists, GDS, SPEF
-and constraints stay in the build folder.
-
-The views check (``make check-views``), which times the models in a small
-top against the flat block, passed on route-7's layout in the same run: the
-largest slack difference over 498 ports is 1.10 ps at SS and 0.70 ps at FF,
-against 5 ps, and all 571 pins of the abstract route from top ports without
-a router violation (run record signoff-4).
+``make views`` in that clone built every view from the ECO's layout. The
+committed LEF abstract and both timing models equal the built ones (the
+rebuilt check, 3 of 3). The views check timed the models in a small top
+against the flat block: the largest port slack difference is 0.83 ps at SS
+and 0.94 ps at FF against 5 ps, and all 571 pins of the abstract route from
+top ports without a router violation. The netlists, GDS, SPEF and
+constraints stay in the build folder.
 
 Open
 ----
 
-* Clock tree (own check): ``clk_core`` skew 37.4 ps against 30 after
-  routing; the SRAM clocks meet their lead, 56.6 to 68.5 ps ahead
-  (route-7). Listed in ``tb/pending``.
-* Routing estimate after placement: 7.3% of the die above what detailed
-  routing can fill for the current RTL and 10.9% for the frozen RTL, against
-  a target well under route-5's 4.9% (place-4). Both route without
-  overflow and without router violations.
-* Placement ends 3.76 ps short with ideal clocks on one base-fetch path,
-  which the clock tree stage repairs (listed in ``tb/pending``).
+* Routing estimate after placement: 9.4% of the die above what detailed
+  routing can fill for the current RTL, against a target of well under
+  route-5's 4.9%, and global routing ends with an overflow of 196 tracks
+  that detailed routing clears (route-10). Listed in ``tb/pending``.
+* Placement ends 11.7 ps short with ideal clocks, the position loop 8.5 ps,
+  which the later stages repair (listed).
 
 Not run
 -------
 
-``signoff run signoff/elr.toml --release`` was not run: with the clock tree
-check open it fails by rule, and a second whole run of about 100 minutes did
-not fit after signoff-4. The SRAMs have typical views only, so the timing of
-their paths, the power and the IR drop are estimates.
+No continuous-integration run was made on the release commit itself. The
+last complete one, on commit 77d5fd7, passed 8 of 9 steps, and its one
+failure (the placed position-loop slack, not yet listed) passes on the same
+log with the list of 964ce21. The timing ECO and equivalence steps of
+continuous integration were run again on the flow of commit f6f254c and
+passed. The SRAMs have typical views only, so the timing of their paths,
+the power and the IR drop are estimates.

@@ -234,12 +234,20 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 
      - 
-   * - `release-1.0 <release-1.0.rst>`_
-     - release 1.0 from route-7's layout, not signed off (clock tree skew
-       open)
-     - 8.4
+   * - `signoff-6 <signoff-6.rst>`_
+     - whole sign-off with the release bars on route-10: SIGNOFF PASS, 30
+       checks, every own check passing
+     - 9.0
      - 0
-     - 10.0
+     - 9.7
+     - 
+     - 0 judged
+     - 
+   * - `release-1.0 <release-1.0.rst>`_
+     - release 1.0 from route-10's layout at 964ce21, signed off
+     - 9.0
+     - 0
+     - 9.7
      - 
      - 0 judged
      - 
