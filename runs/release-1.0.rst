@@ -71,10 +71,7 @@ Open
 Not run
 -------
 
-No continuous-integration run was made on the release commit itself. The
-last complete one, on commit 77d5fd7, passed 8 of 9 steps, and its one
-failure (the placed position-loop slack, not yet listed) passes on the same
-log with the list of 964ce21. The timing ECO and equivalence steps of
-continuous integration were run again on the flow of commit f6f254c and
-passed. The SRAMs have typical views only, so the timing of their paths,
+Continuous integration (``.ci/run`` from a clean clone of commit 419ad6b,
+with an empty HOME) passed 9 of 9 steps in 31.9 minutes. Its timing ECO runs
+one round of clock path sizing, not the five of the release flow. The SRAMs have typical views only, so the timing of their paths,
 the power and the IR drop are estimates.
