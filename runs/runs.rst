@@ -251,3 +251,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 0 judged
      - 
+   * - `place-5 <place-5.rst>`_
+     - route-10 rebuilt on a new machine (same figures); the global router's layer derating judged at placement and global routing, not taken into the flow
+     - 3.6
+     - 0
+     - 9.6
+     - 196 (3 and 1 with derating)
+     - 0
+     - 
