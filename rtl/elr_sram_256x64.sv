@@ -8,9 +8,19 @@ module elr_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // the macro's clock pin draws its energy on every edge, so it runs only in cycles with an access
+  logic memory_clk;
+
+  elr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
   // no access while scan shifts the address and data flops
   fakeram_256x64 u_mem (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (ce & ~scan_en),
     .we_in   (we),
     .addr_in (addr),
