@@ -1206,13 +1206,17 @@ where the frozen pin placement puts them. The ``clk_core`` tree serves about 20,
 flops and the 15 SRAM clock pins. The ``clk_ctrl`` tree serves about 4,800
 flops, which are the register fields of section Configuration (1,824 for each
 bank and 1,079 global) and the AXI4-Lite slave. It is balanced to the
-insertion delay of the ``clk_core`` tree. The SRAM clock pins are taken from
-the register tree about 60 ps before the flops' mean arrival. That covers
+insertion delay of the ``clk_core`` tree. Each SRAM's clock passes a clock
+gate of its own in the SRAM's wrapper, enabled by the access, because the
+kit's SRAM views charge the clock pin on every edge whether the macro is
+accessed or not. The gates are taken from the register tree about 60 ps
+before the flops' mean arrival, and the flow gives each a gate cell strong
+enough for the macro's 25 fF clock pin. That covers
 most of their 50 ps input hold against flops, and gives 60 ps more to their
 read data, the tag compare among them. The port registers are balanced to the
 mean arrival, from which every port budget counts. Routing moves each SRAM
 clock by a few ps of its own, so the timing ECO measures every SRAM clock on
-the extracted wires, and moves the buffer of one that misses the lead by
+the extracted wires, and moves the clock gate of one that misses the lead by
 more than 8 ps to the tap that arrives earlier or later by the miss.
 
 Clock gates are the kit's ICG behind ``elr_clock_gate``, with ``scan_en`` as

@@ -61,6 +61,15 @@ proc driver_iterm {net} {
   return ""
 }
 
+# the clock input of the gate that the SRAM's wrapper puts in front of the macro's clock pin
+proc sram_clock_gate {macro_pin} {
+  set gate [[driver_iterm [$macro_pin getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[[$macro_pin getInst] getName]: no clock gate in front of the SRAM"
+  }
+  return [$gate findITerm CLK]
+}
+
 proc driver_pin {net} {
   set iterm [driver_iterm $net]
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -15,14 +15,18 @@ source flow/clock_arrival.tcl
 # the platform's clock wire values are four times M5's, on which the trunks run
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins stay off the tree and join it afterwards
+# each SRAM's clock gate stays off the tree and joins it afterwards; the gate that synthesis gave
+# the wrapper is too weak for the macro's clock pin of 25 fF, so it takes a stronger one
 set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
     lappend sram_clocks $pin
-    $pin disconnect
+    set gate_input [sram_clock_gate $pin]
+    [$gate_input getInst] swapMaster $gate_master
+    $gate_input disconnect
   }
 }
 
@@ -66,8 +70,8 @@ for {set step 0} {$step < 12} {incr step} {
   estimate_parasitics -placement
 }
 
-# each SRAM from the ungated clk_core tree, through a buffer of its own, ahead of the registers;
-# the buffer then tries the taps nearest to what its first tap missed by, and keeps the best
+# each SRAM's clock gate from the ungated clk_core tree, ahead of the registers; the gate then
+# tries the taps nearest to what its first tap missed by, and keeps the best
 proc sram_late {pin} {
   estimate_parasitics -placement
   return [expr {[rise_arrival [get_pins "[[$pin getInst] getName]/clk"] slow] - $::sram_target}]
@@ -81,30 +85,28 @@ proc move_input {iterm net} {
 set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
 set taps [ungated_tree_nets clk_core]
 foreach pin $sram_clocks {
-  set inst [$pin getInst]
-  lassign [iterm_location $pin] x y
-  $pin connect [lindex [nearest_taps $taps $x $y [expr {$sram_target - $::env(SRAM_BUFFER_DELAY)}] 1] 0]
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "[$inst getName]/clk"] \
-    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+  set gate_input [sram_clock_gate $pin]
+  lassign [iterm_location $gate_input] x y
+  $gate_input connect [lindex [nearest_taps $taps $x $y [expr {$sram_target - $::env(SRAM_GATE_DELAY)}] 1] 0]
 }
 foreach pin $sram_clocks {
-  set buffer_input [[[driver_iterm [$pin getNet]] getInst] findITerm A]
-  set best [$buffer_input getNet]
+  set gate_input [sram_clock_gate $pin]
+  set best [$gate_input getNet]
   set best_late [sram_late $pin]
   set aim [expr {[rise_arrival [driver_pin $best] slow] - $best_late}]
-  lassign [iterm_location $buffer_input] x y
+  lassign [iterm_location $gate_input] x y
   foreach tap [nearest_taps $taps $x $y $aim $::env(SRAM_TAP_TRIALS)] {
     if {abs($best_late) <= $::env(SRAM_CLOCK_TOLERANCE)} {
       break
     }
-    move_input $buffer_input $tap
+    move_input $gate_input $tap
     set late [sram_late $pin]
     if {abs($late) < abs($best_late)} {
       set best $tap
       set best_late $late
     }
   }
-  move_input $buffer_input $best
+  move_input $gate_input $best
 }
 estimate_parasitics -placement
 foreach pin $sram_clocks {

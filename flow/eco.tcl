@@ -134,6 +134,9 @@ proc sized_master {inst step kind} {
   return [expr {$master eq "NULL" ? "" : $master}]
 }
 
+# the AR clock gate is clocked late on purpose, for its enable from m_axi_arready
+set port_gates [lmap cell [get_fanout -from [get_ports m_axi_arready] -endpoints_only -only_cells] {get_full_name $cell}]
+
 # rounds of repair on the extracted wires; a round after the first runs only while clock sizing
 # still had flops to bring into its window, on the wires that the last round routed again
 for {set round 1} {1} {incr round} {
@@ -194,17 +197,11 @@ for {set round 1} {1} {incr round} {
   puts [format "eco: %d clock cells resized, clk_core flops %.1f to %.1f ps, %.0f ps in sum outside the window" \
     $resized [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $excess]
 
-  # routing moves each SRAM clock by its own few ps; a buffer whose SRAM misses the lead by more
+  # routing moves each SRAM clock by its own few ps; a clock gate whose SRAM misses the lead by more
   # than the tolerance moves to the tap that arrives earlier or later by the miss
   set block [ord::get_db_block]
   set sram_target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
-  # the SRAM clock buffers' own nets are no taps: a buffer moved onto one drives itself
-  set taps {}
-  foreach {net arrival x y} [ungated_tree_nets clk_core] {
-    if {![string match sram_clock* [$net getName]]} {
-      lappend taps $net $arrival $x $y
-    }
-  }
+  set taps [ungated_tree_nets clk_core]
 
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -214,13 +211,49 @@ for {set round 1} {1} {incr round} {
     if {abs($late) <= $::env(SRAM_CLOCK_TOLERANCE)} {
       continue
     }
-    set buffer_input [[[driver_iterm [[$inst findITerm clk] getNet]] getInst] findITerm A]
-    set aim [expr {[rise_arrival [driver_pin [$buffer_input getNet]] slow] - $late}]
-    lassign [iterm_location $buffer_input] x y
+    set gate_input [sram_clock_gate [$inst findITerm clk]]
+    set aim [expr {[rise_arrival [driver_pin [$gate_input getNet]] slow] - $late}]
+    lassign [iterm_location $gate_input] x y
     set tap [lindex [nearest_taps $taps $x $y $aim 1] 0]
-    $buffer_input disconnect
-    $buffer_input connect $tap
-    puts [format "eco: %s clock %.1f ps late, its buffer moved to %s" [$inst getName] $late [$tap getName]]
+    $gate_input disconnect
+    $gate_input connect $tap
+    puts [format "eco: %s clock %.1f ps late, its clock gate moved to %s" [$inst getName] $late [$tap getName]]
+  }
+
+  # a register clock gate whose flops sizing leaves outside the window by more than a few ps moves in
+  # the same way, by their mean miss: a larger gate loads its leaf more and gains nothing where the
+  # leaf itself is late
+  set gate_misses [dict create]
+  foreach pin $flops arrival $arrivals {
+    if {$arrival <= $high && $arrival >= $low} {
+      continue
+    }
+    foreach inst [clock_path_cells $pin $::env(CLOCK_SKEW_DEPTH)] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend gate_misses [$inst getName] [expr {$arrival > $high ? $arrival - $high : $arrival - $low}]
+        break
+      }
+    }
+  }
+  dict for {name misses} $gate_misses {
+    if {$name in $port_gates} {
+      continue
+    }
+    set gate_input [[$block findInst $name] findITerm CLK]
+    set late [expr {[tcl::mathop::+ {*}$misses] / [llength $misses]}]
+    if {abs($late) < $::env(CLOCK_GATE_MOVE)} {
+      continue
+    }
+    set aim [expr {[rise_arrival [driver_pin [$gate_input getNet]] slow] - $late}]
+    lassign [iterm_location $gate_input] x y
+    set tap [lindex [nearest_taps $taps $x $y $aim 1] 0]
+    if {$tap eq [$gate_input getNet]} {
+      continue
+    }
+    $gate_input disconnect
+    $gate_input connect $tap
+    incr resized
+    puts [format "eco: %s, %d flops %.1f ps late, moved to %s" $name [llength $misses] $late [$tap getName]]
   }
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
