@@ -110,16 +110,24 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/eco.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
-# pictures of the placed floorplan and the routed layout, drawn from their DEFs
-PICTURE_SCRIPTS = flow/picture.tcl flow/picture_place.tcl
+# pictures of the placement, the routing and the clock trees, drawn from the DEFs into PICTURE_DIR
+PICTURE_DIR ?= $(BUILD)
+PICTURE_SCRIPTS = flow/picture.tcl flow/picture_image.tcl
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(basename $@)_picture.log 2>&1 || { tail -20 $(basename $@)_picture.log; exit 1; }
 
-pictures: $(BUILD)/place.png $(BUILD)/eco.png
+pictures: $(PICTURE_DIR)/place.png $(PICTURE_DIR)/routing.png $(PICTURE_DIR)/clock.png
 
-$(BUILD)/place.png: $(BUILD)/place.odb $(PICTURE_SCRIPTS)
-	QT_QPA_PLATFORM=offscreen STAGE=place openroad -exit -no_splash flow/picture.tcl > $(BUILD)/place_picture.log 2>&1 || { tail -20 $(BUILD)/place_picture.log; exit 1; }
+$(PICTURE_DIR)/place.png: $(BUILD)/place.odb $(PICTURE_SCRIPTS) flow/picture_place.tcl
+	@mkdir -p $(@D)
+	STAGE=place PICTURE=place PICTURE_OUT=$@ $(PICTURE_RUN)
 
-$(BUILD)/eco.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS)
-	QT_QPA_PLATFORM=offscreen STAGE=eco PICTURE_RESOLUTION=0.7 openroad -exit -no_splash flow/picture.tcl > $(BUILD)/eco_picture.log 2>&1 || { tail -20 $(BUILD)/eco_picture.log; exit 1; }
+$(PICTURE_DIR)/routing.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS) flow/picture_routing.tcl
+	@mkdir -p $(@D)
+	STAGE=eco PICTURE=routing PICTURE_OUT=$@ $(PICTURE_RUN)
+
+$(PICTURE_DIR)/clock.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS) flow/picture_clock.tcl
+	@mkdir -p $(@D)
+	STAGE=eco PICTURE=clock PICTURE_OUT=$@ $(PICTURE_RUN)
 
 # routing demand after placement, from the global router's guides
 congestion: $(BUILD)/place.odb flow/congestion.tcl scripts/congestion_map.py

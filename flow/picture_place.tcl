@@ -30,8 +30,10 @@ foreach {caption group colour patterns} $units {
 }
 set cells(other) 0
 set srams 0
+set spares {}
+set spare_count 0
 
-# unit colours and SRAM labels
+# unit colours, groups of spare cells and SRAM labels
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
@@ -40,14 +42,27 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-        add_label -position [list $x [expr {$y + 2}]] -anchor "bottom center" -color white -size 9 $label
+        add_label -position [list $x [expr {$y + 2}]] -anchor "bottom center" -color white -size 11 $label
         if {[regexp {^\\\[(\d+)\\\]} [string range $name [string length $prefix] end] -> index]} {
-          add_label -position [list $x [expr {$y - 2}]] -anchor "top center" -color white -size 9 $index
+          add_label -position [list $x [expr {$y - 2}]] -anchor "top center" -color white -size 11 $index
         }
         incr srams
         break
       }
     }
+    continue
+  }
+  if {[string match spare_* $name]} {
+    set group [expr {[regexp {^(spare_[^_]+)_} $name -> prefix] ? $prefix : $name}]
+    set box [$inst getBBox]
+    if {[dict exists $spares $group]} {
+      lassign [dict get $spares $group] x0 y0 x1 y1
+      dict set spares $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set spares $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    incr spare_count
     continue
   }
   set unit other
@@ -65,80 +80,67 @@ set legend [concat $units [list other - $other_colour {}]]
 foreach {caption group colour patterns} $legend {
   puts [format "%-20s %7d cells, #%s" $caption $cells($caption) $colour]
 }
+puts "$spare_count spare cells in [dict size $spares] groups marked"
 puts "$srams SRAMs labelled"
 
-# legend under the die, about 2.6 um a character
+# Title over the die and the legend under it, in four columns. The image is 1200 pixels wide, and the
+# labels are placed in microns, so a column is 300 pixels of the area's width.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
-set characters 0
+set area [list -6 -22 [expr {$die_width + 6}] [expr {$die_height + 15}]]
+set width 1200
+set micron_per_pixel [expr {($die_width + 12) / $width}]
+set column [expr {300 * $micron_per_pixel}]
+set line [expr {24 * $micron_per_pixel}]
+
+add_label -position [list 0 [expr {$die_height + 10}]] -anchor "left center" -color white -size 14 \
+  "Placement of elr ($::env(STAGE).def): [llength [$block getInsts]] instances, $srams SRAMs"
+
+set entries {}
 foreach {caption group colour patterns} $legend {
-  incr characters [string length $caption]
+  lappend entries "$caption $cells($caption)" $colour
 }
-set gap [expr {($die_width - 2.6 * $characters) / ([llength $legend] / 4 - 1)}]
-set x 0
-foreach {caption group colour patterns} $legend {
-  add_label -position [list $x -11] -anchor "left center" -color #$colour -size 9 $caption
-  set x [expr {$x + 2.6 * [string length $caption] + $gap}]
+lappend entries "spare cells $spare_count in [dict size $spares] groups" ffffff
+set index 0
+foreach {text colour} $entries {
+  set x [expr {($index % 4) * $column + 3}]
+  set y [expr {-8 - ($index / 4) * $line}]
+  add_label -position [list $x $y] -anchor "left center" -color #$colour -size 11 $text
+  incr index
 }
 
 # Detailed view draws every cell, so the cells of no unit show as grey outlines. Without it, cells under
 # a pixel high are left out.
-set raw [file rootname $picture].ppm
-save_image -area [list -6 -18 [expr {$die_width + 6}] [expr {$die_height + 6}]] -width 800 \
+set rows [render $area $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Blockages/Placement false} \
   -display_option {{Misc/Detailed view} true} -display_option {{Misc/Instances/Names} false} \
   -display_option {{Misc/Instances/Pins} false} -display_option {{Misc/Instances/Blockages} false} \
-  $raw
+  -display_option {{Misc/Scale bar} false}]
+set height [llength $rows]
 
 # The outlines shade every colour, which makes save_image's own PNG about 700 KB. Each pixel is mapped to
 # the nearest colour of a small palette (background, cells of no unit, labels, units, pins on M4 and M5)
-# and written as an 8-bit palette PNG of about 40 KB.
+# and written as an 8-bit palette PNG.
 set palette [list 000000 $other_colour ffffff]
 foreach {caption group colour patterns} $units {
   lappend palette $colour
 }
 lappend palette bef451 de2060
+set rows [quantize $rows $palette]
 
-set file [open $raw rb]
-set data [read $file]
-close $file
-file delete $raw
-regexp {^P6\s+(\d+)\s+(\d+)\s+255\s} $data header width height
-set offset [string length $header]
-
-set scanlines ""
-for {set row 0} {$row < $height} {incr row} {
-  binary scan $data @[expr {$offset + $row * $width * 3}]H[expr {$width * 6}] hex
-  set indices 0
-  foreach pixel [regexp -all -inline {.{6}} $hex] {
-    if {![info exists nearest($pixel)]} {
-      scan $pixel %2x%2x%2x red green blue
-      set best_distance inf
-      set index 0
-      foreach entry $palette {
-        scan $entry %2x%2x%2x entry_red entry_green entry_blue
-        set distance [expr {($red - $entry_red) ** 2 + ($green - $entry_green) ** 2 + ($blue - $entry_blue) ** 2}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set nearest($pixel) $index
-        }
-        incr index
-      }
-    }
-    lappend indices $nearest($pixel)
-  }
-  append scanlines [binary format cu* $indices]
+# each group of spare cells as a white square edged in black, which no unit colour hides
+set white [lsearch -exact $palette ffffff]
+proc mark {rows_name x y} {
+  upvar $rows_name rows
+  fill_box rows [expr {$x - 4}] [expr {$y - 4}] [expr {$x + 4}] [expr {$y + 4}] 0
+  fill_box rows [expr {$x - 3}] [expr {$y - 3}] [expr {$x + 3}] [expr {$y + 3}] $::white
 }
-
-proc png_chunk {type body} {
-  return [binary format Ia4a*I [string length $body] $type $body [zlib crc32 $type$body]]
+dict for {group box} $spares {
+  lassign $box x0 y0 x1 y1
+  mark rows {*}[pixel $area $width $height [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
 }
+lassign [pixel $area $width $height [expr {2 * $column + 3}] [expr {-8 - $line}]] x y
+mark rows [expr {$x - 9}] $y
 
-set file [open $picture wb]
-puts -nonewline $file [binary format H* 89504e470d0a1a0a]
-puts -nonewline $file [png_chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
-puts -nonewline $file [png_chunk PLTE [binary format H* [join $palette ""]]]
-puts -nonewline $file [png_chunk IDAT [zlib compress $scanlines 9]]
-puts -nonewline $file [png_chunk IEND ""]
-close $file
+write_png $picture $rows $palette
