@@ -50,8 +50,9 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 
 # placement: global placement, scan stitching, repair, legal placement
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+PLACE_SCRIPTS = flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/timing_report.tcl
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) \
+                 $(SPARE_GRID) $(SPARE_CELLS) $(SPARE_TIE)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb constraints/func.sdc $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
@@ -61,8 +62,8 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 
 # clock trees, SRAM clocks, repair at both corners
 CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl
-CTS_SETTINGS = $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_BUFFER) \
-               $(SRAM_BUFFER_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
+CTS_SETTINGS = $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_GATE) \
+               $(SRAM_GATE_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call stamp,$(BUILD)/place.odb constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
@@ -74,7 +75,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb
-	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(PNR_RUN) -log $(BUILD)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/global_route.log; exit 1; }
@@ -99,7 +100,7 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 ECO_SCRIPTS = flow/eco.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
 
 $(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb
-	$(call stamp,$(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+	$(call stamp,$(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }

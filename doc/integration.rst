@@ -317,6 +317,99 @@ clock gate) and +9.7 ps of hold at FF (rec-10). In functional mode
 been made. The project checks the shift alone, and its check found every
 chain of route-10's netlist right.
 
+Spare cells
+-----------
+
+Spare cells are placed for metal-only changes. The core is divided into a
+grid of 17 columns by 12 rows, so that each region is 16.699 x 16.898 um,
+and every region with room for a group holds one. A group stands on four
+adjacent rows at the free sites nearest the region's centre. No group lies
+in a macro halo, in the 16 um fabric band under the north edge, or in the
+18.4 um pin channel between two SRAMs whose pins face each other. Of the 204
+regions, 93 have room, and the block holds 93 groups.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Cell
+     - Per group
+     - In the block
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 4
+     - 372
+     - inverter, or the select inverter of a multiplexer
+   * - ``NAND2xp5_ASAP7_75t_L``
+     - 4
+     - 372
+     -
+   * - ``NOR2xp33_ASAP7_75t_L``
+     - 4
+     - 372
+     -
+   * - ``AOI22xp5_ASAP7_75t_L``
+     - 2
+     - 186
+     -
+   * - ``OAI22xp5_ASAP7_75t_L``
+     - 2
+     - 186
+     -
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - 186
+     - 2:1 multiplexer with an inverter on the select, since the kit has
+       no multiplexer cell
+   * - ``BUFx4_ASAP7_75t_L``
+     - 2
+     - 186
+     -
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 3
+     - 279
+     - the design's scan flop
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 93
+     - holds the group's inputs low
+
+A group has 24 cells and 2.65 um2, and the block 2,232 cells and 246.8 um2,
+which is 1.2% of the 20,600 um2 of standard cells after placement.
+
+Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE``
+included, is on the output of the group's own tie cell, and every output is
+open. The tie cell keeps each input on a short signal net of its group, so a
+change frees an input by cutting that net in metal and never touches a
+supply rail. With all inputs low, each spare gate holds a fixed state and
+the flops' clocks stand still. The spare flops are in no scan chain, so the
+chains above are the same with them. A spare flop that a change puts into
+use stays outside scan unless the change also stitches it into a chain of
+its clock.
+
+The cells are named ``spare_rRcC_KIND_N`` (``spare_r5c8_nand2_0``), with row
+R counted from the south and column C from the west, both from 0. The tie
+cell is ``spare_rRcC_tie`` and its net ``spare_rRcC_low``. The cells are
+fixed at placement and marked dont_touch, so that no later repair sizes,
+moves or removes them. ``make check`` reports the groups and prints this
+map of them, north row first, where ``#`` is a region with a group and
+``.`` one without room (the SRAMs, their channels and the fabric band):
+
+.. code-block:: text
+
+   .................
+   ....######.......
+   ....######.......
+   ##########.......
+   ##########.......
+   ##########.##..#.
+   #################
+   ..........#######
+   ..........####..#
+   ..........####..#
+   ..........#######
+   ..........#######
+
 Power
 -----
 

@@ -44,16 +44,29 @@ export SCAN_CTRL_CHAINS = 3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# tracks the global router keeps free on each layer for what detailed routing needs beyond its plan:
+# M2 and M3 carry the access to every cell pin under the rows and most of the router's repairs (0.20),
+# M4 and M5 the SRAM pins and the ports (0.15), M6 and M7 long wires with few pins (0.10); heavier
+# deratings left overflow against the derated capacity at global routing (run record route-11)
+export ROUTING_LAYER_ADJUSTMENT = M2 0.20 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10
+
 # placement
 export PLACE_DENSITY = 0.70
 
-# clock trees; the SRAM buffer delay is a first guess that the trials of other taps correct
+# spare cells for metal-only changes, a group in each region of the grid (columns and rows) that
+# has room for one. The kit has no 2:1 mux, so an AO22 with a spare inverter serves.
+export SPARE_GRID = 17 12
+export SPARE_CELLS = INVx2_ASAP7_75t_L 4 NAND2xp5_ASAP7_75t_L 4 NOR2xp33_ASAP7_75t_L 4 AOI22xp5_ASAP7_75t_L 2 \
+                     OAI22xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+
+# clock trees; the SRAM clock gate's delay is a first guess that the trials of other taps correct
 export CTS_MAX_SKEW = 25
 export CLOCK_BALANCE_MARGIN = 10
 export CLOCK_ROOT_BUFFER = BUFx10_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD = 60
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
-export SRAM_BUFFER_DELAY = 20
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
+export SRAM_GATE_DELAY = 25
 export SRAM_CLOCK_TOLERANCE = 8
 export SRAM_TAP_TRIALS = 8
 
@@ -63,13 +76,16 @@ export SRAM_TAP_TRIALS = 8
 export CLOCK_SKEW_AIM = 26
 export CLOCK_SKEW_STEPS = 300
 export CLOCK_SKEW_DEPTH = 8
-export CLOCK_SKEW_ROUNDS = 5
+export CLOCK_SKEW_ROUNDS = 7
+# the least mean miss of a clock gate's flops, after sizing, for which the gate moves to another tap
+export CLOCK_GATE_MOVE = 6
 
-# repair after the tree, at global routing and in the timing ECO
+# repair after the tree and at global routing, on estimated wires
 export SETUP_MARGIN = 5
-# the sign-off's own extraction reads 4 to 5 ps less setup slack at SS than the timing ECO's
-# (route-7, signoff-5), so the ECO repairs to a wider margin
-export ECO_SETUP_MARGIN = 12
+# the sign-off's extraction reads up to 7.4 ps less setup slack at SS than the ECO's where long M6 and M7
+# wires dominate, and about 7 ps more on local logic (run record corr-1); the ECO repairs to that and
+# 1.6 ps more for a layout other than the one compared
+export ECO_SETUP_MARGIN = 9
 export HOLD_MARGIN = 5
 export PORT_BUFFER = BUFx3_ASAP7_75t_SL
 

@@ -13,9 +13,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
 source flow/clock_arrival.tcl
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# global routing must end without overflow
-global_route -congestion_report_file $::env(BUILD)/global_route_congestion.rpt -verbose
+# the router writes its congestion report only where overflow is left after its extra iterations,
+# and detailed routing must not start on such a plan
+set congestion_report $::env(BUILD)/global_route_congestion.rpt
+proc stop_on_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global route: overflow left after the extra iterations, see $report"
+  }
+  puts "global route: no overflow left"
+}
+
+# a count of rounds turns off the router's early end, which gives up while overflow still falls
+file delete $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+stop_on_overflow $congestion_report
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -48,7 +63,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "global route: $port_buffers ports buffered again"
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/global_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
+stop_on_overflow $congestion_report
 check_placement
 
 estimate_parasitics -global_routing

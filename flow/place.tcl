@@ -7,6 +7,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
 
+# routability-driven placement reads the same capacity as the global router
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+source flow/spares.tcl
+
 # first placement, then scan chains by location
 global_placement -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl

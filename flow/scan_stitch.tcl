@@ -151,7 +151,7 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
 }
 if {$scan_order ne "snake_order"} {
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       set iterm [$inst findITerm SI]
       if {[$iterm getNet] ne "NULL"} {
         lappend old_nets [[$iterm getNet] getName]
@@ -168,8 +168,9 @@ if {$scan_order ne "snake_order"} {
 }
 
 set domains {clk_core {} clk_ctrl {}}
+# spare flops stay out of the chains, with their scan pins tied low
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_source [$inst findITerm CLK]]

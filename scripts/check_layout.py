@@ -2,6 +2,7 @@
 
 Run inside the layout tool's Python: openroad -python scripts/check_layout.py LAYOUT.def SYNTH.v
 """
+import collections
 import os
 import re
 import sys
@@ -34,6 +35,8 @@ MACRO_ORIENTATIONS = {"R0", "MY"}
 # orientation by group: pins of the desc and resid SRAMs face east, those of the park west
 GROUP_ORIENTATIONS = [("desc_queue", {"MY"}), ("resid_buf", {"MY"}), ("bipred_park", {"R0"}), ("tag", {"R0"})]
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE = re.compile(r"^spare_r(\d+)c(\d+)_")
+SPARE_LINES = 4
 
 results = []
 
@@ -262,7 +265,7 @@ def sdc_ctrl_chains(path):
 
 
 def check_chains(block, sdc):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH") and not SPARE.match(inst.getName())]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"^DFF", inst.getMaster().getName())]
     record(not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain flops" + (f", first {plain[0]}" if plain else ""))
     ctrl = sdc_ctrl_chains(sdc)
@@ -310,6 +313,188 @@ def check_chains(block, sdc):
            f"{shortest} to {longest} flops ({100.0 * (longest - shortest) / max(shortest, 1):.1f}% apart)")
 
 
+def cut(intervals, lo, hi):
+    left = []
+    for a, b in intervals:
+        if hi <= a or lo >= b:
+            left.append((a, b))
+            continue
+        if a < lo:
+            left.append((a, lo))
+        if hi < b:
+            left.append((hi, b))
+    return left
+
+
+def spare_keepouts(block):
+    """The fabric band and the pin channels between macros that face each other."""
+    core = block.getCoreArea()
+    units = block.getDbUnitsPerMicron()
+    site = block.getRows()[0].getSite().getWidth()
+    keepouts = [(core.xMin(), core.yMax() - round(float(os.environ["FABRIC_BAND"]) * units), core.xMax(), core.yMax())]
+    channel = round(float(os.environ["PIN_CHANNEL"]) * units)
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.isBlock()]
+    for west in macros:
+        for east in macros:
+            bottom, top = max(west.yMin(), east.yMin()), min(west.yMax(), east.yMax())
+            if abs(east.xMin() - west.xMax() - channel) <= 2 * site and bottom < top:
+                keepouts.append((west.xMax(), bottom, east.xMin(), top))
+    return keepouts
+
+
+def spare_width(db, mix, tie):
+    """Width of a group's block of rows, its cells shared out widest first onto the emptiest row."""
+    widths = [db.findMaster(master).getWidth() for master, count in mix.items() for _ in range(count)]
+    widths.append(db.findMaster(tie).getWidth())
+    fills = [0] * SPARE_LINES
+    for width in sorted(widths, reverse=True):
+        fills[fills.index(min(fills))] += width
+    return max(fills)
+
+
+def regions_with_room(block, columns, rows, width, keepouts):
+    """Regions that hold a group's block of rows on free sites, clear of taps and keep-outs."""
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite().getWidth()
+    height = block.getRows()[0].getSite().getHeight()
+    taps = collections.defaultdict(list)
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("TAPCELL"):
+            box = inst.getBBox()
+            taps[box.yMin()].append((box.xMin(), box.xMax()))
+    free = collections.defaultdict(list)
+    for row in block.getRows():
+        box = row.getBBox()
+        y = box.yMin()
+        intervals = [(box.xMin(), box.xMax())]
+        for x0, y0, x1, y1 in keepouts:
+            if y < y1 and y + height > y0:
+                intervals = cut(intervals, x0, x1)
+        for lo, hi in taps[y]:
+            intervals = cut(intervals, lo, hi)
+        free[y].extend(intervals)
+    room = set()
+    for r in range(rows):
+        for c in range(columns):
+            x0 = core.xMin() + core.dx() * c // columns
+            x1 = core.xMin() + core.dx() * (c + 1) // columns
+            y0 = core.yMin() + core.dy() * r // rows
+            y1 = core.yMin() + core.dy() * (r + 1) // rows
+            for y in free:
+                if y < y0 or y + SPARE_LINES * height > y1:
+                    continue
+                common = [(x0, x1)]
+                for line in range(SPARE_LINES):
+                    common = [(max(a, c0), min(b, c1)) for a, b in common for c0, c1 in free.get(y + line * height, [])
+                              if max(a, c0) < min(b, c1)]
+                for lo, hi in common:
+                    start = core.xMin() + -(-(lo - core.xMin()) // site) * site
+                    if start + width <= hi:
+                        room.add((r, c))
+                        break
+                if (r, c) in room:
+                    break
+    return room
+
+
+def check_spares(block, db):
+    columns, rows = (int(value) for value in os.environ["SPARE_GRID"].split())
+    words = os.environ["SPARE_CELLS"].split()
+    mix = {master: int(count) for master, count in zip(words[::2], words[1::2])}
+    tie = os.environ["SPARE_TIE"]
+    core = block.getCoreArea()
+    units = block.getDbUnitsPerMicron()
+    groups = collections.defaultdict(list)
+    unnamed = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith("spare_"):
+            found = SPARE.match(name)
+            if found:
+                groups[int(found.group(1)), int(found.group(2))].append(inst)
+            else:
+                unnamed.append(name)
+    spares = [inst for members in groups.values() for inst in members]
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / units ** 2
+    cells = [inst for inst in block.getInsts() if not inst.isBlock() and not SPARE.match(inst.getName())
+             and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / units ** 2
+
+    # every group holds the configured mix and one tie cell
+    want = dict(mix)
+    want[tie] = 1
+    short = []
+    for key, members in sorted(groups.items()):
+        have = collections.Counter(inst.getMaster().getName() for inst in members)
+        if have != want:
+            short.append(f"r{key[0]}c{key[1]} holds {dict(have)}")
+    mix_text = ", ".join(f"{count} {master.split('_')[0]}" for master, count in mix.items())
+    record(not short and not unnamed, "spare mix",
+           f"{len(groups)} groups of {mix_text} and a {tie.split('_')[0]}; {len(spares)} cells, {area:.1f} um2, "
+           f"{100.0 * area / cell_area:.2f}% of {cell_area:.0f} um2 of standard cells"
+           if not short and not unnamed else "; ".join((short + [f"{name} names no region" for name in unnamed])[:5]))
+
+    # a group in every region with room for one
+    keepouts = spare_keepouts(block)
+    room = regions_with_room(block, columns, rows, spare_width(db, mix, tie), keepouts)
+    missing = sorted(room - set(groups))
+    record(not missing, "spare coverage",
+           f"{len(groups)} of {len(room)} regions with room hold a group, {columns} x {rows} regions of "
+           f"{core.dx() / columns / units:.1f} x {core.dy() / rows / units:.1f} um"
+           + (f"; no group in {', '.join(f'r{r}c{c}' for r, c in missing[:8])}" if missing else ""))
+
+    # fixed, inside the region that the name gives, clear of the keep-outs
+    misplaced = []
+    for (r, c), members in groups.items():
+        x0 = core.xMin() + core.dx() * c // columns
+        x1 = core.xMin() + core.dx() * (c + 1) // columns
+        y0 = core.yMin() + core.dy() * r // rows
+        y1 = core.yMin() + core.dy() * (r + 1) // rows
+        for inst in members:
+            box = inst.getBBox()
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                misplaced.append(f"{inst.getName()} {inst.getPlacementStatus()}")
+            elif not (x0 <= box.xMin() and box.xMax() <= x1 and y0 <= box.yMin() and box.yMax() <= y1):
+                misplaced.append(f"{inst.getName()} outside its region")
+            elif any(box.xMin() < k[2] and box.xMax() > k[0] and box.yMin() < k[3] and box.yMax() > k[1] for k in keepouts):
+                misplaced.append(f"{inst.getName()} in the fabric band or a pin channel")
+    record(not misplaced, "spare placement", f"{len(spares)} spares fixed in their regions" if not misplaced
+           else f"{len(misplaced)} spares misplaced, first {misplaced[0]}")
+
+    # inputs on the group's tie cell, outputs open
+    faults = []
+    for (r, c), members in groups.items():
+        names = {inst.getName() for inst in members}
+        tie_cells = [inst.getName() for inst in members if inst.getMaster().getName() == tie]
+        low = members[0].getBlock().findInst(tie_cells[0]).findITerm("L").getNet() if tie_cells else None
+        if low is None:
+            faults.append(f"r{r}c{c} has no tie net")
+            continue
+        for iterm in low.getITerms():
+            name = iterm.getInst().getName()
+            if name not in names or (iterm.isOutputSignal() and name not in tie_cells):
+                faults.append(f"{low.getName()} reaches {name}/{iterm.getMTerm().getName()}")
+        if low.getBTerms():
+            faults.append(f"{low.getName()} reaches a port")
+        for inst in members:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                net = iterm.getNet()
+                if iterm.isInputSignal() and (net is None or net.getName() != low.getName()):
+                    faults.append(f"{pin} not tied low")
+                elif iterm.isOutputSignal() and inst.getName() not in tie_cells and net is not None:
+                    faults.append(f"{pin} drives {net.getName()}")
+    record(not faults, "spare connections", "inputs on each group's tie-low cell, outputs open" if not faults
+           else f"{len(faults)} faults, first {'; '.join(faults[:3])}")
+
+    # map of the grid, north up: a group, no room, or a missing group
+    print("spare groups, north row first (# group, . no room, x missing):")
+    for r in reversed(range(rows)):
+        print("  " + "".join("#" if (r, c) in groups else "x" if (r, c) in room else "." for c in range(columns)))
+
+
 def check_threshold_mix(block):
     cells = [inst.getMaster().getName() for inst in block.getInsts()
              if not inst.isBlock() and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
@@ -348,6 +533,7 @@ def main():
     check_pins(block)
     check_supplies(design, block)
     check_chains(block, sdc)
+    check_spares(block, db)
     check_threshold_mix(block)
     check_layers(block)
     passed = sum(results)

@@ -1,14 +1,25 @@
 #!/bin/sh
-# the layout check must fail on a layout with a turned SRAM, a broken scan chain and a moved pin
+# the layout check must fail on a layout with a turned SRAM, a broken scan chain, a moved pin, a missing
+# spare group, a spare that is not fixed and a spare output that drives a net
 set -e
 layout=$1
 netlist=$2
 bad=$(dirname "$layout")/bad_layout.def
 
-# turn the first SRAM by 180 degrees, cut the scan input of the first scan flop in the nets
-# and move the first pin by one track
+# turn the first SRAM by 180 degrees, cut the scan input of the first scan flop in the nets,
+# move the first pin by one track, remove the first spare group, free the first cell of the
+# second group and hang its first inverter's output on that group's tie net
 perl -pe 'if (!$turned && /^\s+- \S+ fakeram\S* .*\) (N|FN) ;/) { s/\) (N|FN) ;/) S ;/; $turned = 1 }
-          if (!$cut && /\( \S+ SI \)/) { s/\( \S+ SI \)//; $cut = 1 }
+          if (!$cut && /\( (?!spare_)\S+ SI \)/) { s/\( (?!spare_)\S+ SI \)//; $cut = 1 }
+          if ($in_components && /^\s+- (spare_r\d+c\d+)_/) {
+            $removed //= $1;
+            $_ = "" if $1 eq $removed;
+            if ($1 ne $removed && !$freed) { $freed = $1; s/\+ FIXED/+ PLACED/ }
+          }
+          s/\( \Q$removed\E_\w+ \w+ \)//g if $in_nets && $removed;
+          s/^(\s+- \Q$freed\E_low )/$1( ${freed}_inv_0 Y ) / if $in_nets && $freed;
+          $in_components = 1 if /^COMPONENTS /; $in_components = 0 if /^END COMPONENTS/;
+          $in_nets = 1 if /^NETS /; $in_nets = 0 if /^END NETS/;
           $signal = /USE SIGNAL/ ? 1 : 0 if $in_pins && /^\s+- /;
           if (!$moved && $in_pins && $signal && /^\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\w+) ;/) { my $x = $1 + 48; s/\( \d+ /( $x /; $moved = 1 }
           $in_pins = 1 if /^PINS /; $in_pins = 0 if /^END PINS/;' "$layout" > "$bad"
@@ -17,7 +28,8 @@ if openroad -exit -no_splash -python scripts/check_layout.py "$bad" "$netlist" >
   echo "layout check passed a bad layout"
   exit 1
 fi
-for item in "FAIL macro orientation" "FAIL chains" "FAIL frozen pin placement"; do
+for item in "FAIL macro orientation" "FAIL chains" "FAIL frozen pin placement" "FAIL spare coverage" \
+            "FAIL spare placement" "FAIL spare connections"; do
   if ! grep -q "^$item" "$bad.log"; then
     echo "layout check missed: $item"
     exit 1

@@ -52,6 +52,8 @@ def kind(name, master):
     base = name.split(".")[-1]
     if master.startswith("TAPCELL"):
         return "taps"
+    if name.startswith("spare_"):
+        return "spare cells"
     if base.startswith(("clkbuf", "clkload", "clk_ctrl_delay", "sram_clock", "cts")):
         return "clock buffers"
     if base.startswith(("input", "output", "port_buffer")):
@@ -97,8 +99,9 @@ def main():
         total["removed", "area"] -= removed_area
         before = after
     end_area = sum(area.get(master, 0.0) for master in before.values() if not master.startswith("fakeram"))
+    grown = end_area - total["spare cells", "area"]
     print(f"after the timing ECO: {len(before)} cells, {end_area:.0f} um2 of standard cells, "
-          f"{100.0 * (end_area - start_area) / start_area:+.1f}% over synthesis")
+          f"{100.0 * (grown - start_area) / start_area:+.1f}% over synthesis without the spare cells")
 
 
 main()

@@ -149,7 +149,7 @@ def main():
 
     text = open(netlist).read()
     cells, pins, spans, driver = parse(text)
-    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell)}
+    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
 
     # chains as the netlist wires them
     chains = []
