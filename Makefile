@@ -163,12 +163,14 @@ equiv: $(BUILD)/eco.odb
 model:
 	model/murphi/run.sh
 
-# sign-off, then the project's own checks and the views check, which run whatever the verdict
+# sign-off, then the project's own checks and the views check, which run whatever the verdict; the
+# exit status of the whole is printed and kept beside the build
 # six cores keep the whole run within the machine's memory; SIGNOFF_ARGS=--release adds the release bars
 SIGNOFF_JOBS ?= 6
 
 signoff: gds
-	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; $(MAKE) check-views || status=1; exit $$status
+	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; $(MAKE) check-views || status=1; \
+	  echo "make signoff: exit status $$status" | tee $(BUILD)/signoff_status.txt; exit $$status
 
 # scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input
 own-checks:
