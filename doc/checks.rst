@@ -160,10 +160,14 @@ place in ``flow/pin_placement.tcl``, to within half a nanometre; the pin
 sides and layers and the supply pins on M9; the supply connections of every
 cell and both grids; every flop a scan flop, the 16 chains from their
 ``scan_in`` to their ``scan_out``, one clock each and within 10% of each
-other in length; the share of super-low Vt cells; and no signal wire above
-M7. ``scripts/check_layout_fails.sh`` then turns one SRAM by 180 degrees,
-cuts one scan input and moves one signal pin by one track, and fails unless
-the check reports all three.
+other in length; the share of super-low Vt cells; no signal wire above M7;
+and the spare cells: every group with the configured mix, a group in every
+region of the grid with room for one, each spare fixed inside its region and
+clear of the keep-outs, its inputs on the group's tie-low cell and its
+outputs open. ``scripts/check_layout_fails.sh`` then turns one SRAM by 180
+degrees, cuts one scan input, moves one signal pin by one track, removes one
+spare group, frees one spare and connects one spare output, and fails unless
+the check reports all six.
 
 Hand-off views
 --------------
