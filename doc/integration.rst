@@ -10,12 +10,12 @@ specified in the Palau-ELR interface, and the derivations of the figures
 below in the Palau-ELR plan.
 
 The outline and the pins below are frozen. The figures come from run
-route-10, the layout of the current RTL with that outline and those pins.
-Timing, power and area were measured on it by run rec-10, which ran the
+route-12, the layout of release 1.1 with that outline and those pins.
+Timing, power and area were measured on it by run rec-12, which ran the
 sign-off command's figure checks alone, and the scan chains and clock trees
-by the project's own checks on the same layout (run record route-10). The IR
+by the project's own checks on the same layout (run record route-12). The IR
 drop, the insertion delays and the port register skew come from the whole
-sign-off run signoff-6 on route-10.
+sign-off run signoff-7 on route-12.
 
 Outline and placement
 ---------------------
@@ -119,7 +119,7 @@ Power hookup
 ``VDD`` and ``VSS`` each have 13 vertical M9 straps, 1.6 um wide, over the
 height of the core (y 3.23 to 206.04 um). The VDD straps are centred at
 x = 10.624 + 21.6 k um and the VSS straps at x = 7.024 + 21.6 k um, for k = 0
-to 12 (route-10's layout, the same as route-5's). The grid is placed from the
+to 12 (route-12's layout, the same as route-5's). The grid is placed from the
 core edge, which the frozen outline keeps. The SoC connects its M9 supply
 straps to these, preferably by continuing them across the macro at the same
 positions.
@@ -130,19 +130,19 @@ The block and the SoC grid share it, because their drops add. The block's own
 drop was computed with every M9 strap held at the supply over its whole
 length:
 
-.. list-table:: Static IR drop on the workload (123.1 mW, about 176 mA a rail)
+.. list-table:: Static IR drop on the workload (77.3 mW, about 110 mA a rail)
    :header-rows: 1
    :widths: 20 40 40
 
    * - Rail
-     - Block, measured (signoff-6)
+     - Block, measured (signoff-7)
      - Left for the SoC grid
    * - VDD
-     - 11.4 mV (1.64%)
-     - 9.6 mV (1.36%)
+     - 6.4 mV (0.91%)
+     - 14.6 mV (2.09%)
    * - VSS
-     - 11.5 mV (1.65%)
-     - 9.5 mV (1.35%)
+     - 7.9 mV (1.13%)
+     - 13.1 mV (1.87%)
 
 The SoC's share includes the drop along the block's M9 straps from the
 points where the SoC feeds them.
@@ -157,7 +157,7 @@ times the paths between them as ordinary synchronous paths with a 709 ps
 window, and its sign-off took the two pins as having no skew between them.
 The margin of those paths has not been reported apart from the other paths.
 Until it is, the skew between the two pins must stay within the block's
-worst slacks, +9.0 ps of setup at SS and +9.7 ps of hold at FF (rec-10).
+worst slacks, +1.7 ps of setup at SS and +10.3 ps of hold at FF (rec-12).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The SoC must therefore clock the registers that face a port at that mean
@@ -165,7 +165,7 @@ arrival, so that each clock pin of the block is reached earlier than those
 registers by the insertion delay below. The ``clk_ctrl`` tree is balanced to
 the ``clk_core`` tree.
 
-.. list-table:: Mean insertion delay from the pin to the register clock pins (ps), signoff-6
+.. list-table:: Mean insertion delay from the pin to the register clock pins (ps), signoff-7
    :header-rows: 1
    :widths: 16 42 42
 
@@ -173,20 +173,20 @@ the ``clk_core`` tree.
      - ``clk_core``, 20,947 registers
      - ``clk_ctrl``, 4,776 registers
    * - SS
-     - 277.9
-     - 278.5
+     - 288.2
+     - 293.5
    * - TT
-     - 213.0
-     - 213.6
+     - 224.0
+     - 225.4
    * - FF
-     - 178.4
-     - 178.5
+     - 189.5
+     - 188.5
 
 By the layout's own extraction at SS, without derates, the ``clk_core``
-registers are reached from 268.6 to 295.1 ps and the ``clk_ctrl`` registers
-from 274.3 to 296.7 ps (own clock tree check, route-10). The port registers
-lie within 11.0 ps (``clk_core``) and 12.1 ps
-(``clk_ctrl``) of their clock's mean at SS (signoff-6). In scan shift both
+registers are reached from 282.5 to 307.9 ps and the ``clk_ctrl`` registers
+from 295.4 to 307.5 ps (own clock tree check, route-12). The port registers
+lie within 9.7 ps (``clk_core``) and 7.5 ps
+(``clk_ctrl``) of their clock's mean at SS (signoff-7). In scan shift both
 clock pins carry the shift clock (section Scan).
 
 Resets
@@ -247,16 +247,16 @@ within the same 227 ps. Minimum delays are 0.
    * - Ports
      - Outside (ps)
      - Inside (ps)
-     - Worst slack (rec-10)
+     - Worst slack (rec-12)
    * - ``m_axi_`` inputs
      - 461
      - 227
-     - setup +9.0 ps at SS (``m_axi_rdata[109]``)
+     - setup +1.7 ps at SS (``m_axi_rdata[111]``)
    * - ``m_axi_`` outputs
      - 461
      - 227
-     - setup at least +59.6 ps at SS (the block's worst output), hold
-       +43.2 ps at FF (``m_axi_arcache[2]``)
+     - setup +65.7 ps at SS (``m_axi_arcache[0]``, the block's worst
+       output), hold +46.6 ps at FF (``m_axi_arlen[0]``)
 
 The budgets of the other ports are given in the Palau-ELR plan, section
 Timing budgets.
@@ -279,7 +279,7 @@ SoC's memory map needs other attributes.
 
 The rate goal was met with reads answered 16 to 48 cycles after their
 request: 537 samples per 1,000 cycles against 529, and 23 cycles to an
-inter-layer start against 24, on the testbench's workload (rec-10).
+inter-layer start against 24, on the testbench's workload (rec-12).
 
 Scan
 ----
@@ -288,7 +288,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched
 by location on every layout run, so their lengths and order come from the
 delivered netlist.
 
-.. list-table:: Chains of route-10's netlist (own check scan_shift)
+.. list-table:: Chains of route-12's netlist (own check scan_shift)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -303,8 +303,8 @@ delivered netlist.
      - 1,592 each
 
 The scan flop has only an inverted output, so a chain delivers its bits
-either as shifted in or inverted. In route-10's netlist chains 3, 6, 9 and 12
-to 15 do not invert and the others do.
+either as shifted in or inverted, as the parity of its flops in the
+delivered netlist gives. The spare flops are in no chain.
 
 To shift, ``scan_en`` is held at 1 and both clock pins carry the same 10 ns
 shift clock, with their rising edges aligned. Every other port is timed with
@@ -312,10 +312,10 @@ shift clock, with their rising edges aligned. Every other port is timed with
 cycles. While ``scan_en`` is 1, every SRAM's chip enable is held low and
 every clock gate is open. ``scan_en`` is a data input with a buffer tree of
 its own, and the shift mode closes with +3.7 ns of setup (``scan_en`` into a
-clock gate) and +9.7 ps of hold at FF (rec-10). In functional mode
+clock gate) and +10.3 ps of hold at FF (rec-12). In functional mode
 ``scan_en`` is held at 0. No capture mode is timed and no test patterns have
 been made. The project checks the shift alone, and its check found every
-chain of route-10's netlist right.
+chain of route-12's netlist right.
 
 Spare cells
 -----------
@@ -410,31 +410,59 @@ map of them, north row first, where ``#`` is a region with a group and
    ..........#######
    ..........#######
 
+The fabric band and the SRAM pin channels hold no group, so the cells there
+are farther from a spare than elsewhere. On a trial layout with the same
+grid (route-10's RTL and flow with the spare cells added), 20.5% of the
+cells lay more than 30 um from the nearest group, at most 113 um, most of
+them in the fabric band, whose 18,202 cells were a median 41 um from a
+group. Groups in the band as well would bring every cell to within 55 um,
+and groups in the channels too to within 18 um, for 361 and 406 um2 of
+spares. A change in the fabric port should therefore count on a route of up
+to about 100 um to its spares.
+
 Power
 -----
 
-.. list-table:: Power on the testbench's workload at TT (rec-10)
+.. list-table:: Power on the testbench's workload at TT (rec-12)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Group
      - mW
+     - release 1.0
    * - SRAMs
+     - 36.5
      - 84.9
    * - sequential cells
      - 16.8
+     - 16.8
    * - combinational cells
+     - 10.6
      - 10.3
-   * - clock network
+   * - clock network (tree and clock gates)
+     - 13.5
      - 11.1
-   * - total, of which 2.4 mW leakage
+   * - total, of which 2.5 mW leakage
+     - 77.3
      - 123.1
 
 The activity covers 22.6 us of the workload run at stall level 0 and comes
 from a simulation without cell delays, so glitch power is left out. The SRAMs'
-84.9 mW is the 58.9 mW that their Liberty views give on this activity plus
+36.5 mW is the 10.5 mW that their Liberty views give on this activity plus
 the 26.0 mW that the specification assigns them (2.0 mW for each 256x128 and
 1.0 mW for each other macro).
+
+The kit's SRAM views charge 1.345 pJ on each rising and each falling edge of
+the clock pin, whether the macro is accessed or not, so a macro clocked in
+every cycle draws 3.79 mW at 1.41 GHz from its clock pin alone. Each SRAM
+therefore has a clock gate of its own, enabled by its access: the 15 clock
+pins see about 2,200 edges per 1,000 cycles instead of 15,000, and their
+Liberty power fell from 58.9 mW to 10.5 mW. A real macro that stops its
+internal clock while deselected would draw little on an idle edge, so with
+such a macro the figure of release 1.0 would have been near this one, and
+the clock gates would save only the clock pin's input power and the wire to
+it. The 26.0 mW that the specification adds per macro does not depend on
+activity in either case.
 
 The SRAMs have a typical timing and power view only. Their power, and with it
 the total above and both IR drops, are therefore estimates, and so is the
@@ -480,11 +508,14 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-The block is signed off: the sign-off command gives SIGNOFF PASS with the release bars on
-route-10, and every own check passes (signoff-6). After placement the router
-estimates that 9.4% of the die asks for more than detailed routing can fill,
-against a target of well under 4.9%, and global routing leaves an overflow of
-196 tracks that detailed routing clears (run record route-10). That margin
-matters to a later change of the RTL, not to the delivered layout. The SRAMs
+The block is signed off at release 1.1: the sign-off command gives SIGNOFF
+PASS with the release bars on route-12, and every own check passes
+(signoff-7). After placement the
+router estimates that 9.5% of the die asks for more than detailed routing
+can fill, against a target under 4.9%; global routing ends without overflow
+and detailed routing without a violation, so that margin matters to a later
+change of the RTL, not to the delivered layout (run record place-6). The
+standard cells take 21,309 um2 without the spare cells, 1.2% more than at
+release 1.0, because the clock tree grew (run record route-12). The SRAMs
 have a typical view only, so the timing of every path to or from an SRAM and
 the SRAM power are estimates.

@@ -86,3 +86,13 @@ which would then need the whole flow, a new record file, new views and a
 whole sign-off run again, and the session's time did not allow them. The
 signed-off layout stays route-10's. Detailed routing and the timing ECO were
 not run with either derating.
+
+Correction
+----------
+
+The overflow of the flow's global routing in this record (196 tracks) is
+the count before the router's extra rounds, the last count that the log
+prints. After those rounds the final congestion report held no overflow, and
+no congestion report file was written (run record place-6). Whether the 3
+and 1 tracks of the derating trials were left after the rounds, against the
+derated capacity, or counted before them was not checked again.

@@ -6,9 +6,8 @@ tracks over capacity after the first routes and 196 after rip-up and
 reroute, and the router then ran its extra rounds, after which the final
 congestion report holds no overflow on any layer and no congestion report
 file was written. The 196 tracks that route-10's record, place-5 and the
-open list gave were the count before those rounds. The same holds for the
-placement estimates of place-5: the overflows quoted there (1, 73 and 599
-tracks) are counts between rounds.
+open list gave were the count before those rounds. The overflows that
+place-5 quoted for its derating trials were not checked again.
 
 .. code-block:: text
 

@@ -98,3 +98,11 @@ fabric read data inputs as the worst (rec-10), so that path has more there.
 Open after this run: the routing estimate after placement (9.4%) and the
 overflow that global routing leaves to detailed routing, both listed; the
 placed slacks with ideal clocks (listed), which the later stages repair.
+
+Correction
+----------
+
+The overflow figures of global routing in this record (196 tracks) are the
+counts before the router's extra rounds, the last count that the log prints.
+After those rounds the final congestion report held no
+overflow, and no congestion report file was written (run record place-6).

@@ -222,7 +222,7 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 3.6
      - 0
      - 9.6
-     - 196 tracks, cleared by detailed routing
+     - 0 after the router's rounds (196 before them, place-6)
      - 0
      - 39,476
    * - `rec-10 <route-10.rst>`_
@@ -256,6 +256,79 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 3.6
      - 0
      - 9.6
-     - 196 (3 and 1 with derating)
+     - 0 after the router's rounds (place-6)
      - 0
      - 
+   * - `power-1 <power-1.rst>`_
+     - sign-off's power check on route-10: 123.08 mW broken down by class, SRAM use and clock gating by unit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `corr-1 <corr-1.rst>`_
+     - sign-off's timing on route-10 against the timing ECO's extraction; the ECO's setup margin set from it
+     - 9.0
+     - 0
+     - 9.7
+     - 
+     - 
+     - 
+   * - `route-11 <route-12.rst>`_
+     - timing ECO, scratch folder: the RTL with SRAM clock gates (7fc5070), layer derating of place-6, no spare cells; 75.22 mW
+     - 12.2
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 
+   * - `place-6 <place-6.rst>`_
+     - placement and global routing trials of the layer derating; route-10's routing had ended without overflow
+     - 
+     - 
+     - 
+     - 0 with the flow's setting
+     - 
+     - 
+   * - `route-12 <route-12.rst>`_
+     - timing ECO, GDS, views: commit b64abfc (SRAM clock gates, layer derating, spare cells), clean clone
+     - 9.7
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 21,556 of standard cells
+   * - `rec-12 <route-12.rst>`_
+     - figure checks on route-12 with --record: 7 of 7 pass, record file renewed; 77.27 mW
+     - 1.7
+     - 0
+     - 10.3
+     - 
+     - 
+     - 
+   * - `equiv-1 <equiv-1.rst>`_
+     - the project's equivalence step on route-12's last netlist: proved, 4,908 compare points
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `signoff-7 <signoff-7.rst>`_
+     - whole sign-off with the release bars on route-12: SIGNOFF PASS, 30
+       checks, every own check passing, exit status 0
+     - 1.7
+     - 0
+     - 10.3
+     - 
+     - 0 judged
+     - 
+   * - `release-1.1 <release-1.1.rst>`_
+     - release 1.1 from route-12's layout at bf0a247, signed off
+     - 1.7
+     - 0
+     - 10.3
+     - 0
+     - 0 judged
+     - 21,556 of standard cells
