@@ -37,6 +37,12 @@ its straps, 1.6 um wide, with a VDD and a VSS strap 3.6 um apart in every
 21.6 um (horizontal on M8, vertical on M9). The tracks between them are
 free for the SoC.
 
+The block's global routing keeps a share of the tracks of each layer free
+for detailed routing: 20% on M2 and M3, which carry the access to every cell
+pin, 15% on M4 and M5, which hold the SRAM and port pins, and 10% on M6 and
+M7. A metal-only change routed in the block's own flow keeps these shares,
+and its global routing stops where it cannot (run record place-6).
+
 Pins
 ----
 
