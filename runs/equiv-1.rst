@@ -8,13 +8,8 @@ as the synthesis tool reads it, and the run compares every output and
 register input of the two designs with ``scan_en`` held at 0 and the scan
 outputs left out on both sides. The 15 SRAMs are compared at their pins.
 
-.. code-block:: text
-
-   equivalence: the RTL holds x values, see in/findings.txt; golden_x is dont_care
-   [eqcheck] No difference was found.
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
-   boxes, compared at their pins alone: 15; instances dropped: 0 in the golden, 7540 in the candidate
+The checker's verdict, exit 0, and its report's counts are kept in
+``tools/logs/equiv-1.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -9,13 +9,7 @@ file was written. The 196 tracks that route-10's record, place-5 and the
 open list gave were the count before those rounds. The overflows that
 place-5 quoted for its derating trials were not checked again.
 
-.. code-block:: text
-
-   route-10, global_route.log
-   [INFO GRT-9038] Overflow: 196 tracks on 196 gcell edges, 196 edges short of tracks.
-   [INFO GRT-0101] Running extra iterations to remove congestion.
-   Total          9754773       2625869           26.92%             0 /  0 /  0
-   [INFO GRT-9011] ... 3.0% of the die is above 100%.
+The router's summary lines of both runs are kept in ``tools/logs/place-6.txt``.
 
 The flow now derates each routing layer for what detailed routing needs
 beyond the global plan, has placement's routability read the same
