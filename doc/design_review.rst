@@ -385,3 +385,112 @@ by their run record. Where no run checks a finding, the row says so.
      - The interface gives 0x18 and names everything that ``busy`` covers.
      - No run. The register test masks bits 2 to 4 of ``STATUS``, and the
        reset runs test bit 3 alone.
+
+Invalidate-all change
+---------------------
+
+Release 1.2 adds bit 4 of ``INVALIDATE``, which invalidates every slot in
+one pass, as a metal-only ECO on the layout of release 1.1 (plan, section
+Release 1.2). The plan of the change was reviewed in the same way, by a
+reviewer who had no part in it, and rows E1 to E5 are the faults that stood.
+Row E6 was found when the change was swept against its RTL patch for
+requests that meet on ``INVALIDATE``. The ECO has not been built, so none of
+the runs and unit-bench cases named below has run yet. The unit-bench cases
+are those of the patched unit benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The patch is taken as the whole fan-in cones of the registers that
+       the change alters. The new term in the way match of the pass alters
+       ``tag_we``, whose cone holds the tag compare of the lookup path
+       (about 128 bit compares). Rebuilt from spares, it needs more cells of
+       some kinds than the spare groups hold, and it no longer fits in the
+       SRAM read cycle.
+     - high
+     - The patch is derived by hand at named insertion points (the four way
+       matches of the pass, its write condition, the drain's fill condition
+       and the new flop's load). The resynthesized patched RTL is only the
+       reference of the equivalence check.
+     - The patch's gate count and kinds in run record eco1-1, and the
+       equivalence check of sign-off configuration ``elr_eco1`` against the
+       resynthesized patched RTL.
+   * - E2
+     - The new bit runs from the control registers on ``clk_ctrl`` to the
+       reference cache in one 709 ps core cycle, and in places its loads lie
+       far from the nearest spare group (none stands in the 16 um fabric
+       band). A miss found after the spares are chosen has no legal repair,
+       since no cell may be moved or resized.
+     - high
+     - A trial patch is timed on release 1.1's database before the spares
+       are chosen.
+     - The trial timing in run record eco1-1, then the sign-off slack on the
+       new paths by name (``elr_eco1`` sign-off, slack check, and the
+       named-path report of the ECO stage).
+   * - E3
+     - The proof that release 1.2 equals release 1.1 while bit 4 is never
+       written 1 holds ``s_axil_wdata[4]`` at 0. That hides bit 4 of other
+       registers, where it is live (ARPROT, the slot addresses, the
+       pitches, the weights). A proof without reset fails a correct patch
+       whose new flop powers up at 1.
+     - medium
+     - The proof ties the new flop's data input to 0 in a proof-only copy,
+       starts from the power-on reset, and leaves ``s_axil_wdata[4]`` free.
+     - ``make eco1-proof`` (the equivalence step on the tied copy against
+       release 1.1's RTL) and the unit-bench assertion on when the new flop
+       loads (control-register unit bench, patched copy).
+   * - E4
+     - The base layers of the ECO's database are checked only against a
+       rebuild of release 1.1. A changed synthesis input or tool would move
+       every cell, while the frozen check and the layer comparison, both
+       against that rebuild, still pass.
+     - high
+     - A committed fingerprint of release 1.1's base layers, which the ECO
+       stage checks before it edits anything (plan, section Release 1.2).
+     - The ECO stage stopping on a mismatch, seen once on a deliberately
+       changed base (the fingerprint check's failure case).
+   * - E5
+     - Release 1.1 and release 1.2 share one views folder. Renewing release
+       1.1's models from the ECO layout makes the rebuilt check of
+       configuration ``elr`` fail, or else shows nothing to renew.
+     - medium
+     - Release 1.2's models are kept under their own names.
+     - The views checks of both sign-off configurations.
+   * - E6
+     - Software written for release 1.2 writes ``EL_PITCH`` and then
+       ``INVALIDATE`` with 0x10 on a release 1.1 block. Release 1.1 ignores
+       bit 4 and invalidates slot 0 alone, and later blocks that use slot 2
+       hit lines read at the old pitch. ``ID`` reads 0x454C5202 in both
+       releases, and nothing else tells them apart.
+     - medium
+     - The interface states that ``ID`` is the same in both releases and
+       that software which may run on a release 1.1 block keeps the 16 slot
+       writes (interface, section Invalidation). The patch leaves ``ID`` as
+       it is. A release number in ``ID`` would let software choose, and that
+       choice is open.
+     - No run. ``test=small +ctrl_reset`` takes the one write on release
+       1.2 only, and the bench of release 1.1 keeps the 16 writes.
+
+The sweep found no fault in the other cases below, each checked against the
+patch. The pass over every slot waits for the reads of every slot
+("all-pass with reads of several slots outstanding", ``burst4k
++inval_hold``). A write while a pass runs is ignored, with or without bit 4
+("write while the pass runs"). Bits 3:0 reach the slot field but neither
+the way match nor the drain looks at them while bit 4 is set ("bit 4 with
+bits 3:0 not zero"). A core reset ends the pass, and the sweep clears every
+line ("core reset in the middle of the pass"). A pass written during the
+sweep starts when the sweep ends ("all-pass written during the tag sweep
+after a core reset"). A control reset clears the new flop with the slot
+field, so the rest of the pass clears slot 0 alone, as row S1 gives for one
+slot, and software waits for ``STATUS.busy`` before its one write ("control
+reset in the middle of the pass", ``test=small +ctrl_reset``). The flop
+keeps its 1 after the pass over every slot ends, but only a pass uses it,
+and the next accepted write loads it with the slot ("single-slot write after
+an all-pass").

@@ -276,7 +276,7 @@ address that no register uses complete with OKAY, read 0 and change nothing.
      - ``INVALIDATE``
      - WO
      -
-     - 3:0 slot; a write starts the invalidation of that slot's lines; reads 0
+     - 3:0 slot, 4 all; a write starts the invalidation of the slot's lines, or with bit 4 set of every slot's lines; reads 0
    * - 0x010
      - ``EL_SIZE``
      - RW
@@ -380,8 +380,8 @@ registers (``EL_SIZE`` to ``BL_PITCH``) are read by every block while it
 runs, so software writes them only while ``STATUS.busy`` is 0 and no
 descriptor is offered. A cached reference line holds its row as read at the
 pitch of that time, so after a write to ``EL_PITCH`` software also
-invalidates every slot (section Invalidation). ``AXI_ATTR`` may be
-written at any time.
+invalidates every slot, with one ``INVALIDATE`` write with bit 4 set
+(section Invalidation). ``AXI_ATTR`` may be written at any time.
 
 Slots name pictures for both banks, so a reference line cached for a slot
 stays true whichever bank names it. When software puts another picture into
@@ -400,13 +400,22 @@ taken, and likewise for reads.
 Invalidation
 ~~~~~~~~~~~~
 
-A write to ``INVALIDATE`` sets ``inval_busy``. From that write, temporal
-lookups of every slot wait, while inter-layer blocks go on. The lookups
-already taken are completed, and once no read of the slot is outstanding the
-block clears every cached line of the slot in one pass over the tags.
-``inval_busy`` then clears and the lookups resume. A write while
-``inval_busy`` is 1 completes with OKAY and is ignored. An invalidation
-written during the tag sweep after a core reset starts when the sweep ends.
+A write to ``INVALIDATE`` sets ``inval_busy``. With bit 4 at 0 it
+invalidates the slot in bits 3:0, and with bit 4 at 1 it invalidates every
+slot and bits 3:0 are ignored. From that write, temporal lookups of every
+slot wait, while inter-layer blocks go on. The lookups already taken are
+completed, and once no read of a slot being invalidated is outstanding, the
+block clears every cached line of those slots in one pass over the tags.
+``inval_busy`` then clears and the lookups resume. The pass takes three
+``clk_core`` cycles for each of the 256 tag sets, however many slots it
+clears, so one write with bit 4 does the work of 16 slot writes in about the
+time of one. The 16 slot writes, each after ``inval_busy`` has cleared,
+remain valid. An invalidation written during the tag sweep after a core
+reset starts when the sweep ends.
+
+Bit 4 is new in release 1.2. Release 1.1 ignores it and invalidates the slot
+in bits 3:0. ``ID`` reads the same in both releases, so software that may run
+on a release 1.1 block invalidates every slot with 16 slot writes.
 
 Picture memory
 --------------
@@ -475,6 +484,20 @@ ports concerned.
      - The clearing pass waits for every outstanding read of the slot, so no
        line of the slot is valid when ``inval_busy`` clears. Reads of other
        slots go on during the pass.
+   * - ``INVALIDATE`` with bit 4 while reads of several slots are
+       outstanding
+     - The clearing pass waits for every outstanding read of every slot, so
+       no line is valid when ``inval_busy`` clears.
+   * - ``INVALIDATE`` with bit 4 and bits 3:0 not zero
+     - Bits 3:0 are ignored, and every slot is invalidated.
+   * - ``INVALIDATE`` written while ``inval_busy`` is 1
+     - The write completes with OKAY and is ignored, with or without bit 4.
+       A write with bit 4 during the pass of one slot therefore leaves the
+       lines of the other slots valid, and a slot write during a pass with
+       bit 4 starts no pass after it.
+   * - A core reset or a control reset during a pass with bit 4
+     - As for the pass of one slot (section Resets, subsection Transfers at
+       a reset).
    * - ``AXI_ATTR`` written while reads are queued or presented
      - A presented read keeps its attributes. Up to four reads presented
        after the write, counting one already presented, may carry the old
@@ -535,11 +558,11 @@ already held their reset values.
 
 After a control reset, software must invalidate every slot before it sends
 further descriptors. It waits until ``STATUS.busy`` reads 0, so that the
-blocks decoded while the reset was held have left, writes the registers
-again, and then writes ``INVALIDATE`` once for each of the 16 slots, each
-time after ``inval_busy`` has cleared. Reference lines fetched for those
-blocks came from the reset values of the slot addresses, and later blocks
-would otherwise hit them.
+blocks decoded while the reset was held have left and an invalidation cut by
+the reset has ended. It then writes the registers again, writes
+``INVALIDATE`` once with bit 4 set, and waits until ``inval_busy`` has
+cleared. Reference lines fetched for those blocks came from the reset values
+of the slot addresses, and later blocks would otherwise hit them.
 
 Both pins sampled low at one rising edge of ``clk_core`` make a power-on
 reset, whatever the length of either pulse. It also clears the fabric port's
@@ -622,8 +645,18 @@ Edges count as in the subsection above.
        block, must therefore be reset with ``rst_ctrl_n`` or have no request
        outstanding.
    * - ``INVALIDATE`` at a core reset
-     - The invalidation ends and ``inval_busy`` clears, since the tag sweep
-       clears every line.
+     - The invalidation ends and ``inval_busy`` clears, with or without bit
+       4, since the tag sweep clears every line.
+   * - ``INVALIDATE`` at a control reset
+     - ``inval_busy`` reads 0 from the reset, but a pass already running
+       goes on, and ``STATUS.busy`` stays 1 until it ends. For the rest of
+       its sets the pass clears only the lines of slot 0, with or without
+       bit 4. An ``INVALIDATE`` taken after the reset and before the pass
+       ends is applied only to the sets that the pass has not yet reached,
+       and ends with it. An ``INVALIDATE`` handshaken at edge 0 can start
+       such a pass. The invalidation is
+       therefore not complete, and software repeats it once ``STATUS.busy``
+       reads 0 (section Resets).
    * - The other domain's ports
      - A core reset alone leaves the ``s_axil_`` slave working, and a
        control reset alone leaves the links and the fabric port working.

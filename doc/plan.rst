@@ -422,12 +422,16 @@ Events between the domains are levels, so that a clock of either rate
 sees them:
 
 * ``inval_seq`` (ctrl to core) toggles on each accepted ``INVALIDATE``
-  write, with ``inval_slot``. The reference cache makes ``inval_done_seq``
+  write, and ``inval_slot`` and ``inval_all`` take bits 3:0 and 4 of the
+  write at the same edge. The reference cache makes ``inval_done_seq``
   equal to it when the pass ends. ``inval_busy`` is their difference. So
   that a reset of one domain alone starts no invalidation, a control reset
   loads ``inval_seq`` from ``inval_done_seq``, and a core reset loads
   ``inval_done_seq`` from ``inval_seq`` (the tag sweep clears every line
-  anyway).
+  anyway). The reference cache reads ``inval_slot`` and ``inval_all`` at
+  every word of the pass, so a pass cut by a control reset, which clears
+  both, clears slot 0 for the rest of its words (Palau-ELR design review,
+  row S1).
 * ``read_error_event`` (core to ctrl) is high for two core cycles after each
   beat with an error response.
 * ``sweep_busy`` and ``core_busy`` (core to ctrl) are levels.
@@ -458,7 +462,8 @@ above. Widths with LANES scale with the parameter.
 (``valid``, ``ready``, ``sample[16*LANES-1:0]``, ``count[1:0]``, ``last``);
 ``fill_req_*`` (as ``base_req_*``); ``rbeat_*``; ``cfg_el_width``,
 ``cfg_el_height``, ``cfg_el_pitch``, ``cfg_slot_luma[447:0]``,
-``cfg_slot_chroma[447:0]``; ``inval_seq``, ``inval_slot[3:0]``; outputs
+``cfg_slot_chroma[447:0]``; ``inval_seq``, ``inval_slot[3:0]``,
+``inval_all``; outputs
 ``inval_done_seq``, ``sweep_busy`` and ``tp_busy``.
 
 ``elr_fabric_port``: ``clk``, ``rst``, ``rst_all`` (both resets asserted),
@@ -562,7 +567,7 @@ cycles, which keeps ``rst_all`` high for at least ten ``clk_core`` edges.
      - ``inval_done_seq`` takes the value of ``inval_seq``, so no
        invalidation starts
      - ``inval_seq`` takes the value of ``inval_done_seq``, so no
-       invalidation starts
+       invalidation starts, and ``inval_slot`` and ``inval_all`` clear
      - both clear
    * - read error
      - kept: a beat of an earlier read that returns an error, and is dropped,
@@ -1492,6 +1497,13 @@ and lookups resume. A way cleared by the pass but still in use keeps its
 data until it is read, because the victim choice excludes ways in use
 whatever their tags say.
 
+With ``inval_all`` set (``INVALIDATE`` bit 4) the pass waits until no fill
+of any slot is pending, makes every valid way invalid, and writes back every
+word, also one that held no valid way. The extra writes are not seen at the
+ports. A word takes a read, a cycle for the SRAM's output and a write,
+whether or not it is written, so a pass of either kind takes 768 cycles
+once it starts.
+
 After every core reset the sweep writes all 256 words to zero, one a cycle,
 and lookups wait for it. The sweep also ends any invalidation, so the core
 reset sets ``inval_done_seq`` to ``inval_seq``.
@@ -1537,7 +1549,8 @@ except where a rule is marked as implied.
 #. The port takes a request only for an ID with no read outstanding, and
    after a core reset drops every beat of a read issued before it.
 #. The invalidation pass starts only on an empty lookup pipeline with no
-   fill of the slot pending, and no lookup is issued until it ends.
+   fill of the slot pending (of any slot, with ``inval_all``), and no lookup
+   is issued until it ends.
 
 The order of fill requests, the choice between joining an open entry and
 taking a free one, and the round-robin start are free. The deadlock check
@@ -1607,7 +1620,10 @@ set and way in the miss table. Both wait for the same fill, since a way in
 use takes no other line. At two sets it runs with one reference and
 without the deadlock check, whose second pass took longer than five
 minutes there. With two references it explored 70 million states
-without finishing in five minutes.
+without finishing in five minutes. The pass with ``inval_all`` is not
+modelled apart. At one slot it waits for the same fills and clears the same
+ways as the slot's pass, and its other writes put back the word just read
+while no lookup runs and no fill is pending.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -1633,3 +1649,43 @@ Each counterexample is a case of the reference cache's testbench:
    its own line.
 #. Misses on lines 255 to 257 of a luma row at a 7,680-byte pitch with the
    fabric idle. No burst crosses the 4 KB page end.
+
+Release 1.2
+-----------
+
+Release 1.2 adds bit 4 of ``INVALIDATE``, which invalidates every slot in
+one pass (section Invalidation and sweep). With bit 4 never written 1 the
+block behaves exactly as release 1.1. The change is made as a metal-only ECO
+on the signed-off layout of release 1.1.
+
+Release 1.1's RTL and flow stay as they are, so that make rebuilds its
+database. The RTL change is a patch in ``eco/`` that make applies to a copy,
+and the ECO is a script on the rebuilt database. The base layers of release
+1.1 are frozen: every cell, spare cell and macro keeps its master and its
+place, and only metal and via layers change. The ECO stage first compares
+the rebuilt base layers with a committed fingerprint of release 1.1's and
+stops on a mismatch, because a changed synthesis input or tool would
+otherwise move every cell unseen (Palau-ELR design review, row E4).
+
+The function is built from release 1.1's spare cells (Palau-ELR integration
+notes, section Spare cells). A spare flop holds ``inval_all`` beside the
+slot field on ``clk_ctrl`` and is loaded and cleared as that field is. It
+joins the nearest ``clk_ctrl`` scan chain, so that scan stays full. A few
+spare gates insert ``inval_all`` into the pass's four way matches, its write
+condition and the drain's fill condition. The patch is derived by hand at
+these named points, and the resynthesized patched RTL serves only as the
+reference of its equivalence check, because the whole fan-in cone of the
+tag write enable holds the lookup's tag compare (design review, row E1).
+``inval_all`` crosses from ``clk_ctrl`` to the reference cache in one
+709 ps window, as the slot field does, and some of its loads lie far from
+the nearest spare group, so a trial patch is timed on release 1.1's database
+before the spares are chosen (design review, row E2).
+
+Release 1.2 has its own sign-off configuration, ``elr_eco1``, with the same
+limits, a ``[frozen]`` table and its own targets, and its hand-off models
+carry their own names beside release 1.1's (design review, row E5).
+Equivalence with release 1.1 while bit 4 is never written 1 is proved on a
+proof-only copy in which the new flop's data input is tied to 0, from the
+power-on reset and with ``s_axil_wdata[4]`` free, since bit 4 is live in
+other registers (design review, row E3). The ECO's run records give its
+cells, wiring and slacks.

@@ -170,7 +170,7 @@ class Registers:
                 byte_mask |= 0xFF << (8 * byte)
         if address == INVALIDATE:
             if strobe & 1:
-                self.invalidations.append(data & 0xF)
+                self.invalidations.extend(range(16) if data >> 4 & 1 else [data & 0xF])
             return
         if address not in REGISTER_LAYOUT:
             return
