@@ -1,8 +1,11 @@
 """Holds a placed layout and the flow's settings to the floorplan and scan targets.
 
 Run inside the layout tool's Python: openroad -python scripts/check_layout.py LAYOUT.def SYNTH.v
+After a metal-only change, --base BASE.def holds the cells to the base layout and lets spares be used.
 """
+import argparse
 import collections
+import fnmatch
 import os
 import re
 import sys
@@ -264,20 +267,17 @@ def sdc_ctrl_chains(path):
     return {int(value) for value in found.group(1).split()} if found else set()
 
 
-def check_chains(block, sdc):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH") and not SPARE.match(inst.getName())]
-    plain = [inst.getName() for inst in block.getInsts() if re.match(r"^DFF", inst.getMaster().getName())]
-    record(not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain flops" + (f", first {plain[0]}" if plain else ""))
-    ctrl = sdc_ctrl_chains(sdc)
-    lengths = {}
+def trace_chains(block):
+    """Flops of each chain from its scan input on, with their clock ports, the chain's end and its faults."""
+    chains = []
     visited = set()
-    problems = []
     for index in range(CHAINS):
         scan_in = block.findBTerm(f"scan_in[{index}]")
         net = scan_in.getNet() if scan_in else None
-        length = 0
+        members = []
         clocks = set()
         end = None
+        problems = []
         while net is not None:
             sinks = sinks_through_buffers(net)
             ports = [s for s in sinks if isinstance(s, odb.dbBTerm)]
@@ -289,7 +289,7 @@ def check_chains(block, sdc):
                 end = names[0]
             if len(inputs) != 1:
                 if len(inputs) > 1:
-                    problems.append(f"chain {index} forks after {length} flops")
+                    problems.append(f"chain {index} forks after {len(members)} flops")
                 break
             flop = inputs[0].getInst()
             if flop.getName() in visited:
@@ -297,20 +297,51 @@ def check_chains(block, sdc):
                 break
             visited.add(flop.getName())
             clocks.add(clock_port(flop.findITerm("CLK")))
-            length += 1
+            members.append(flop.getName())
             net = flop.findITerm("QN").getNet()
-        lengths[index] = length
+        chains.append((members, clocks, end, problems))
+    return chains, visited
+
+
+def check_chains(block, sdc, base=None, added_flops=0):
+    """Chain rules; returns the chain of each chained flop and the chains without a fault."""
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH") and not SPARE.match(inst.getName())]
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"^DFF", inst.getMaster().getName())]
+    record(not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain flops" + (f", first {plain[0]}" if plain else ""))
+    ctrl = sdc_ctrl_chains(sdc)
+    chains, visited = trace_chains(block)
+    lengths = {}
+    problems = []
+    whole = set()
+    for index, (members, clocks, end, walk) in enumerate(chains):
+        problems.extend(walk)
+        lengths[index] = len(members)
         want_clock = "clk_ctrl" if index in ctrl else "clk_core"
         if end != f"scan_out[{index}]":
             problems.append(f"chain {index} ends at {end}")
         if clocks != {want_clock}:
             problems.append(f"chain {index} clocked by {sorted(clocks)}, its ports are timed on {want_clock}")
+        if not walk and end == f"scan_out[{index}]" and clocks == {want_clock}:
+            whole.add(index)
     record(not problems, "chains", f"{CHAINS} chains from scan_in to scan_out, one clock each" if not problems else "; ".join(problems[:5]))
-    missing = len(flops) - len(visited)
-    record(missing == 0, "chain coverage", f"{len(visited)} of {len(flops)} scan flops in chains")
+    if base is None:
+        missing = len(flops) - len(visited)
+        record(missing == 0, "chain coverage", f"{len(visited)} of {len(flops)} scan flops in chains")
+    else:
+        chained = sum(1 for inst in flops if inst.getName() in visited)
+        record(chained == len(flops), "chain coverage", f"{chained} of {len(flops)} scan flops in chains, spares aside")
     shortest, longest = min(lengths.values()), max(lengths.values())
     record(shortest > 0 and longest <= shortest * (1 + CHAIN_SPREAD), "chain lengths",
            f"{shortest} to {longest} flops ({100.0 * (longest - shortest) / max(shortest, 1):.1f}% apart)")
+
+    # a metal-only change adds exactly its own flops to the chains
+    if base is not None:
+        _, base_visited = trace_chains(base)
+        want = len(base_visited) + added_flops
+        record(len(visited) == want, "chained flops",
+               f"{len(visited)} flops in {CHAINS} chains, {len(base_visited)} in the base layout and {added_flops} added, so {want} wanted")
+    position = {name: (index, members) for index, (members, _, _, _) in enumerate(chains) for name in members}
+    return position, whole
 
 
 def cut(intervals, lo, hi):
@@ -397,7 +428,70 @@ def regions_with_room(block, columns, rows, width, keepouts):
     return room
 
 
-def check_spares(block, db):
+def spare_in_use(inst, low):
+    """A spare is in use once an output drives a net or an input is on another net than its tie-low."""
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.getSigType() in ("POWER", "GROUND") or net is None:
+            continue
+        if iterm.isOutputSignal() or net.getName() != low.getName():
+            return True
+    return False
+
+
+def check_used_spares(used, eco):
+    """Spares that a metal-only change connected: every input on a signal, every output loaded, flops chained."""
+    faults = []
+    kept_low = 0
+    print(f"used spares: {len(used)}")
+    for inst, low in sorted(used, key=lambda item: item[0].getName()):
+        name = inst.getName()
+        pins = []
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = f"{name}/{iterm.getMTerm().getName()}"
+            net = iterm.getNet()
+            pins.append(f"{iterm.getMTerm().getName()} {net.getName() if net else '(open)'}")
+            if net is None:
+                faults.append(f"{pin} open")
+            elif iterm.isInputSignal() and net.getName() == low.getName():
+                if any(fnmatch.fnmatchcase(pin, pattern) for pattern in eco["tied"]):
+                    kept_low += 1
+                else:
+                    faults.append(f"{pin} left on {low.getName()}")
+            elif iterm.isOutputSignal():
+                loads = [i for i in net.getITerms() if i.isInputSignal()] + [b for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
+                drivers = [i for i in net.getITerms() if i.isOutputSignal()] + [b for b in net.getBTerms() if b.getIoType() == "INPUT"]
+                if not loads:
+                    faults.append(f"{pin} drives nothing on {net.getName()}")
+                if len(drivers) > 1:
+                    faults.append(f"{pin} shares {net.getName()} with another driver")
+        print(f"  {name} {inst.getMaster().getName()}: {', '.join(pins)}")
+    record(not faults, "used spares", f"{len(used)} spares in use, {kept_low} listed inputs on tie-low and every other pin "
+           "on a signal net, every output loaded" if not faults else f"{len(faults)} faults, first {'; '.join(faults[:3])}")
+
+    # the scan input from the chain's previous element, the output on to the next one or to scan_out
+    position, whole = eco["chains"]
+    flops = [inst.getName() for inst, _ in used if inst.getMaster().getName().startswith("SDFH")]
+    placed = []
+    loose = []
+    for name in sorted(flops):
+        if name in position and position[name][0] in whole:
+            index, members = position[name]
+            at = members.index(name)
+            before = members[at - 1] if at > 0 else f"scan_in[{index}]"
+            after = members[at + 1] if at + 1 < len(members) else f"scan_out[{index}]"
+            placed.append(f"{name} in chain {index} between {before} and {after}")
+        elif name in position:
+            loose.append(f"{name} on chain {position[name][0]}, which is broken")
+        else:
+            loose.append(f"{name} on no chain")
+    record(not loose, "used spare flops", f"{len(flops)} in use" + (f", {'; '.join(placed)}" if placed else "")
+           if not loose else "; ".join(loose[:5]))
+
+
+def check_spares(block, db, eco=None):
     columns, rows = (int(value) for value in os.environ["SPARE_GRID"].split())
     words = os.environ["SPARE_CELLS"].split()
     mix = {master: int(count) for master, count in zip(words[::2], words[1::2])}
@@ -461,8 +555,9 @@ def check_spares(block, db):
     record(not misplaced, "spare placement", f"{len(spares)} spares fixed in their regions" if not misplaced
            else f"{len(misplaced)} spares misplaced, first {misplaced[0]}")
 
-    # inputs on the group's tie cell, outputs open
+    # inputs on the group's tie cell, outputs open; after a metal-only change only for the free spares
     faults = []
+    used = []
     for (r, c), members in groups.items():
         names = {inst.getName() for inst in members}
         tie_cells = [inst.getName() for inst in members if inst.getMaster().getName() == tie]
@@ -477,6 +572,9 @@ def check_spares(block, db):
         if low.getBTerms():
             faults.append(f"{low.getName()} reaches a port")
         for inst in members:
+            if eco is not None and inst.getName() not in tie_cells and spare_in_use(inst, low):
+                used.append((inst, low))
+                continue
             for iterm in inst.getITerms():
                 if iterm.getSigType() in ("POWER", "GROUND"):
                     continue
@@ -486,8 +584,15 @@ def check_spares(block, db):
                     faults.append(f"{pin} not tied low")
                 elif iterm.isOutputSignal() and inst.getName() not in tie_cells and net is not None:
                     faults.append(f"{pin} drives {net.getName()}")
-    record(not faults, "spare connections", "inputs on each group's tie-low cell, outputs open" if not faults
+    if eco is None:
+        passed_text = "inputs on each group's tie-low cell, outputs open"
+    else:
+        passed_text = f"inputs of the {len(spares) - len(groups) - len(used)} free spares on their group's tie-low cell, outputs open"
+    record(not faults, "spare connections", passed_text if not faults
            else f"{len(faults)} faults, first {'; '.join(faults[:3])}")
+
+    if eco is not None:
+        check_used_spares(used, eco)
 
     # map of the grid, north up: a group, no room, or a missing group
     print("spare groups, north row first (# group, . no room, x missing):")
@@ -521,19 +626,57 @@ def check_layers(block):
     record(not high, "signal routing layers", f"no signal wire above {TOP_SIGNAL_LAYER}" if not high else f"{len(high)} nets above {TOP_SIGNAL_LAYER}")
 
 
+def load_base(def_path):
+    """The base layout in a database of its own."""
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, os.environ["TECH_LEF"])
+    for lef in os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
+        odb.read_lef(db, lef)
+    return odb.read_def(db.getTech(), def_path).getBlock()
+
+
+def check_base_cells(block, base, base_path):
+    """A metal-only change keeps every cell of the base layout and adds none."""
+    def cells(of):
+        return {inst.getName(): (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient(), inst.getPlacementStatus())
+                for inst in of.getInsts()}
+    before = cells(base)
+    after = cells(block)
+    removed = sorted(set(before) - set(after))
+    added = sorted(set(after) - set(before))
+    changed = sorted(name for name in set(before) & set(after) if before[name] != after[name])
+    faults = [f"{name} removed" for name in removed[:3]] + [f"{name} added" for name in added[:3]] + \
+             [f"{name} {before[name]} now {after[name]}" for name in changed[:3]]
+    record(not faults, "base cells",
+           f"{len(after)} cells as in {os.path.basename(base_path)}" if not faults else
+           f"{len(removed)} removed, {len(added)} added, {len(changed)} moved or changed, first {'; '.join(faults[:3])}")
+
+
 def main():
-    def_path, netlist = sys.argv[1], sys.argv[2]
-    sdc = sys.argv[3] if len(sys.argv) > 3 else "constraints/func.sdc"
-    tech, design, block = load(def_path)
+    parser = argparse.ArgumentParser(description="hold a layout to the floorplan and scan targets")
+    parser.add_argument("layout")
+    parser.add_argument("netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("sdc", nargs="?", default="constraints/func.sdc")
+    parser.add_argument("--base", help="layout that a metal-only change started from")
+    parser.add_argument("--added-flops", type=int, default=1, help="flops that the change adds to the chains")
+    parser.add_argument("--tied", nargs="*", default=[], metavar="CELL/PIN",
+                        help="inputs of used spares that stay on their tie-low, as patterns")
+    args = parser.parse_args()
+    tech, design, block = load(args.layout)
     db = design.getDb()
+    base = load_base(args.base) if args.base else None
     check_settings()
-    check_core(block, db, netlist)
+    check_core(block, db, args.netlist)
     check_macros(block, tech.getTech() if hasattr(tech, "getTech") else db.getTech())
     check_keepouts(block)
     check_pins(block)
     check_supplies(design, block)
-    check_chains(block, sdc)
-    check_spares(block, db)
+    chains = check_chains(block, args.sdc, base, args.added_flops)
+    eco = None
+    if base is not None:
+        check_base_cells(block, base, args.base)
+        eco = {"chains": chains, "tied": args.tied}
+    check_spares(block, db, eco)
     check_threshold_mix(block)
     check_layers(block)
     passed = sum(results)

@@ -1,10 +1,15 @@
 #!/bin/sh
 # the layout check must fail on a layout with a turned SRAM, a broken scan chain, a moved pin, a missing
-# spare group, a spare that is not fixed and a spare output that drives a net
+# spare group, a spare that is not fixed and a spare output that drives a net; the broken copy goes
+# into the folder of the layout or into a third argument, and further arguments go to the check
 set -e
 layout=$1
 netlist=$2
-bad=$(dirname "$layout")/bad_layout.def
+bad=${3:-$(dirname "$layout")}/bad_layout.def
+shift 2
+if [ $# -gt 0 ]; then
+  shift
+fi
 
 # turn the first SRAM by 180 degrees, cut the scan input of the first scan flop in the nets,
 # move the first pin by one track, remove the first spare group, free the first cell of the
@@ -24,7 +29,7 @@ perl -pe 'if (!$turned && /^\s+- \S+ fakeram\S* .*\) (N|FN) ;/) { s/\) (N|FN) ;/
           if (!$moved && $in_pins && $signal && /^\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\w+) ;/) { my $x = $1 + 48; s/\( \d+ /( $x /; $moved = 1 }
           $in_pins = 1 if /^PINS /; $in_pins = 0 if /^END PINS/;' "$layout" > "$bad"
 
-if openroad -exit -no_splash -python scripts/check_layout.py "$bad" "$netlist" > "$bad.log" 2>&1; then
+if openroad -exit -no_splash -python scripts/check_layout.py "$bad" "$netlist" "$@" > "$bad.log" 2>&1; then
   echo "layout check passed a bad layout"
   exit 1
 fi

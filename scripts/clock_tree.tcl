@@ -22,10 +22,13 @@ proc stats {values} {
   return [list [expr {$sum / [llength $values]}] [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# database: the newest stage; a placement newer than every tree stage has no tree
+# database: LAYOUT in LAYOUT_DIR, else the newest stage; a placement newer than every tree stage has no tree
 set build $::env(BUILD)
 if {[info exists ::env(CLOCK_TREE_DEF)]} {
   set layout $::env(CLOCK_TREE_DEF)
+} elseif {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne ""} {
+  set folder [expr {[info exists ::env(LAYOUT_DIR)] && $::env(LAYOUT_DIR) ne "" ? $::env(LAYOUT_DIR) : $build}]
+  set layout $folder/$::env(LAYOUT).def
 } else {
   set layout ""
   foreach stage {place cts global_route detail_route final eco} {

@@ -12,6 +12,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+tb=${TB_DIR:-tb}
 results=""
 failed=0
 for count in 1 2 3; do
@@ -27,7 +28,7 @@ for count in 1 2 3; do
 
   # the bench overrides no parameter, so a second root module sets the design's
   printf 'module lanes_override;\n  defparam elr_tb.dut.LANES = %d;\nendmodule\n' $count > "$folder/lanes_override.sv"
-  printf '%s\n' $rtl tb/models/*.v tb/elr_tb_fabric.sv tb/elr_tb.sv "$folder/lanes_override.sv" > "$folder/sources.f"
+  printf '%s\n' $rtl $tb/models/*.v $tb/elr_tb_fabric.sv $tb/elr_tb.sv "$folder/lanes_override.sv" > "$folder/sources.f"
   # the bench only opens folders under tests/cases
   case_path=$(realpath -m -s --relative-to=tests/cases "$folder/small")
 

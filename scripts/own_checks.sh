@@ -3,6 +3,14 @@
 # its broken input and must fail
 set -u
 out=${CHECKS_OUT:-${BUILD:-build/elr}/checks}
+
+# a layout other than the newest stage of BUILD (LAYOUT, such as eco1 in LAYOUT_DIR) brings its own
+# log and layout rules (LAYOUT_CHECK), and its keys in the list of open items start with CHECKS_KEY
+key=${CHECKS_KEY:-}
+slack_log=${BUILD:-build/elr}/eco.log
+if [ -n "${LAYOUT:-}" ]; then
+  slack_log=${LAYOUT_DIR:-${BUILD:-build/elr}}/$LAYOUT.log
+fi
 mkdir -p "$out"
 faults=0
 if [ "${1:-}" = "--faults" ]; then
@@ -20,7 +28,7 @@ for check in scan_shift reset_x lanes clock_tree; do
     scan_shift) command=(python3 scripts/scan_shift.py) ;;
     reset_x) command=(scripts/reset_x.sh) ;;
     lanes) command=(scripts/lanes.sh) ;;
-    clock_tree) command=(openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl) ;;
+    clock_tree) command=(openroad -exit -no_splash -threads ${CHECK_THREADS:-4} scripts/clock_tree.tcl) ;;
   esac
   log=$out/$check.log
   if [ $faults -eq 1 ]; then
@@ -47,20 +55,20 @@ for check in scan_shift reset_x lanes clock_tree; do
       failed=1
     fi
   elif [ $status -ne 0 ]; then
-    if grep -q "^$check " "$pending"; then
+    if grep -q "^$key$check " "$pending"; then
       echo "  open: listed in $pending"
     else
       failed=1
     fi
-  elif grep -q "^$check " "$pending"; then
+  elif grep -q "^$key$check " "$pending"; then
     echo "  note: passes, so its row in $pending is to be removed"
   fi
 done
 
 # slack of the last stage, with the position loop and fabric port on their own lines, and the layout rules
 if [ $faults -eq 0 ]; then
-  python3 scripts/slack_gate.py "${BUILD:-build/elr}/eco.log" "$pending" route || failed=1
-  make -s check > "$out/layout_check.log" 2>&1 || failed=1
+  python3 scripts/slack_gate.py "$slack_log" "$pending" "${key}route" || failed=1
+  make -s "${LAYOUT_CHECK:-check}" > "$out/layout_check.log" 2>&1 || failed=1
   grep -E "^layout check:" "$out/layout_check.log" || { echo "FAIL layout check: no verdict, see $out/layout_check.log"; failed=1; }
 fi
 exit $failed

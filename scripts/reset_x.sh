@@ -11,7 +11,8 @@ fi
 mkdir -p "$out"
 
 rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
-printf '%s\n' $rtl tb/models/*.v tb/elr_reset_x_tb.sv > "$out/sources.f"
+tb=${TB_DIR:-tb}
+printf '%s\n' $rtl $tb/models/*.v $tb/elr_reset_x_tb.sv > "$out/sources.f"
 
 $simulate elr_reset_x_tb "$out/sources.f" "" $plusargs > "$out/run.log" 2>&1
 status=$?

@@ -10,6 +10,7 @@ CHAINS = 16
 STAGES = ["place", "cts", "global_route", "detail_route", "final", "eco"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+SPARE = re.compile(r"^(spare_r\d+c\d+)_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 KIT_MODELS = "verilog/stdcell"
@@ -23,9 +24,10 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
 
-def newest_netlist(build, out):
-    """Netlist of the newest layout stage, written from its DEF where the stage wrote none."""
-    layouts = [path for path in (os.path.join(build, f"{stage}.def") for stage in STAGES) if os.path.exists(path)]
+def layout_netlist(folder, stage, out):
+    """Netlist of the stage, by default the newest, written from its DEF where the stage wrote none."""
+    stages = [stage] if stage else STAGES
+    layouts = [path for path in (os.path.join(folder, f"{name}.def") for name in stages) if os.path.exists(path)]
     if not layouts:
         return None
     layout = max(layouts, key=os.path.getmtime)
@@ -132,7 +134,7 @@ def cell_models(out):
 
 def main():
     parser = argparse.ArgumentParser(description="shift a pattern through every scan chain of the layout netlist")
-    parser.add_argument("--netlist", help="layout netlist; default: the newest stage netlist in BUILD")
+    parser.add_argument("--netlist", help="layout netlist; default: that of LAYOUT in LAYOUT_DIR, else the newest stage in BUILD")
     parser.add_argument("--fault", action="store_true",
                         help="simulate a copy in which one flop's scan input skips the flop before it")
     args = parser.parse_args()
@@ -142,14 +144,21 @@ def main():
     if args.fault:
         out += "-fault"
     os.makedirs(out, exist_ok=True)
-    netlist = args.netlist or newest_netlist(build, out)
+    folder = os.environ.get("LAYOUT_DIR") or build
+    netlist = args.netlist or layout_netlist(folder, os.environ.get("LAYOUT"), out)
     if not netlist or not os.path.exists(netlist):
-        print(f"FAIL scan_shift: no layout netlist in {build}")
+        print(f"FAIL scan_shift: no layout netlist in {folder}")
         return 1
 
     text = open(netlist).read()
     cells, pins, spans, driver = parse(text)
     scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
+
+    # a spare flop with a pin off its group's tie-low net is in use, so it belongs on a chain
+    for name, cell in cells.items():
+        spare = SPARE.match(name)
+        if spare and SCAN_FLOP.match(cell) and any(net and net != f"{spare.group(1)}_low" for net in pins[name].values()):
+            scan_flops.add(name)
 
     # chains as the netlist wires them
     chains = []
@@ -185,9 +194,10 @@ def main():
     libraries = cell_models(out)
     with open(os.path.join(out, "libraries.f"), "w") as handle:
         handle.write("\n".join(libraries) + "\n")
-    models = sorted(glob.glob("tb/models/*.v"))
+    bench = os.environ.get("TB_DIR") or "tb"
+    models = sorted(glob.glob(os.path.join(bench, "models", "*.v")))
     with open(os.path.join(out, "sources.f"), "w") as handle:
-        handle.write("\n".join([os.path.abspath(simulated)] + models + ["tb/elr_scan_tb.sv"]) + "\n")
+        handle.write("\n".join([os.path.abspath(simulated)] + models + [os.path.join(bench, "elr_scan_tb.sv")]) + "\n")
 
     simulate = os.environ.get("SIMULATE", "tools/simulate.sh")
     log = os.path.join(out, "run.log")
