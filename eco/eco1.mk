@@ -67,7 +67,7 @@ eco1-proof: $(ECO1_PROOF)/src/patched $(BUILD_ECO1)/design.json $(BUILD)/synth.v
 	  echo "untied, expected to differ:"; cat $(ECO1_PROOF)/untied/verdict.txt; } > $(ECO1_PROOF)/verdict.txt; \
 	cat $(ECO1_PROOF)/verdict.txt; \
 	if [ $$tied -eq 0 ] && [ $$untied -eq 1 ]; then \
-	  echo "PASS eco1-proof: from reset, release 1.1 equals the patched RTL with bit 4 tied off, and differs from it untied"; \
+	  echo "PASS eco1-proof: from reset, every run of release 1.1 is one of the patched RTL with bit 4 tied off, and untied it differs"; \
 	else \
 	  echo "FAIL eco1-proof: tied $$tied (0 expected), untied $$untied (1 expected); 0 equal, 1 differs, 2 no answer"; exit 1; \
 	fi

@@ -52,8 +52,9 @@ set column [expr {300 * $micron_per_pixel}]
 
 add_label -position [list 0 [expr {$die_height + 10}]] -anchor "left center" -color white -size 14 \
   "Invalidate-all patch on release 1.1 ($::env(STAGE).def): [dict size $used] spare cells of [dict size $groups] groups"
-set entries [list "patch nets" ff3030 "release 1.1 nets that it joins" 00e0e0 \
-  "used spare cells" ffffff "spare groups" 909090]
+# legend in the drawn colours, which the palette turns into the shown ones
+set entries [list "patch nets" 00ffff "release 1.1 nets that it joins" 00ff00 \
+  "used spare cells" ffffff "spare groups, outlined" ffffff]
 set index 0
 foreach {text colour} $entries {
   add_label -position [list [expr {$index * $column + 3}] -8] -anchor "left center" -color #$colour -size 11 $text
