@@ -339,3 +339,49 @@ and was run once, at SS only, outside the check. The router reaches a pin under 
 so only the geometry step finds a covered pin.
 Paths between registers, the shift mode, pulse width and the abstract's
 metal against the GDS are not checked here.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on release 1.1's layout, built in
+``build/elr_eco1``. ``make own-checks-eco1`` runs the four checks above on
+its layout and its patched copy of the RTL and testbench: the scan shift
+reads the change's netlist, whose chain with the flag register is one flop
+longer, and the clock tree check reads its DEF and parasitics. Keys of
+failures that are open start with ``elr_eco1:``. Its layout rules compare
+the change's DEF with release 1.1's: every base cell keeps its master, place,
+orientation and status, free spares stay tied, each used spare has every
+input on a net that is not its group's tie net and drives a load, a used
+spare flop sits in a chain of its clock, and the chains hold exactly one flop
+more. ``scripts/check_layout_eco_fails.py`` takes the flop out of its chain,
+opens a used gate's output and frees a free spare's input, and the rules must
+fail on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Passes when
+     - Broken input
+   * - ``eco1-base``
+     - the base's instances, outline and shape counts below the first metal
+       equal the committed fingerprint of route-12; the change's stage
+       depends on it
+     - ``make eco1-base-fails``: a cell moved by one site, a cell swapped to
+       another threshold flavour, a shape added on a base layer
+   * - ``eco1-proof``
+     - from a reset of both domains, the patched RTL with the flag
+       register's data input tied to 0 equals release 1.1, and untied it
+       differs
+     - the untied copy, which must differ
+   * - ``eco1-masks``
+     - in the change's GDS, every layer below the first metal is that of
+       release 1.1's, by XOR; each changed layer is listed with its shape
+       counts
+     - a copy of the base GDS with one shape added on a base layer
+   * - ``eco1-mutants``
+     - the patched copy passes the two unit benches and the two bench runs
+       that write bit 4, and each of the ten mutants in ``eco/mutants``
+       fails one of them
+     - the mutants themselves

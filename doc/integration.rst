@@ -9,8 +9,13 @@ clocks, resets and scan on the south edge. The ports and registers are
 specified in the Palau-ELR interface, and the derivations of the figures
 below in the Palau-ELR plan.
 
-The outline and the pins below are frozen. The figures come from run
-route-12, the layout of release 1.1 with that outline and those pins.
+The outline and the pins below are frozen. Release 1.2 adds an
+invalidate-all to ``INVALIDATE`` (Palau-ELR interface, section Invalidation)
+as a metal-only change on release 1.1's layout: its cells, fill, taps, pins,
+outline and supply grid are release 1.1's, 26 spare cells are connected, and
+66 nets have new wires on M1 to M7 (run record eco1-1). Where release 1.2
+differs, the sections below say so. The figures come from run route-12, the
+layout of release 1.1 with that outline and those pins.
 Timing, power and area were measured on it by run rec-12, which ran the
 sign-off command's figure checks alone, and the scan chains and clock trees
 by the project's own checks on the same layout (run record route-12). The IR
@@ -235,8 +240,10 @@ valids from edge 1 of ``clk_ctrl``, and ``desc_ready``, ``resid_ready`` and
 (Palau-ELR interface, subsection Outputs during a reset).
 
 After a control reset alone, software waits until ``STATUS.busy`` reads 0,
-writes the registers again, and invalidates the 16 slots one at a time before
-it sends further descriptors (Palau-ELR interface, section Resets).
+writes the registers again, and invalidates every slot before it sends
+further descriptors (Palau-ELR interface, section Resets). On release 1.2 one
+``INVALIDATE`` write with bit 4 set does this; release 1.1 needs the 16 slots
+written one at a time, and both releases read the same ``ID``.
 
 Fabric port
 -----------
@@ -310,7 +317,11 @@ delivered netlist.
 
 The scan flop has only an inverted output, so a chain delivers its bits
 either as shifted in or inverted, as the parity of its flops in the
-delivered netlist gives. The spare flops are in no chain.
+delivered netlist gives. The spare flops are in no chain. In release 1.2
+the flag register, a spare flop, sits in one of the ``clk_ctrl`` chains
+between ``inval_slot[1]`` and the flop after it, so that chain holds 1,593
+flops and its parity changes; the own check scan_shift found every chain of
+release 1.2's netlist right (25,724 flops).
 
 To shift, ``scan_en`` is held at 1 and both clock pins carry the same 10 ns
 shift clock, with their rising edges aligned. Every other port is timed with
@@ -426,6 +437,66 @@ and groups in the channels too to within 18 um, for 361 and 406 um2 of
 spares. A change in the fabric port should therefore count on a route of up
 to about 100 um to its spares.
 
+Release 1.2 takes 26 spare cells in five groups near the control registers
+and the reference cache (run record eco1-1). The spare cells that remain
+are listed below, and the groups in use keep the rest of their cells tied as
+before.
+
+.. list-table:: Spare cells of release 1.2
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Cell
+     - Used
+     - Free
+     - Used in groups
+   * - ``INVx2_ASAP7_75t_L``
+     - 1
+     - 371
+     - r3c10
+   * - ``NAND2xp5_ASAP7_75t_L``
+     - 10
+     - 362
+     - r9c8 (1), r9c9 (1), r10c8 (4), r10c9 (4)
+   * - ``NOR2xp33_ASAP7_75t_L``
+     - 8
+     - 364
+     - r9c8 (2), r9c9 (1), r10c8 (3), r10c9 (2)
+   * - ``AOI22xp5_ASAP7_75t_L``
+     - 0
+     - 186
+     -
+   * - ``OAI22xp5_ASAP7_75t_L``
+     - 1
+     - 185
+     - r10c9
+   * - ``AO22x1_ASAP7_75t_L``
+     - 4
+     - 182
+     - r3c10 (2), r10c9 (2)
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 185
+     - r3c10
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 278
+     - r3c10
+
+Groups r10c8 and r10c9, south of the fabric band beside the reference
+cache, have no NAND2 left, and r10c9 no AO22. Every other group is as
+delivered. The flag register (``spare_r3c10_sdfh_0``) is clocked by the
+``clk_ctrl`` leaf of the slot register beside it and joins that register's
+scan chain, so the chain is one flop longer (section Scan).
+
+Each gate of the patch stands on the free spare of its kind nearest the logic
+that it joins, measured from the mean place of the cells that drive or read
+its nets. The control register gates lie within 2.5 um, the four way gates
+of the clearing pass within 8.2 um, and the gates that decide whether every
+miss entry is free within 40.3 um (the pairs of entries 8 to 15, 30 to 40
+um). The drain exit gate stands 19.9 um from its AND tree, which lies in the
+fabric band.
+
 Power
 -----
 
@@ -479,7 +550,11 @@ Hand-off views
 
 ``make views`` builds the views below from the last stage of the flow. The
 LEF abstract and the two timing models are committed under ``views/`` and
-the sign-off command holds them to the layout.
+the sign-off command holds them to the layout. ``make eco1-views`` builds
+release 1.2's views from its layout. Its abstract is the same file as release
+1.1's, since pins, outline and obstructions are unchanged, and its models
+are committed as ``elr_eco1_ss.lib`` and ``elr_eco1_ff.lib``; their port
+timing lies within 0.74 ps of the flat block (views check of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +589,8 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-The block is signed off at release 1.1: the sign-off command gives SIGNOFF
-PASS with the release bars on route-12, and every own check passes
-(signoff-7). After placement the
+Release 1.1 is signed off: the sign-off command gives SIGNOFF PASS with the
+release bars on route-12, and every own check passes (signoff-7). Release 1.2 is judged by its own sign-off configuration; two of its own checks are open, as its release record states. After placement the
 router estimates that 9.5% of the die asks for more than detailed routing
 can fill, against a target under 4.9%; global routing ends without overflow
 and detailed routing without a violation, so that margin matters to a later

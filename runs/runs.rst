@@ -332,3 +332,19 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - 0 judged
      - 21,556 of standard cells
+   * - `eco1-1 <eco1-1.rst>`_
+     - metal-only change of release 1.2 on route-12 rebuilt at 45cb2fb: 26 spare cells, 66 nets with new wires, no cell moved
+     - 1.6
+     - 0
+     - 9.9
+     - not reported
+     - 0
+     - 21,556 of standard cells, unchanged
+   * - `rec-eco1-1 <eco1-1.rst>`_
+     - whole sign-off of elr_eco1 with --record on eco1-1: SIGNOFF PASS, 30 checks
+     - 1.0
+     - 0
+     - 10.3
+     - 
+     - 0 judged
+     - 21,336 by Liberty
