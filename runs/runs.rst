@@ -348,3 +348,27 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 0 judged
      - 21,336 by Liberty
+   * - `signoff-8 <signoff-8.rst>`_
+     - make signoff with the release bars in a clone at c12dbb2: elr SIGNOFF PASS, 30 checks; elr_eco1 stopped by the out-of-memory guard; two own checks of release 1.2 open; exit status 1
+     - 1.7
+     - 0
+     - 10.3
+     - 
+     - 0 judged
+     - 
+   * - `signoff-8b <signoff-8.rst>`_
+     - whole sign-off of elr_eco1 with the release bars, alone in that clone: SIGNOFF PASS, 31 checks
+     - 1.0
+     - 0
+     - 10.3
+     - 
+     - 0 judged
+     - 21,336 by Liberty
+   * - `release-1.2 <release-1.2.rst>`_
+     - release 1.2, the metal-only change eco1-1 on release 1.1's layout at c12dbb2
+     - 1.0
+     - 0
+     - 10.3
+     - not reported
+     - 0 judged
+     - 21,556 of standard cells, unchanged
