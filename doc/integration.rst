@@ -14,8 +14,11 @@ invalidate-all to ``INVALIDATE`` (Palau-ELR interface, section Invalidation)
 as a metal-only change on release 1.1's layout: its cells, fill, taps, pins,
 outline and supply grid are release 1.1's, 26 spare cells are connected, and
 66 nets have new wires on M1 to M7 (run record eco1-1). Where release 1.2
-differs, the sections below say so. The figures come from run route-12, the
-layout of release 1.1 with that outline and those pins.
+differs, the sections below say so. Release 1.3 takes the same change into
+the RTL as a full-layer revision with release 1.1's outline, pins and M8/M9
+supply straps, and sets a revision number in ``ID`` (section Resets). None of
+the figures below is of its layout. They come from run route-12, the layout
+of release 1.1 with that outline and those pins.
 Timing, power and area were measured on it by run rec-12, which ran the
 sign-off command's figure checks alone, and the scan chains and clock trees
 by the project's own checks on the same layout (run record route-12). The IR
@@ -241,9 +244,13 @@ valids from edge 1 of ``clk_ctrl``, and ``desc_ready``, ``resid_ready`` and
 
 After a control reset alone, software waits until ``STATUS.busy`` reads 0,
 writes the registers again, and invalidates every slot before it sends
-further descriptors (Palau-ELR interface, section Resets). On release 1.2 one
-``INVALIDATE`` write with bit 4 set does this; release 1.1 needs the 16 slots
-written one at a time, and both releases read the same ``ID``.
+further descriptors (Palau-ELR interface, section Resets). Every slot is also
+invalidated after a write to ``EL_PITCH`` (Palau-ELR interface, section
+Registers). Software chooses the method from ``ID.REVISION`` (bits 7:4). A
+block that reads 1 or more, as release 1.3 does (0x454C5212 with two lanes),
+takes one ``INVALIDATE`` write with bit 4 set. A block that reads 0 needs the
+16 slots written one at a time, because releases 1.1 and 1.2 both read
+0x454C5202 and only release 1.2 has bit 4.
 
 Fabric port
 -----------

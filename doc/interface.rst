@@ -260,8 +260,8 @@ address that no register uses complete with OKAY, read 0 and change nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x454C5202
-     - block identifier and lane count in bits 3:0
+     - 0x454C5212 with two lanes
+     - 31:8 block identifier 0x454C52; 7:4 ``REVISION``, 1 in this release (section Invalidation); 3:0 lane count
    * - 0x004
      - ``STATUS``
      - RO, W1C
@@ -380,8 +380,9 @@ registers (``EL_SIZE`` to ``BL_PITCH``) are read by every block while it
 runs, so software writes them only while ``STATUS.busy`` is 0 and no
 descriptor is offered. A cached reference line holds its row as read at the
 pitch of that time, so after a write to ``EL_PITCH`` software also
-invalidates every slot, with one ``INVALIDATE`` write with bit 4 set
-(section Invalidation). ``AXI_ATTR`` may be written at any time.
+invalidates every slot. It does so with one ``INVALIDATE`` write with bit 4
+set where ``ID.REVISION`` reads 1 or more, and with 16 slot writes where it
+reads 0 (section Invalidation). ``AXI_ATTR`` may be written at any time.
 
 Slots name pictures for both banks, so a reference line cached for a slot
 stays true whichever bank names it. When software puts another picture into
@@ -413,9 +414,26 @@ time of one. The 16 slot writes, each after ``inval_busy`` has cleared,
 remain valid. An invalidation written during the tag sweep after a core
 reset starts when the sweep ends.
 
-Bit 4 is new in release 1.2. Release 1.1 ignores it and invalidates the slot
-in bits 3:0. ``ID`` reads the same in both releases, so software that may run
-on a release 1.1 block invalidates every slot with 16 slot writes.
+Bit 4 was added in release 1.2, and releases 1.0 and 1.1 ignore it and
+invalidate the slot in bits 3:0. Those three releases read ``ID`` as
+0x454C5202 with two lanes, and release 1.3 is the first to set
+``ID.REVISION``. Software reads that field before it relies on bit 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - ``REVISION``
+     - Releases
+     - Invalidation of every slot
+   * - 0
+     - 1.0, 1.1, 1.2
+     - 16 slot writes, each after ``inval_busy`` has cleared. Release 1.2
+       has bit 4 but cannot be told apart from release 1.1, which ignores
+       it, so a write with bit 4 set can leave the other slots valid.
+   * - 1 or more
+     - 1.3 (reads 1)
+     - One write with bit 4 set, or the 16 slot writes.
 
 Picture memory
 --------------
@@ -559,10 +577,12 @@ already held their reset values.
 After a control reset, software must invalidate every slot before it sends
 further descriptors. It waits until ``STATUS.busy`` reads 0, so that the
 blocks decoded while the reset was held have left and an invalidation cut by
-the reset has ended. It then writes the registers again, writes
-``INVALIDATE`` once with bit 4 set, and waits until ``inval_busy`` has
-cleared. Reference lines fetched for those blocks came from the reset values
-of the slot addresses, and later blocks would otherwise hit them.
+the reset has ended. It then writes the registers again and invalidates every
+slot, with one ``INVALIDATE`` write with bit 4 set where ``ID.REVISION``
+reads 1 or more and with 16 slot writes where it reads 0 (section
+Invalidation), and waits until ``inval_busy`` has cleared. Reference lines
+fetched for those blocks came from the reset values of the slot addresses,
+and later blocks would otherwise hit them.
 
 Both pins sampled low at one rising edge of ``clk_core`` make a power-on
 reset, whatever the length of either pulse. It also clears the fabric port's

@@ -1689,3 +1689,25 @@ proof-only copy in which the new flop's data input is tied to 0, from the
 power-on reset and with ``s_axil_wdata[4]`` free, since bit 4 is live in
 other registers (design review, row E3). The ECO's run records give its
 cells, wiring and slacks.
+
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer revision that takes release 1.2's change into
+the RTL itself. The patch of release 1.2 is applied to ``rtl/`` as it
+stands, with the same signals and the same logic (``inval_all`` in the
+control registers, the pass's way matches, its write condition and the
+drain's fill condition), so at its ports and registers the block behaves as
+release 1.2 in every cycle, apart from the value read from ``ID``.
+
+Because ``ID`` reads 0x454C5202 with two lanes in releases 1.0 to 1.2,
+software cannot tell whether bit 4 of ``INVALIDATE`` exists (Palau-ELR
+design review, row E6). Release 1.3 puts a revision number in bits 7:4 of ``ID``, which read 0
+in every earlier release, and sets it to 1. The number is a constant of the
+control registers, next to the block identifier and the lane count, and
+adds no flop. What software does with each value is given in the Palau-ELR
+interface, section Invalidation.
+
+The layout is built again on every layer from the changed RTL, with the
+outline, pins and M8/M9 supply straps of release 1.1, so that the SoC places
+the macro as before.

@@ -81,6 +81,9 @@ WP = 0x200
 BL_LUMA = 0x204
 BL_CHROMA = 0x208
 
+IDENTIFIER = 0x454C52
+REVISION = 1
+
 SCALE_MIN = 32768
 SCALE_MAX = 43691
 
@@ -181,7 +184,7 @@ class Registers:
     def read(self, address):
         address &= 0xFFC
         if address == ID:
-            return 0x454C5200 | self.lanes
+            return IDENTIFIER << 8 | REVISION << 4 | self.lanes
         if address == STATUS:
             return int(self.ratio_error)
         return self.raw.get(address, 0)
