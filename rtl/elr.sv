@@ -127,6 +127,7 @@ module elr #(
   logic [5:0]    cfg_denom_chroma;
   logic          inval_seq;
   logic [3:0]    inval_slot;
+  logic          inval_all;
   logic          inval_done_seq;
   logic          read_error_event;
   logic          sweep_busy;
@@ -190,6 +191,7 @@ module elr #(
     .cfg_denom_chroma   (cfg_denom_chroma),
     .inval_seq          (inval_seq),
     .inval_slot         (inval_slot),
+    .inval_all          (inval_all),
     .inval_done_seq     (inval_done_seq),
     .read_error_event   (read_error_event),
     .sweep_busy         (sweep_busy),
@@ -450,6 +452,7 @@ module elr #(
     .cfg_slot_chroma (cfg_slot_chroma),
     .inval_seq       (inval_seq),
     .inval_slot      (inval_slot),
+    .inval_all       (inval_all),
     .inval_done_seq  (inval_done_seq),
     .sweep_busy      (sweep_busy),
     .tp_busy         (tp_busy)

@@ -61,6 +61,7 @@ module elr_ctrl_regs #(
 
   output logic          inval_seq,
   output logic [3:0]    inval_slot,
+  output logic          inval_all,
   input  logic          inval_done_seq,
   input  logic          read_error_event,
   input  logic          sweep_busy,
@@ -70,7 +71,8 @@ module elr_ctrl_regs #(
   localparam int GLOBAL_WORDS = 16;
   localparam int SLOT_WORDS = 32;
   localparam int BANK_WORDS = 131;
-  localparam logic [31:0] IDENT = 32'h454c5200 | 32'(LANES);
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [31:0] IDENT = {24'h454c52, REVISION, 4'(LANES)};
 
   // register map
   function automatic logic [31:0] global_mask(input int word);
@@ -280,12 +282,15 @@ module elr_ctrl_regs #(
     if (rst_all) begin
       inval_seq <= 1'b0;
       inval_slot <= 4'd0;
+      inval_all <= 1'b0;
     end else if (rst) begin
       inval_seq <= inval_done_seq;
       inval_slot <= 4'd0;
+      inval_all <= 1'b0;
     end else if (global_hit[3] & s_axil_wstrb[0] & ~inval_busy) begin
       inval_seq <= ~inval_seq;
       inval_slot <= s_axil_wdata[3:0];
+      inval_all <= s_axil_wdata[4];
     end
   end
 

@@ -48,6 +48,7 @@ module elr_miss_sched (
   output logic [1:0]   land_way,
 
   input  logic [3:0]   inval_slot,
+  input  logic         inval_all,
   output logic         slot_filling,
   output logic         busy
 );
@@ -260,7 +261,7 @@ module elr_miss_sched (
     for (int entry = 0; entry < 16; entry++) begin
       if (state[entry] != FREE) begin
         busy = 1'b1;
-        if (slot[entry] == inval_slot) begin
+        if (inval_all || slot[entry] == inval_slot) begin
           slot_filling = 1'b1;
         end
       end

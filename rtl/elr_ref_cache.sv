@@ -33,6 +33,7 @@ module elr_ref_cache #(
 
   input  logic         inval_seq,
   input  logic [3:0]   inval_slot,
+  input  logic         inval_all,
   output logic         inval_done_seq,
   output logic         sweep_busy,
   output logic         busy
@@ -266,15 +267,15 @@ module elr_ref_cache #(
   // every allocation. A position shared by all sets often evicted the line just filled.
   assign victim_start = tag_rdata[22:21];
 
-  // the invalidation pass clears the slot's ways
+  // the invalidation pass clears the slot's ways, or every way; a pass over every slot writes each set
   logic [127:0] cleared_word;
   logic         clears;
 
   always_comb begin
     cleared_word = tag_rdata;
-    clears = 1'b0;
+    clears = inval_all;
     for (int way = 0; way < 4; way++) begin
-      if (tag_rdata[32 * way + 20] && tag_rdata[32 * way + 16 +: 4] == inval_slot) begin
+      if (tag_rdata[32 * way + 20] && (inval_all || tag_rdata[32 * way + 16 +: 4] == inval_slot)) begin
         cleared_word[32 * way + 20] = 1'b0;
         clears = 1'b1;
       end
@@ -428,6 +429,7 @@ module elr_ref_cache #(
     .land_set       (land_set),
     .land_way       (land_way),
     .inval_slot     (inval_slot),
+    .inval_all      (inval_all),
     .slot_filling   (slot_filling),
     .busy           (miss_busy)
   );

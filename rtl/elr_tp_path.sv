@@ -43,6 +43,7 @@ module elr_tp_path #(
 
   input  logic                  inval_seq,
   input  logic [3:0]            inval_slot,
+  input  logic                  inval_all,
   output logic                  inval_done_seq,
   output logic                  sweep_busy,
   output logic                  tp_busy
@@ -160,6 +161,7 @@ module elr_tp_path #(
     .rbeat_data     (rbeat_data),
     .inval_seq      (inval_seq),
     .inval_slot     (inval_slot),
+    .inval_all      (inval_all),
     .inval_done_seq (inval_done_seq),
     .sweep_busy     (sweep_busy),
     .busy           (cache_busy)
