@@ -1748,6 +1748,22 @@ module elr_tb;
     $display("control reset planned over blocks %0d to %0d", ctrl_first, ctrl_end - 1);
   endtask
 
+  // the lowest slot below 8 that no block from first to end reads with the reset values
+  function automatic int unread_slot(input int first, input int last);
+    logic [15:0] read;
+    read = '0;
+    for (int j = first; j < last; j++) begin
+      if ((desc_mem[j][34] || !desc_mem[j][35]) && !desc_mem[j][36])
+        read[desc_mem[j][43:40]] = 1;
+      if (desc_mem[j][35] && !desc_mem[j][37])
+        read[desc_mem[j][47:44]] = 1;
+    end
+    for (int slot = 0; slot < 8; slot++)
+      if (!read[slot])
+        return slot;
+    return 7;
+  endfunction
+
   initial begin
     logic [31:0] data;
     longint      start;
@@ -1792,16 +1808,17 @@ module elr_tb;
         fail($sformatf("ID read right after the control reset gives %h", data));
       check_reset_values("after the control reset");
 
-      // software writes the registers again and drops the lines fetched with the reset values
+      // Software writes the registers again and drops the lines fetched with the reset values, with
+      // one write of bit 4. Bits 3:0 name a slot that the blocks around the reset did not read.
       apply_case_registers();
       attr_before = 7'h02;
-      for (int s = 0; s < 16; s++) begin
-        write_reg(AddrInvalidate, 32'(s));
-        wait_status_clear(StatusInvalBusy, 4000, "invalidation after the control reset");
-      end
+      write_reg(AddrInvalidate, 32'h10 | 32'(unread_slot(ctrl_first, ctrl_end)));
+      expect_status(StatusInvalBusy, 1'b1, "after the write of INVALIDATE bit 4");
+      expect_reg(AddrInvalidate, 32'h0, 32'hFFFF_FFFF, "INVALIDATE in the pass over every slot");
+      wait_status_clear(StatusInvalBusy, 4000, "invalidation of every slot after the control reset");
       reset_planes_ok = 0;
       desc_limit = desc_count;
-      $display("registers written again at cycle %0d", cycle);
+      $display("registers written again and every slot invalidated (bits 3:0 %0d) by cycle %0d", unread_slot(ctrl_first, ctrl_end), cycle);
     end
     ctrl_reset_done = 1;
   end
@@ -1932,17 +1949,46 @@ module elr_tb;
     return found;
   endfunction
 
+  // the slot that the case's blocks read whose picture holds the address, -1 when none or two do
+  function automatic int named_slot_of(input logic [31:0] addr);
+    logic [15:0] named;
+    int          found;
+    named = '0;
+    for (int j = 0; j < desc_count; j++)
+      for (int s = 0; s < 16; s++)
+        if (block_reads_slot(j, s))
+          named[s] = 1;
+    found = -1;
+    for (int s = 0; s < 16; s++)
+      for (int plane = 0; plane < 2; plane++)
+        if (named[s] && planes_meet(slot_plane(s, plane), {addr, addr})) begin
+          if (found >= 0 && found != s)
+            return -1;
+          found = s;
+        end
+    return found;
+  endfunction
+
+  // When fills of two or more slots are outstanding, up to every other round writes bit 4 instead,
+  // with bits 3:0 naming another slot than the held fill's. A write of that other slot alone
+  // follows while the pass waits, and it must be ignored.
   initial begin
     int          id;
     int          slot;
+    int          other;
     int          tested;
     int          attempts;
+    int          all_rounds;
+    int          slots_out;
+    bit          all_round;
     logic [15:0] entries;
+    logic [15:0] slots_seen;
     longint      start;
     logic [31:0] data;
     wait (traffic_on);
     tested = 0;
     attempts = 0;
+    all_rounds = 0;
     entries = '0;
     if (inval_hold) begin
       while (entries != 16'hFFFF && attempts < InvalAttempts && out_block < desc_count) begin
@@ -1952,26 +1998,46 @@ module elr_tb;
         // misses gather while no beat returns; the highest entry not yet tested is taken
         hold_rvalid = 1;
         core_cycles(InvalGatherCycles);
+        slots_seen = '0;
+        for (int entry = 0; entry < 16; entry++)
+          if (fabric.active[16 + entry] && named_slot_of(fabric.burst_addr[16 + entry]) >= 0)
+            slots_seen[named_slot_of(fabric.burst_addr[16 + entry])] = 1;
+        slots_out = $countones(slots_seen);
+        all_round = slots_out >= 2 && 2 * all_rounds <= tested;
         id = -1;
         slot = -1;
         for (int entry = 0; entry < 16; entry++)
-          if (!entries[entry] && fabric.active[16 + entry] && slot_of(fabric.burst_addr[16 + entry]) >= 0) begin
+          if (!entries[entry] && fabric.active[16 + entry]
+              && (all_round ? named_slot_of(fabric.burst_addr[16 + entry]) : slot_of(fabric.burst_addr[16 + entry])) >= 0) begin
             id = 16 + entry;
-            slot = slot_of(fabric.burst_addr[id]);
+            slot = all_round ? named_slot_of(fabric.burst_addr[id]) : slot_of(fabric.burst_addr[id]);
           end
         if (id < 0) begin
           hold_rvalid = 0;
           continue;
         end
+        other = slot;
+        for (int s = 15; s >= 0; s--)
+          if (slots_seen[s] && s != slot)
+            other = s;
 
         keep_id = id;
         hold_rvalid = 0;
-        write_reg(AddrInvalidate, 32'(slot));
+        if (all_round) begin
+          write_reg(AddrInvalidate, 32'h10 | 32'(other));
+          write_reg(AddrInvalidate, 32'(other));
+          expect_reg(AddrInvalidate, 32'h0, 32'hFFFF_FFFF, "INVALIDATE in the pass over every slot");
+        end else
+          write_reg(AddrInvalidate, 32'(slot));
         start = cycle;
         while (cycle - start < InvalHoldCycles) begin
           read_reg(AddrStatus, data);
           if (!data[StatusInvalBusy]) begin
-            fail($sformatf("inval_busy clear while the fill with ID %0d of slot %0d is outstanding", id, slot));
+            if (all_round)
+              fail($sformatf("inval_busy clear in the pass over every slot (bits 3:0 %0d) with the fill of ID %0d of slot %0d held",
+                             other, id, slot));
+            else
+              fail($sformatf("inval_busy clear while the fill with ID %0d of slot %0d is outstanding", id, slot));
             break;
           end
         end
@@ -1980,11 +2046,20 @@ module elr_tb;
         wait_status_clear(StatusInvalBusy, 4000, "invalidation after its held fill");
         entries[id - 16] = 1;
         tested++;
-        $display("slot %0d invalidated with the fill of ID %0d held, pass over %0d cycles after it", slot, id, cycle - start);
+        if (all_round) begin
+          all_rounds++;
+          $display("every slot invalidated (bits 3:0 %0d) with the fill of ID %0d of slot %0d held and fills of %0d slots outstanding,",
+                   other, id, slot, slots_out);
+          $display("  pass over %0d cycles after it", cycle - start);
+        end else
+          $display("slot %0d invalidated with the fill of ID %0d held, pass over %0d cycles after it", slot, id, cycle - start);
       end
-      $display("invalidation waited for a held fill on %0d of 16 miss table entries in %0d attempts", tested, attempts);
+      $display("invalidation waited for a held fill on %0d of 16 miss table entries in %0d attempts, %0d of them over every slot", tested,
+               attempts, all_rounds);
       if (tested < 16)
         fail($sformatf("only %0d of 16 miss table entries held a fill to wait for", tested));
+      if (all_rounds < 4)
+        fail($sformatf("only %0d rounds invalidated every slot with fills of two slots outstanding", all_rounds));
     end
     inval_done = 1;
   end

@@ -61,6 +61,7 @@ module elr_ctrl_regs_tb #(
   logic [5:0]    cfg_denom_chroma;
   logic          inval_seq;
   logic [3:0]    inval_slot;
+  logic          inval_all;
   logic          inval_done_seq;
   logic          read_error_event;
   logic          sweep_busy;
@@ -124,6 +125,7 @@ module elr_ctrl_regs_tb #(
     .cfg_denom_chroma   (cfg_denom_chroma),
     .inval_seq          (inval_seq),
     .inval_slot         (inval_slot),
+    .inval_all          (inval_all),
     .inval_done_seq     (inval_done_seq),
     .read_error_event   (read_error_event),
     .sweep_busy         (sweep_busy),
@@ -356,6 +358,79 @@ module elr_ctrl_regs_tb #(
     end
   end
 
+  // The invalidation outputs are checked at every falling edge against the bench's own copy,
+  // which changes only on an accepted INVALIDATE write and on either reset.
+  logic expected_seq;
+  logic [3:0] expected_slot;
+  logic expected_all;
+  bit   tracking = 1'b0;
+  int   all_writes = 0;
+  int   ignored_all_writes = 0;
+  int   other_bit4_writes = 0;
+  int   resets_with_all = 0;
+
+  always @(posedge clk) begin
+    if (rst_all) begin
+      if (expected_all === 1'b1) begin
+        resets_with_all++;
+      end
+      tracking = 1'b1;
+      expected_seq = 1'b0;
+      expected_slot = 4'd0;
+      expected_all = 1'b0;
+    end else if (rst) begin
+      if (expected_all === 1'b1) begin
+        resets_with_all++;
+      end
+      expected_seq = inval_done_seq;
+      expected_slot = 4'd0;
+      expected_all = 1'b0;
+    end else if (awready && awvalid && wvalid) begin
+      if (awaddr[11:2] == 10'd3 && wstrb[0]) begin
+        if (expected_seq == inval_done_seq) begin
+          all_writes += int'(wdata[4]);
+          expected_seq = ~expected_seq;
+          expected_slot = wdata[3:0];
+          expected_all = wdata[4];
+        end else begin
+          ignored_all_writes += int'(wdata[4]);
+        end
+      end else if (wdata[4]) begin
+        other_bit4_writes++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (tracking && (inval_all !== expected_all || inval_seq !== expected_seq || inval_slot !== expected_slot)) begin
+      if (errors < 10) begin
+        $error("inval_all %b seq %b slot %0d, expected %b %b %0d", inval_all, inval_seq, inval_slot, expected_all, expected_seq,
+               expected_slot);
+      end
+      errors++;
+    end
+  end
+
+  task automatic power_on();
+    @(negedge clk);
+    rst_all = 1'b1;
+    rst_port = 1'b1;
+    rst = 1'b1;
+    inval_done_seq = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_all = 1'b0;
+    rst_port = 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
+  endtask
+
+  task automatic expect_inval(input logic all, input logic [3:0] slot, input string what);
+    if (inval_all !== all || inval_slot !== slot) begin
+      $error("%s: inval_all %b slot %0d, expected %b %0d", what, inval_all, inval_slot, all, slot);
+      errors++;
+    end
+  endtask
+
   // scale factors around the ends of 32768 to 43691
   logic [31:0] scales [8] = '{32'h8000_8000, 32'hAAAB_AAAB, 32'h7fff_8000, 32'h8000_AAAC, 32'hAAAC_8000, 32'h8000_7fff, 32'h0001_0001, 32'h9000_A000};
 
@@ -492,6 +567,94 @@ module elr_ctrl_regs_tb #(
       check_model(address);
     end
     check_outputs();
+
+    // invalidate every slot: bit 4 sets inval_all, and bits 3:0 are stored beside it
+    write(12'h00c, 32'h0000_001f, 4'h1);
+    expect_inval(1'b1, 4'd15, "all with slot 15");
+    check(12'h004, 32'h4);
+    check(12'h00c, 32'h0);
+
+    // writes while the pass runs complete and change nothing, and inval_busy stays
+    write(12'h00c, 32'h0000_0003, 4'h1);
+    write(12'h00c, 32'h0000_0012, 4'h1);
+    write(12'h00c, 32'hffff_ffe0, 4'hf);
+    expect_inval(1'b1, 4'd15, "writes while busy");
+    check(12'h004, 32'h4);
+    check(12'h00c, 32'h0);
+    inval_done_seq = inval_seq;
+    check(12'h004, 32'h0);
+
+    // bit 4 in a write whose byte 0 is not strobed starts nothing
+    write(12'h00c, 32'h0000_0000, 4'he);
+    expect_inval(1'b1, 4'd15, "byte 0 not strobed");
+    check(12'h004, 32'h0);
+
+    // one slot after all: the flag drops
+    write(12'h00c, 32'h0000_0006, 4'h1);
+    expect_inval(1'b0, 4'd6, "one slot after all");
+    write(12'h00c, 32'h0000_0010, 4'h1);
+    expect_inval(1'b0, 4'd6, "all while one slot is busy");
+    check(12'h004, 32'h4);
+    inval_done_seq = inval_seq;
+    check(12'h004, 32'h0);
+
+    // bit 4 written to other registers, used and unused
+    write(12'h008, 32'h0000_0012, 4'hf);
+    write(12'h004, 32'h0000_0010, 4'hf);
+    write(12'h010, 32'h0010_0010, 4'hf);
+    write(12'h080, 32'h1000_0010, 4'hf);
+    write(12'h40c, 32'h0000_0010, 4'hf);
+    write(12'h030, 32'h0000_0010, 4'hf);
+    write(12'h80c, 32'h0000_0010, 4'hf);
+    write(12'hc0c, 32'h0000_0010, 4'hf);
+    expect_inval(1'b0, 4'd6, "bit 4 in other registers");
+    check(12'h004, 32'h0);
+
+    // an all-slot write while the tag sweep runs is taken, and the core starts it later
+    sweep_busy = 1'b1;
+    write(12'h00c, 32'h0000_0010, 4'h1);
+    expect_inval(1'b1, 4'd0, "all during the sweep");
+    check(12'h004, 32'hc);
+    sweep_busy = 1'b0;
+    check(12'h004, 32'h4);
+    inval_done_seq = inval_seq;
+
+    // a control reset in the pass: slot and flag to 0, and inval_busy clear at once
+    write(12'h00c, 32'h0000_0015, 4'h1);
+    expect_inval(1'b1, 4'd5, "all with slot 5");
+    check(12'h004, 32'h4);
+    reset_pulse();
+    reset_model();
+    expect_inval(1'b0, 4'd0, "control reset in the pass");
+    if (inval_seq !== inval_done_seq) begin
+      $error("control reset left inval_busy set");
+      errors++;
+    end
+    check(12'h004, 32'h0);
+    check(12'h00c, 32'h0);
+    write(12'h00c, 32'h0000_0011, 4'h1);
+    expect_inval(1'b1, 4'd1, "all after the control reset");
+    inval_done_seq = inval_seq;
+    check(12'h004, 32'h0);
+
+    // a power-on reset clears the flag too
+    write(12'h00c, 32'h0000_0018, 4'h1);
+    expect_inval(1'b1, 4'd8, "all before power-on");
+    power_on();
+    reset_model();
+    expect_inval(1'b0, 4'd0, "power-on reset");
+    check(12'h004, 32'h0);
+    for (address = 0; address < 4096; address += 4) begin
+      check_model(address);
+    end
+    check_outputs();
+
+    $display("%0d all-slot writes taken, %0d ignored while busy, %0d other writes with bit 4, %0d resets with the flag set",
+             all_writes, ignored_all_writes, other_bit4_writes, resets_with_all);
+    if (all_writes < 5 || ignored_all_writes < 2 || other_bit4_writes < 100 || resets_with_all < 2) begin
+      $error("the invalidation cases were not all reached");
+      errors++;
+    end
 
     $display("%0d errors", errors);
     if (errors == 0) begin

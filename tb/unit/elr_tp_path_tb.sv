@@ -48,6 +48,7 @@ module elr_tp_path_tb #(
   logic [447:0] slot_chroma;
   logic         inval_seq = 1'b0;
   logic [3:0]   inval_slot = 4'd0;
+  logic         inval_all = 1'b0;
   logic         inval_done_seq;
   logic         sweep_busy;
   logic         tp_busy;
@@ -106,6 +107,7 @@ module elr_tp_path_tb #(
     .cfg_slot_chroma (slot_chroma),
     .inval_seq       (inval_seq),
     .inval_slot      (inval_slot),
+    .inval_all       (inval_all),
     .inval_done_seq  (inval_done_seq),
     .sweep_busy      (sweep_busy),
     .tp_busy         (tp_busy)
