@@ -13,6 +13,9 @@ module elr_tb;
   localparam int BusyLimit = 20000;
   localparam int OverlapDeferCycles = 2000;
 
+  localparam logic [23:0] IdBlock = 24'h454C52;
+  localparam logic [3:0] IdRevision = 4'd1;
+
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrStatus = 12'h004;
   localparam logic [11:0] AddrAxiAttr = 12'h008;
@@ -706,7 +709,7 @@ module elr_tb;
       return 32'h0;
     end
     case (addr)
-      12'h000: return 32'h454C_5202;
+      12'h000: return {IdBlock, IdRevision, 4'(lanes)};
       12'h008: return 32'h0000_0002;
       12'h010: return 32'h0870_0F00;
       12'h014: return 32'h0438_0780;
@@ -1338,7 +1341,7 @@ module elr_tb;
     logic [31:0] data;
     logic [11:0] addr;
     read_reg(AddrId, data);
-    if (data[31:4] != 28'h454C520 || data[3:0] != 4'(lanes))
+    if (data != {IdBlock, IdRevision, 4'(lanes)})
       fail($sformatf("%s: ID reads %h", what, data));
     // the busy bits follow the core, which a control reset does not reach
     expect_reg(AddrStatus, 32'h0, 32'hFFFF_FFE3, what);
@@ -1509,8 +1512,8 @@ module elr_tb;
     lite_release();
     checks_on = 1;
     lanes = int'(data[3:0]);
-    if (data[31:4] != 28'h454C520 || lanes < 1 || lanes > 3) begin
-      fail($sformatf("ID reads %h", data));
+    if (data[31:8] != IdBlock || data[7:4] != IdRevision || lanes < 1 || lanes > 3) begin
+      fail($sformatf("ID reads %h: block %h, REVISION %0d and 1 to 3 lanes expected", data, IdBlock, IdRevision));
       finish_run();
     end
     $display("ID %h: %0d lanes", data, lanes);
@@ -1804,7 +1807,7 @@ module elr_tb;
       rst_ctrl_n = 1;
       lite_read(AddrId, data, 0);
       lite_release();
-      if (data != {28'h454C520, 4'(lanes)})
+      if (data != {IdBlock, IdRevision, 4'(lanes)})
         fail($sformatf("ID read right after the control reset gives %h", data));
       check_reset_values("after the control reset");
 
@@ -2176,7 +2179,7 @@ module elr_tb;
       // an access in the first cycle after the reset
       rst_ctrl_n = 1;
       lite_read(AddrId, data, 0);
-      if (data != {28'h454C520, 4'(lanes)})
+      if (data != {IdBlock, IdRevision, 4'(lanes)})
         fail($sformatf("ID read right after the control reset gives %h", data));
       lite_read(AddrStatus, status_after, 1);
       lite_release();
@@ -2290,7 +2293,7 @@ module elr_tb;
         lite_read(AddrId, data, 0);
       end
       lite_release();
-      if (data != {28'h454C520, 4'(lanes)})
+      if (data != {IdBlock, IdRevision, 4'(lanes)})
         fail($sformatf("ID read right after the overlapped reset gives %h", data));
       $display("power-on reset over %0d clk_core edges; m_axi_arvalid and m_axi_rready judged at %0d edges", power_on_release,
                power_on_judged - judged_before);

@@ -271,9 +271,11 @@ module elr_ctrl_regs_tb #(
     end
   endtask
 
+  localparam logic [3:0] REVISION = 4'd1;
+
   task automatic check_model(input int address);
     if (address == 0) begin
-      check(0, 32'h454c_5200 | LANES);
+      check(0, {24'h454c52, REVISION, 4'(LANES)});
     end else if (address != 4 && address != 12) begin
       check(address, model[address / 4]);
     end
