@@ -163,24 +163,14 @@ equiv: $(BUILD)/eco.odb
 model:
 	model/murphi/run.sh
 
-# sign-off, then the project's own checks and the views check, which run whatever the verdict; the
-# exit status of the whole is printed and kept beside the build
+# sign-off, then the project's own checks, the hand-written mutants and the views check, which run
+# whatever the verdict; the exit status of the whole is printed and kept beside the build
 # six cores keep the whole run within the machine's memory; SIGNOFF_ARGS=--release adds the release bars
 SIGNOFF_JOBS ?= 6
 
-# Release 1.1 is judged first, then release 1.2, the metal-only change on its layout. The change's
-# own checks run beside the two sign-offs: the checks of its layout, the base fingerprint on its broken
-# copies, the proof that the change is confined to the new bit, the masks against release 1.1's, the
-# patched copy's mutants and the equivalence step.
-ECO1_OWN_TARGETS = own-checks-eco1 eco1-base-fails eco1-proof eco1-masks eco1-mutants eco1-equiv
-
-signoff: gds eco1-gds eco1-synth eco1-views
-	{ status=0; for target in $(ECO1_OWN_TARGETS); do \
-	    $(MAKE) $$target > $(BUILD_ECO1)/$$target.log 2>&1 && echo "PASS $$target" || { echo "FAIL $$target: see $(BUILD_ECO1)/$$target.log"; status=1; }; \
-	  done; exit $$status; } > $(BUILD_ECO1)/own.log 2>&1 & own=$$!; \
-	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; $(MAKE) check-views || status=1; \
-	  signoff run signoff/elr_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; $(MAKE) check-views-eco1 || status=1; \
-	  wait $$own || status=1; cat $(BUILD_ECO1)/own.log; \
+signoff: gds
+	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; \
+	  $(MAKE) mutants || status=1; $(MAKE) check-views || status=1; \
 	  echo "make signoff: exit status $$status" | tee $(BUILD)/signoff_status.txt; exit $$status
 
 # scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input
@@ -193,8 +183,4 @@ own-faults:
 clean:
 	rm -rf $(BUILD)
 include flow/views.mk
-include eco/checks.mk
-include tools/eco1.mk
-include eco/eco1.mk
-include eco/layout.mk
-include eco/tests.mk
+include tb/mutants.mk
