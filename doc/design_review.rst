@@ -394,9 +394,9 @@ one pass, as a metal-only ECO on the layout of release 1.1 (plan, section
 Release 1.2). The plan of the change was reviewed in the same way, by a
 reviewer who had no part in it, and rows E1 to E5 are the faults that stood.
 Row E6 was found when the change was swept against its RTL patch for
-requests that meet on ``INVALIDATE``. The ECO has not been built, so none of
-the runs and unit-bench cases named below has run yet. The unit-bench cases
-are those of the patched unit benches.
+requests that meet on ``INVALIDATE``. The runs named below are those of
+release 1.2's sign-off (run record signoff-8), and the unit-bench cases are
+those of the patched unit benches, which release 1.3 takes into ``tb/``.
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +474,11 @@ are those of the patched unit benches.
        that software which may run on a release 1.1 block keeps the 16 slot
        writes (interface, section Invalidation). The patch leaves ``ID`` as
        it is. A release number in ``ID`` would let software choose, and that
-       choice is open.
-     - No run. ``test=small +ctrl_reset`` takes the one write on release
-       1.2 only, and the bench of release 1.1 keeps the 16 writes.
+       choice was left open in release 1.2. Release 1.3 adds ``REVISION``
+       in bits 7:4 of ``ID`` (interface, section Invalidation).
+     - No run in release 1.2. In release 1.3 every bench run checks that
+       ``REVISION`` reads 1, and the mutant ``regs_revision_reads_zero``
+       is caught (Top-level testbench, section Hand-written mutants).
 
 The sweep found no fault in the other cases below, each checked against the
 patch. The pass over every slot waits for the reads of every slot
@@ -494,3 +496,71 @@ reset in the middle of the pass", ``test=small +ctrl_reset``). The flop
 keeps its 1 after the pass over every slot ends, but only a pass uses it,
 and the next accepted write loads it with the slot ("single-slot write after
 an all-pass").
+
+Full-layer revision
+-------------------
+
+Release 1.3 takes the invalidate-all change into the RTL, adds ``REVISION``
+to ``ID``, and lays the block out again with release 1.1's outline, pins and
+M8 and M9 straps (plan, section Release 1.3). Its plan was read for failures
+at limits, errors, mode changes and budgets, and rows L1 to L5 are the
+faults that stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A per-layer fit hides the fabric bus. The first net after the port
+       buffer of ``m_axi_rdata[105]`` reads 9.6 fF in the flow and 11.3 fF
+       at sign-off (+17.7%, coupling along the 128-bit bus), against 3.2%
+       on M7 on average, so about 6 ps stays hidden and the fabric inputs
+       would read under +1 ps with a margin set from local logic.
+     - high
+     - The fabric port's nets are a class of their own in the correlation,
+       with their own correction in the flow.
+     - Run record corr-2, fabric port line; the sign-off's fabric port
+       paths at SS.
+   * - L2
+     - A 2 ps bound on the sum of two differences cannot be met. On one
+       parasitics file the sign-off reads more slack than the flow on 5,341
+       endpoints, up to 67 ps, which no extraction fit changes, so the
+       margin would have no defined value.
+     - medium
+     - The comparison is split into extraction alone and timers alone, and
+       the margin is taken from the unsafe sides only.
+     - Run record corr-2, its two tables.
+   * - L3
+     - Release 1.2's base is rebuilt from the whole flow. A calibrated
+       margin or a new spare grid that lands before release 1.2's open
+       checks makes make rebuild another base, the fingerprint check stops
+       the ECO stage, and none of release 1.2's checks can run.
+     - high
+     - Release 1.2's open checks land first, with the fingerprint check
+       passing on the rebuild at that commit.
+     - Run record eco1-2 (the fingerprint check at its commit).
+   * - L4
+     - The clock tree's growth is traced on a grid that is then replaced.
+       New groups go among the fabric port's and the SRAM inputs' flops,
+       where a fix found on release 1.1's grid does not reach, and global
+       routing is at its edge.
+     - medium
+     - The grid is settled first, and the growth is traced with two runs on
+       one netlist, with that grid and without it, each judged at global
+       routing.
+     - Run record spares-1.
+   * - L5
+     - The SoC's IR share and straps. At 79.6 mW on release 1.1's grid the
+       drops reach about 6.6 and 8.1 mV, over what the integration notes
+       left to the SoC with its share, and a moved M8 strap passes a LEF
+       comparison of SIZE and PIN only.
+     - medium
+     - Workload power and static IR drop are held to release 1.1's
+       figures (77.3 mW, 6.4 mV on VDD, 7.9 mV on VSS), the straps are
+       kept, and the LEF comparison covers the M8 and M9 obstructions.
+     - Release record 1.3 (IR drop per rail, power, LEF comparison).
