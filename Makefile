@@ -87,20 +87,27 @@ $(BUILD)/detail_route.stamp: FORCE $(BUILD)/global_route.odb
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(PNR_RUN) -log $(BUILD)/detail_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/detail_route.log; exit 1; }
 
-# fillers, checks of the wiring, final database, netlist and parasitics
-FINISH_SCRIPTS = flow/finish.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+# extraction rules of the finishing and timing ECO stages, scaled by layer from the platform's
+$(BUILD)/rcx_calibrated.stamp: FORCE
+	$(call stamp,$(PLATFORM_DIR)/rcx_patterns.rules scripts/rc_rules.py,$(RC_CAPACITANCE_FACTORS))
 
-$(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb
-	$(call stamp,$(BUILD)/detail_route.odb constraints/func.sdc constraints/shift.sdc $(FINISH_SCRIPTS),$(FILL_CELLS))
+$(RC_RULES): $(BUILD)/rcx_calibrated.stamp
+	python3 scripts/rc_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $@ $(RC_CAPACITANCE_FACTORS)
+
+# fillers, checks of the wiring, final database, netlist and parasitics
+FINISH_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb $(RC_RULES)
+	$(call stamp,$(BUILD)/detail_route.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(FINISH_SCRIPTS),$(FILL_CELLS) $(RC_VIA_RESISTANCE))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(PNR_RUN) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(BUILD)/finish.log; exit 1; }
 
 # timing ECO on the routed database: repair on extracted wires, touched nets routed again
-ECO_SCRIPTS = flow/eco.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
 
-$(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb
-	$(call stamp,$(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+$(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb $(RC_RULES)
+	$(call stamp,$(BUILD)/final.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(RC_VIA_RESISTANCE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }

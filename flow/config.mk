@@ -82,12 +82,18 @@ export CLOCK_GATE_MOVE = 6
 
 # repair after the tree and at global routing, on estimated wires
 export SETUP_MARGIN = 5
-# the sign-off's extraction reads up to 7.4 ps less setup slack at SS than the ECO's where long M6 and M7
-# wires dominate, and about 7 ps more on local logic (run record corr-1); the ECO repairs to that and
-# 1.6 ps more for a layout other than the one compared
-export ECO_SETUP_MARGIN = 9
+# on the extraction fitted to the sign-off's, the sign-off reads at most 6.3 ps less setup slack at SS
+# on local logic and 5.7 ps less on the fabric read port (endpoints under 50 ps, run record corr-2);
+# the ECO repairs to the sign-off's 5 ps, the larger shortfall and 0.7 ps for another layout
+export ECO_SETUP_MARGIN = 12
 export HOLD_MARGIN = 5
 export PORT_BUFFER = BUFx3_ASAP7_75t_SL
+
+# extraction: the platform's rules with the capacitance of each layer scaled, and the resistance of each
+# via layer in ohms a cut, to the sign-off's extraction of route-12 (run record corr-2)
+export RC_RULES = $(BUILD)/rcx_calibrated.rules
+export RC_CAPACITANCE_FACTORS = M2 0.805 M3 0.920 M4 0.929 M5 0.926 M6 0.964 M7 1.039
+export RC_VIA_RESISTANCE = V1 17.70 V2 17.95 V3 17.85 V4 12.40 V5 12.30 V6 8.75
 
 # finishing
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -13,9 +13,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
 source flow/clock_arrival.tcl
+source flow/extract.tcl
 
 # timing on the extracted wires of the routed design
-read_spef $::env(BUILD)/final.spef
+read_wires $::env(BUILD)/final.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -256,6 +257,8 @@ for {set round 1} {1} {incr round} {
     puts [format "eco: %s, %d flops %.1f ps late, moved to %s" $name [llength $misses] $late [$tap getName]]
   }
 
+  # clock sizing and gate moves shift the mean arrival that the port budgets count from
+  read_constraints
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
@@ -281,9 +284,8 @@ for {set round 1} {1} {incr round} {
   if {$resized == 0 || $round >= $::env(CLOCK_SKEW_ROUNDS)} {
     break
   }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(BUILD)/eco_round.spef
-  read_spef $::env(BUILD)/eco_round.spef
+  extract_wires $::env(BUILD)/eco_round.spef
+  read_wires $::env(BUILD)/eco_round.spef
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -301,9 +303,8 @@ write_db $::env(BUILD)/eco.odb
 write_def $::env(BUILD)/eco.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(BUILD)/eco.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/eco.spef
-read_spef $::env(BUILD)/eco.spef
+extract_wires $::env(BUILD)/eco.spef
+read_wires $::env(BUILD)/eco.spef
 source flow/timing_report.tcl
 report_worst_slack -min
 report_tns -min

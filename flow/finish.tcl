@@ -11,6 +11,7 @@ read_sdc -mode func constraints/func.sdc
 source flow/shift_mode.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/clock_arrival.tcl
+source flow/extract.tcl
 
 # every gap in the rows gets a filler, and every new cell its supplies
 filler_placement $::env(FILL_CELLS)
@@ -31,9 +32,8 @@ write_def $::env(BUILD)/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(BUILD)/final.v
 
 # extracted timing, after the database is written, since extraction drops the router's patches
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/final.spef
-read_spef $::env(BUILD)/final.spef
+extract_wires $::env(BUILD)/final.spef
+read_wires $::env(BUILD)/final.spef
 source flow/timing_report.tcl
 report_worst_slack -min
 report_tns -min

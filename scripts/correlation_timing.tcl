@@ -11,6 +11,10 @@ foreach lib $::env(LIBS_FAST) {
   read_liberty -corner fast $lib
 }
 read_db $::env(CORRELATION_LAYOUT)
+
+# the port delays count from the mean clock arrival as the constraints find it when they are read, so the
+# wires are read first, as the sign-off does, and again behind the constraints
+read_spef $::env(CORRELATION_SPEF)
 set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 source flow/shift_mode.tcl

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Setup or hold slack per endpoint and clock arrival per register of one layout timed on two sets of parasitics.
 
-slack_compare.py FIRST SECOND [--labels A B] [--check setup|hold] [--clock clk_core] [--worst 3000] [--signoff TSV]
+slack_compare.py FIRST SECOND [--labels A B] [--check setup|hold] [--clock clk_core] [--worst 3000] [--signoff TSV] [--near 50]
 FIRST and SECOND are folders that scripts/correlation_timing.tcl wrote. The sign-off's table of one mode and
-corner (sta.tsv under timing/) is set against both, endpoint by endpoint and clock pin by clock pin.
+corner (sta.tsv under timing/) is set against both, endpoint by endpoint and clock pin by clock pin, and
+by the class of path that the timing ECO's margins are set for.
 """
 import argparse
 import statistics
@@ -53,6 +54,23 @@ def start_kind(pin, cells):
     return "SRAM output" if cells.get(instance, "").startswith("fakeram") else "register"
 
 
+def path_class(endpoint, cell, startpoint):
+    """class of a setup path for the timing ECO's margins"""
+    for pin in (endpoint, startpoint):
+        if pin.startswith("m_axi_"):
+            return "fabric port"
+    if any(pin.startswith("u_il_path.u_pos_gen.") for pin in (endpoint, startpoint)):
+        return "position loop"
+    if cell == "port":
+        return "scan output" if endpoint.startswith("scan_out") else "other output port"
+    if instance_of(startpoint) is None:
+        return "other input port"
+    return "local logic"
+
+
+CLASSES = ["local logic", "position loop", "fabric port", "other input port", "scan output", "other output port"]
+
+
 def spread(values):
     values = sorted(values)
     if not values:
@@ -88,6 +106,7 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--worst", type=int, default=3000)
     parser.add_argument("--signoff")
+    parser.add_argument("--near", type=float, default=50.0)
     args = parser.parse_args()
     label_a, label_b = args.labels
 
@@ -176,6 +195,21 @@ def main():
                 if pins:
                     print(f"    {max(low, -999):5.0f} to {min(high, 9999):5.0f} ps  "
                           f"{spread([slacks[pin] - ends[pin]['slack'] for pin in pins])}")
+            print(f"  by class, sign-off less {label} (unsafe side first), every endpoint and those under {args.near:g} ps in {label_a}:")
+            for name in CLASSES:
+                pins = [pin for pin, row in ends_a.items() if pin in slacks and pin in ends and row["clock"] != "clk_shift"
+                        and path_class(pin, row["cell"], row["startpoint"]) == name]
+                if not pins:
+                    continue
+                near = [pin for pin in pins if ends_a[pin]["slack"] < args.near]
+                worst_a = min(ends_a[pin]["slack"] for pin in pins)
+                worst_so = min(slacks[pin] for pin in pins)
+                print(f"    {name:18} n {len(pins):6d}  worst {label_a} {worst_a:+8.2f}  worst sign-off {worst_so:+8.2f}")
+                for title, chosen_pins in (("every", pins), (f"< {args.near:g}", near)):
+                    if chosen_pins:
+                        worst_pin = min(chosen_pins, key=lambda pin: slacks[pin] - ends[pin]["slack"])
+                        print(f"      {title:6} {spread([slacks[pin] - ends[pin]['slack'] for pin in chosen_pins])}  "
+                              f"least at {worst_pin}")
             middle = [sinks[pin] - (clocks[pin][f"{corner}_early"] + clocks[pin][f"{corner}_late"]) / 2
                       for pin in sinks if pin in clocks]
             print(f"  clock sink, sign-off less {label}, midway early and late: {spread(middle)}")
