@@ -50,9 +50,8 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 
 # placement: global placement, scan stitching, repair, legal placement
-PLACE_SCRIPTS = flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/timing_report.tcl
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) \
-                 $(SPARE_GRID) $(SPARE_CELLS) $(SPARE_TIE)
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb constraints/func.sdc $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
@@ -60,10 +59,11 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(PNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
 
-# clock trees, SRAM clocks, repair at both corners
-CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl
+# clock trees, SRAM clocks, repair at both corners, spare cells
+CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl flow/spares.tcl
 CTS_SETTINGS = $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_GATE) \
-               $(SRAM_GATE_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
+               $(SRAM_GATE_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST) \
+               $(SPARE_GRID) $(SPARE_ROOM) $(SPARE_CELLS) $(SPARE_TIE)
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call stamp,$(BUILD)/place.odb constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
@@ -118,9 +118,10 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 pictures: $(PICTURE_DIR)/place.png $(PICTURE_DIR)/routing.png $(PICTURE_DIR)/clock.png
 
-$(PICTURE_DIR)/place.png: $(BUILD)/place.odb $(PICTURE_SCRIPTS) flow/picture_place.tcl
+# the placement picture is drawn after the clock trees, the first stage that holds the spare cells
+$(PICTURE_DIR)/place.png: $(BUILD)/cts.odb $(PICTURE_SCRIPTS) flow/picture_place.tcl
 	@mkdir -p $(@D)
-	STAGE=place PICTURE=place PICTURE_OUT=$@ $(PICTURE_RUN)
+	STAGE=cts PICTURE=place PICTURE_OUT=$@ $(PICTURE_RUN)
 
 $(PICTURE_DIR)/routing.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS) flow/picture_routing.tcl
 	@mkdir -p $(@D)
@@ -139,10 +140,11 @@ congestion: $(BUILD)/place.odb flow/congestion.tcl scripts/congestion_map.py
 unit:
 	tools/unit_benches.sh
 
-# own checks of the placed design against the floorplan and scan targets
-check: $(BUILD)/place.odb
-	openroad -exit -no_splash -python scripts/check_layout.py $(BUILD)/place.def $(BUILD)/synth.v
-	scripts/check_layout_fails.sh $(BUILD)/place.def $(BUILD)/synth.v
+# own checks of the placed design against the floorplan and scan targets, on the layout after the
+# clock trees, which is the first to hold the spare cells
+check: $(BUILD)/cts.odb
+	openroad -exit -no_splash -python scripts/check_layout.py $(BUILD)/cts.def $(BUILD)/synth.v
+	scripts/check_layout_fails.sh $(BUILD)/cts.def $(BUILD)/synth.v
 
 # constraints and taps before routing
 early: $(BUILD)/place.odb

@@ -53,11 +53,13 @@ export ROUTING_LAYER_ADJUSTMENT = M2 0.20 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.1
 # placement
 export PLACE_DENSITY = 0.70
 
-# spare cells for metal-only changes, a group in each region of the grid (columns and rows) that
-# has room for one. The kit has no 2:1 mux, so an AO22 with a spare inverter serves.
-export SPARE_GRID = 17 12
-export SPARE_CELLS = INVx2_ASAP7_75t_L 4 NAND2xp5_ASAP7_75t_L 4 NOR2xp33_ASAP7_75t_L 4 AOI22xp5_ASAP7_75t_L 2 \
-                     OAI22xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
+# spare cells for metal-only changes, a group in each region of the grid (columns and rows) whose
+# rows are at least SPARE_ROOM times as long as the group's cells. The kit has no 2:1 mux, so an AO22
+# with a spare inverter serves.
+export SPARE_GRID = 11 8
+export SPARE_ROOM = 10
+export SPARE_CELLS = INVx2_ASAP7_75t_L 4 NAND2xp5_ASAP7_75t_L 6 NOR2xp33_ASAP7_75t_L 6 AOI22xp5_ASAP7_75t_L 2 \
+                     OAI22xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 
 # clock trees; the SRAM clock gate's delay is a first guess that the trials of other taps correct

@@ -12,8 +12,6 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-source flow/spares.tcl
-
 # first placement, then scan chains by location
 global_placement -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl

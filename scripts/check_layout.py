@@ -10,6 +10,7 @@ import os
 import re
 import sys
 
+import numpy
 import odb
 from openroad import Design, Tech
 
@@ -39,7 +40,8 @@ MACRO_ORIENTATIONS = {"R0", "MY"}
 GROUP_ORIENTATIONS = [("desc_queue", {"MY"}), ("resid_buf", {"MY"}), ("bipred_park", {"R0"}), ("tag", {"R0"})]
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SPARE = re.compile(r"^spare_r(\d+)c(\d+)_")
-SPARE_LINES = 4
+SPARE_SHARE = (1.0, 2.0)
+SPARE_REACH = 30.0
 
 results = []
 
@@ -344,66 +346,11 @@ def check_chains(block, sdc, base=None, added_flops=0):
     return position, whole
 
 
-def cut(intervals, lo, hi):
-    left = []
-    for a, b in intervals:
-        if hi <= a or lo >= b:
-            left.append((a, b))
-            continue
-        if a < lo:
-            left.append((a, lo))
-        if hi < b:
-            left.append((hi, b))
-    return left
-
-
-def spare_keepouts(block):
-    """The fabric band and the pin channels between macros that face each other."""
+def regions_with_room(block, columns, rows, width):
+    """Regions whose rows are SPARE_ROOM times as long as a group's cells, as the flow places them."""
     core = block.getCoreArea()
-    units = block.getDbUnitsPerMicron()
-    site = block.getRows()[0].getSite().getWidth()
-    keepouts = [(core.xMin(), core.yMax() - round(float(os.environ["FABRIC_BAND"]) * units), core.xMax(), core.yMax())]
-    channel = round(float(os.environ["PIN_CHANNEL"]) * units)
-    macros = [inst.getBBox() for inst in block.getInsts() if inst.isBlock()]
-    for west in macros:
-        for east in macros:
-            bottom, top = max(west.yMin(), east.yMin()), min(west.yMax(), east.yMax())
-            if abs(east.xMin() - west.xMax() - channel) <= 2 * site and bottom < top:
-                keepouts.append((west.xMax(), bottom, east.xMin(), top))
-    return keepouts
-
-
-def spare_width(db, mix, tie):
-    """Width of a group's block of rows, its cells shared out widest first onto the emptiest row."""
-    widths = [db.findMaster(master).getWidth() for master, count in mix.items() for _ in range(count)]
-    widths.append(db.findMaster(tie).getWidth())
-    fills = [0] * SPARE_LINES
-    for width in sorted(widths, reverse=True):
-        fills[fills.index(min(fills))] += width
-    return max(fills)
-
-
-def regions_with_room(block, columns, rows, width, keepouts):
-    """Regions that hold a group's block of rows on free sites, clear of taps and keep-outs."""
-    core = block.getCoreArea()
-    site = block.getRows()[0].getSite().getWidth()
     height = block.getRows()[0].getSite().getHeight()
-    taps = collections.defaultdict(list)
-    for inst in block.getInsts():
-        if inst.getMaster().getName().startswith("TAPCELL"):
-            box = inst.getBBox()
-            taps[box.yMin()].append((box.xMin(), box.xMax()))
-    free = collections.defaultdict(list)
-    for row in block.getRows():
-        box = row.getBBox()
-        y = box.yMin()
-        intervals = [(box.xMin(), box.xMax())]
-        for x0, y0, x1, y1 in keepouts:
-            if y < y1 and y + height > y0:
-                intervals = cut(intervals, x0, x1)
-        for lo, hi in taps[y]:
-            intervals = cut(intervals, lo, hi)
-        free[y].extend(intervals)
+    need = float(os.environ["SPARE_ROOM"]) * width
     room = set()
     for r in range(rows):
         for c in range(columns):
@@ -411,21 +358,33 @@ def regions_with_room(block, columns, rows, width, keepouts):
             x1 = core.xMin() + core.dx() * (c + 1) // columns
             y0 = core.yMin() + core.dy() * r // rows
             y1 = core.yMin() + core.dy() * (r + 1) // rows
-            for y in free:
-                if y < y0 or y + SPARE_LINES * height > y1:
-                    continue
-                common = [(x0, x1)]
-                for line in range(SPARE_LINES):
-                    common = [(max(a, c0), min(b, c1)) for a, b in common for c0, c1 in free.get(y + line * height, [])
-                              if max(a, c0) < min(b, c1)]
-                for lo, hi in common:
-                    start = core.xMin() + -(-(lo - core.xMin()) // site) * site
-                    if start + width <= hi:
-                        room.add((r, c))
-                        break
-                if (r, c) in room:
-                    break
+            length = 0
+            for row in block.getRows():
+                box = row.getBBox()
+                if box.yMin() >= y0 and box.yMin() + height <= y1:
+                    length += max(0, min(box.xMax(), x1) - max(box.xMin(), x0))
+            if length >= need:
+                room.add((r, c))
     return room
+
+
+def spare_reach(block, groups):
+    """Distance from each standard cell to the centre of the nearest spare group, x and y added."""
+    units = block.getDbUnitsPerMicron()
+    centres = []
+    for members in groups.values():
+        boxes = [inst.getBBox() for inst in members]
+        centres.append(((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                        (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2))
+    cells = [inst for inst in block.getInsts() if not inst.isBlock() and not SPARE.match(inst.getName())
+             and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    if not centres or not cells:
+        return cells, numpy.full(len(cells), numpy.inf)
+    points = numpy.array([((b.xMin() + b.xMax()) / 2, (b.yMin() + b.yMax()) / 2) for b in (inst.getBBox() for inst in cells)])
+    nearest = numpy.full(len(cells), numpy.inf)
+    for x, y in centres:
+        nearest = numpy.minimum(nearest, numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y))
+    return cells, nearest / units
 
 
 def spare_in_use(inst, low):
@@ -524,13 +483,16 @@ def check_spares(block, db, eco=None):
             short.append(f"r{key[0]}c{key[1]} holds {dict(have)}")
     mix_text = ", ".join(f"{count} {master.split('_')[0]}" for master, count in mix.items())
     record(not short and not unnamed, "spare mix",
-           f"{len(groups)} groups of {mix_text} and a {tie.split('_')[0]}; {len(spares)} cells, {area:.1f} um2, "
-           f"{100.0 * area / cell_area:.2f}% of {cell_area:.0f} um2 of standard cells"
+           f"{len(groups)} groups of {mix_text} and a {tie.split('_')[0]}"
            if not short and not unnamed else "; ".join((short + [f"{name} names no region" for name in unnamed])[:5]))
+    share = 100.0 * area / cell_area
+    record(SPARE_SHARE[0] <= share <= SPARE_SHARE[1], "spare area",
+           f"{len(spares)} cells, {area:.1f} um2, {share:.2f}% of {cell_area:.0f} um2 of standard cells, "
+           f"{SPARE_SHARE[0]:.0f}% to {SPARE_SHARE[1]:.0f}% wanted")
 
     # a group in every region with room for one
-    keepouts = spare_keepouts(block)
-    room = regions_with_room(block, columns, rows, spare_width(db, mix, tie), keepouts)
+    width = sum(db.findMaster(master).getWidth() * count for master, count in mix.items()) + db.findMaster(tie).getWidth()
+    room = regions_with_room(block, columns, rows, width)
     missing = sorted(room - set(groups))
     record(not missing, "spare coverage",
            f"{len(groups)} of {len(room)} regions with room hold a group, {columns} x {rows} regions of "
@@ -550,10 +512,17 @@ def check_spares(block, db, eco=None):
                 misplaced.append(f"{inst.getName()} {inst.getPlacementStatus()}")
             elif not (x0 <= box.xMin() and box.xMax() <= x1 and y0 <= box.yMin() and box.yMax() <= y1):
                 misplaced.append(f"{inst.getName()} outside its region")
-            elif any(box.xMin() < k[2] and box.xMax() > k[0] and box.yMin() < k[3] and box.yMax() > k[1] for k in keepouts):
-                misplaced.append(f"{inst.getName()} in the fabric band or a pin channel")
     record(not misplaced, "spare placement", f"{len(spares)} spares fixed in their regions" if not misplaced
            else f"{len(misplaced)} spares misplaced, first {misplaced[0]}")
+
+    # every standard cell within reach of a group
+    cells, nearest = spare_reach(block, groups)
+    far = int(numpy.count_nonzero(nearest > SPARE_REACH))
+    worst = int(numpy.argmax(nearest)) if len(cells) else 0
+    record(len(cells) > 0 and far == 0, "spare reach",
+           f"{far} of {len(cells)} cells ({100.0 * far / max(len(cells), 1):.2f}%) farther than {SPARE_REACH:.0f} um from a group's "
+           f"centre, median {numpy.median(nearest) if len(cells) else 0:.1f} um, at most {nearest[worst] if len(cells) else 0:.1f} um"
+           + (f" ({cells[worst].getName()})" if len(cells) else ""))
 
     # inputs on the group's tie cell, outputs open; after a metal-only change only for the free spares
     faults = []

@@ -1,7 +1,8 @@
 #!/bin/sh
-# the layout check must fail on a layout with a turned SRAM, a broken scan chain, a moved pin, a missing
-# spare group, a spare that is not fixed and a spare output that drives a net; the broken copy goes
-# into the folder of the layout or into a third argument, and further arguments go to the check
+# the layout check must fail on a layout with a turned SRAM, a broken scan chain, a moved pin, a row of
+# the spare grid without its groups, so that cells lie out of reach, a spare that is not fixed and a
+# spare output that drives a net; the broken copy goes into the folder of the layout or into a third
+# argument, and further arguments go to the check
 set -e
 layout=$1
 netlist=$2
@@ -12,16 +13,17 @@ if [ $# -gt 0 ]; then
 fi
 
 # turn the first SRAM by 180 degrees, cut the scan input of the first scan flop in the nets,
-# move the first pin by one track, remove the first spare group, free the first cell of the
-# second group and hang its first inverter's output on that group's tie net
+# move the first pin by one track, remove every group in the grid row of the first spare, free
+# the first cell of a group in another row and hang its first inverter's output on that group's
+# tie net
 perl -pe 'if (!$turned && /^\s+- \S+ fakeram\S* .*\) (N|FN) ;/) { s/\) (N|FN) ;/) S ;/; $turned = 1 }
           if (!$cut && /\( (?!spare_)\S+ SI \)/) { s/\( (?!spare_)\S+ SI \)//; $cut = 1 }
-          if ($in_components && /^\s+- (spare_r\d+c\d+)_/) {
-            $removed //= $1;
-            $_ = "" if $1 eq $removed;
-            if ($1 ne $removed && !$freed) { $freed = $1; s/\+ FIXED/+ PLACED/ }
+          if ($in_components && /^\s+- (spare_r(\d+)c\d+)_/) {
+            $removed //= $2;
+            $_ = "" if $2 == $removed;
+            if ($2 != $removed && !$freed) { $freed = $1; s/\+ FIXED/+ PLACED/ }
           }
-          s/\( \Q$removed\E_\w+ \w+ \)//g if $in_nets && $removed;
+          s/\( spare_r\Q$removed\Ec\d+_\w+ \w+ \)//g if $in_nets && defined $removed;
           s/^(\s+- \Q$freed\E_low )/$1( ${freed}_inv_0 Y ) / if $in_nets && $freed;
           $in_components = 1 if /^COMPONENTS /; $in_components = 0 if /^END COMPONENTS/;
           $in_nets = 1 if /^NETS /; $in_nets = 0 if /^END NETS/;
@@ -34,7 +36,7 @@ if openroad -exit -no_splash -python scripts/check_layout.py "$bad" "$netlist" "
   exit 1
 fi
 for item in "FAIL macro orientation" "FAIL chains" "FAIL frozen pin placement" "FAIL spare coverage" \
-            "FAIL spare placement" "FAIL spare connections"; do
+            "FAIL spare reach" "FAIL spare placement" "FAIL spare connections"; do
   if ! grep -q "^$item" "$bad.log"; then
     echo "layout check missed: $item"
     exit 1
