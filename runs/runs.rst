@@ -372,3 +372,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - not reported
      - 0 judged
      - 21,556 of standard cells, unchanged
+   * - `spares-1 <spares-1.rst>`_
+     - global routing from route-12's netlist: spare cells on an 11 x 8 grid put in after the clock trees (fix), beside runs without spare cells and with the groups fixed before placement
+     - 12.4
+     - 0
+     - 10.2
+     - 0
+     - not routed
+     - 21,150 of standard cells without the spare cells
