@@ -172,14 +172,14 @@ equiv: $(BUILD)/eco.odb
 model:
 	model/murphi/run.sh
 
-# sign-off, then the project's own checks, the hand-written mutants and the views check, which run
+# sign-off, then the project's own checks, the hand-written mutants, the views check and the frame check, which run
 # whatever the verdict; the exit status of the whole is printed and kept beside the build
 # six cores keep the whole run within the machine's memory; SIGNOFF_ARGS=--release adds the release bars
 SIGNOFF_JOBS ?= 6
 
 signoff: gds
 	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; \
-	  $(MAKE) mutants || status=1; $(MAKE) check-views || status=1; \
+	  $(MAKE) mutants || status=1; $(MAKE) check-views || status=1; $(MAKE) check-frame || status=1; \
 	  echo "make signoff: exit status $$status" | tee $(BUILD)/signoff_status.txt; exit $$status
 
 # scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input

@@ -4,7 +4,7 @@ VIEWS_LAYOUT ?= $(BUILD)/eco
 VIEWS_COMMITTED = elr.lef elr_ss.lib elr_ff.lib
 VIEWS_RUN = VIEWS=$(VIEWS) VIEWS_LAYOUT=$(VIEWS_LAYOUT)
 
-.PHONY: views views-update check-views check-views-fails
+.PHONY: views views-update check-views check-views-fails check-frame
 
 views: $(VIEWS)/elr.gds $(VIEWS)/elr_slow.spef $(VIEWS)/elr_fast.spef $(VIEWS)/elr.lef $(VIEWS)/elr.v $(VIEWS)/elr_pg.v \
        $(VIEWS)/elr_func.sdc $(VIEWS)/elr_shift.sdc $(VIEWS)/elr_ss.lib $(VIEWS)/elr_ff.lib
@@ -42,3 +42,8 @@ check-views: views
 
 check-views-fails: views
 	$(VIEWS_RUN) PNR_RUN="$(PNR_RUN)" scripts/check_views.sh --fault
+
+# The SoC integrates release 1.1's outline, pins and M8 and M9 straps, so every later abstract must
+# keep them. views/elr_1.1.lef is release 1.1's abstract as its flow wrote it (commit bf0a247).
+check-frame: $(VIEWS)/elr.lef scripts/lef_compare.py
+	python3 scripts/lef_compare.py views/elr_1.1.lef $(VIEWS)/elr.lef
