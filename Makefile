@@ -50,8 +50,8 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 
 # placement: global placement, scan stitching, repair, legal placement
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT)
+PLACE_SCRIPTS = flow/place.tcl flow/place_seed.tcl $(PLACE_SEEDS) flow/scan_stitch.tcl flow/timing_report.tcl
+PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_SEED_SPREAD) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb constraints/func.sdc $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
@@ -63,7 +63,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl flow/spares.tcl
 CTS_SETTINGS = $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_GATE) \
                $(SRAM_GATE_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST) \
-               $(SPARE_GRID) $(SPARE_ROOM) $(SPARE_CELLS) $(SPARE_TIE)
+               $(SPARE_GRID) $(SPARE_ROOM) $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_PITCH)
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call stamp,$(BUILD)/place.odb constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
@@ -75,7 +75,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb
-	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT))
+	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_ADJUSTMENT))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(PNR_RUN) -log $(BUILD)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/global_route.log; exit 1; }

@@ -49,9 +49,15 @@ export MAX_ROUTING_LAYER = M7
 # M4 and M5 the SRAM pins and the ports (0.15), M6 and M7 long wires with few pins (0.10); heavier
 # deratings left overflow against the derated capacity at global routing (run record route-11)
 export ROUTING_LAYER_ADJUSTMENT = M2 0.20 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10
+# After the tree, one M4 edge in the upsampling window stayed one track over the 0.15 derating
+# with free tracks left; the router alone takes M4 at 0.12 (run record route-13).
+export GLOBAL_ROUTE_ADJUSTMENT = M4 0.12
 
 # placement
 export PLACE_DENSITY = 0.70
+# the first placement starts each unit where release 1.1 placed it (run record route-13)
+export PLACE_SEEDS = flow/place_seeds.tcl
+export PLACE_SEED_SPREAD = 0.25
 
 # spare cells for metal-only changes, a group in each region of the grid (columns and rows) whose
 # rows are at least SPARE_ROOM times as long as the group's cells. The kit has no 2:1 mux, so an AO22
@@ -61,6 +67,7 @@ export SPARE_ROOM = 10
 export SPARE_CELLS = INVx2_ASAP7_75t_L 4 NAND2xp5_ASAP7_75t_L 6 NOR2xp33_ASAP7_75t_L 6 AOI22xp5_ASAP7_75t_L 2 \
                      OAI22xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_PITCH = 1.5 1.08
 
 # clock trees; the SRAM clock gate's delay is a first guess that the trials of other taps correct
 export CTS_MAX_SKEW = 25

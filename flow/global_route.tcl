@@ -13,7 +13,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
 source flow/clock_arrival.tcl
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+foreach {layer adjustment} [concat $::env(ROUTING_LAYER_ADJUSTMENT) $::env(GLOBAL_ROUTE_ADJUSTMENT)] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

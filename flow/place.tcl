@@ -12,8 +12,9 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# first placement, then scan chains by location
-global_placement -density $::env(PLACE_DENSITY)
+# first placement from seeded places, then scan chains by location
+source flow/place_seed.tcl
+global_placement -density $::env(PLACE_DENSITY) -skip_initial_place
 source flow/scan_stitch.tcl
 
 # timing-driven placement with the chains in place

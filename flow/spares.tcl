@@ -97,6 +97,21 @@ dict for {y row} $segments {
 
 # A region has room when its rows are SPARE_ROOM times as long as the group's cells. Such a region
 # must take its group, so a missing group stops the flow rather than leaving cells out of reach.
+# lattice points of a group, nearest the centre first, SPARE_PITCH apart in x and y (um)
+set units [$block getDbUnitsPerMicron]
+lassign $::env(SPARE_PITCH) pitch_x pitch_y
+set spare_lattice {}
+for {set i -4} {$i <= 4} {incr i} {
+  for {set j -3} {$j <= 3} {incr j} {
+    lappend spare_lattice [list [expr {round($i * $pitch_x * $units)}] [expr {round($j * $pitch_y * $units)}]]
+  }
+}
+set spare_lattice [lsort -command {apply {{a b} {
+  set da [expr {abs([lindex $a 0]) + abs([lindex $a 1])}]
+  set db [expr {abs([lindex $b 0]) + abs([lindex $b 1])}]
+  expr {$da == $db ? 0 : ($da < $db ? -1 : 1)}
+}}} $spare_lattice]
+
 lassign $::env(SPARE_GRID) columns rows
 set groups 0
 set empty {}
@@ -131,18 +146,21 @@ for {set r 0} {$r < $rows} {incr r} {
       lappend empty r${r}c${c}
       continue
     }
-    set heights [lsort -integer -command [list apply {{centre a b} {
-      expr {abs(2 * $a + $::row_height - 2 * $centre) - abs(2 * $b + $::row_height - 2 * $centre)}
-    }} $centre_y] [dict keys $local]]
 
-    # each cell on the free site nearest the centre
+    # Each cell goes on the free site nearest its own point of a lattice around the centre. Packed
+    # side by side, a group's tied inputs crowded the router by up to a track in the gcells it filled.
     set spots {}
-    foreach cell $cells {
+    foreach cell $cells offset [lrange $::spare_lattice 0 [expr {[llength $cells] - 1}]] {
       set width [lindex $cell 0]
-      set want [site_floor [expr {$centre_x - $width / 2}]]
+      set target_x [expr {$centre_x + [lindex $offset 0]}]
+      set target_y [expr {$centre_y + [lindex $offset 1]}]
+      set want [site_floor [expr {$target_x - $width / 2}]]
       set best ""
+      set heights [lsort -integer -command [list apply {{centre a b} {
+        expr {abs(2 * $a + $::row_height - 2 * $centre) - abs(2 * $b + $::row_height - 2 * $centre)}
+      }} $target_y] [dict keys $local]]
       foreach y $heights {
-        set dy [expr {abs($y + $row_height / 2 - $centre_y)}]
+        set dy [expr {abs($y + $row_height / 2 - $target_y)}]
         if {$best ne "" && $dy >= [lindex $best 0]} {
           break
         }
@@ -153,7 +171,7 @@ for {set r 0} {$r < $rows} {incr r} {
             continue
           }
           set x [expr {min(max($want, $lo), $hi)}]
-          set distance [expr {abs($x + $width / 2 - $centre_x) + $dy}]
+          set distance [expr {abs($x + $width / 2 - $target_x) + $dy}]
           if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $x $y]
           }
@@ -163,7 +181,7 @@ for {set r 0} {$r < $rows} {incr r} {
         error "spares: region r${r}c${c} has room but no free site for [lindex $cell 1]"
       }
       lassign $best distance x y
-      set farthest [expr {max($farthest, $distance)}]
+      set farthest [expr {max($farthest, abs($x + $width / 2 - $centre_x) + abs($y + $row_height / 2 - $centre_y))}]
       dict set local $y [cut_interval [dict get $local $y] $x [expr {$x + $width}]]
       lappend spots [list $cell $x $y]
     }
