@@ -5,11 +5,19 @@ The sign-off command judges most of the design. Four short scripts of the
 project cover what it does not: a scan shift through every chain of the
 layout netlist, a four-state run in which no control output is unknown after
 reset, the testbench at every lane count, and the two clock trees against the
-plan. ``make own-checks`` runs them, and ``make signoff`` runs them after the
-sign-off command. Each prints one line that starts with ``PASS`` or ``FAIL``
-and its key, followed by its figures. A check that fails while its key stands
-in the list of open items (``tb/pending``) leaves the run open, and any other
-failure fails it.
+plan. ``make own-checks`` (``scripts/own_checks.sh``) runs them, then holds
+the timing ECO's setup slack, with the position loop and the fabric port on
+their own lines, to the list of open items and runs the layout rules of
+``make check``. Each check prints one line that starts with ``PASS`` or
+``FAIL`` and its key, followed by its figures. A check that fails while its
+key stands in the list of open items (``tb/pending``) leaves the run open,
+and any other failure fails it.
+
+``make signoff`` runs the sign-off command on ``signoff/elr.toml``, then the
+own checks, the hand-written mutants (``make mutants``) and the views check
+(``make check-views``). Each step runs whatever the verdict of the steps
+before it, and any failure gives the whole run exit status 1. The exit status
+is printed and kept in ``BUILD/signoff_status.txt``.
 
 Each check also has a broken input, on which it must fail. ``make
 own-faults`` runs every check on its broken input and fails unless all four
@@ -150,24 +158,72 @@ The SRAM window is the flops' 30 ps skew allowance, centred on the planned
 Layout rules
 ------------
 
-``make check`` holds the placed layout and the flow's settings to the
-floorplan and scan targets (``scripts/check_layout.py``), and continuous
-integration runs it on every landing. It checks the settings of halo, row
-width, chains and routing layers; the die and core against the frozen
-outline; the starting utilization and aspect; each SRAM's orientation,
-legality, spacing and keep-out; row widths; every signal pin against its
-place in ``flow/pin_placement.tcl``, to within half a nanometre; the pin
-sides and layers and the supply pins on M9; the supply connections of every
-cell and both grids; every flop a scan flop, the 16 chains from their
-``scan_in`` to their ``scan_out``, one clock each and within 10% of each
-other in length; the share of super-low Vt cells; no signal wire above M7;
-and the spare cells: every group with the configured mix, a group in every
-region of the grid with room for one, each spare fixed inside its region and
-clear of the keep-outs, its inputs on the group's tie-low cell and its
-outputs open. ``scripts/check_layout_fails.sh`` then turns one SRAM by 180
-degrees, cuts one scan input, moves one signal pin by one track, removes one
-spare group, frees one spare and connects one spare output, and fails unless
-the check reports all six.
+``make check`` holds the layout after the clock trees (``cts.def``) and the
+flow's settings to the floorplan and scan targets
+(``scripts/check_layout.py``), and continuous integration runs it on every
+landing. The tree stage is the first that holds the spare cells, because the
+spare groups are placed on free sites after the trees are built. The check
+covers the settings of halo, row width, chains and routing layers; the die
+and core against the frozen outline; the starting utilization and aspect;
+each SRAM's orientation, legality, spacing and keep-out; row widths; every
+signal pin against its place in ``flow/pin_placement.tcl``, to within half a
+nanometre; the pin sides and layers and the supply pins on M9; the supply
+connections of every cell and both grids; every flop a scan flop, the 16
+chains from their ``scan_in`` to their ``scan_out``, one clock each and
+within 10% of each other in length; the share of super-low Vt cells; and no
+signal wire above M7.
+
+The spare cells are checked by these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Passes when
+   * - ``spare mix``
+     - every group holds the mix of ``SPARE_CELLS`` and one ``SPARE_TIE``
+       cell, and every spare cell's name gives its region
+   * - ``spare area``
+     - the spare cells take 1% to 2% of the area of the other standard
+       cells (taps, fillers and decaps not counted)
+   * - ``spare coverage``
+     - every region of the ``SPARE_GRID`` whose rows are at least
+       ``SPARE_ROOM`` times the width of a group's cells holds a group
+   * - ``spare placement``
+     - every spare is fixed inside the region that its name gives
+   * - ``spare reach``
+     - every standard cell lies within 30 um of the nearest group, measured
+       from the cell's centre to the group's centre with x and y added
+   * - ``spare connections``
+     - every input of a group is on the group's own tie-low cell, no cell
+       outside the group and no port is on that net, and every output is
+       open
+
+``scripts/check_layout_fails.sh`` then writes a broken copy of the DEF: one
+SRAM turned by 180 degrees, one scan input cut, one signal pin moved by one
+track, every group of one grid row removed, and in a group of another row one
+cell freed and an inverter's output put on the group's tie net. The check must
+report the macro orientation, the chains, the frozen pin placement, and the
+coverage, reach, placement and connections of the spare cells, or the target
+fails.
+
+Hand-written mutants
+--------------------
+
+``make mutants`` (``tb/mutants.mk``) runs ``scripts/mutants.sh`` on the
+repository's RTL. Each patch in ``tb/mutants`` is applied alone to a copy of
+``rtl/``, and the copy runs the unit benches of the control registers and
+the reference cache and every run of ``design.json`` that writes
+``INVALIDATE`` bit 4 (``+ctrl_reset`` and ``+inval_hold``). A mutant is
+caught when one of them fails, or hangs past its time limit (900 s for the
+unit benches, 600 s for each run). The unmutated copy runs first and must
+pass. The script exits 1 when the unmutated copy fails, a patch does not
+apply, a mutant survives, no run writes bit 4 or ``tb/mutants`` holds no
+patch. The mutants and the runs that catch them are listed in the testbench
+notes (Top-level testbench, section Hand-written mutants). Continuous
+integration runs the target on every landing, and ``make signoff`` after the
+own checks.
 
 Hand-off views
 --------------
@@ -340,48 +396,29 @@ so only the geometry step finds a covered pin.
 Paths between registers, the shift mode, pulse width and the abstract's
 metal against the GDS are not checked here.
 
+Abstract against release 1.1
+----------------------------
+
+Release 1.3 keeps release 1.1's outline, pins and M8 and M9 supply straps.
+``scripts/lef_compare.py`` compares a built abstract with release 1.1's
+(``views/elr.lef`` at commit bf0a247) and passes only when the macro name, the
+``SIZE``, the pin names and their order, every ``PIN`` section and the
+obstructions on M8 and M9 are equal. It reports the obstructions of the other
+layers without judging them, and fails when a part cannot be read. It fails on
+a copy of release 1.1's abstract with one edge of its M8 obstruction moved.
+Make does not run it.
+
+Release 1.1's abstract obstructs M8 with one rectangle over the whole
+outline and has no M9 obstruction. The M9 straps are the shapes of the
+``VDD`` and ``VSS`` pins and are compared with the ``PIN`` sections, while
+the M8 straps lie under the obstruction and do not appear in the abstract.
+
 Release 1.2
 -----------
 
-Release 1.2 is a metal-only change on release 1.1's layout, built in
-``build/elr_eco1``. ``make own-checks-eco1`` runs the four checks above on
-its layout and its patched copy of the RTL and testbench: the scan shift
-reads the change's netlist, whose chain with the flag register is one flop
-longer, and the clock tree check reads its DEF and parasitics. Keys of
-failures that are open start with ``elr_eco1:``. Its layout rules compare
-the change's DEF with release 1.1's: every base cell keeps its master, place,
-orientation and status, free spares stay tied, each used spare has every
-input on a net that is not its group's tie net and drives a load, a used
-spare flop sits in a chain of its clock, and the chains hold exactly one flop
-more. ``scripts/check_layout_eco_fails.py`` takes the flop out of its chain,
-opens a used gate's output and frees a free spare's input, and the rules must
-fail on each.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 40
-
-   * - Target
-     - Passes when
-     - Broken input
-   * - ``eco1-base``
-     - the base's instances, outline and shape counts below the first metal
-       equal the committed fingerprint of route-12; the change's stage
-       depends on it
-     - ``make eco1-base-fails``: a cell moved by one site, a cell swapped to
-       another threshold flavour, a shape added on a base layer
-   * - ``eco1-proof``
-     - from a reset of both domains, the patched RTL with the flag
-       register's data input tied to 0 equals release 1.1, and untied it
-       differs
-     - the untied copy, which must differ
-   * - ``eco1-masks``
-     - in the change's GDS, every layer below the first metal is that of
-       release 1.1's, by XOR; each changed layer is listed with its shape
-       counts
-     - a copy of the base GDS with one shape added on a base layer
-   * - ``eco1-mutants``
-     - the patched copy passes the two unit benches and the two bench runs
-       that write bit 4, and each of the ten mutants in ``eco/mutants``
-       fails one of them
-     - the mutants themselves
+Release 1.2's own checks (the base fingerprint, the confinement proof, the
+mask comparison, the layout rules of the metal-only change, the equivalence
+step on its netlist, its mutants and its views check) run from release 1.2's
+commit c12dbb2, which holds their make targets and scripts. Its mutants of the
+invalidate-all logic have moved to ``tb/mutants`` and run on the repository's
+RTL.
