@@ -372,8 +372,16 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - not reported
      - 0 judged
      - 21,556 of standard cells, unchanged
+   * - `corr-2 <corr-2.rst>`_
+     - signoff-8's extraction and timing on route-12 against the flow's extraction fitted by layer and via (rules of d4c2881): extraction alone -6.31 to +1.93 ps on the 100 worst setup endpoints, the fabric port class up to 5.65 ps less at sign-off (aim 2 ps); the ECO's setup margin raised from 9 to 12 ps
+     - 1.7
+     - 0
+     - 10.3
+     - 
+     - 
+     - 
    * - `spares-1 <spares-1.rst>`_
-     - global routing from route-12's netlist: spare cells on an 11 x 8 grid put in after the clock trees (fix), beside runs without spare cells and with the groups fixed before placement
+     - global routing from route-12's netlist: spare cells on an 11 x 8 grid put in after the clock trees (fix, committed in 288206c), beside runs without spare cells (c5100ec) and with the groups fixed before placement
      - 12.4
      - 0
      - 10.2
