@@ -1,10 +1,13 @@
 #!/bin/sh
-# tools/eco1_equiv.sh BUILD NETLIST: proves the layout netlist of the metal-only change equal to the
-# patched RTL of $RTL, from a reset of both clock domains. The new register is made of a spare flop
-# and gates, which may power up in states that the RTL lacks, so the proof without reset is undecided.
+# tools/eco1_equiv.sh BUILD NETLIST [REGISTER=INSTANCE..]: proves the layout netlist of the metal-only
+# change equal to the patched RTL of $RTL, from a reset of both clock domains. The new register is made
+# of a spare flop and gates, which may power up in states that the RTL lacks, so the proof without reset
+# is undecided. Each REGISTER=INSTANCE names the flop of the layout that holds a register of the
+# resynthesized RTL under another name.
 set -e
 build=$(realpath "$1")
 netlist=$(realpath "$2")
+shift 2
 root=$(pwd)
 work=$build/equiv
 rm -rf "$work"
@@ -33,6 +36,26 @@ perl -0pe 's/(module\s+\w+\s*\([^;]*?),\s*scan_out\b/$1/s; s/^(\s*)output(\s+\[1
   "$netlist" > in/layout.v
 cp -r "$build/synth/stages" in/stages
 
+# The register record of the stages pairs every register with the flop that synthesis made. Without
+# a partner for a spare flop the ladder leaves the points that read it open, and the search that
+# follows finds no relation, so each such line names the spare instead.
+for pair in "$@"; do
+  register=${pair%%=*}
+  instance=${pair#*=}
+  if [ -z "$register" ] || [ -z "$instance" ] || [ "$register" = "$pair" ]; then
+    echo "equivalence: $pair is no REGISTER=INSTANCE"; exit 2
+  fi
+  if ! awk -v name="$instance" '$2 == name || $2 == "\\" name { found = 1 } END { exit !found }' in/layout.v; then
+    echo "equivalence: the netlist has no instance $instance"; exit 2
+  fi
+  awk -F '\t' -v OFS='\t' -v register="$register" -v instance="$instance" \
+    '$1 == register && $2 == "kept" { $3 = instance; found++ } { print } END { exit found != 1 }' \
+    in/stages/ladder.txt > in/ladder.txt \
+    || { echo "equivalence: the register record has no single kept line for $register"; exit 2; }
+  mv in/ladder.txt in/stages/ladder.txt
+  echo "equivalence: $register is paired with $instance"
+done
+
 golden_x=free
 if grep -q -E '^(x|undriven|full_case|parallel_case) ' in/findings.txt; then
   golden_x=dont_care
@@ -56,7 +79,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $THREADS
-budget_wall_s: 3600
+budget_wall_s: 2100
 report_json: report.json
 log_file: equiv.log
 JOB

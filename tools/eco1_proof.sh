@@ -3,6 +3,10 @@
 # both clock domains is a run of the RTL files of $RTL under RTL_ROOT. Exit 0 when proved, 1 when a
 # difference is found, 2 for any other end; the verdict lines go to WORK/verdict.txt.
 set -e
+
+# a step that fails before the checker's verdict is no answer, never a difference
+ran=
+trap '[ -n "$ran" ] || exit 2' EXIT
 work=$(realpath -m "$1")
 root=$(realpath "$2")
 netlist=$(realpath "$3")
@@ -58,7 +62,7 @@ clock: ['clk_core', 'clk_ctrl']
 control_rule: off
 hints: ['in/stages']
 threads: $THREADS
-budget_wall_s: 3600
+budget_wall_s: 2100
 report_json: report.json
 log_file: proof.log
 JOB
@@ -66,7 +70,11 @@ JOB
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -h -E 'Verdict|difference|diagnosis' eqcheck.out proof.log > verdict.txt 2>/dev/null || tail -5 eqcheck.out > verdict.txt
+ran=1
+
+# the exit status counts only with the verdict line that goes with it
 case $status in
-  0|1) exit $status ;;
-  *) exit 2 ;;
+  0) grep -q 'Verdict: EQUIVALENT (exit 0)' verdict.txt && exit 0 ;;
+  1) grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' verdict.txt && exit 1 ;;
 esac
+exit 2
