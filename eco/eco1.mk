@@ -48,33 +48,44 @@ eco1-base-fails: $(BUILD)/eco.gds
 	scripts/base_fingerprint_fails.sh eco/base_fingerprint.txt $(BUILD)/eco.def $(BUILD)/eco.gds $(BUILD_ECO1)/base_fails
 
 # The change is confined to the new bit: from reset, every run of release 1.1's netlist is a run of
-# the patched RTL with the new flop's data input tied to 0, and untied it must not be.
+# the patched RTL with the new flop's data input tied to 0. The bad copy is the tied copy with the ID
+# register reading back another value, which a read right after reset shows, so the proof must find
+# that it differs. ECO1_PROOF_BAD names another copy for the proof to judge in its place.
+ECO1_PROOF_BAD ?= $(ECO1_PROOF)/bad
+
 $(ECO1_PROOF)/src.stamp: FORCE
-	$(call stamp,$(RTL) eco/rtl.patch eco/proof.patch,$(ECO1_PROOF)/src)
+	$(call stamp,$(RTL) eco/rtl.patch eco/proof.patch eco/proof_bad.patch,$(ECO1_PROOF)/src)
 
 $(ECO1_PROOF)/src/patched: $(ECO1_PROOF)/src.stamp
-	rm -rf $(ECO1_PROOF)/src
-	mkdir -p $(ECO1_PROOF)/src
+	rm -rf $(ECO1_PROOF)/src $(ECO1_PROOF)/bad
+	mkdir -p $(ECO1_PROOF)/src $(ECO1_PROOF)/bad
 	cp -r rtl $(ECO1_PROOF)/src/
 	for patch in eco/rtl.patch eco/proof.patch; do patch -p1 -s -d $(ECO1_PROOF)/src -i $(CURDIR)/$$patch || exit 1; done
+	cp -r $(ECO1_PROOF)/src/rtl $(ECO1_PROOF)/bad/
+	patch -p1 -s -d $(ECO1_PROOF)/bad -i $(CURDIR)/eco/proof_bad.patch
 	touch $@
 
-eco1-proof: $(ECO1_PROOF)/src/patched $(BUILD_ECO1)/design.json $(BUILD)/synth.v
-	@tied=0; untied=0; \
-	$(ECO1_PROOF_RUN) $(ECO1_PROOF)/tied $(ECO1_PROOF)/src $(BUILD)/synth.v $(BUILD)/synth/stages || tied=$$?; \
-	$(ECO1_PROOF_RUN) $(ECO1_PROOF)/untied $(ECO1_SRC) $(BUILD)/synth.v $(BUILD)/synth/stages || untied=$$?; \
-	{ echo "tied, expected equal:"; cat $(ECO1_PROOF)/tied/verdict.txt; \
-	  echo "untied, expected to differ:"; cat $(ECO1_PROOF)/untied/verdict.txt; } > $(ECO1_PROOF)/verdict.txt; \
+# the bad copy goes first, so that a proof that cannot fail stops before the long run of the tied copy
+eco1-proof: $(ECO1_PROOF)/src/patched $(BUILD)/synth.v
+	@rm -f $(ECO1_PROOF)/tied/verdict.txt; \
+	bad=0; tied=2; \
+	$(ECO1_PROOF_RUN) $(ECO1_PROOF)/bad_run $(ECO1_PROOF_BAD) $(BUILD)/synth.v $(BUILD)/synth/stages || bad=$$?; \
+	if [ $$bad -eq 1 ]; then \
+	  tied=0; $(ECO1_PROOF_RUN) $(ECO1_PROOF)/tied $(ECO1_PROOF)/src $(BUILD)/synth.v $(BUILD)/synth/stages || tied=$$?; \
+	fi; \
+	{ echo "bad copy ($(ECO1_PROOF_BAD)), expected to differ:"; cat $(ECO1_PROOF)/bad_run/verdict.txt; \
+	  echo "tied copy, expected equal:"; cat $(ECO1_PROOF)/tied/verdict.txt 2>/dev/null || echo "not run"; } > $(ECO1_PROOF)/verdict.txt; \
 	cat $(ECO1_PROOF)/verdict.txt; \
-	if [ $$tied -eq 0 ] && [ $$untied -eq 1 ]; then \
-	  echo "PASS eco1-proof: from reset, every run of release 1.1 is one of the patched RTL with bit 4 tied off, and untied it differs"; \
+	if [ $$bad -eq 1 ] && [ $$tied -eq 0 ]; then \
+	  echo "PASS eco1-proof: from reset, every run of release 1.1 is one of the patched RTL with bit 4 tied off, and the bad copy differs"; \
 	else \
-	  echo "FAIL eco1-proof: tied $$tied (0 expected), untied $$untied (1 expected); 0 equal, 1 differs, 2 no answer"; exit 1; \
+	  echo "FAIL eco1-proof: bad $$bad (1 expected), tied $$tied (0 expected); 0 equal, 1 differs, 2 no answer or not run"; exit 1; \
 	fi
 
-# the ECO's netlist against the patched RTL
+# the ECO's netlist against the patched RTL; the flag register stands on the spare that the patch chose
 eco1-equiv: $(BUILD_ECO1)/eco1.odb $(BUILD_ECO1)/synth.v
-	RTL="$(ECO1_RTL)" $(ECO1_EQUIV_RUN) $(BUILD_ECO1) $(BUILD_ECO1)/eco1.v
+	flop=$$(awk '$$1 == "flag" && $$2 == "register" { print $$3 }' $(BUILD_ECO1)/patch.txt); \
+	  RTL="$(ECO1_RTL)" $(ECO1_EQUIV_RUN) $(BUILD_ECO1) $(BUILD_ECO1)/eco1.v u_ctrl_regs/inval_all=$$flop
 
 # release 1.1's masks against 1.2's; a base layer that differs fails
 eco1-masks: $(BUILD)/eco.gds $(BUILD_ECO1)/eco1.gds scripts/mask_compare.py
