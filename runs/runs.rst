@@ -372,3 +372,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - not reported
      - 0 judged
      - 21,556 of standard cells, unchanged
+   * - `eco1-2 <eco1-2.rst>`_
+     - release 1.2's changed checks on its layout rebuilt at 3c8e3e8 (fingerprint passed first): equivalence step EQUIVALENT, confinement proof PASS and seen to fail; the 0.7 ps setup loss traced to the input budget's reference register; incremental global routing 0 overflow
+     - 1.0
+     - 0
+     - 10.3
+     - 0
+     - 0 judged
+     - 21,556 of standard cells, unchanged
