@@ -388,3 +388,11 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - not routed
      - 21,150 of standard cells without the spare cells
+   * - `eco1-2 <eco1-2.rst>`_
+     - release 1.2's changed checks on its layout rebuilt at 3c8e3e8 (fingerprint passed first): equivalence step EQUIVALENT, confinement proof PASS and seen to fail; the 0.7 ps setup loss traced to the input budget's reference register; incremental global routing 0 overflow
+     - 1.0
+     - 0
+     - 10.3
+     - 0
+     - 0 judged
+     - 21,556 of standard cells, unchanged
