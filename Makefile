@@ -50,9 +50,8 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_RUN) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 
 # placement: global placement, scan stitching, repair, legal placement
-PLACE_SCRIPTS = flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/timing_report.tcl
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) \
-                 $(SPARE_GRID) $(SPARE_CELLS) $(SPARE_TIE)
+PLACE_SCRIPTS = flow/place.tcl flow/place_seed.tcl $(PLACE_SEEDS) flow/scan_stitch.tcl flow/timing_report.tcl
+PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_SEED_SPREAD) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb constraints/func.sdc $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
@@ -60,10 +59,11 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(PNR_RUN) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
 
-# clock trees, SRAM clocks, repair at both corners
-CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl
+# clock trees, SRAM clocks, repair at both corners, spare cells
+CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl flow/spares.tcl
 CTS_SETTINGS = $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_GATE) \
-               $(SRAM_GATE_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST)
+               $(SRAM_GATE_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST) \
+               $(SPARE_GRID) $(SPARE_ROOM) $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_PITCH)
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call stamp,$(BUILD)/place.odb constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
@@ -75,7 +75,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb
-	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT))
+	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_ADJUSTMENT))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(PNR_RUN) -log $(BUILD)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/global_route.log; exit 1; }
@@ -87,20 +87,27 @@ $(BUILD)/detail_route.stamp: FORCE $(BUILD)/global_route.odb
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(PNR_RUN) -log $(BUILD)/detail_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/detail_route.log; exit 1; }
 
-# fillers, checks of the wiring, final database, netlist and parasitics
-FINISH_SCRIPTS = flow/finish.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+# extraction rules of the finishing and timing ECO stages, scaled by layer from the platform's
+$(BUILD)/rcx_calibrated.stamp: FORCE
+	$(call stamp,$(PLATFORM_DIR)/rcx_patterns.rules scripts/rc_rules.py,$(RC_CAPACITANCE_FACTORS))
 
-$(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb
-	$(call stamp,$(BUILD)/detail_route.odb constraints/func.sdc constraints/shift.sdc $(FINISH_SCRIPTS),$(FILL_CELLS))
+$(RC_RULES): $(BUILD)/rcx_calibrated.stamp
+	python3 scripts/rc_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $@ $(RC_CAPACITANCE_FACTORS)
+
+# fillers, checks of the wiring, final database, netlist and parasitics
+FINISH_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/detail_route.odb $(RC_RULES)
+	$(call stamp,$(BUILD)/detail_route.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(FINISH_SCRIPTS),$(FILL_CELLS) $(RC_VIA_RESISTANCE))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(PNR_RUN) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(BUILD)/finish.log; exit 1; }
 
 # timing ECO on the routed database: repair on extracted wires, touched nets routed again
-ECO_SCRIPTS = flow/eco.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
+ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
 
-$(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb
-	$(call stamp,$(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+$(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb $(RC_RULES)
+	$(call stamp,$(BUILD)/final.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(RC_VIA_RESISTANCE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
@@ -118,9 +125,10 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.t
 
 pictures: $(PICTURE_DIR)/place.png $(PICTURE_DIR)/routing.png $(PICTURE_DIR)/clock.png
 
-$(PICTURE_DIR)/place.png: $(BUILD)/place.odb $(PICTURE_SCRIPTS) flow/picture_place.tcl
+# the placement picture is drawn after the clock trees, the first stage that holds the spare cells
+$(PICTURE_DIR)/place.png: $(BUILD)/cts.odb $(PICTURE_SCRIPTS) flow/picture_place.tcl
 	@mkdir -p $(@D)
-	STAGE=place PICTURE=place PICTURE_OUT=$@ $(PICTURE_RUN)
+	STAGE=cts PICTURE=place PICTURE_OUT=$@ $(PICTURE_RUN)
 
 $(PICTURE_DIR)/routing.png: $(BUILD)/eco.odb $(PICTURE_SCRIPTS) flow/picture_routing.tcl
 	@mkdir -p $(@D)
@@ -139,10 +147,11 @@ congestion: $(BUILD)/place.odb flow/congestion.tcl scripts/congestion_map.py
 unit:
 	tools/unit_benches.sh
 
-# own checks of the placed design against the floorplan and scan targets
-check: $(BUILD)/place.odb
-	openroad -exit -no_splash -python scripts/check_layout.py $(BUILD)/place.def $(BUILD)/synth.v
-	scripts/check_layout_fails.sh $(BUILD)/place.def $(BUILD)/synth.v
+# own checks of the placed design against the floorplan and scan targets, on the layout after the
+# clock trees, which is the first to hold the spare cells
+check: $(BUILD)/cts.odb
+	openroad -exit -no_splash -python scripts/check_layout.py $(BUILD)/cts.def $(BUILD)/synth.v
+	scripts/check_layout_fails.sh $(BUILD)/cts.def $(BUILD)/synth.v
 
 # constraints and taps before routing
 early: $(BUILD)/place.odb
@@ -163,24 +172,14 @@ equiv: $(BUILD)/eco.odb
 model:
 	model/murphi/run.sh
 
-# sign-off, then the project's own checks and the views check, which run whatever the verdict; the
-# exit status of the whole is printed and kept beside the build
+# sign-off, then the project's own checks, the hand-written mutants, the views check and the frame check, which run
+# whatever the verdict; the exit status of the whole is printed and kept beside the build
 # six cores keep the whole run within the machine's memory; SIGNOFF_ARGS=--release adds the release bars
 SIGNOFF_JOBS ?= 6
 
-# Release 1.1 is judged first, then release 1.2, the metal-only change on its layout. The change's
-# own checks run beside the two sign-offs: the checks of its layout, the base fingerprint on its broken
-# copies, the proof that the change is confined to the new bit, the masks against release 1.1's, the
-# patched copy's mutants and the equivalence step.
-ECO1_OWN_TARGETS = own-checks-eco1 eco1-base-fails eco1-proof eco1-masks eco1-mutants eco1-equiv
-
-signoff: gds eco1-gds eco1-synth eco1-views
-	{ status=0; for target in $(ECO1_OWN_TARGETS); do \
-	    $(MAKE) $$target > $(BUILD_ECO1)/$$target.log 2>&1 && echo "PASS $$target" || { echo "FAIL $$target: see $(BUILD_ECO1)/$$target.log"; status=1; }; \
-	  done; exit $$status; } > $(BUILD_ECO1)/own.log 2>&1 & own=$$!; \
-	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; $(MAKE) check-views || status=1; \
-	  signoff run signoff/elr_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; $(MAKE) check-views-eco1 || status=1; \
-	  wait $$own || status=1; cat $(BUILD_ECO1)/own.log; \
+signoff: gds
+	signoff run signoff/elr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; scripts/own_checks.sh || status=1; \
+	  $(MAKE) mutants || status=1; $(MAKE) check-views || status=1; $(MAKE) check-frame || status=1; \
 	  echo "make signoff: exit status $$status" | tee $(BUILD)/signoff_status.txt; exit $$status
 
 # scan shift, unknowns after reset, lane counts, clock trees; and each on its broken input
@@ -193,8 +192,4 @@ own-faults:
 clean:
 	rm -rf $(BUILD)
 include flow/views.mk
-include eco/checks.mk
-include tools/eco1.mk
-include eco/eco1.mk
-include eco/layout.mk
-include eco/tests.mk
+include tb/mutants.mk

@@ -49,16 +49,25 @@ export MAX_ROUTING_LAYER = M7
 # M4 and M5 the SRAM pins and the ports (0.15), M6 and M7 long wires with few pins (0.10); heavier
 # deratings left overflow against the derated capacity at global routing (run record route-11)
 export ROUTING_LAYER_ADJUSTMENT = M2 0.20 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10
+# After the tree, one M4 edge in the upsampling window stayed one track over the 0.15 derating
+# with free tracks left; the router alone takes M4 at 0.12 (run record route-13).
+export GLOBAL_ROUTE_ADJUSTMENT = M4 0.12
 
 # placement
 export PLACE_DENSITY = 0.70
+# the first placement starts each unit where release 1.1 placed it (run record route-13)
+export PLACE_SEEDS = flow/place_seeds.tcl
+export PLACE_SEED_SPREAD = 0.25
 
-# spare cells for metal-only changes, a group in each region of the grid (columns and rows) that
-# has room for one. The kit has no 2:1 mux, so an AO22 with a spare inverter serves.
-export SPARE_GRID = 17 12
-export SPARE_CELLS = INVx2_ASAP7_75t_L 4 NAND2xp5_ASAP7_75t_L 4 NOR2xp33_ASAP7_75t_L 4 AOI22xp5_ASAP7_75t_L 2 \
-                     OAI22xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
+# spare cells for metal-only changes, a group in each region of the grid (columns and rows) whose
+# rows are at least SPARE_ROOM times as long as the group's cells. The kit has no 2:1 mux, so an AO22
+# with a spare inverter serves.
+export SPARE_GRID = 11 8
+export SPARE_ROOM = 10
+export SPARE_CELLS = INVx2_ASAP7_75t_L 4 NAND2xp5_ASAP7_75t_L 6 NOR2xp33_ASAP7_75t_L 6 AOI22xp5_ASAP7_75t_L 2 \
+                     OAI22xp5_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_PITCH = 1.5 1.08
 
 # clock trees; the SRAM clock gate's delay is a first guess that the trials of other taps correct
 export CTS_MAX_SKEW = 25
@@ -82,12 +91,18 @@ export CLOCK_GATE_MOVE = 6
 
 # repair after the tree and at global routing, on estimated wires
 export SETUP_MARGIN = 5
-# the sign-off's extraction reads up to 7.4 ps less setup slack at SS than the ECO's where long M6 and M7
-# wires dominate, and about 7 ps more on local logic (run record corr-1); the ECO repairs to that and
-# 1.6 ps more for a layout other than the one compared
-export ECO_SETUP_MARGIN = 9
+# on the extraction fitted to the sign-off's, the sign-off reads at most 6.3 ps less setup slack at SS
+# on local logic and 5.7 ps less on the fabric read port (endpoints under 50 ps, run record corr-2);
+# the ECO repairs to the sign-off's 5 ps, the larger shortfall and 0.7 ps for another layout
+export ECO_SETUP_MARGIN = 12
 export HOLD_MARGIN = 5
 export PORT_BUFFER = BUFx3_ASAP7_75t_SL
+
+# extraction: the platform's rules with the capacitance of each layer scaled, and the resistance of each
+# via layer in ohms a cut, to the sign-off's extraction of route-12 (run record corr-2)
+export RC_RULES = $(BUILD)/rcx_calibrated.rules
+export RC_CAPACITANCE_FACTORS = M2 0.805 M3 0.920 M4 0.929 M5 0.926 M6 0.964 M7 1.039
+export RC_VIA_RESISTANCE = V1 17.70 V2 17.95 V3 17.85 V4 12.40 V5 12.30 V6 8.75
 
 # finishing
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
