@@ -553,7 +553,8 @@ faults that stood.
      - The grid is settled first, and the growth is traced with two runs on
        one netlist, with that grid and without it, each judged at global
        routing.
-     - Run record spares-1.
+     - Run records spares-1 and route-13 (the trees with and without the
+       grid on release 1.3's netlist).
    * - L5
      - The SoC's IR share and straps. At 79.6 mW on release 1.1's grid the
        drops reach about 6.6 and 8.1 mV, over what the integration notes

@@ -396,3 +396,19 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - 0 judged
      - 21,556 of standard cells, unchanged
+   * - `route-13 <route-13.rst>`_
+     - release 1.3's layout at a9e1ce4, 8 threads: seeded first placement, spare groups on lattices after the trees, router M4 at 0.12; no overflow, 0 violations; 3,249 clock buffers; 21,308 um2 without spares
+     - 11.1
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 21,552 of standard cells (244.5 um2 of spares)
+   * - `rec-13 <route-13.rst>`_
+     - figure checks on route-13 with --record: 11 of 11 pass, record file renewed; 75.92 mW, IR 7.25 and 8.26 mV
+     - 8.1
+     - 0
+     - 10.9
+     - 
+     - 
+     - 21,332 by Liberty
