@@ -9,21 +9,18 @@ clocks, resets and scan on the south edge. The ports and registers are
 specified in the Palau-ELR interface, and the derivations of the figures
 below in the Palau-ELR plan.
 
-The outline and the pins below are frozen. Release 1.2 adds an
-invalidate-all to ``INVALIDATE`` (Palau-ELR interface, section Invalidation)
-as a metal-only change on release 1.1's layout: its cells, fill, taps, pins,
-outline and supply grid are release 1.1's, 26 spare cells are connected, and
-66 nets have new wires on M1 to M7 (run record eco1-1). Where release 1.2
-differs, the sections below say so. Release 1.3 takes the same change into
-the RTL as a full-layer revision with release 1.1's outline, pins and M8/M9
-supply straps, and sets a revision number in ``ID`` (section Resets). None of
-the figures below is of its layout. They come from run route-12, the layout
-of release 1.1 with that outline and those pins.
-Timing, power and area were measured on it by run rec-12, which ran the
-sign-off command's figure checks alone, and the scan chains and clock trees
-by the project's own checks on the same layout (run record route-12). The IR
-drop, the insertion delays and the port register skew come from the whole
-sign-off run signoff-7 on route-12.
+The outline and the pins below are frozen. This is release 1.3, a
+full-layer revision that keeps release 1.1's outline, its pins and their
+order, and its supply straps on M8 and M9, so the SoC places and feeds the
+macro as before. Its RTL holds the invalidate-all of ``INVALIDATE``
+(Palau-ELR interface, section Invalidation), and ``ID`` carries a revision
+number (section Resets). Placement, clock trees, spare cells and signal
+routing are new. The figures below are of run route-13, the layout of
+release 1.3. Timing, power, IR drop, clock arrivals and the rate were
+measured on it by run rec-13, which ran 11 of the sign-off command's checks
+(section Open items), and the scan chains and spare cells by the flow's logs
+and the project's layout check on the same layout. Figures of release 1.1
+are named as such.
 
 Outline and placement
 ---------------------
@@ -48,8 +45,9 @@ free for the SoC.
 The block's global routing keeps a share of the tracks of each layer free
 for detailed routing: 20% on M2 and M3, which carry the access to every cell
 pin, 15% on M4 and M5, which hold the SRAM and port pins, and 10% on M6 and
-M7. A metal-only change routed in the block's own flow keeps these shares,
-and its global routing stops where it cannot (run record place-6).
+M7. After the clock trees the router alone keeps 12% on M4 (run record
+route-13). A metal-only change routed in the block's own flow keeps these
+shares, and its global routing stops where it cannot (run record place-6).
 
 Pins
 ----
@@ -133,10 +131,10 @@ Power hookup
 ``VDD`` and ``VSS`` each have 13 vertical M9 straps, 1.6 um wide, over the
 height of the core (y 3.23 to 206.04 um). The VDD straps are centred at
 x = 10.624 + 21.6 k um and the VSS straps at x = 7.024 + 21.6 k um, for k = 0
-to 12 (route-12's layout, the same as route-5's). The grid is placed from the
-core edge, which the frozen outline keeps. The SoC connects its M9 supply
-straps to these, preferably by continuing them across the macro at the same
-positions.
+to 12 (route-13's layout, the same as release 1.1's, section Hand-off
+views). The grid is placed from the core edge, which the frozen outline
+keeps. The SoC connects its M9 supply straps to these, preferably by
+continuing them across the macro at the same positions.
 
 The specification allows a static drop of 3% of the supply on each rail, from
 the SoC's supply to the cells, which is 21 mV at the typical corner's 0.70 V.
@@ -144,22 +142,26 @@ The block and the SoC grid share it, because their drops add. The block's own
 drop was computed with every M9 strap held at the supply over its whole
 length:
 
-.. list-table:: Static IR drop on the workload (77.3 mW, about 110 mA a rail)
+.. list-table:: Static IR drop on the workload (75.9 mW, about 108 mA a rail)
    :header-rows: 1
    :widths: 20 40 40
 
    * - Rail
-     - Block, measured (signoff-7)
+     - Block, measured (rec-13)
      - Left for the SoC grid
    * - VDD
-     - 6.4 mV (0.91%)
-     - 14.6 mV (2.09%)
+     - 7.25 mV (1.04%)
+     - 13.75 mV (1.96%)
    * - VSS
-     - 7.9 mV (1.13%)
-     - 13.1 mV (1.87%)
+     - 8.26 mV (1.18%)
+     - 12.74 mV (1.82%)
 
-The SoC's share includes the drop along the block's M9 straps from the
-points where the SoC feeds them.
+The largest drops are at clock buffers, at (254.4, 140.7) um on VDD and
+(242.8, 69.7) um on VSS. Both are larger than release 1.1's 6.4 and 7.9 mV
+(signoff-7), although the workload draws 1.4 mW less, so the SoC grid has
+0.85 mV less on VDD and 0.36 mV less on VSS than release 1.1 left it. The
+SoC's share includes the drop along the block's M9 straps from the points
+where the SoC feeds them.
 
 Clocks
 ------
@@ -171,37 +173,54 @@ times the paths between them as ordinary synchronous paths with a 709 ps
 window, and its sign-off took the two pins as having no skew between them.
 The margin of those paths has not been reported apart from the other paths.
 Until it is, the skew between the two pins must stay within the block's
-worst slacks, +1.7 ps of setup at SS and +10.3 ps of hold at FF (rec-12).
+worst slacks, +8.1 ps of setup at SS and +10.9 ps of hold at FF (rec-13).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The SoC must therefore clock the registers that face a port at that mean
 arrival, so that each clock pin of the block is reached earlier than those
 registers by the insertion delay below. The ``clk_ctrl`` tree is balanced to
-the ``clk_core`` tree.
+the ``clk_core`` tree when the trees are built, and after routing its mean
+arrival is 6.9 to 14.2 ps later.
 
-.. list-table:: Mean insertion delay from the pin to the register clock pins (ps), signoff-7
+.. list-table:: Mean insertion delay from the pin to the register clock pins (ps), rec-13
    :header-rows: 1
    :widths: 16 42 42
 
    * - Corner
      - ``clk_core``, 20,947 registers
-     - ``clk_ctrl``, 4,776 registers
+     - ``clk_ctrl``, 4,777 registers
    * - SS
-     - 288.2
-     - 293.5
+     - 299.0
+     - 313.2
    * - TT
-     - 224.0
-     - 225.4
+     - 231.0
+     - 240.8
    * - FF
-     - 189.5
-     - 188.5
+     - 194.6
+     - 201.5
 
-By the layout's own extraction at SS, without derates, the ``clk_core``
-registers are reached from 282.5 to 307.9 ps and the ``clk_ctrl`` registers
-from 295.4 to 307.5 ps (own clock tree check, route-12). The port registers
-lie within 9.7 ps (``clk_core``) and 7.5 ps
-(``clk_ctrl``) of their clock's mean at SS (signoff-7). In scan shift both
-clock pins carry the shift clock (section Scan).
+At SS the ``clk_core`` registers are reached from 285.4 to 320.0 ps and the
+``clk_ctrl`` registers from 308.5 to 319.6 ps (rec-13). The registers that
+face a port lie close to their clock's mean:
+
+.. list-table:: Port register farthest from its clock's mean arrival (ps)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk_core``, 552 registers (rec-13)
+     - ``clk_ctrl``, 4,776 registers (rec-13)
+     - both, 5,328 registers (flow, route-13)
+   * - SS
+     - 14.8
+     - 6.4
+     - 14.3
+   * - FF
+     - 8.8
+     - 5.5
+     - 9.6
+
+In scan shift both clock pins carry the shift clock (section Scan).
 
 Resets
 ------
@@ -267,16 +286,17 @@ within the same 227 ps. Minimum delays are 0.
    * - Ports
      - Outside (ps)
      - Inside (ps)
-     - Worst slack (rec-12)
+     - Worst slack (rec-13)
    * - ``m_axi_`` inputs
      - 461
      - 227
-     - setup +1.7 ps at SS (``m_axi_rdata[111]``)
+     - setup +8.1 ps at SS (``m_axi_rlast``, the block's worst setup
+       path)
    * - ``m_axi_`` outputs
      - 461
      - 227
-     - setup +65.7 ps at SS (``m_axi_arcache[0]``, the block's worst
-       output), hold +46.6 ps at FF (``m_axi_arlen[0]``)
+     - setup +75.6 ps at SS (``m_axi_rready``, the block's worst
+       output), hold +48.9 ps at FF (``m_axi_arcache[3]``)
 
 The budgets of the other ports are given in the Palau-ELR plan, section
 Timing budgets.
@@ -299,7 +319,7 @@ SoC's memory map needs other attributes.
 
 The rate goal was met with reads answered 16 to 48 cycles after their
 request: 537 samples per 1,000 cycles against 529, and 23 cycles to an
-inter-layer start against 24, on the testbench's workload (rec-12).
+inter-layer start against 24, on the testbench's workload (rec-13).
 
 Scan
 ----
@@ -308,7 +328,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched
 by location on every layout run, so their lengths and order come from the
 delivered netlist.
 
-.. list-table:: Chains of route-12's netlist (own check scan_shift)
+.. list-table:: Chains of route-13's netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -320,37 +340,43 @@ delivered netlist.
      - 1,611 each, 1,612 in chains 3, 6, 9 and 12
    * - 13 to 15
      - ``clk_ctrl``
-     - 1,592 each
+     - 1,592 in chains 13 and 14, 1,593 in chain 15
 
-The scan flop has only an inverted output, so a chain delivers its bits
-either as shifted in or inverted, as the parity of its flops in the
-delivered netlist gives. The spare flops are in no chain. In release 1.2
-the flag register, a spare flop, sits in one of the ``clk_ctrl`` chains
-between ``inval_slot[1]`` and the flop after it, so that chain holds 1,593
-flops and its parity changes; the own check scan_shift found every chain of
-release 1.2's netlist right (25,724 flops).
+The lengths are those that the flow's scan stitching wrote after the clock
+trees, and the layout check found 16 chains from ``scan_in`` to
+``scan_out``, one clock each, holding all 25,724 scan flops (route-13). The
+flag register of the invalidate-all (``u_ctrl_regs.inval_all``) is an
+ordinary ``clk_ctrl`` register and is stitched like the others, so the
+``clk_ctrl`` chains hold one flop more than release 1.1's three chains of
+1,592. The spare flops are in no chain. The scan flop has only an inverted
+output, so a chain delivers its bits either as shifted in or inverted, as
+the parity of its flops in the delivered netlist gives.
 
 To shift, ``scan_en`` is held at 1 and both clock pins carry the same 10 ns
 shift clock, with their rising edges aligned. Every other port is timed with
 5 ns in and out of that clock. Loading the longest chain takes 1,612
 cycles. While ``scan_en`` is 1, every SRAM's chip enable is held low and
 every clock gate is open. ``scan_en`` is a data input with a buffer tree of
-its own, and the shift mode closes with +3.7 ns of setup (``scan_en`` into a
-clock gate) and +10.3 ps of hold at FF (rec-12). In functional mode
-``scan_en`` is held at 0. No capture mode is timed and no test patterns have
-been made. The project checks the shift alone, and its check found every
-chain of route-12's netlist right.
+its own, and the shift mode closes with +3.56 ns of setup at SS (``scan_en``
+into a flop's scan enable) and +10.9 ps of hold at FF (rec-13). In
+functional mode ``scan_en`` is held at 0. No capture mode is timed and no
+test patterns have been made. The project checks the shift alone, by
+simulating it through every chain. That simulation was part of neither
+rec-13 nor the layout check, so the shift of route-13's chains is not
+measured in these notes.
 
 Spare cells
 -----------
 
 Spare cells are placed for metal-only changes. The core is divided into a
-grid of 17 columns by 12 rows, so that each region is 16.699 x 16.898 um,
-and every region with room for a group holds one. A group stands on four
-adjacent rows at the free sites nearest the region's centre. No group lies
-in a macro halo, in the 16 um fabric band under the north edge, or in the
-18.4 um pin channel between two SRAMs whose pins face each other. Of the 204
-regions, 93 have room, and the block holds 93 groups.
+grid of 11 columns by 8 rows, so that each region is 25.8 x 25.3 um, and every
+region whose rows are at least ten times as long as a group's cells holds one
+group. 81 of the 88 regions have room, the fabric band and the SRAM pin
+channels included; the 7 without room lie under SRAMs. The groups go in after
+the clock trees, on sites that the placed cells leave free, so that they
+change neither the placement nor the trees. Each cell of a group stands on
+the free site nearest its own point of a lattice of 1.5 by 1.08 um around the
+region's centre.
 
 .. list-table:: Cells of one group
    :header-rows: 1
@@ -362,173 +388,107 @@ regions, 93 have room, and the block holds 93 groups.
      - Use
    * - ``INVx2_ASAP7_75t_L``
      - 4
-     - 372
+     - 324
      - inverter, or the select inverter of a multiplexer
    * - ``NAND2xp5_ASAP7_75t_L``
-     - 4
-     - 372
+     - 6
+     - 486
      -
    * - ``NOR2xp33_ASAP7_75t_L``
-     - 4
-     - 372
+     - 6
+     - 486
      -
    * - ``AOI22xp5_ASAP7_75t_L``
      - 2
-     - 186
+     - 162
      -
    * - ``OAI22xp5_ASAP7_75t_L``
      - 2
-     - 186
+     - 162
      -
    * - ``AO22x1_ASAP7_75t_L``
-     - 2
-     - 186
+     - 3
+     - 243
      - 2:1 multiplexer with an inverter on the select, since the kit has
        no multiplexer cell
    * - ``BUFx4_ASAP7_75t_L``
      - 2
-     - 186
+     - 162
      -
    * - ``SDFHx1_ASAP7_75t_L``
      - 3
-     - 279
+     - 243
      - the design's scan flop
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
-     - 93
+     - 81
      - holds the group's inputs low
 
-A group has 24 cells and 2.65 um2, and the block 2,232 cells and 246.8 um2,
-which is 1.2% of the 20,600 um2 of standard cells after placement.
+A group has 29 cells and 3.02 um2, and the block 2,349 cells and 244.5 um2,
+which is 1.18% of the 20,668 um2 of standard cells after the trees (layout
+check, route-13). Every spare cell is free in release 1.3.
 
 Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE``
 included, is on the output of the group's own tie cell, and every output is
 open. The tie cell keeps each input on a short signal net of its group, so a
 change frees an input by cutting that net in metal and never touches a
 supply rail. With all inputs low, each spare gate holds a fixed state and
-the flops' clocks stand still. The spare flops are in no scan chain, so the
-chains above are the same with them. A spare flop that a change puts into
-use stays outside scan unless the change also stitches it into a chain of
-its clock.
+the flops' clocks stand still. The spare flops are in no scan chain. A spare
+flop that a change puts into use stays outside scan unless the change also
+stitches it into a chain of its clock.
 
 The cells are named ``spare_rRcC_KIND_N`` (``spare_r5c8_nand2_0``), with row
 R counted from the south and column C from the west, both from 0. The tie
 cell is ``spare_rRcC_tie`` and its net ``spare_rRcC_low``. The cells are
-fixed at placement and marked dont_touch, so that no later repair sizes,
-moves or removes them. ``make check`` reports the groups and prints this
-map of them, north row first, where ``#`` is a region with a group and
-``.`` one without room (the SRAMs, their channels and the fabric band):
+fixed and marked dont_touch, so that no later repair sizes, moves or removes
+them. ``make check`` reports the groups and prints this map of them, north
+row first, where ``#`` is a region with a group and ``.`` one without room:
 
 .. code-block:: text
 
-   .................
-   ....######.......
-   ....######.......
-   ##########.......
-   ##########.......
-   ##########.##..#.
-   #################
-   ..........#######
-   ..........####..#
-   ..........####..#
-   ..........#######
-   ..........#######
+   ###########
+   .#####.####
+   ######.####
+   ######.####
+   ###########
+   ####.######
+   ####.######
+   ####.######
 
-The fabric band and the SRAM pin channels hold no group, so the cells there
-are farther from a spare than elsewhere. On a trial layout with the same
-grid (route-10's RTL and flow with the spare cells added), 20.5% of the
-cells lay more than 30 um from the nearest group, at most 113 um, most of
-them in the fabric band, whose 18,202 cells were a median 41 um from a
-group. Groups in the band as well would bring every cell to within 55 um,
-and groups in the channels too to within 18 um, for 361 and 406 um2 of
-spares. A change in the fabric port should therefore count on a route of up
-to about 100 um to its spares.
-
-Release 1.2 takes 26 spare cells in five groups near the control registers
-and the reference cache (run record eco1-1). The spare cells that remain
-are listed below, and the groups in use keep the rest of their cells tied as
-before.
-
-.. list-table:: Spare cells of release 1.2
-   :header-rows: 1
-   :widths: 28 12 12 48
-
-   * - Cell
-     - Used
-     - Free
-     - Used in groups
-   * - ``INVx2_ASAP7_75t_L``
-     - 1
-     - 371
-     - r3c10
-   * - ``NAND2xp5_ASAP7_75t_L``
-     - 10
-     - 362
-     - r9c8 (1), r9c9 (1), r10c8 (4), r10c9 (4)
-   * - ``NOR2xp33_ASAP7_75t_L``
-     - 8
-     - 364
-     - r9c8 (2), r9c9 (1), r10c8 (3), r10c9 (2)
-   * - ``AOI22xp5_ASAP7_75t_L``
-     - 0
-     - 186
-     -
-   * - ``OAI22xp5_ASAP7_75t_L``
-     - 1
-     - 185
-     - r10c9
-   * - ``AO22x1_ASAP7_75t_L``
-     - 4
-     - 182
-     - r3c10 (2), r10c9 (2)
-   * - ``BUFx4_ASAP7_75t_L``
-     - 1
-     - 185
-     - r3c10
-   * - ``SDFHx1_ASAP7_75t_L``
-     - 1
-     - 278
-     - r3c10
-
-Groups r10c8 and r10c9, south of the fabric band beside the reference
-cache, have no NAND2 left, and r10c9 no AO22. Every other group is as
-delivered. The flag register (``spare_r3c10_sdfh_0``) is clocked by the
-``clk_ctrl`` leaf of the slot register beside it and joins that register's
-scan chain, so the chain is one flop longer (section Scan).
-
-Each gate of the patch stands on the free spare of its kind nearest the logic
-that it joins, measured from the mean place of the cells that drive or read
-its nets. The control register gates lie within 2.5 um, the four way gates
-of the clearing pass within 8.2 um, and the gates that decide whether every
-miss entry is free within 40.3 um (the pairs of entries 8 to 15, 30 to 40
-um). The drain exit gate stands 19.9 um from its AND tree, which lies in the
-fabric band.
+Every standard cell lies within 25.4 um of a group's centre, x and y added,
+with a median of 11.7 um (layout check, route-13). By region, the fabric
+band holds 11 groups, the SRAM pin channels 30 and the rest of the core 40
+(grid of run record spares-1).
 
 Power
 -----
 
-.. list-table:: Power on the testbench's workload at TT (rec-12)
+.. list-table:: Power on the testbench's workload at TT (rec-13)
    :header-rows: 1
    :widths: 60 20 20
 
    * - Group
      - mW
-     - release 1.0
+     - release 1.1 (rec-12)
    * - SRAMs
      - 36.5
-     - 84.9
+     - 36.5
    * - sequential cells
      - 16.8
      - 16.8
    * - combinational cells
      - 10.6
-     - 10.3
+     - 10.6
    * - clock network (tree and clock gates)
+     - 12.0
      - 13.5
-     - 11.1
    * - total, of which 2.5 mW leakage
+     - 75.9
      - 77.3
-     - 123.1
+
+The clock network draws 1.5 mW less than in release 1.1. After the timing
+ECO route-13 has 3,249 clock buffers, where release 1.1 had 3,837 (run
+record route-13).
 
 The activity covers 22.6 us of the workload run at stall level 0 and comes
 from a simulation without cell delays, so glitch power is left out. The SRAMs'
@@ -541,9 +501,9 @@ the clock pin, whether the macro is accessed or not, so a macro clocked in
 every cycle draws 3.79 mW at 1.41 GHz from its clock pin alone. Each SRAM
 therefore has a clock gate of its own, enabled by its access: the 15 clock
 pins see about 2,200 edges per 1,000 cycles instead of 15,000, and their
-Liberty power fell from 58.9 mW to 10.5 mW. A real macro that stops its
-internal clock while deselected would draw little on an idle edge, so with
-such a macro the figure of release 1.0 would have been near this one, and
+Liberty power fell from release 1.0's 58.9 mW to 10.5 mW. A real macro that
+stops its internal clock while deselected would draw little on an idle edge,
+so with such a macro release 1.0's SRAM power would have been near this, and
 the clock gates would save only the clock pin's input power and the wire to
 it. The 26.0 mW that the specification adds per macro does not depend on
 activity in either case.
@@ -557,11 +517,10 @@ Hand-off views
 
 ``make views`` builds the views below from the last stage of the flow. The
 LEF abstract and the two timing models are committed under ``views/`` and
-the sign-off command holds them to the layout. ``make eco1-views`` builds
-release 1.2's views from its layout. Its abstract is the same file as release
-1.1's, since pins, outline and obstructions are unchanged, and its models
-are committed as ``elr_eco1_ss.lib`` and ``elr_eco1_ff.lib``; their port
-timing lies within 0.74 ps of the flat block (views check of release 1.2).
+the sign-off command holds them to the layout. Release 1.3's abstract equals
+release 1.1's in its SIZE, its PIN sections and their order, and its M8 and
+M9 obstructions (``make check-frame``), and in fact byte for byte, so the SoC
+places and feeds the macro as before. Its timing models are new.
 
 .. list-table::
    :header-rows: 1
@@ -596,13 +555,26 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-Release 1.1 is signed off: the sign-off command gives SIGNOFF PASS with the
-release bars on route-12, and every own check passes (signoff-7). Release 1.2 is judged by its own sign-off configuration; two of its own checks are open, as its release record states. After placement the
-router estimates that 9.5% of the die asks for more than detailed routing
-can fill, against a target under 4.9%; global routing ends without overflow
-and detailed routing without a violation, so that margin matters to a later
-change of the RTL, not to the delivered layout (run record place-6). The
-standard cells take 21,309 um2 without the spare cells, 1.2% more than at
-release 1.0, because the clock tree grew (run record route-12). The SRAMs
-have a typical view only, so the timing of every path to or from an SRAM and
-the SRAM power are estimates.
+Run rec-13 ran 11 of the sign-off command's checks on route-13 (bench, size,
+placement, routing, power, ir, slack, clocks, electrical, exceptions and
+constrained), and all 11 passed. Its other checks, among them equivalence,
+the netlist simulations, coverage, mutants, DRC and LVS, were not part of
+it, and neither were the project's own scan shift and four-state reset
+simulations, so these notes do not claim that release 1.3 is signed off.
+
+The block's static IR drop is above release 1.1's on both rails, so the SoC
+grid's share is smaller than release 1.1 gave it (section Power hookup).
+
+After placement the router estimates that 10.0% of the die asks for more
+than detailed routing can fill, against a target under 4.9% and 9.5% in
+release 1.1. Global routing ends without overflow and detailed routing
+without a violation, so that margin matters to a later change of the RTL,
+not to the delivered layout (run record route-13).
+
+The standard cells take 21,308 um2 after the timing ECO without the spare
+cells, 242 um2 (1.1%) more than at release 1.0, mainly because the timing
+ECO adds 2,391 hold buffers where release 1.1's added 198 (run record
+route-13).
+
+The SRAMs have a typical view only, so the timing of every path to or from
+an SRAM and the SRAM power are estimates.
