@@ -555,12 +555,15 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-Run rec-13 ran 11 of the sign-off command's checks on route-13 (bench, size,
-placement, routing, power, ir, slack, clocks, electrical, exceptions and
-constrained), and all 11 passed. Its other checks, among them equivalence,
-the netlist simulations, coverage, mutants, DRC and LVS, were not part of
-it, and neither were the project's own scan shift and four-state reset
-simulations, so these notes do not claim that release 1.3 is signed off.
+The sign-off command gives SIGNOFF PASS with the release bars on route-13,
+rebuilt from a clean clone at commit fe945cb (run signoff-9), and the scan
+shift, the four-state reset simulation, the mutants, the views check and the
+frame check pass. The project's clock tree check fails: ``clk_core`` skew is
+39.5 ps against the plan's 30 ps, and the SRAM clocks of reference cache ways
+0, 1 and 2 lead the flops' mean by 78.9, 27.5 and 30.8 ps against 60 +/- 15
+ps. The sign-off's own clock, slack and port-skew checks pass with these
+arrivals, so the delivered timing holds, but the SoC should not count on the
+planned SRAM clock lead for those three macros.
 
 The block's static IR drop is above release 1.1's on both rails, so the SoC
 grid's share is smaller than release 1.1 gave it (section Power hookup).

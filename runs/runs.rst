@@ -412,3 +412,19 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 
      - 21,332 by Liberty
+   * - `signoff-9 <signoff-9.rst>`_
+     - make signoff with the release bars in a clean clone at fe945cb: SIGNOFF PASS, 30 checks, record 16 of 16; own clock tree check fails (skew 39.5 ps, three SRAM leads); exit status 1
+     - 8.1
+     - 0
+     - 10.9
+     - 0
+     - 0 judged
+     - 21,332 by Liberty
+   * - `release-1.3 <release-1.3.rst>`_
+     - release 1.3, full-layer revision route-13 at fe945cb
+     - 8.1
+     - 0
+     - 10.9
+     - 0
+     - 0 judged
+     - 21,552 of standard cells (244.5 um2 of spares)
