@@ -266,7 +266,7 @@ address that no register uses complete with OKAY, read 0 and change nothing.
      - ``STATUS``
      - RO, W1C
      - 0x18 while the tag sweep after a core reset runs, then 0
-     - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a descriptor taken and its block not yet left, a base window fetch, an invalidation or the tag sweep)
+     - 0 ``ratio_error``; 1 ``read_error`` (W1C); 2 ``inval_busy``; 3 ``sweep_busy``; 4 ``busy`` (a descriptor taken and its block not yet left, a base window fetch, an invalidation or the tag sweep). Each bit shows the block's state as it stood at most five ``clk_core`` edges before the read's handshake.
    * - 0x008
      - ``AXI_ATTR``
      - RW
@@ -276,12 +276,12 @@ address that no register uses complete with OKAY, read 0 and change nothing.
      - ``INVALIDATE``
      - WO
      -
-     - 3:0 slot, 4 all; a write starts the invalidation of the slot's lines, or with bit 4 set of every slot's lines; reads 0
+     - 3:0 slot, 4 all; a write starts the invalidation of the slot's lines, or with bit 4 set of every slot's lines, and a write with ``wstrb[0]`` clear is ignored; reads 0
    * - 0x010
      - ``EL_SIZE``
      - RW
      - 3840, 2160
-     - 12:0 width, 28:16 height of the enhancement luma picture
+     - 12:0 width, 28:16 height of the enhancement luma picture, width and height at most 4096
    * - 0x014
      - ``BL_SIZE``
      - RW
@@ -332,7 +332,8 @@ address that no register uses complete with OKAY, read 0 and change nothing.
 (ratios from 2.0 to 1.5). A factor outside that range is stored and reads
 back as written, and a ratio of 1.0 (65536) does not fit the field. While
 the flag is 1, no descriptor is accepted (``desc_ready`` stays low) and
-nothing is read.
+nothing is read. While ``ratio_error`` is 1, ``SCALE`` may be written with a
+descriptor offered.
 
 .. list-table:: Bank registers (bank b at 0x400 + 0x400 b)
    :header-rows: 1
@@ -374,8 +375,8 @@ nothing is read.
      - 0x0840_0000 + 0x0080_0000 b
      - 31:4 base picture CbCr plane address
 
-Software writes a bank only while no descriptor that names it is in flight.
-Blocks that use the other bank may run meanwhile. The global picture
+A bank may be written while blocks that name it are in flight, with the
+outcomes given in section Requests on one resource. The global picture
 registers (``EL_SIZE`` to ``BL_PITCH``) are read by every block while it
 runs, so software writes them only while ``STATUS.busy`` is 0 and no
 descriptor is offered. A cached reference line holds its row as read at the
@@ -477,7 +478,8 @@ ports concerned.
        a read handshaken at a later edge returns the new value.
    * - A write of 1 to ``read_error`` and a new error response at the
        same edge
-     - The error wins, and ``read_error`` stays 1.
+     - The error wins, and ``read_error`` stays 1. An error response taken up
+       to three ``clk_core`` edges before the write's handshake also wins.
    * - A bank register written while a block that names the bank is in
        flight
      - The block takes the slots, weights, offsets and ``WP`` of its bank
@@ -490,7 +492,9 @@ ports concerned.
      - Every window fetched from the old address is dropped. Reads already
        issued for it complete, and their data is not used. A block whose
        descriptor is taken after the write's response uses the new picture,
-       and a block in flight may use either.
+       and a block in flight may take each sample from either picture. A
+       write of the value already held keeps the bank's windows, so a new
+       base picture must lie at another address than the one it replaces.
    * - A global picture register written while ``STATUS.busy`` is 1
      - Not allowed (section Registers). Every base window is dropped, and
        the samples of the blocks in flight are not defined.
@@ -686,10 +690,11 @@ Throughput and latency
 
 With two lanes and every link ready, a block gives up to two samples a
 cycle, or one when it is bi-predicted; rows, strips and passes cost a few
-cycles between them. The sustained rate is held to the specification's goal
-on the testbench's workload: at least 529 output samples per 1,000 cycles
-over its section of 8x8 bi-predicted blocks, with fabric reads answered 16 to
-48 cycles after their request. An
+cycles between them. The sustained rate is held to the specification's goal:
+at least 529 output samples per 1,000 cycles on 8x8 bi-predicted blocks sent
+in decoding order with every link ready, up to about half of the looked-up
+lines missing, and fabric reads answered 16 to 48 cycles after their request,
+counted from the first descriptor's handshake to the last beat. An
 inter-layer block whose base window is resident and whose residuals are
 waiting gives its first ``rec_valid`` within 24 cycles of its descriptor's
 handshake, when the block is otherwise idle.
