@@ -77,7 +77,7 @@ module elr_tp_walk (
   logic [9:0]         line_first;
   logic [9:0]         line_last;
   logic [24:0]        row_offset;
-  logic [27:0]        row_addr_first;
+  logic [24:0]        row_start;
   logic               setup_done;
   logic               handoff;
   logic               issuing;
@@ -132,7 +132,6 @@ module elr_tp_walk (
         mv_x <= tp_cmd_mv_x;
         mv_y <= tp_cmd_mv_y;
         slot <= tp_cmd_slot;
-        plane <= (tp_cmd_comp != 2'd0) ? cfg_slot_chroma[28 * tp_cmd_slot +: 28] : cfg_slot_luma[28 * tp_cmd_slot +: 28];
         plane_width <= (tp_cmd_comp != 2'd0) ? {1'b0, cfg_el_width[12:1]} : cfg_el_width;
         plane_height <= (tp_cmd_comp != 2'd0) ? {1'b0, cfg_el_height[12:1]} : cfg_el_height;
         pitch <= cfg_el_pitch;
@@ -187,12 +186,17 @@ module elr_tp_walk (
       end
 
       4'd6: begin
-        row_addr_first <= plane + 28'(row_offset) + 28'(line_first);
+        row_start <= row_offset + 25'(line_first);
       end
 
       default: begin
       end
     endcase
+  end
+
+  // plane of the pass being set up, read from its slot register every cycle
+  always_ff @(posedge clk) begin
+    plane <= chroma ? cfg_slot_chroma[28 * slot +: 28] : cfg_slot_luma[28 * slot +: 28];
   end
 
   // geometry handed to the row side
@@ -229,20 +233,23 @@ module elr_tp_walk (
   logic [2:0]         issue_lines;
   logic [2:0]         issue_line;
   logic [6:0]         issue_rows_left;
-  logic [27:0]        issue_row_addr;
+  logic [24:0]        issue_row_start;
   logic               issue;
   logic               row_end;
   logic               row_moves;
-  logic [27:0]        next_row_addr;
+  logic [24:0]        next_row_start;
+  logic [27:0]        look_plane;
+  logic [24:0]        look_offset;
 
   assign issue = look_valid & look_ready;
   assign row_end = issue_line == issue_lines - 3'd1;
   assign issue_done = issue & row_end & (issue_rows_left == 7'd1);
   assign row_moves = (issue_y >= 17'sd0) & (issue_y < $signed({4'd0, issue_last_row}));
-  assign next_row_addr = row_moves ? issue_row_addr + 28'(issue_pitch) : issue_row_addr;
+  assign next_row_start = row_moves ? issue_row_start + 25'(issue_pitch) : issue_row_start;
   assign look_valid = issuing;
   assign look_slot = issue_slot;
   assign look_chroma = issue_chroma;
+  assign look_addr = look_plane + 28'(look_offset);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,24 +272,34 @@ module elr_tp_walk (
       issue_lines <= pass_lines;
       issue_line <= 3'd0;
       issue_rows_left <= pass_rows;
-      issue_row_addr <= row_addr_first;
+      issue_row_start <= row_start;
       look_row <= row_first;
       look_line <= line_first;
-      look_addr <= row_addr_first;
+      look_offset <= row_start;
     end else if (issue) begin
       if (row_end) begin
         issue_line <= 3'd0;
         issue_rows_left <= issue_rows_left - 7'd1;
         issue_y <= issue_y + 17'sd1;
-        issue_row_addr <= next_row_addr;
+        issue_row_start <= next_row_start;
         look_row <= look_row + 13'(row_moves);
         look_line <= issue_line_first;
-        look_addr <= next_row_addr;
+        look_offset <= next_row_start;
       end else begin
         issue_line <= issue_line + 3'd1;
         look_line <= look_line + 10'd1;
-        look_addr <= look_addr + 28'd1;
+        look_offset <= look_offset + 25'd1;
       end
+    end
+  end
+
+  // A lookup's address is the slot register of the cycle before plus the offset in the plane,
+  // so a pass held across an invalidation goes on with the slot's new picture.
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      look_plane <= plane;
+    end else begin
+      look_plane <= issue_chroma ? cfg_slot_chroma[28 * issue_slot +: 28] : cfg_slot_luma[28 * issue_slot +: 28];
     end
   end
 
