@@ -70,20 +70,20 @@ module elr #(
   logic ctrl_rst;
   logic rst_all;
 
-  // both pins low at one clk_core edge make a power-on reset, even where the overlap falls between
-  // two clk_ctrl edges and the two pin flops are never set together
+  // Only both pins low at one clk_core edge make a power-on reset. The two pin flops can both be
+  // set without that, because the control pin flop holds its value until the next clk_ctrl edge.
   logic pins_low;
 
   always_ff @(posedge clk_core) begin
     link_rst <= ~rst_core_n;
     pins_low <= ~rst_core_n & ~rst_ctrl_n;
     rst <= link_rst;
-    rst_all <= (link_rst & ctrl_port_rst) | pins_low;
+    rst_all <= pins_low;
   end
 
   assign output_rst = link_rst | rst;
-  // both pins low, or either record of them while the combined stage catches up
-  assign power_on_early = (~rst_core_n & ~rst_ctrl_n) | pins_low | (link_rst & ctrl_port_rst);
+  // both pins low, or their record while the combined stage catches up
+  assign power_on_early = (~rst_core_n & ~rst_ctrl_n) | pins_low;
 
   always_ff @(posedge clk_ctrl) begin
     ctrl_port_rst <= ~rst_ctrl_n;
