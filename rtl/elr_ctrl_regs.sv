@@ -302,7 +302,7 @@ module elr_ctrl_regs #(
   logic [31:0] bank_read;
   logic read_clk;
 
-  assign status = {27'h0, core_busy, sweep_busy, inval_busy, read_error, ratio_error};
+  assign status = {27'h0, core_busy | sweep_busy | inval_busy, sweep_busy, inval_busy, read_error, ratio_error};
   assign read_word = s_axil_araddr[11:2];
 
   always_comb begin

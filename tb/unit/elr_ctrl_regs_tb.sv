@@ -529,20 +529,24 @@ module elr_ctrl_regs_tb #(
     write(12'h004, 32'h2, 4'hf);
     check(12'h004, 32'h0);
 
-    // status levels
+    // status levels; busy also follows the sweep
     sweep_busy = 1'b1;
     core_busy = 1'b1;
     check(12'h004, 32'h18);
+    core_busy = 1'b0;
+    check(12'h004, 32'h18);
     sweep_busy = 1'b0;
+    core_busy = 1'b1;
+    check(12'h004, 32'h10);
     core_busy = 1'b0;
 
-    // invalidate: busy until the core answers, and a second write meanwhile is ignored
+    // invalidate: inval_busy and busy until the core answers, and a second write meanwhile is ignored
     write(12'h00c, 32'h5, 4'h1);
     if (inval_seq !== 1'b1 || inval_slot !== 4'd5) begin
       $error("invalidate did not start");
       errors++;
     end
-    check(12'h004, 32'h4);
+    check(12'h004, 32'h14);
     check(12'h00c, 32'h0);
     write(12'h00c, 32'h9, 4'h1);
     if (inval_seq !== 1'b1 || inval_slot !== 4'd5) begin
@@ -573,7 +577,7 @@ module elr_ctrl_regs_tb #(
     // invalidate every slot: bit 4 sets inval_all, and bits 3:0 are stored beside it
     write(12'h00c, 32'h0000_001f, 4'h1);
     expect_inval(1'b1, 4'd15, "all with slot 15");
-    check(12'h004, 32'h4);
+    check(12'h004, 32'h14);
     check(12'h00c, 32'h0);
 
     // writes while the pass runs complete and change nothing, and inval_busy stays
@@ -581,7 +585,7 @@ module elr_ctrl_regs_tb #(
     write(12'h00c, 32'h0000_0012, 4'h1);
     write(12'h00c, 32'hffff_ffe0, 4'hf);
     expect_inval(1'b1, 4'd15, "writes while busy");
-    check(12'h004, 32'h4);
+    check(12'h004, 32'h14);
     check(12'h00c, 32'h0);
     inval_done_seq = inval_seq;
     check(12'h004, 32'h0);
@@ -596,7 +600,7 @@ module elr_ctrl_regs_tb #(
     expect_inval(1'b0, 4'd6, "one slot after all");
     write(12'h00c, 32'h0000_0010, 4'h1);
     expect_inval(1'b0, 4'd6, "all while one slot is busy");
-    check(12'h004, 32'h4);
+    check(12'h004, 32'h14);
     inval_done_seq = inval_seq;
     check(12'h004, 32'h0);
 
@@ -616,15 +620,15 @@ module elr_ctrl_regs_tb #(
     sweep_busy = 1'b1;
     write(12'h00c, 32'h0000_0010, 4'h1);
     expect_inval(1'b1, 4'd0, "all during the sweep");
-    check(12'h004, 32'hc);
+    check(12'h004, 32'h1c);
     sweep_busy = 1'b0;
-    check(12'h004, 32'h4);
+    check(12'h004, 32'h14);
     inval_done_seq = inval_seq;
 
     // a control reset in the pass: slot and flag to 0, and inval_busy clear at once
     write(12'h00c, 32'h0000_0015, 4'h1);
     expect_inval(1'b1, 4'd5, "all with slot 5");
-    check(12'h004, 32'h4);
+    check(12'h004, 32'h14);
     reset_pulse();
     reset_model();
     expect_inval(1'b0, 4'd0, "control reset in the pass");
