@@ -48,6 +48,7 @@ module elr_block_sched (
   localparam logic [1:0] UNI = 2'd0;
   localparam logic [1:0] PARK = 2'd1;
   localparam logic [1:0] COMBINE = 2'd2;
+  localparam logic [1:0] TWIN = 2'd3;
 
   // block registers
   logic active;
@@ -91,6 +92,8 @@ module elr_block_sched (
   logic [1:0] current_lists;
   logic [1:0] current_il;
   logic current_bi;
+  logic current_twin;
+  logic current_paired;
   logic [3:0] current_slot [2];
   logic [11:0] current_x;
   logic [11:0] current_y;
@@ -100,6 +103,10 @@ module elr_block_sched (
   assign current_lists = active ? block_lists : head_data[167:166];
   assign current_il = active ? block_il : head_data[169:168];
   assign current_bi = current_lists == 2'b11;
+  // both lists of a bi-predicted inter-layer block upsample the same base window with zero motion,
+  // so one pass serves as both predictions and only the other bi-predicted blocks park their list 0
+  assign current_twin = current_bi & (current_il == 2'b11);
+  assign current_paired = current_bi & ~current_twin;
   assign current_slot[0] = active ? block_slot[0] : head_slot[0];
   assign current_slot[1] = active ? block_slot[1] : head_slot[1];
   assign current_x = current[11:0];
@@ -119,7 +126,7 @@ module elr_block_sched (
   assign position_row = active & lead_row;
 
   // sub-block geometry, from the size fields: strips of 16 with a last one of 2 to 16 columns, and a
-  // bi-predicted strip wider than 8 cut in two passes when it is taller than half the park allows
+  // parked strip wider than 8 cut in two passes when it is taller than half the park allows
   logic [11:0] comp_x;
   logic [11:0] comp_y;
   logic [1:0] last_strip;
@@ -162,7 +169,7 @@ module elr_block_sched (
 
     final_strip = position_strip == last_strip;
     sub_width = final_strip ? last_width : 5'd16;
-    split = current_bi & (~final_strip | wide_last) & current[31];
+    split = current_paired & (~final_strip | wide_last) & current[31];
     if (~split) begin
       sub_height = comp_height;
     end else begin
@@ -212,8 +219,8 @@ module elr_block_sched (
   logic p_valid;
 
   // list 0 runs one sub-block ahead, so the park half of the next sub-block fills while the current one drains
-  assign park_pass = current_bi & ~current_lead_done & (current_held != 2'd2);
-  assign combine_pass = current_bi & ~park_pass;
+  assign park_pass = current_paired & ~current_lead_done & (current_held != 2'd2);
+  assign combine_pass = current_paired & ~park_pass;
   assign pass_list = combine_pass | (~current_bi & ~current_lists[0]);
   assign to_tp = ~current_il[pass_list];
 
@@ -233,7 +240,7 @@ module elr_block_sched (
       next_width = sub_width;
       next_height = sub_height;
       next_last = last_sub;
-      block_done = ~current_bi & last_sub;
+      block_done = ~current_paired & last_sub;
     end
   end
 
@@ -288,7 +295,7 @@ module elr_block_sched (
 
   elr_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (issue & current_bi),
+    .enable      (issue & current_paired),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -415,7 +422,7 @@ module elr_block_sched (
 
   always_ff @(posedge p_clk) begin
     p_source <= to_tp;
-    p_kind <= park_pass ? PARK : (combine_pass ? COMBINE : UNI);
+    p_kind <= park_pass ? PARK : (combine_pass ? COMBINE : (current_twin ? TWIN : UNI));
     p_width <= next_width;
     p_comp <= next_comp;
     p_first <= next_first & ~park_pass;
@@ -434,9 +441,11 @@ module elr_block_sched (
     weighting_t result;
     logic signed [10:0] offset_0;
     logic signed [10:0] offset_1;
+    logic bi;
     offset_0 = 11'(block_offset[0][comp]) <<< 2;
     offset_1 = 11'(block_offset[1][comp]) <<< 2;
-    if (kind == COMBINE & block_wp_bi) begin
+    bi = (kind == COMBINE) | (kind == TWIN);
+    if (bi & block_wp_bi) begin
       result.weight_new = block_weight[1][comp];
       result.weight_park = block_weight[0][comp];
       result.round_offset = offset_0 + offset_1 + 11'sd1;
@@ -446,7 +455,7 @@ module elr_block_sched (
       result.round_offset = ((list ? offset_1 : offset_0) <<< 1) + 11'sd1;
     end else begin
       result.weight_new = 9'sd1;
-      result.weight_park = (kind == COMBINE) ? 9'sd1 : 9'sd0;
+      result.weight_park = bi ? 9'sd1 : 9'sd0;
       result.round_offset = 11'sd1;
     end
     return result;
@@ -454,13 +463,19 @@ module elr_block_sched (
 
   weighting_t first_weighting;
   weighting_t cr_weighting;
+  logic p_bi;
   logic explicit;
   logic [3:0] shift;
 
-  assign first_weighting = weighting(p_kind, p_list, p_comp ? 1 : 0);
-  assign cr_weighting = weighting(p_kind, p_list, 2);
-  assign explicit = (p_kind == COMBINE) ? block_wp_bi : block_wp_uni;
-  assign shift = (explicit ? {1'b0, p_comp ? block_denom_chroma : block_denom_luma} : 4'd0) + ((p_kind == COMBINE) ? 4'd5 : 4'd4);
+  // always_comb, as the function reads the block registers besides its arguments
+  always_comb begin
+    first_weighting = weighting(p_kind, p_list, p_comp ? 1 : 0);
+    cr_weighting = weighting(p_kind, p_list, 2);
+  end
+
+  assign p_bi = (p_kind == COMBINE) | (p_kind == TWIN);
+  assign explicit = p_bi ? block_wp_bi : block_wp_uni;
+  assign shift = (explicit ? {1'b0, p_comp ? block_denom_chroma : block_denom_luma} : 4'd0) + (p_bi ? 4'd5 : 4'd4);
 
   assign pass_push = p_valid;
   assign pass_data = {shift, cr_weighting, first_weighting, block[38], block_il == block_lists, block_tag, p_last, p_first, p_comp, p_width, p_kind, p_source};

@@ -54,6 +54,7 @@ module elr_combiner #(
 
   localparam logic [1:0] PARK = 2'd1;
   localparam logic [1:0] COMBINE = 2'd2;
+  localparam logic [1:0] TWIN = 2'd3;
 
   // pass queue: seven entries and a head register; an entry always passes through the queue, so the
   // scheduler's weighting logic ends at a register
@@ -132,8 +133,15 @@ module elr_combiner #(
     .gated_clk   (pass_clk)
   );
 
+  // operand selects of the park products, decoded as the pass loads so that the kind decode stays
+  // off the path of the parked samples
+  logic pass_parked;
+  logic pass_twin;
+
   always_ff @(posedge pass_clk) begin
     pass <= next_pass;
+    pass_parked <= next_pass[2:1] == COMBINE;
+    pass_twin <= next_pass[2:1] == TWIN;
   end
 
   // pass fields; a chroma pass carries the weighting of Cb and of Cr
@@ -169,6 +177,7 @@ module elr_combiner #(
   logic source_last;
   logic [1:0] source_count;
   logic [15:0] source_q [LANES];
+  logic [15:0] upsampled_q [LANES];
 
   assign source_valid = pass_source ? tp_out_valid : il_out_valid;
   assign source_last = pass_source ? tp_out_last : il_out_last;
@@ -180,7 +189,8 @@ module elr_combiner #(
 
     assign upsampled = il_out_sample[10*lane +: 10];
     assign temporal = tp_out_sample[16*lane +: 16];
-    assign source_q[lane] = pass_source ? temporal : {{3{~upsampled[9]}}, upsampled[8:0], 4'd0};
+    assign upsampled_q[lane] = {{3{~upsampled[9]}}, upsampled[8:0], 4'd0};
+    assign source_q[lane] = pass_source ? temporal : upsampled_q[lane];
   end
 
   // acceptance
@@ -190,6 +200,7 @@ module elr_combiner #(
   logic front_valid;
   logic front_last;
   logic [15:0] front_q [SLICES];
+  logic [15:0] twin_q [SLICES];
   logic odd;
   logic pair_end;
 
@@ -212,6 +223,8 @@ module elr_combiner #(
     assign front_valid = filled >= 3'd2;
     assign front_q[0] = buffer[0];
     assign front_q[1] = buffer[1];
+    assign twin_q[0] = buffer[0];
+    assign twin_q[1] = buffer[1];
     assign front_last = last_seen & (filled == 3'd2);
     assign after = filled - (take ? 3'd2 : 3'd0);
     assign beat_ready = pass_valid & ~last_seen & (after <= 3'd1);
@@ -249,8 +262,10 @@ module elr_combiner #(
     assign il_out_ready = accept_ready & ~pass_source;
     assign tp_out_ready = accept_ready & pass_source;
 
+    // a twin pass reads the upsampling path only, so its second operand skips the source select
     for (genvar slice = 0; slice < SLICES; slice++) begin : slices
       assign front_q[slice] = source_q[slice];
+      assign twin_q[slice] = upsampled_q[slice];
     end
   end
 
@@ -366,8 +381,9 @@ module elr_combiner #(
       assign residual = odd ? resid_data[31:16] : resid_data[15:0];
     end
 
-    // a pass without a parked sample multiplies zero, so nothing unknown enters the sum
-    assign park_operand = (pass_kind == COMBINE) ? parked : 16'sd0;
+    // the upsampled sample of a twin pass stands for both lists, and a uni pass multiplies zero so
+    // that nothing unknown enters the sum
+    assign park_operand = pass_parked ? parked : (pass_twin ? twin_q[slice] : 16'sd0);
 
     always_ff @(posedge m_clk) begin
       m_new_high[slice] <= $signed(front_q[slice]) * $signed(slice_new[8:5]);

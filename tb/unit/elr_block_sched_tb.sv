@@ -554,6 +554,7 @@ module elr_block_sched_tb #(
 
   // stimulus
   logic [111:0] descriptors[$];
+  int twin_blocks = 0;
 
   function automatic logic [111:0] random_descriptor();
     logic [111:0] d;
@@ -631,6 +632,9 @@ module elr_block_sched_tb #(
         d[37:34] = (shape == 1) ? 4'b0011 : 4'b0001;
       end
       descriptors.push_back(d);
+      if (d[37:34] == 4'b1111) begin
+        twin_blocks++;
+      end
       make_block(d, i);
     end
     // a broken expectation must be caught
@@ -700,6 +704,21 @@ module elr_block_sched_tb #(
     end
   end
 
+  // a bi-predicted inter-layer block takes one pass for both lists and never parks
+  int twin_passes = 0;
+  int parked_twins = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst && pass_push) begin
+      if (pass_data[2:1] == 2'd3) begin
+        twin_passes <= twin_passes + 1;
+      end
+      if (pass_data[2:1] == 2'd1 && pass_data[15]) begin
+        parked_twins <= parked_twins + 1;
+      end
+    end
+  end
+
   // check every beat
   int received = 0;
   int errors = 0;
@@ -740,7 +759,16 @@ module elr_block_sched_tb #(
       $error("units still busy at the end");
       errors++;
     end
+    if (parked_twins != 0) begin
+      $error("%0d park passes of bi-predicted inter-layer blocks", parked_twins);
+      errors++;
+    end
+    if (twin_passes < twin_blocks) begin
+      $error("%0d twin passes for %0d bi-predicted inter-layer blocks", twin_passes, twin_blocks);
+      errors++;
+    end
     $display("%0d blocks, %0d beats, %0d cycles, %0d errors", blocks, received, cycle, errors);
+    $display("%0d bi-predicted inter-layer blocks in %0d twin passes", twin_blocks, twin_passes);
     $display("%0d samples per 1,000 cycles from the first beat to the last", 1000 * SLICES * received / (last_beat - first_beat + 1));
     if (errors == 0) begin
       $display("PASS");
