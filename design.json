@@ -81,7 +81,11 @@
       "+case=small +core_resets=2 +short_reset +seed=9",
       "+case=small +ctrl_reset +regtest +seed=10",
       "+case=burst4k +inval_hold +seed=11",
-      "+case=edges +inval_reset +overlap_resets=2 +cycle_limit=35000 +seed=12"
+      "+case=edges +inval_reset +overlap_resets=2 +cycle_limit=35000 +seed=12",
+      "+case=replace +slot_replace +seed=13",
+      "+case=edges +ctrl_core_resets=4 +seed=14",
+      "+case=small +sweep_status +stall=0 +seed=15",
+      "+case=il_bipred +latency_check"
     ]
   },
   "spec": "doc/plan.rst",

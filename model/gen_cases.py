@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 ORDINARY = 0
 THROUGHPUT = 1
 LATENCY = 2
+COUNT_ONLY = 3
 
 SCALE_2 = 32768
 SCALE_1P5 = 43691
@@ -175,7 +176,7 @@ class Case:
             if section == LATENCY:
                 assert descriptor.inter_layer_block() and descriptor.resid
                 assert (previous.x >> 6, previous.y >> 6) == (descriptor.x >> 6, descriptor.y >> 6)
-                assert previous.inter_layer_block()
+                assert previous.inter_layer_block() and previous.bank == descriptor.bank
             previous = descriptor
 
     def build(self, lanes):
@@ -540,6 +541,58 @@ def burst4k():
     return case
 
 
+def il_bipred():
+    # both lists inter-layer, so every block is an inter-layer block; bank 1 weights bi-prediction explicitly
+    case = Case("il_bipred", 109)
+    case.geometry((256, 128), (128, 64), (SCALE_2, SCALE_2))
+    pictures = [case.reference(junk=False)]
+    case.slots(pictures)
+    case.bank(0, case.base())
+    case.bank(1, case.base(), wp=0x2 | 6 << 4 | 5 << 8, weights=case.random_weights((6, 5)))
+    rng = case.rng
+
+    sizes = ((4, 16, 2), (24, 16, 3), (8, 8, 3), (16, 16, 1), (4, 16, 2), (24, 16, 1), (32, 8, 3), (8, 32, 2),
+             (16, 4, 3), (24, 16, 3))
+    turn = 0
+    for ctb_y in range(2):
+        for ctb_x in range(4):
+            x0, y0 = 64 * ctb_x, 64 * ctb_y
+            bank = (ctb_x + ctb_y) % 2
+            case.add(block(x0 + 48, y0 + 48, 16, 16, l0=inter_layer(), bank=bank))
+            for step in range(5):
+                width, height, comp = sizes[turn % len(sizes)]
+                turn += 1
+                x = x0 + 4 * int(rng.integers(0, (64 - width) // 4 + 1))
+                y = y0 + 4 * int(rng.integers(0, (64 - height) // 4 + 1))
+                indices = int(rng.integers(0, 4)), int(rng.integers(0, 4))
+                case.add(block(x, y, width, height, l0=inter_layer(indices[0]), l1=inter_layer(indices[1]), comp=comp,
+                               bank=bank, resid=True), LATENCY)
+    return case
+
+
+def replace():
+    # Slot 0 names the new picture and slot 1 the old one, which no block reads through slot 1.
+    # The bench points slot 0 at the old picture before each count-only block and puts the new
+    # one back while that block's lookups wait, so the copy after it must read the new picture.
+    case = Case("replace", 110)
+    case.geometry((256, 128), (128, 64), (SCALE_2, SCALE_2))
+    new = case.reference()
+    old = case.reference()
+    case.slots([new, old])
+    case.bank(0, case.base(), l0_slots=(0,), l1_slots=(0,))
+    case.bank(1, case.base(), l0_slots=(0,), l1_slots=(0,), wp=0x3 | 6 << 4 | 5 << 8,
+              weights=case.random_weights((6, 5), 1))
+
+    for descriptor in (
+            block(128, 64, 16, 64, l0=temporal(0, 5, 7), comp=1),
+            block(192, 64, 16, 64, l0=temporal(0, -13, 22), comp=2, bank=1),
+            block(64, 64, 32, 32, l0=temporal(0, 9, -6), l1=temporal(0, -18, 11), resid=True),
+            block(192, 0, 64, 16, l0=temporal(0, 2, 3), bank=1, resid=True)):
+        case.add(descriptor, COUNT_ONLY)
+        case.add(descriptor)
+    return case
+
+
 CASES = {
     "workload": workload,
     "il_offsets": il_offsets,
@@ -549,6 +602,8 @@ CASES = {
     "banks": banks,
     "burst4k": burst4k,
     "small": small,
+    "il_bipred": il_bipred,
+    "replace": replace,
 }
 
 

@@ -12,6 +12,10 @@ module elr_tb;
   localparam int InvalAttempts = 64;
   localparam int BusyLimit = 20000;
   localparam int OverlapDeferCycles = 2000;
+  localparam int CtrlCoreDeferCycles = 3000;
+  localparam int ReplaceHeldReads = 8;
+  localparam int ReplaceWriteCycles = 200;
+  localparam int ReplaceHoldCycles = 1000;
 
   localparam logic [23:0] IdBlock = 24'h454C52;
   localparam logic [3:0] IdRevision = 4'd1;
@@ -258,6 +262,9 @@ module elr_tb;
   bit           inval_hold;
   bit           inval_reset;
   bit           trust_inval_busy;
+  bit           slot_replace;
+  bit           sweep_status;
+  int           ctrl_core_resets;
   int           overlap_resets;
   int           overlap_edges;
   int           inval_delay;
@@ -298,6 +305,7 @@ module elr_tb;
   int           power_on_judged;
   int           ctrl_edge;
   int           ctrl_release;
+  bit           rready_kept;
 
   bit           core_reset_done;
   bit           ctrl_reset_done;
@@ -307,6 +315,8 @@ module elr_tb;
   bit           inval_done;
   bit           inval_reset_done;
   bit           overlap_done;
+  bit           replace_done;
+  bit           ctrl_core_done;
 
   // link drivers and output monitor
 
@@ -400,6 +410,8 @@ module elr_tb;
     inval_done = 0;
     inval_reset_done = 0;
     overlap_done = 0;
+    replace_done = 0;
+    ctrl_core_done = 0;
     keep_id = -1;
     checks_on = 0;
     hold_arready = 0;
@@ -447,6 +459,8 @@ module elr_tb;
       read_errors = 0;
     if (!$value$plusargs("overlap_resets=%d", overlap_resets))
       overlap_resets = 0;
+    if (!$value$plusargs("ctrl_core_resets=%d", ctrl_core_resets))
+      ctrl_core_resets = 0;
     if (!$value$plusargs("overlap_edges=%d", overlap_edges))
       overlap_edges = 1;
     if (!$value$plusargs("inval_delay=%d", inval_delay))
@@ -468,6 +482,8 @@ module elr_tb;
     inval_reset = $test$plusargs("inval_reset");
     trust_inval_busy = $test$plusargs("trust_inval_busy");
     keep_fabric = $test$plusargs("keep_fabric");
+    slot_replace = $test$plusargs("slot_replace");
+    sweep_status = $test$plusargs("sweep_status");
 
     desc_gap_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
     rec_stall_pct = stall == 0 ? 0 : stall == 1 ? 20 : 50;
@@ -975,6 +991,7 @@ module elr_tb;
     power_on_release = -1;
     ctrl_edge = 0;
     ctrl_release = -1;
+    rready_kept = 0;
     desc_limit = MaxBlocks;
   end
 
@@ -1015,6 +1032,15 @@ module elr_tb;
                      reset_edge(core_edge, core_release)));
     if ((!core_pin_history[1] || !core_pin_history[2]) && rec_valid !== 1'b0)
       fail($sformatf("rec_valid %b at %s of a core reset", rec_valid, reset_edge(core_edge, core_release)));
+
+    // A core reset alone leaves m_axi_rready high from edge 0 to R + 1, so that beats of reads
+    // issued before it are still taken. A power-on reset that begins within it ends the check.
+    if (!rst_core_n && core_pin_history[0])
+      rready_kept = !power_on && m_axi_rready === 1'b1;
+    else if (power_on)
+      rready_kept = 0;
+    if (rready_kept && (!core_pin_history[0] || !core_pin_history[1]) && m_axi_rready !== 1'b1)
+      fail($sformatf("m_axi_rready %b at %s of a core reset alone", m_axi_rready, reset_edge(core_edge, core_release)));
 
     // low at edges 1 to R + 1 of the power-on reset
     if (power_on_history != 2'b00) begin
@@ -1520,12 +1546,17 @@ module elr_tb;
 
     // the tag sweep of the power-on reset
     expect_status(StatusSweepBusy, 1'b1, "after power-on");
+    if (sweep_status)
+      sweep_status_test();
     wait_status_clear(StatusSweepBusy, 1000, "power-on sweep");
 
     if (regtest)
       register_test();
 
     apply_case_registers();
+
+    if (slot_replace)
+      plan_slot_replace();
 
     if (ctrl_reset)
       plan_ctrl_reset();
@@ -1539,7 +1570,7 @@ module elr_tb;
 
     wait (out_block >= desc_count);
     wait (core_reset_done && ctrl_reset_done && bank_done && error_done && attr_done && inval_done && inval_reset_done &&
-          overlap_done);
+          overlap_done && replace_done && ctrl_core_done);
 
     // quiet after the last beat, reads all answered, nothing busy
     core_cycles(64);
@@ -2310,6 +2341,283 @@ module elr_tb;
       $display("registers written again at cycle %0d; block %0d is sent again", cycle, out_block);
     end
     overlap_done = 1;
+  end
+
+  // STATUS.busy covers inval_busy and sweep_busy. An INVALIDATE written in a tag sweep waits for
+  // its end, and STATUS is read back to back from the write until both bits have cleared. A read
+  // takes a few clk_ctrl cycles, so the rounds start their reads up to five clk_ctrl cycles late
+  // and release the core pin at either phase of clk_ctrl, which lets some read sample each
+  // clk_core cycle around the end of the sweep.
+
+  function automatic bit status_consistent(input logic [31:0] data);
+    return !(data[StatusInvalBusy] || data[StatusSweepBusy]) || data[StatusBusy];
+  endfunction
+
+  task automatic sweep_status_round(input logic [31:0] invalidate, input int delay, input string what);
+    logic [31:0] data;
+    logic [7:0]  last;
+    longint      start;
+    bit          inval_seen;
+    string       trace;
+    write_reg(AddrInvalidate, invalidate);
+    lite_acquire();
+    repeat (delay)
+      ctrl_align();
+    start = cycle;
+    inval_seen = 0;
+    last = 8'hFF;
+    trace = "";
+    forever begin
+      lite_read(AddrStatus, data, 0);
+      if (data[7:0] != last)
+        trace = {trace, $sformatf(" %h", data[7:0])};
+      last = data[7:0];
+      if (!status_consistent(data))
+        fail($sformatf("%s: STATUS %h, busy clear while inval_busy is %b and sweep_busy %b", what, data, data[StatusInvalBusy],
+                       data[StatusSweepBusy]));
+      if (data[StatusInvalBusy])
+        inval_seen = 1;
+      if (!data[StatusInvalBusy] && !data[StatusSweepBusy])
+        break;
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: inval_busy or sweep_busy still set after 4000 cycles", what));
+        break;
+      end
+    end
+    lite_release();
+    if (!inval_seen)
+      fail($sformatf("%s: inval_busy never read 1 after the write of INVALIDATE %h", what, invalidate));
+    $display("%s: INVALIDATE %h, STATUS read as%s by cycle %0d", what, invalidate, trace, cycle);
+  endtask
+
+  task automatic sweep_status_test();
+    logic [31:0] data;
+    sweep_status_round(32'h5, 0, "power-on sweep");
+    for (int r = 0; r < 12; r++) begin
+      // one-cycle core reset with nothing running
+      ctrl_align();
+      if (r >= 6)
+        core_cycles(1);
+      rst_core_n = 0;
+      links_held = 1;
+      core_reset_count++;
+      core_cycles(1);
+      rst_core_n = 1;
+      links_held = 0;
+      sweep_status_round(r % 2 == 0 ? 32'(r % 16 + 1) : 32'h10 | 32'(r % 16), r % 6, $sformatf("one-cycle core reset %0d", r));
+    end
+
+    // STATUS read while the core pin is held low
+    ctrl_align();
+    rst_core_n = 0;
+    links_held = 1;
+    core_reset_count++;
+    core_cycles(4);
+    read_reg(AddrStatus, data);
+    $display("STATUS %h while rst_core_n is held low", data);
+    if (!status_consistent(data))
+      fail($sformatf("STATUS %h during a core reset: busy clear while inval_busy is %b and sweep_busy %b", data,
+                     data[StatusInvalBusy], data[StatusSweepBusy]));
+    core_cycles(4);
+    rst_core_n = 1;
+    links_held = 0;
+    sweep_status_round(32'h10, 0, "core reset held over a STATUS read");
+  endtask
+
+  // Slot 0 is pointed at the old picture, which slot 1 names, while nothing runs. The reads of a
+  // count-only block of slot 0 are then held back, and while its lookups wait software puts the
+  // new picture back and invalidates the slot. From the STATUS read that shows inval_busy clear,
+  // no read may fall in the old picture, and the copy of the block must be exact.
+
+  bit          stale_watch;
+  logic [63:0] stale_luma;
+  logic [63:0] stale_chroma;
+  logic        ar_waiting;
+  int          stale_reads;
+
+  initial begin
+    stale_reads = 0;
+    stale_watch = 0;
+    stale_luma = '0;
+    stale_chroma = '0;
+    ar_waiting = 0;
+  end
+
+  always @(posedge clk_core) begin
+    logic [63:0] span;
+    span[63:32] = {m_axi_araddr[31:4], 4'h0};
+    span[31:0] = span[63:32] + 32'(({24'h0, m_axi_arlen} + 1) * 16) - 1;
+    if (stale_watch && m_axi_arvalid === 1'b1 && !ar_waiting && (planes_meet(span, stale_luma) || planes_meet(span, stale_chroma))) begin
+      if (stale_reads == 0)
+        fail($sformatf("read %h to %h of the replaced picture of slot 0 after its invalidation ended", span[63:32], span[31:0]));
+      stale_reads++;
+    end
+    ar_waiting <= m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
+  end
+
+  task automatic plan_slot_replace();
+    int first;
+    first = -1;
+    for (int j = desc_count - 1; j >= 0; j--)
+      if (block_section[j] == 8'd3)
+        first = j;
+    if (first < 0 || block_section[desc_count - 1] == 8'd3)
+      fail("+slot_replace needs count-only blocks, each followed by its copy");
+    for (int j = 0; j < desc_count; j++)
+      if (block_section[j] == 8'd3 && desc_mem[j] != desc_mem[j + 1])
+        fail($sformatf("count-only block %0d is not followed by its copy", j));
+    for (int j = 0; j < desc_count; j++)
+      for (int slot = 1; slot < 16; slot++)
+        if (block_reads_slot(j, slot))
+          fail($sformatf("block %0d reads slot %0d, where +slot_replace allows slot 0 alone", j, slot));
+    for (int plane = 0; plane < 2; plane++)
+      for (int other = 0; other < 2; other++)
+        if (planes_meet(slot_plane(0, plane), slot_plane(1, other)))
+          fail("slots 0 and 1 share memory, so slot 0 cannot be replaced");
+    desc_limit = first > 0 ? first : 0;
+  endtask
+
+  initial begin
+    longint start;
+    int     held;
+    wait (traffic_on);
+    if (slot_replace) begin
+      for (int j = 0; j < desc_count; j++)
+        if (block_section[j] == 8'd3) begin
+          desc_limit = j;
+          wait (out_block >= j);
+          stale_watch = 0;
+          if (stale_reads > 1)
+            fail($sformatf("%0d reads of the replaced picture in the round of block %0d", stale_reads, j - 2));
+          stale_reads = 0;
+
+          // the old picture goes into slot 0 while nothing runs
+          write_reg(AddrSlotLuma, image[(AddrSlotLuma >> 2) + 2]);
+          write_reg(AddrSlotChroma, image[(AddrSlotChroma >> 2) + 2]);
+          write_reg(AddrInvalidate, 32'h0);
+          wait_status_clear(StatusInvalBusy, BusyLimit, "slot 0 pointed at the old picture");
+
+          // the block's first reads are held while its lookups queue up behind them
+          hold_rvalid = 1;
+          desc_limit = j + 1;
+          start = cycle;
+          while (fabric_outstanding < ReplaceHeldReads && cycle - start < 2000)
+            @(posedge clk_core);
+          #(skew_ns);
+          if (fabric_outstanding < ReplaceHeldReads)
+            fail($sformatf("block %0d: only %0d reads outstanding to hold", j, fabric_outstanding));
+          core_cycles(ReplaceWriteCycles);
+          held = fabric_outstanding;
+          write_reg(AddrSlotLuma, image[AddrSlotLuma >> 2]);
+          write_reg(AddrSlotChroma, image[AddrSlotChroma >> 2]);
+          write_reg(AddrInvalidate, 32'h0);
+          expect_status(StatusInvalBusy, 1'b1, "slot 0 invalidated with its reads held");
+          core_cycles(ReplaceHoldCycles);
+          hold_rvalid = 0;
+
+          // From here a read of the old picture could only fill a line of slot 0.
+          wait_status_clear(StatusInvalBusy, BusyLimit, "slot 0 invalidated with its reads held");
+          stale_luma = slot_plane(1, 0);
+          stale_chroma = slot_plane(1, 1);
+          stale_watch = 1;
+          $display("block %0d: slot 0 replaced with %0d reads held, inval_busy clear at cycle %0d", j, held, cycle);
+          desc_limit = j + 2;
+        end
+      desc_limit = desc_count;
+      wait (out_block >= desc_count);
+      core_cycles(64);
+      stale_watch = 0;
+      if (stale_reads > 1)
+        fail($sformatf("%0d reads of the replaced picture in the last round", stale_reads));
+    end
+    replace_done = 1;
+  end
+
+  // A control reset ends at a clk_ctrl edge and the core pin falls right after that edge, so that
+  // no clk_core edge samples both pins low. The two are then a control reset alone followed by a
+  // core reset alone. Reads are outstanding, answered 200 to 400 cycles later in even rounds and
+  // only after software's recovery in odd ones, where one read also waits on AR.
+
+  initial begin
+    int          target;
+    longint      start;
+    logic [31:0] data;
+    wait (traffic_on);
+    for (int r = 0; r < ctrl_core_resets; r++) begin
+      target = desc_count * (r + 1) / (ctrl_core_resets + 1);
+      do
+        @(posedge clk_core);
+      while (out_block < desc_count && !(out_block >= target && out_index > block_beat[out_block] && fabric_outstanding > 0));
+      if (out_block >= desc_count) begin
+        fail("the traffic ended before the control and core resets found reads outstanding");
+        break;
+      end
+      #(skew_ns);
+
+      // misses gather while no beat returns, and in odd rounds one read waits on AR
+      hold_rvalid = 1;
+      start = cycle;
+      while (fabric_outstanding < 4 && cycle - start < 200)
+        @(posedge clk_core);
+      if (r % 2 == 1) begin
+        hold_arready = 1;
+        start = cycle;
+        while (!m_axi_arvalid && cycle - start < 300)
+          @(posedge clk_core);
+      end
+      #(skew_ns);
+
+      // beats of the control reset's window would carry the reset values, so none is taken
+      rec_hold = 1;
+      defer_cycles = r % 2 == 0 ? 200 + int'(xorshift(32'(seed * 31 + r)) % 201) : CtrlCoreDeferCycles;
+      defer_reads = 1;
+      core_cycles(1);
+      defer_reads = 0;
+      hold_rvalid = 0;
+
+      lite_acquire();
+      ctrl_align();
+      $display("control reset %0d at cycle %0d in block %0d with %0d reads outstanding and %0d waiting on AR", r, cycle, out_block,
+               fabric_outstanding, m_axi_arvalid);
+      rst_ctrl_n = 0;
+      reset_planes_ok = 1;
+      attr_before = attr_now;
+      attr_before_ok = 1;
+      attr_now = 7'h02;
+      repeat (3)
+        ctrl_align();
+
+      // released just after a clk_ctrl edge, and the core pin low from the next clk_core edge
+      rst_ctrl_n = 1;
+      rst_core_n = 0;
+      links_held = 1;
+      desc_enable = 0;
+      rec_hold = 0;
+      core_reset_count++;
+      core_cycles(3);
+      rst_core_n = 1;
+      links_held = 0;
+      lite_read(AddrId, data, 0);
+      lite_release();
+      if (data != {IdBlock, IdRevision, 4'(lanes)})
+        fail($sformatf("ID read after the control reset gives %h", data));
+      core_cycles(8);
+      hold_arready = 0;
+
+      // software's steps after a control reset
+      wait_status_clear(StatusBusy, BusyLimit, "control reset followed by a core reset");
+      expect_reg(AddrElSize, reset_value(AddrElSize), 32'hFFFF_FFFF, "after the control reset");
+      expect_reg(AddrSlotLuma, reset_value(AddrSlotLuma), 32'hFFFF_FFFF, "after the control reset");
+      apply_case_registers();
+      write_reg(AddrInvalidate, 32'h10);
+      wait_status_clear(StatusInvalBusy, BusyLimit, "invalidation of every slot after the control reset");
+      reset_planes_ok = 0;
+      attr_before_ok = 0;
+      desc_enable = 1;
+      $display("registers written again and every slot invalidated at cycle %0d with %0d reads outstanding; block %0d is sent again",
+               cycle, fabric_outstanding, out_block);
+    end
+    ctrl_core_done = 1;
   end
 
 endmodule
