@@ -72,20 +72,16 @@
     "plusargs": [
       "+case=workload +stall=0 +figures",
       "+case=il_offsets +latency_check",
-      "+case=edges +seed=3",
+      "+case=edges +ctrl_core_resets=4 +seed=14",
       "+case=ratios +ratio_check +seed=4",
       "+case=bipred_extremes +seed=5",
       "+case=banks +bank_rewrite +seed=6",
-      "+case=burst4k +stall=2 +seed=7",
+      "+case=burst4k +stall=2 +inval_hold +seed=7",
       "+case=small +stall=2 +read_errors=2 +attr_write +seed=8",
-      "+case=small +core_resets=2 +short_reset +seed=9",
+      "+case=small +core_resets=2 +short_reset +sweep_status +seed=9",
       "+case=small +ctrl_reset +regtest +seed=10",
-      "+case=burst4k +inval_hold +seed=11",
       "+case=edges +inval_reset +overlap_resets=2 +cycle_limit=35000 +seed=12",
-      "+case=replace +slot_replace +seed=13",
-      "+case=edges +ctrl_core_resets=4 +seed=14",
-      "+case=small +sweep_status +stall=0 +seed=15",
-      "+case=il_bipred +latency_check"
+      "+case=replace +slot_replace +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -142,6 +142,10 @@ class Case:
         for ref_list, slots in enumerate((l0_slots, l1_slots)):
             for index, slot in enumerate(slots):
                 self.write(elr.list_slot(bank, ref_list, index), slot)
+        if wp is not None:
+            self.weighting(bank, wp, weights)
+
+    def weighting(self, bank, wp, weights=None):
         for (ref_list, index, component), (weight, offset) in (weights or {}).items():
             self.write(elr.list_weight(bank, ref_list, index, component), pack_pair(weight, offset) & 0x00FF01FF)
         self.write(elr.bank_register(bank, elr.WP), wp)
@@ -301,7 +305,7 @@ def il_offsets():
     pictures = [case.reference(junk=False)]
     case.slots(pictures)
     case.bank(0, case.base(junk=False))
-    case.bank(1, case.base(junk=False))
+    case.bank(1, case.base(junk=False), wp=None)
 
     luma_starts = set()
     chroma_starts = set()
@@ -323,6 +327,26 @@ def il_offsets():
                     chroma_starts.add(2 * (max(int(x_ref[0]) - 1, 0) % 4))
     assert luma_starts == set(range(8)), luma_starts
     assert chroma_starts == {0, 2, 4, 6}, chroma_starts
+
+    # both lists inter-layer, so every block is an inter-layer block; bank 1 weights bi-prediction explicitly
+    case.weighting(1, 0x2 | 6 << 4 | 5 << 8, case.random_weights((6, 5)))
+    rng = case.rng
+    sizes = ((4, 16, 2), (24, 16, 3), (8, 8, 3), (16, 16, 1), (4, 16, 2), (24, 16, 1), (32, 8, 3), (8, 32, 2),
+             (16, 4, 3), (24, 16, 3))
+    turn = 0
+    for ctb_y in range(2):
+        for ctb_x in range(4):
+            x0, y0 = 64 * ctb_x, 64 * ctb_y
+            bank = (ctb_x + ctb_y) % 2
+            case.add(block(x0 + 48, y0 + 48, 16, 16, l0=inter_layer(), bank=bank))
+            for step in range(5):
+                width, height, comp = sizes[turn % len(sizes)]
+                turn += 1
+                x = x0 + 4 * int(rng.integers(0, (64 - width) // 4 + 1))
+                y = y0 + 4 * int(rng.integers(0, (64 - height) // 4 + 1))
+                indices = int(rng.integers(0, 4)), int(rng.integers(0, 4))
+                case.add(block(x, y, width, height, l0=inter_layer(indices[0]), l1=inter_layer(indices[1]), comp=comp,
+                               bank=bank, resid=True), LATENCY)
     return case
 
 
@@ -541,35 +565,6 @@ def burst4k():
     return case
 
 
-def il_bipred():
-    # both lists inter-layer, so every block is an inter-layer block; bank 1 weights bi-prediction explicitly
-    case = Case("il_bipred", 109)
-    case.geometry((256, 128), (128, 64), (SCALE_2, SCALE_2))
-    pictures = [case.reference(junk=False)]
-    case.slots(pictures)
-    case.bank(0, case.base())
-    case.bank(1, case.base(), wp=0x2 | 6 << 4 | 5 << 8, weights=case.random_weights((6, 5)))
-    rng = case.rng
-
-    sizes = ((4, 16, 2), (24, 16, 3), (8, 8, 3), (16, 16, 1), (4, 16, 2), (24, 16, 1), (32, 8, 3), (8, 32, 2),
-             (16, 4, 3), (24, 16, 3))
-    turn = 0
-    for ctb_y in range(2):
-        for ctb_x in range(4):
-            x0, y0 = 64 * ctb_x, 64 * ctb_y
-            bank = (ctb_x + ctb_y) % 2
-            case.add(block(x0 + 48, y0 + 48, 16, 16, l0=inter_layer(), bank=bank))
-            for step in range(5):
-                width, height, comp = sizes[turn % len(sizes)]
-                turn += 1
-                x = x0 + 4 * int(rng.integers(0, (64 - width) // 4 + 1))
-                y = y0 + 4 * int(rng.integers(0, (64 - height) // 4 + 1))
-                indices = int(rng.integers(0, 4)), int(rng.integers(0, 4))
-                case.add(block(x, y, width, height, l0=inter_layer(indices[0]), l1=inter_layer(indices[1]), comp=comp,
-                               bank=bank, resid=True), LATENCY)
-    return case
-
-
 def replace():
     # Slot 0 names the new picture and slot 1 the old one, which no block reads through slot 1.
     # The bench points slot 0 at the old picture before each count-only block and puts the new
@@ -602,7 +597,6 @@ CASES = {
     "banks": banks,
     "burst4k": burst4k,
     "small": small,
-    "il_bipred": il_bipred,
     "replace": replace,
 }
 

@@ -2392,6 +2392,12 @@ module elr_tb;
 
   task automatic sweep_status_test();
     logic [31:0] data;
+    int          stall_pct;
+
+    // The rounds take every response at once, whatever the stall level, so that their reads
+    // follow each other closely enough to sample every clk_core cycle at the end of the sweep.
+    stall_pct = lite_stall_pct;
+    lite_stall_pct = 0;
     sweep_status_round(32'h5, 0, "power-on sweep");
     for (int r = 0; r < 12; r++) begin
       // one-cycle core reset with nothing running
@@ -2422,6 +2428,7 @@ module elr_tb;
     rst_core_n = 1;
     links_held = 0;
     sweep_status_round(32'h10, 0, "core reset held over a STATUS read");
+    lite_stall_pct = stall_pct;
   endtask
 
   // Slot 0 is pointed at the old picture, which slot 1 names, while nothing runs. The reads of a
