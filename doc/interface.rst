@@ -689,7 +689,8 @@ Throughput and latency
 ----------------------
 
 With two lanes and every link ready, a block gives up to two samples a
-cycle, or one when it is bi-predicted; rows, strips and passes cost a few
+cycle, or one when it is bi-predicted and not an inter-layer block; rows,
+strips and passes cost a few
 cycles between them. The sustained rate is held to the specification's goal:
 at least 529 output samples per 1,000 cycles on 8x8 bi-predicted blocks sent
 in decoding order with every link ready, up to about half of the looked-up

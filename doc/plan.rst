@@ -20,8 +20,9 @@ The block scheduler decodes the descriptor at the head of the queue, reads
 the slot, weights and offsets of each list from the block's register bank,
 and cuts each component block into passes. A pass covers one strip of up to
 16 columns, or the part of a strip that fits half the park, and names one
-list. It goes to the upsampling path when that list's inter-layer flag is
-set, and to the temporal path otherwise.
+list, or both lists of a bi-predicted inter-layer block. It goes to the
+upsampling path when that list's inter-layer flag is set, and to the temporal
+path otherwise.
 
 The upsampling path holds the base window of the current coding tree block
 (CTB, 64x64 luma samples) in one half of the base tile cache and fetches the
@@ -40,14 +41,18 @@ returning beat by its ID to its own SRAM, way and word.
 The combiner has one slice for each sample of an output beat (two, or one
 with one lane; three lanes are regrouped into pairs, because the park and
 ``rec_`` carry two samples a cycle). It weights the samples of a pass, adds
-the residuals and clips. A bi-predicted block runs its list 0 pass into the
-park and its list 1 pass into the combiner, where the two meet. The output
+the residuals and clips. A bi-predicted block with a temporal list runs its
+list 0 pass into the park and its list 1 pass into the combiner, where the
+two meet. Both lists of a bi-predicted inter-layer block take the same base
+picture with zero motion, so it runs one pass, whose samples the combiner
+weights as both predictions. The output
 unit packs the samples into ``rec_`` beats. The register banks run on
 ``clk_ctrl`` and everything else on ``clk_core``.
 
 The parameter ``LANES`` (1 to 3, planned 2) sets the number of lanes. A lane
 is one upsampling lane, one interpolation lane and one combiner slice. It
-gives one sample a cycle, or one every two cycles for a bi-predicted block.
+gives one sample a cycle, or one every two cycles for a bi-predicted block
+with a temporal list.
 
 Size
 ~~~~
@@ -147,7 +152,7 @@ Throughput and latency), so ``LANES`` stays 2.
      - 1,024 residuals in the 256x64 SRAM
    * - ``elr_block_sched``
      - decodes descriptors, reads the bank's settings, cuts passes, runs the
-       two passes of a bi-predicted block
+       two passes of a bi-predicted block with a temporal list
    * - ``elr_il_path``
      - upsampling path: ``elr_base_fetch``, ``elr_base_cache`` (six 256x128
        SRAMs), ``elr_pos_gen``, one ``elr_upsample_lane`` per lane
@@ -162,7 +167,8 @@ Throughput and latency), so ``LANES`` stays 2.
      - weighting, bi-prediction average, residual add and clip, one slice
        per lane
    * - ``elr_bipred_park``
-     - the first pass of a bi-predicted block, in two 256x32 SRAMs
+     - the first pass of a bi-predicted block with a temporal list, in two
+       256x32 SRAMs
    * - ``elr_rec_out``
      - output packing and the ``rec_`` register slice
    * - ``elr_sram_*``, ``elr_clock_gate``
@@ -307,7 +313,9 @@ Pass commands
 
 The block scheduler cuts each component block into passes. A pass covers
 one strip of the component block (16 columns or fewer), or the part of a
-strip that fits half the park (512 samples), and names one list. A chroma
+strip that fits half the park (512 samples), and names one list. The one
+pass of a bi-predicted inter-layer block names both lists, carries their
+bi-predicted weights and is never split for the park. A chroma
 pass covers Cb and Cr together and gives two samples for each position, in
 the order of the interface (Cb pair, then Cr pair), so it fits the park with
 at most 256 positions. Coordinates are in samples of the component's plane
@@ -466,7 +474,7 @@ above. Widths with LANES scale with the parameter.
 ``inval_all``; outputs
 ``inval_done_seq``, ``sweep_busy`` and ``tp_busy``.
 
-``elr_fabric_port``: ``clk``, ``rst``, ``rst_all`` (both resets asserted),
+``elr_fabric_port``: ``clk``, ``rst``, ``rst_all`` (power-on reset),
 ``scan_en``; every ``m_axi_`` port of the top; ``base_req_*``,
 ``fill_req_*``, ``rbeat_*``; ``cfg_axi_cache[3:0]``, ``cfg_axi_prot[2:0]``;
 output ``read_error_event``. The port holds the pin registers, the
@@ -491,8 +499,11 @@ Configuration), so the slower clock never misses one.
 Both resets are synchronous and active low. Each is caught by a flop at its
 pin and passes one more register stage, so ``rst`` on ``clk_core`` and the
 control reset on ``clk_ctrl`` follow their pins by exactly two rising edges
-of their own clock. ``rst_all`` is high while both resets are, and is used in
-the ``clk_core`` domain. Counting as edge 1 the first edge of the reset's own
+of their own clock. ``rst_all`` follows, two ``clk_core`` edges later, an edge
+of ``clk_core`` that samples both pins low, and is used in the ``clk_core``
+domain. A control reset that ends just before a core reset starts therefore
+sets no ``rst_all``, although both pin flops are set for up to one
+``clk_ctrl`` cycle. Counting as edge 1 the first edge of the reset's own
 clock that samples the pin's new level:
 
 .. list-table:: Reset latencies
@@ -514,7 +525,8 @@ clock that samples the pin's new level:
 
 The fabric port's AR queue and ID table are on ``rst_all`` alone. The
 pin registers of ``m_axi_arvalid`` and ``m_axi_rready`` also reset while both
-reset pins are low, and while both pin flops are set, so that these valids
+reset pins are low, and at the edge after one that samples them both low, so
+that these valids
 are low from the first edge of a power-on reset, as AXI4 wants, rather than
 from the third. While any of these is high the AR clock gate is held open,
 so that its registers take the reset. At power-on both resets must be held for at least eight ``clk_ctrl``
@@ -749,8 +761,8 @@ Throughput and latency
 
 2160p60 4:2:0 is 3840 x 2160 x 1.5 x 60 = 746.5 million samples a second,
 or 529 samples per 1,000 cycles of 709 ps. Two lanes give 2,000 samples per
-1,000 cycles for uni-predicted and inter-layer blocks and 1,000 for
-bi-predicted blocks, while the interpolation lanes' horizontal stage gives
+1,000 cycles for uni-predicted and inter-layer blocks and 1,000 for the
+other bi-predicted blocks, while the interpolation lanes' horizontal stage gives
 two results a cycle. The output link carries at most two samples a beat, so a
 third lane adds no throughput.
 
@@ -1529,6 +1541,10 @@ Software replaces the picture in a slot by writing the slot's addresses
 and then ``INVALIDATE``, and sends descriptors that use the new picture
 only after ``inval_busy`` reads 0. A block that looks up the slot between
 the address write and the end of the pass may see lines of either picture.
+The temporal walker keeps each pass's lines as offsets in the plane and adds
+the slot's address register to each lookup as it is issued, so the lookups
+that resume after the pass, those of a pass already under way included, read
+the new picture.
 
 Rules
 ~~~~~
@@ -1697,8 +1713,8 @@ Release 1.3 is a full-layer revision that takes release 1.2's change into
 the RTL itself. The patch of release 1.2 is applied to ``rtl/`` as it
 stands, with the same signals and the same logic (``inval_all`` in the
 control registers, the pass's way matches, its write condition and the
-drain's fill condition), so at its ports and registers the block behaves as
-release 1.2 in every cycle, apart from the value read from ``ID``.
+drain's fill condition), so at its ports and registers release 1.3 behaves
+as release 1.2 in every cycle, apart from the value read from ``ID``.
 
 Because ``ID`` reads 0x454C5202 with two lanes in releases 1.0 to 1.2,
 software cannot tell whether bit 4 of ``INVALIDATE`` exists (Palau-ELR
