@@ -5,3 +5,4 @@ SIM_RUN = poppy sim
 export SIMULATE = tools/simulate.sh
 EQUIV_RUN = tools/equiv.sh
 export ROUTE_CHECKS = tools/route_checks.tcl
+export ESTIMATE_RULES = tools/estimate_rules.tcl
