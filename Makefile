@@ -61,12 +61,12 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 
 # clock trees, SRAM clocks, repair at both corners, spare cells
 CTS_SCRIPTS = flow/cts.tcl flow/clock_arrival.tcl flow/scan_stitch.tcl flow/shift_mode.tcl flow/timing_report.tcl flow/spares.tcl
-CTS_SETTINGS = $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_GATE) \
+CTS_SETTINGS = $(CLOCK_TRUNK_LAYERS) $(SCAN_CHAINS) $(SCAN_CTRL_CHAINS) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_MARGIN) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_GATE) \
                $(SRAM_GATE_DELAY) $(SRAM_CLOCK_TOLERANCE) $(SRAM_TAP_TRIALS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIBS_FAST) \
                $(SPARE_GRID) $(SPARE_ROOM) $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_PITCH)
 
-$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
-	$(call stamp,$(BUILD)/place.odb constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS),$(CTS_SETTINGS))
+$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb $(RC_RULES)
+	$(call stamp,$(BUILD)/place.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(CTS_SCRIPTS) $(ESTIMATE_RULES),$(CTS_SETTINGS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(PNR_RUN) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/cts.log; exit 1; }
@@ -74,15 +74,15 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 # global routing and repair on its wires
 GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 
-$(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb
-	$(call stamp,$(BUILD)/cts.odb constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_ADJUSTMENT))
+$(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb $(RC_RULES)
+	$(call stamp,$(BUILD)/cts.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS) $(ESTIMATE_RULES),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(CLOCK_TRUNK_LAYERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_ADJUSTMENT))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(PNR_RUN) -log $(BUILD)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/global_route.log; exit 1; }
 
 # detailed routing
 $(BUILD)/detail_route.stamp: FORCE $(BUILD)/global_route.odb
-	$(call stamp,$(BUILD)/global_route.odb constraints/func.sdc flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(BUILD)/global_route.odb constraints/func.sdc flow/detail_route.tcl,$(CLOCK_TRUNK_LAYERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(PNR_RUN) -log $(BUILD)/detail_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/detail_route.log; exit 1; }
@@ -107,7 +107,7 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
 
 $(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb $(RC_RULES)
-	$(call stamp,$(BUILD)/final.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(RC_VIA_RESISTANCE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+	$(call stamp,$(BUILD)/final.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(CLOCK_TRUNK_LAYERS) $(RC_VIA_RESISTANCE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_SKEW_GAIN) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }

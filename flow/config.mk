@@ -49,9 +49,14 @@ export MAX_ROUTING_LAYER = M7
 # M4 and M5 the SRAM pins and the ports (0.15), M6 and M7 long wires with few pins (0.10); heavier
 # deratings left overflow against the derated capacity at global routing (run record route-11)
 export ROUTING_LAYER_ADJUSTMENT = M2 0.20 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10
-# After the tree, one M4 edge in the upsampling window stayed one track over the 0.15 derating
-# with free tracks left; the router alone takes M4 at 0.12 (run record route-13).
-export GLOBAL_ROUTE_ADJUSTMENT = M4 0.12
+# After the tree, one M4 edge in the upsampling window stayed one track over the derating with
+# free tracks left; the router alone takes M4 at 0.12 (run record route-13), and at 0.10 since the
+# tree is built on the extraction's estimates (run record clock-2).
+export GLOBAL_ROUTE_ADJUSTMENT = M4 0.10
+
+# clock nets above the leaves run on M6 and M7, whose resistance is the lowest; the tree then needs
+# 2,789 buffers in place of 3,241 and arrives 37 ps earlier (run record clock-2)
+export CLOCK_TRUNK_LAYERS = M6-M7
 
 # placement
 export PLACE_DENSITY = 0.70
@@ -81,11 +86,13 @@ export SRAM_TAP_TRIALS = 8
 
 # after routing: the window round the clk_core flops' mean that clock path sizing brings them into (late arrivals
 # at the slow corner, derated, ps), the most steps a round, how many cells from a flop it sizes, and
-# the most rounds of repair and routing
+# the most rounds of clock sizing and routing
 export CLOCK_SKEW_AIM = 26
 export CLOCK_SKEW_STEPS = 300
 export CLOCK_SKEW_DEPTH = 8
 export CLOCK_SKEW_ROUNDS = 7
+# a clock round must leave at most this share of the excess it started from for another to follow
+export CLOCK_SKEW_GAIN = 0.5
 # the least mean miss of a clock gate's flops, after sizing, for which the gate moves to another tap
 export CLOCK_GATE_MOVE = 6
 

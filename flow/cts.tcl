@@ -8,12 +8,15 @@ foreach lib $::env(LIBS_FAST) {
 read_db $::env(BUILD)/place.odb
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 set_dont_use $::env(DONT_USE)
 source flow/clock_arrival.tcl
 
 # the platform's clock wire values are four times M5's, on which the trunks run
 set_wire_rc -clock -layer M5
+if {[info exists ::env(ESTIMATE_RULES)]} {
+  source $::env(ESTIMATE_RULES)
+}
 
 # each SRAM's clock gate stays off the tree and joins it afterwards; the gate that synthesis gave
 # the wrapper is too weak for the macro's clock pin of 25 fF, so it takes a stronger one

@@ -9,7 +9,7 @@ read_db $::env(BUILD)/global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 
 # signals stay below the M8 and M9 supply mesh
 detailed_route -output_drc $::env(BUILD)/detail_route_drc.rpt \

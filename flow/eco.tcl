@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 source flow/shift_mode.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 set_dont_use $::env(DONT_USE)
 source flow/clock_arrival.tcl
 source flow/extract.tcl
@@ -138,14 +138,8 @@ proc sized_master {inst step kind} {
 # the AR clock gate is clocked late on purpose, for its enable from m_axi_arready
 set port_gates [lmap cell [get_fanout -from [get_ports m_axi_arready] -endpoints_only -only_cells] {get_full_name $cell}]
 
-# rounds of repair on the extracted wires; a round after the first runs only while clock sizing
-# still had flops to bring into its window, on the wires that the last round routed again
-for {set round 1} {1} {incr round} {
-  remove_fillers
-  set before [net_shapes]
-  global_route -start_incremental
-
-  set flops [clock_flops clk_core]
+# the flops' window round their mean, and how far in sum they lie outside it
+proc clock_window {flops} {
   lassign [clock_excess $flops 0 1e9] excess arrivals
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set low [expr {$mean - $::env(CLOCK_SKEW_AIM) / 2.0}]
@@ -153,6 +147,41 @@ for {set round 1} {1} {incr round} {
   lassign [clock_excess $flops $low $high] excess arrivals
   puts [format "eco: clk_core flops %.1f to %.1f ps, %.0f ps in sum outside %.1f to %.1f" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $excess $low $high]
+  return [list $excess $arrivals $low $high]
+}
+
+# nets whose pins changed lose their wires and are routed again
+proc route_changes {before} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  dict for {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD)/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# Rounds of clock sizing on the extracted wires, each routed and extracted again before the next.
+# A resized cell's nets are routed anew, which moves their flops by a few ps, so a round is judged
+# on its new wires, and the rounds end once one leaves less than CLOCK_SKEW_GAIN of the excess
+# that it started from. Hold repair waits for the last round, because repair against the
+# skew of a round that is then undone left thousands of buffers (run record clock-2).
+set flops [clock_flops clk_core]
+lassign [clock_window $flops] excess arrivals low high
+for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr round} {
+  remove_fillers
+  set before [net_shapes]
+  global_route -start_incremental
+  set start_excess $excess
   set stuck [dict create]
   set resized 0
   for {set trial 0} {$trial < $::env(CLOCK_SKEW_STEPS) && $excess > 0} {incr trial} {
@@ -257,36 +286,27 @@ for {set round 1} {1} {incr round} {
     puts [format "eco: %s, %d flops %.1f ps late, moved to %s" $name [llength $misses] $late [$tap getName]]
   }
 
-  # clock sizing and gate moves shift the mean arrival that the port budgets count from
-  read_constraints
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  # a larger size overlaps its neighbours until placed again
   detailed_placement
-
-  # touched nets lose their wires and are routed again
-  set rerouted 0
-  dict for {name pins} [net_shapes] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "eco: $rerouted nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(BUILD)/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-
-  if {$resized == 0 || $round >= $::env(CLOCK_SKEW_ROUNDS)} {
-    break
-  }
+  route_changes $before
   extract_wires $::env(BUILD)/eco_round.spef
   read_wires $::env(BUILD)/eco_round.spef
+  lassign [clock_window $flops] excess arrivals low high
+  if {$resized == 0 || $excess > $::env(CLOCK_SKEW_GAIN) * $start_excess} {
+    break
+  }
 }
+
+# setup and hold repair once, on the clocks that the rounds left; sizing and gate moves shifted the
+# mean arrival that the port budgets count from
+remove_fillers
+set before [net_shapes]
+global_route -start_incremental
+read_constraints
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+route_changes $before
 
 filler_placement $::env(FILL_CELLS)
 global_connect

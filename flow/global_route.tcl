@@ -10,7 +10,10 @@ set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 source flow/shift_mode.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(ESTIMATE_RULES)]} {
+  source $::env(ESTIMATE_RULES)
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 set_dont_use $::env(DONT_USE)
 source flow/clock_arrival.tcl
 foreach {layer adjustment} [concat $::env(ROUTING_LAYER_ADJUSTMENT) $::env(GLOBAL_ROUTE_ADJUSTMENT)] {
