@@ -95,6 +95,8 @@ export CLOCK_SKEW_ROUNDS = 7
 export CLOCK_SKEW_GAIN = 0.5
 # the least mean miss of a clock gate's flops, after sizing, for which the gate moves to another tap
 export CLOCK_GATE_MOVE = 6
+# the most that an SRAM clock may miss its lead by before the ECO moves its gate; the plan allows 15
+export SRAM_ECO_TOLERANCE = 12
 
 # repair after the tree and at global routing, on estimated wires
 export SETUP_MARGIN = 5

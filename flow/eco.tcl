@@ -172,8 +172,8 @@ proc route_changes {before} {
 
 # Rounds of clock sizing on the extracted wires, each routed and extracted again before the next.
 # A resized cell's nets are routed anew, which moves their flops by a few ps, so a round is judged
-# on its new wires, and the rounds end once one leaves less than CLOCK_SKEW_GAIN of the excess
-# that it started from. Hold repair waits for the last round, because repair against the
+# on its new wires, and another round follows only where this one left at most CLOCK_SKEW_GAIN of
+# the excess that it started from. Hold repair waits for the last round, because repair against the
 # skew of a round that is then undone left thousands of buffers (run record clock-2).
 set flops [clock_flops clk_core]
 lassign [clock_window $flops] excess arrivals low high
@@ -182,6 +182,7 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
   set before [net_shapes]
   global_route -start_incremental
   set start_excess $excess
+  set changes {}
   set stuck [dict create]
   set resized 0
   for {set trial 0} {$trial < $::env(CLOCK_SKEW_STEPS) && $excess > 0} {incr trial} {
@@ -209,6 +210,7 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
           puts [format "eco: %s %s to %s, %.0f ps outside" [$inst getName] [$previous getName] [$master getName] $new_excess]
           set excess $new_excess
           set arrivals $new_arrivals
+          lappend changes [list size $inst $previous]
           incr resized
           set kept 1
           break
@@ -238,13 +240,14 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
       continue
     }
     set late [expr {[rise_arrival [get_pins "[$inst getName]/clk"] slow] - $sram_target}]
-    if {abs($late) <= $::env(SRAM_CLOCK_TOLERANCE)} {
+    if {abs($late) <= $::env(SRAM_ECO_TOLERANCE)} {
       continue
     }
     set gate_input [sram_clock_gate [$inst findITerm clk]]
     set aim [expr {[rise_arrival [driver_pin [$gate_input getNet]] slow] - $late}]
     lassign [iterm_location $gate_input] x y
     set tap [lindex [nearest_taps $taps $x $y $aim 1] 0]
+    lappend changes [list move $gate_input [$gate_input getNet]]
     $gate_input disconnect
     $gate_input connect $tap
     puts [format "eco: %s clock %.1f ps late, its clock gate moved to %s" [$inst getName] $late [$tap getName]]
@@ -280,6 +283,7 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
     if {$tap eq [$gate_input getNet]} {
       continue
     }
+    lappend changes [list move $gate_input [$gate_input getNet]]
     $gate_input disconnect
     $gate_input connect $tap
     incr resized
@@ -292,7 +296,30 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
   extract_wires $::env(BUILD)/eco_round.spef
   read_wires $::env(BUILD)/eco_round.spef
   lassign [clock_window $flops] excess arrivals low high
-  if {$resized == 0 || $excess > $::env(CLOCK_SKEW_GAIN) * $start_excess} {
+
+  # A moved gate hangs its wire on another tree net and slows that net's other sinks, which only the
+  # routed round shows: a round that leaves more excess than it found is taken back whole.
+  if {$excess > $start_excess} {
+    set before [net_shapes]
+    global_route -start_incremental
+    foreach change [lreverse $changes] {
+      lassign $change kind object previous
+      if {$kind eq "size"} {
+        $object swapMaster $previous
+      } else {
+        $object disconnect
+        $object connect $previous
+      }
+    }
+    detailed_placement
+    route_changes $before
+    extract_wires $::env(BUILD)/eco_round.spef
+    read_wires $::env(BUILD)/eco_round.spef
+    puts "eco: round $round taken back"
+    lassign [clock_window $flops] excess arrivals low high
+    break
+  }
+  if {[llength $changes] == 0 || $excess > $::env(CLOCK_SKEW_GAIN) * $start_excess} {
     break
   }
 }
