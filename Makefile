@@ -75,7 +75,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 GLOBAL_ROUTE_SCRIPTS = flow/global_route.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl
 
 $(BUILD)/global_route.stamp: FORCE $(BUILD)/cts.odb $(RC_RULES)
-	$(call stamp,$(BUILD)/cts.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS) $(ESTIMATE_RULES),$(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(CLOCK_TRUNK_LAYERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_ADJUSTMENT))
+	$(call stamp,$(BUILD)/cts.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(GLOBAL_ROUTE_SCRIPTS) $(ESTIMATE_RULES),$(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(CLOCK_TRUNK_LAYERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_ADJUSTMENT))
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	$(PNR_RUN) -log $(BUILD)/global_route.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/global_route.log; exit 1; }

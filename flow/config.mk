@@ -60,9 +60,11 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 
 # placement
 export PLACE_DENSITY = 0.70
-# the first placement starts each unit where release 1.1 placed it (run record route-13)
+# the first placement starts each unit where release 1.1 placed it (run record route-13), a
+# little tighter since the spread of a quarter split the interpolation path of the mended RTL
+# (run record route-14)
 export PLACE_SEEDS = flow/place_seeds.tcl
-export PLACE_SEED_SPREAD = 0.25
+export PLACE_SEED_SPREAD = 0.15
 
 # spare cells for metal-only changes, a group in each region of the grid (columns and rows) whose
 # rows are at least SPARE_ROOM times as long as the group's cells. The kit has no 2:1 mux, so an AO22
@@ -100,6 +102,10 @@ export SRAM_ECO_TOLERANCE = 12
 
 # repair after the tree and at global routing, on estimated wires
 export SETUP_MARGIN = 5
+# global routing's estimates now foretell the fitted extraction, so its repair keeps the margin that
+# the ECO aims for; at 5 ps the tree built on those estimates reached the ECO at +6.7 ps, where the
+# platform's estimates had left +16.8 ps (run record clock-2)
+export ROUTE_SETUP_MARGIN = 12
 # on the extraction fitted to the sign-off's, the sign-off reads at most 6.3 ps less setup slack at SS
 # on local logic and 5.7 ps less on the fabric read port (endpoints under 50 ps, run record corr-2);
 # the ECO repairs to the sign-off's 5 ps, the larger shortfall and 0.7 ps for another layout

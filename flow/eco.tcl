@@ -150,6 +150,20 @@ proc clock_window {flops} {
   return [list $excess $arrivals $low $high]
 }
 
+# how far in sum the SRAM clocks lie outside the ECO's tolerance round their lead
+proc sram_miss {} {
+  set target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
+  set miss 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set late [expr {abs([rise_arrival [get_pins "[$inst getName]/clk"] slow] - $target)}]
+      set miss [expr {$miss + max(0.0, $late - $::env(SRAM_ECO_TOLERANCE))}]
+    }
+  }
+  puts [format "eco: SRAM clocks %.1f ps in sum outside their tolerance" $miss]
+  return $miss
+}
+
 # nets whose pins changed lose their wires and are routed again
 proc route_changes {before} {
   set block [ord::get_db_block]
@@ -181,7 +195,7 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
   remove_fillers
   set before [net_shapes]
   global_route -start_incremental
-  set start_excess $excess
+  set start_excess [expr {$excess + [sram_miss]}]
   set changes {}
   set stuck [dict create]
   set resized 0
@@ -296,10 +310,12 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
   extract_wires $::env(BUILD)/eco_round.spef
   read_wires $::env(BUILD)/eco_round.spef
   lassign [clock_window $flops] excess arrivals low high
+  set judged [expr {$excess + [sram_miss]}]
 
   # A moved gate hangs its wire on another tree net and slows that net's other sinks, which only the
-  # routed round shows: a round that leaves more excess than it found is taken back whole.
-  if {$excess > $start_excess} {
+  # routed round shows: a round that leaves more excess than it found, the SRAM clocks' misses
+  # counted in, is taken back whole.
+  if {$judged > $start_excess} {
     set before [net_shapes]
     global_route -start_incremental
     foreach change [lreverse $changes] {
@@ -319,7 +335,7 @@ for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr rou
     lassign [clock_window $flops] excess arrivals low high
     break
   }
-  if {[llength $changes] == 0 || $excess > $::env(CLOCK_SKEW_GAIN) * $start_excess} {
+  if {[llength $changes] == 0 || $judged > $::env(CLOCK_SKEW_GAIN) * $start_excess} {
     break
   }
 }

@@ -41,7 +41,7 @@ report_worst_slack -min
 # repair on routed wire lengths
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # every port that switches keeps a buffer of its own, which repair may have removed;
