@@ -107,7 +107,7 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/clock_arrival.tcl flow/shift_mode.tcl flow/timing_report.tcl $(ROUTE_CHECKS)
 
 $(BUILD)/eco.stamp: FORCE $(BUILD)/final.odb $(RC_RULES)
-	$(call stamp,$(BUILD)/final.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(CLOCK_TRUNK_LAYERS) $(RC_VIA_RESISTANCE) $(SRAM_CLOCK_LEAD) $(SRAM_ECO_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_SKEW_GAIN) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
+	$(call stamp,$(BUILD)/final.odb $(RC_RULES) constraints/func.sdc constraints/shift.sdc $(ECO_SCRIPTS),$(CLOCK_TRUNK_LAYERS) $(RC_VIA_RESISTANCE) $(SRAM_CLOCK_LEAD) $(SRAM_ECO_TOLERANCE) $(CLOCK_SKEW_AIM) $(CLOCK_SKEW_STEPS) $(CLOCK_SKEW_DEPTH) $(CLOCK_SKEW_ROUNDS) $(CLOCK_SKEW_GAIN) $(CLOCK_SKEW_SETTLED) $(CLOCK_GATE_MOVE) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN) $(FILL_CELLS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }

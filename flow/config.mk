@@ -95,6 +95,8 @@ export CLOCK_SKEW_DEPTH = 8
 export CLOCK_SKEW_ROUNDS = 7
 # a clock round must leave at most this share of the excess it started from for another to follow
 export CLOCK_SKEW_GAIN = 0.5
+# the excess in ps below which no round starts, as routing again moves the flops by as much
+export CLOCK_SKEW_SETTLED = 20
 # the least mean miss of a clock gate's flops, after sizing, for which the gate moves to another tap
 export CLOCK_GATE_MOVE = 6
 # the most that an SRAM clock may miss its lead by before the ECO moves its gate; the plan allows 15

@@ -191,7 +191,7 @@ proc route_changes {before} {
 # skew of a round that is then undone left thousands of buffers (run record clock-2).
 set flops [clock_flops clk_core]
 lassign [clock_window $flops] excess arrivals low high
-for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > 0} {incr round} {
+for {set round 1} {$round <= $::env(CLOCK_SKEW_ROUNDS) && $excess > $::env(CLOCK_SKEW_SETTLED)} {incr round} {
   remove_fillers
   set before [net_shapes]
   global_route -start_incremental
