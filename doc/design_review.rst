@@ -565,3 +565,76 @@ faults that stood.
        figures (77.3 mW, 6.4 mV on VDD, 7.9 mV on VSS), the straps are
        kept, and the LEF comparison covers the M8 and M9 obstructions.
      - Release record 1.3 (IR drop per rail, power, LEF comparison).
+
+Mended revision
+---------------
+
+Release 1.4 mends three faults of release 1.3's RTL (the slot address taken
+when a pass starts, the power-on reset taken from both pin flops, and
+``STATUS.busy``), runs a bi-predicted inter-layer block as one pass, and is
+laid out again with trees built on the extraction's estimates (plan,
+sections Pass commands, Clocks and resets, and Clock tree, power and test).
+Its plan was read in the same way, and rows M1 to M5 are the faults reported.
+The reviewer found the one-pass block's weighting and rounding equal to the
+standard's bi-prediction for default and explicit weights, its residuals,
+strips, sideband, chroma order and lane counts unchanged, and the power-on
+reset correct in every order and phase of one-cycle pulses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A lookup presented before a slot's address write and held until after
+       the pass, because the reference queue is full, would fetch the old
+       picture under a valid tag, if its address were fixed when it is
+       presented.
+     - medium
+     - None needed. The walker reads the slot register again in every
+       cycle, a held lookup included, so a lookup takes the address of the
+       cycle before it is accepted. Lookups already queued in the cache are
+       decided before the pass.
+     - ``replace`` (``+slot_replace``), whose held reads keep the walker's
+       lookups waiting across the address write: passes.
+   * - M2
+     - An ``INVALIDATE`` handshaken at edge 0 of a control reset with fills
+       of the slot outstanding: ``inval_busy`` reads 0 after the reset, and
+       ``STATUS.busy`` shows the pass only if the core's own busy covers a
+       pass that waits for its fills.
+     - medium
+     - None in this release. The mend only adds terms to ``STATUS.busy``,
+       so no case reads busy lower than release 1.3 did.
+     - Not checked by a run. The ``+inval_reset`` run checks busy only
+       before the reset.
+   * - M3
+     - A one-cycle control reset followed at once by a one-cycle core reset,
+       both stages clearing at one ``clk_core`` edge while an invalidation
+       is pending, swaps the two sequence values, so a pass over slot 0
+       runs after the tag sweep although no invalidation was written.
+     - low
+     - None. No sample or read is wrong, lookups wait for about 770 cycles
+       more, and ``STATUS.busy`` reads 1 meanwhile.
+     - Not checked by a run. Found by reasoning on the plan.
+   * - M4
+     - The timing ECO judged a clock round by the flops' skew alone, so a
+       round that moved an SRAM clock gate onto a loaded tap could be kept
+       with that SRAM outside 60 +/- 15 ps.
+     - medium
+     - Each round is judged after routing on the flops' excess and the
+       SRAM clocks' misses together, and taken back whole when it loses.
+     - Own clock tree check on route-14.
+   * - M5
+     - The plan gave the ECO's SRAM gate tolerance as 8 ps against the
+       flow's 12 ps, and the 64x64 row of the temporal budget gave its
+       CbCr as two passes, where a 16x32 CbCr strip is 1,024 samples and
+       needs four.
+     - low
+     - The plan gives 12 ps inside the check's 15 ps, and four passes of
+       19 x 6 lines (3,408 lookups a block). The row's limit, the lanes,
+       stands.
+     - Not a run: the plan's text.

@@ -807,8 +807,8 @@ stay in use until the Cr pass has read them).
      - 1,000 (lanes)
    * - 64x64
      - 8 passes of 39 x 4, 1,248
-     - 2 passes of 35 x 6, 420
-     - 3,336
+     - 4 passes of 19 x 6, 456
+     - 3,408
      - 6,144
      - 6,144
      - 1,000 (lanes)
@@ -1234,7 +1234,13 @@ read data, the tag compare among them. The port registers are balanced to the
 mean arrival, from which every port budget counts. Routing moves each SRAM
 clock by a few ps of its own, so the timing ECO measures every SRAM clock on
 the extracted wires, and moves the clock gate of one that misses the lead by
-more than 8 ps to the tap that arrives earlier or later by the miss.
+more than 12 ps, inside the 15 ps that the clock tree check allows, to the
+tap that arrives earlier or later by the miss. A moved gate loads its new
+tap, so the ECO routes and extracts each round before it judges it, with the
+flops' excess over their window and the SRAM clocks' misses together, and
+takes back a round that leaves more than it found. The trees are built on
+wire estimates from the fitted extraction rules, and the clock nets above
+the leaves are routed on M6 and M7.
 
 Clock gates are the kit's ICG behind ``elr_clock_gate``, with ``scan_en`` as
 test enable. One stops each upsampling lane, each interpolation lane, the
