@@ -134,8 +134,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
-# Spare cells go in once the trees and their repair stand, on sites left free, and no other cell
-# moves. Spare flops in the design while the trees were built changed them by hundreds of cells on
+# Spare cells go in once the trees and their repair stand, on sites left free; other cells move only
+# where the repairs left no free site in a region. Spare flops in the design while the trees were built changed them by hundreds of cells on
 # one placement, and groups fixed before placement raised the routing estimate.
 source flow/spares.tcl
 check_placement

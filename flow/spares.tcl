@@ -59,6 +59,49 @@ proc site_ceiling {x} {
   return [expr {$origin + ($x - $origin + $::site - 1) / $::site * $::site}]
 }
 
+# free sites of the rows that lie wholly between y0 and y1, clipped to x0 and x1
+proc free_in {free x0 x1 y0 y1} {
+  set local [dict create]
+  dict for {y intervals} $free {
+    if {$y < $y0 || $y + $::row_height > $y1} {
+      continue
+    }
+    dict set local $y [lmap interval $intervals {
+      set lo [expr {max([lindex $interval 0], $x0)}]
+      set hi [expr {min([lindex $interval 1], $x1)}]
+      expr {$lo < $hi ? [list $lo $hi] : [continue]}
+    }]
+  }
+  return $local
+}
+
+# {distance x y} of the free site nearest a target for a cell of the width, or ""
+proc nearest_site {pool want width target_x target_y} {
+  set best ""
+  set heights [lsort -integer -command [list apply {{centre a b} {
+    expr {abs(2 * $a + $::row_height - 2 * $centre) - abs(2 * $b + $::row_height - 2 * $centre)}
+  }} $target_y] [dict keys $pool]]
+  foreach y $heights {
+    set dy [expr {abs($y + $::row_height / 2 - $target_y)}]
+    if {$best ne "" && $dy >= [lindex $best 0]} {
+      break
+    }
+    foreach interval [dict get $pool $y] {
+      set lo [site_ceiling [lindex $interval 0]]
+      set hi [site_floor [expr {[lindex $interval 1] - $width}]]
+      if {$hi < $lo} {
+        continue
+      }
+      set x [expr {min(max($want, $lo), $hi)}]
+      set distance [expr {abs($x + $width / 2 - $target_x) + $dy}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+  }
+  return $best
+}
+
 # the group's cells, widest first, so that the flops stand nearest the region's centre
 set cells {}
 foreach {master count} $::env(SPARE_CELLS) {
@@ -114,6 +157,7 @@ set spare_lattice [lsort -command {apply {{a b} {
 
 lassign $::env(SPARE_GRID) columns rows
 set groups 0
+set displaced 0
 set empty {}
 set farthest 0
 for {set r 0} {$r < $rows} {incr r} {
@@ -127,7 +171,6 @@ for {set r 0} {$r < $rows} {incr r} {
 
     # free sites clipped to the region, rows nearest the centre first
     set length 0
-    set local [dict create]
     dict for {y intervals} $free {
       if {$y < $y0 || $y + $row_height > $y1} {
         continue
@@ -135,12 +178,8 @@ for {set r 0} {$r < $rows} {incr r} {
       foreach segment [dict get $segments $y] {
         incr length [expr {max(0, min([lindex $segment 1], $x1) - max([lindex $segment 0], $x0))}]
       }
-      dict set local $y [lmap interval $intervals {
-        set lo [expr {max([lindex $interval 0], $x0)}]
-        set hi [expr {min([lindex $interval 1], $x1)}]
-        expr {$lo < $hi ? [list $lo $hi] : [continue]}
-      }]
     }
+    set local [free_in $free $x0 $x1 $y0 $y1]
     set prefix spare_r${r}c${c}
     if {$length < $::env(SPARE_ROOM) * $group_width} {
       lappend empty r${r}c${c}
@@ -155,34 +194,25 @@ for {set r 0} {$r < $rows} {incr r} {
       set target_x [expr {$centre_x + [lindex $offset 0]}]
       set target_y [expr {$centre_y + [lindex $offset 1]}]
       set want [site_floor [expr {$target_x - $width / 2}]]
-      set best ""
-      set heights [lsort -integer -command [list apply {{centre a b} {
-        expr {abs(2 * $a + $::row_height - 2 * $centre) - abs(2 * $b + $::row_height - 2 * $centre)}
-      }} $target_y] [dict keys $local]]
-      foreach y $heights {
-        set dy [expr {abs($y + $row_height / 2 - $target_y)}]
-        if {$best ne "" && $dy >= [lindex $best 0]} {
-          break
-        }
-        foreach interval [dict get $local $y] {
-          set lo [site_ceiling [lindex $interval 0]]
-          set hi [site_floor [expr {[lindex $interval 1] - $width}]]
-          if {$hi < $lo} {
-            continue
-          }
-          set x [expr {min(max($want, $lo), $hi)}]
-          set distance [expr {abs($x + $width / 2 - $target_x) + $dy}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $x $y]
-          }
-        }
-      }
+      # where the repairs have filled every row of the region, the cell takes the site of its lattice
+      # point and the detailed placement below moves the cells that it covers
+      set best [nearest_site $local $want $width $target_x $target_y]
       if {$best eq ""} {
-        error "spares: region r${r}c${c} has room but no free site for [lindex $cell 1]"
+        set rows_here [lsort -integer -command [list apply {{centre a b} {
+          expr {abs(2 * $a + $::row_height - 2 * $centre) - abs(2 * $b + $::row_height - 2 * $centre)}
+        }} $target_y] [dict keys $local]]
+        if {![llength $rows_here]} {
+          error "spares: region r${r}c${c} has room but no row for [lindex $cell 1]"
+        }
+        set y [lindex $rows_here 0]
+        set x [expr {min(max($want, [site_ceiling $x0]), [site_floor [expr {$x1 - $width}]])}]
+        set best [list 0 $x $y]
+        incr displaced
       }
       lassign $best distance x y
       set farthest [expr {max($farthest, abs($x + $width / 2 - $centre_x) + abs($y + $row_height / 2 - $centre_y))}]
       dict set local $y [cut_interval [dict get $local $y] $x [expr {$x + $width}]]
+      dict set free $y [cut_interval [dict get $free $y] $x [expr {$x + $width}]]
       lappend spots [list $cell $x $y]
     }
 
@@ -208,9 +238,13 @@ for {set r 0} {$r < $rows} {incr r} {
   }
 }
 global_connect
+if {$displaced} {
+  detailed_placement
+}
 
 set units [$block getDbUnitsPerMicron]
 set area [expr {$groups * $group_width * $row_height / double($units) ** 2}]
 puts [format "spares: %d groups of %d cells on a %d x %d grid, %.1f um2, cells at most %.1f um from their region's centre" \
   $groups [llength $cells] $columns $rows $area [expr {$farthest / double($units)}]]
 puts "spares: [llength $empty] regions without room: [join $empty { }]"
+puts "spares: $displaced cells placed over other cells, which detailed placement moved"
