@@ -138,6 +138,19 @@ dict for {y row} $segments {
   dict set free $y [free_sites $row [expr {[dict exists $placed $y] ? [dict get $placed $y] : {}}]]
 }
 
+# sites that no fixed cell holds, for a spare that finds no free site in its region
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![$inst isBlock] && [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set movable [dict create]
+dict for {y row} $segments {
+  dict set movable $y [free_sites $row [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]]
+}
+
 # A region has room when its rows are SPARE_ROOM times as long as the group's cells. Such a region
 # must take its group, so a missing group stops the flow rather than leaving cells out of reach.
 # lattice points of a group, nearest the centre first, SPARE_PITCH apart in x and y (um)
@@ -198,21 +211,17 @@ for {set r 0} {$r < $rows} {incr r} {
       # point and the detailed placement below moves the cells that it covers
       set best [nearest_site $local $want $width $target_x $target_y]
       if {$best eq ""} {
-        set rows_here [lsort -integer -command [list apply {{centre a b} {
-          expr {abs(2 * $a + $::row_height - 2 * $centre) - abs(2 * $b + $::row_height - 2 * $centre)}
-        }} $target_y] [dict keys $local]]
-        if {![llength $rows_here]} {
-          error "spares: region r${r}c${c} has room but no row for [lindex $cell 1]"
+        set best [nearest_site [free_in $movable $x0 $x1 $y0 $y1] $want $width $target_x $target_y]
+        if {$best eq ""} {
+          error "spares: region r${r}c${c} has room but no site for [lindex $cell 1]"
         }
-        set y [lindex $rows_here 0]
-        set x [expr {min(max($want, [site_ceiling $x0]), [site_floor [expr {$x1 - $width}]])}]
-        set best [list 0 $x $y]
         incr displaced
       }
       lassign $best distance x y
       set farthest [expr {max($farthest, abs($x + $width / 2 - $centre_x) + abs($y + $row_height / 2 - $centre_y))}]
       dict set local $y [cut_interval [dict get $local $y] $x [expr {$x + $width}]]
       dict set free $y [cut_interval [dict get $free $y] $x [expr {$x + $width}]]
+      dict set movable $y [cut_interval [dict get $movable $y] $x [expr {$x + $width}]]
       lappend spots [list $cell $x $y]
     }
 
