@@ -60,11 +60,11 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 
 # placement
 export PLACE_DENSITY = 0.70
-# the first placement starts each unit where release 1.1 placed it (run record route-13), a
-# little tighter since the spread of a quarter split the interpolation path of the mended RTL
-# (run record route-14)
+# the first placement starts each unit where release 1.1 placed it (run record route-13); from a
+# quarter of each unit's spread the mended RTL's interpolation path split in two, and from 0.15 and
+# 0.10 global routing stayed over at the base cache SRAMs' edges (run record route-14)
 export PLACE_SEEDS = flow/place_seeds.tcl
-export PLACE_SEED_SPREAD = 0.15
+export PLACE_SEED_SPREAD = 0.20
 
 # spare cells for metal-only changes, a group in each region of the grid (columns and rows) whose
 # rows are at least SPARE_ROOM times as long as the group's cells. The kit has no 2:1 mux, so an AO22

@@ -66,7 +66,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "global route: $port_buffers ports buffered again"
 detailed_placement
+# the incremental router gives the repaired nets only a few passes; where they leave overflow,
+# every net is routed again with the full count of rounds
+file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  # the markers of the incremental route would stand in the new route's report
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete $congestion_report
+  global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+}
 stop_on_overflow $congestion_report
 check_placement
 
