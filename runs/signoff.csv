@@ -1,18 +1,18 @@
 name,figure,value
 elr,bench_bipred_samples_per_kcycle,537
 elr,bench_il_start_cycles,23
-elr,cell_area_um2,21332.2
+elr,cell_area_um2,21475
 elr,core_area_um2,57561.9
 elr,die_area_um2,60667
 elr,excepted_endpoints,0
 elr,exceptions,1
-elr,hold_slack_ns,0.010915
+elr,hold_slack_ns,0.009889
 elr,period_ns,0.709
-elr,power_mw,75.9174
-elr,setup_slack_ns,0.008077
-elr,synth_cells,110203
-elr,timed_endpoints,134620
-elr,wire_length_um,1.4528e+06
+elr,power_mw,75.9287
+elr,setup_slack_ns,0.002041
+elr,synth_cells,110681
+elr,timed_endpoints,134725
+elr,wire_length_um,1.54528e+06
 elr_eco1,bench_bipred_samples_per_kcycle,537
 elr_eco1,bench_il_start_cycles,23
 elr_eco1,cell_area_um2,21335.9
