@@ -49,15 +49,22 @@ export MAX_ROUTING_LAYER = M7
 # M4 and M5 the SRAM pins and the ports (0.15), M6 and M7 long wires with few pins (0.10); heavier
 # deratings left overflow against the derated capacity at global routing (run record route-11)
 export ROUTING_LAYER_ADJUSTMENT = M2 0.20 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10
-# After the tree, one M4 edge in the upsampling window stayed one track over the 0.15 derating
-# with free tracks left; the router alone takes M4 at 0.12 (run record route-13).
-export GLOBAL_ROUTE_ADJUSTMENT = M4 0.12
+# After the tree, one M4 edge in the upsampling window stayed one track over the derating with
+# free tracks left; the router alone takes M4 at 0.12 (run record route-13), and at 0.10 since the
+# tree is built on the extraction's estimates (run record clock-2).
+export GLOBAL_ROUTE_ADJUSTMENT = M4 0.10
+
+# clock nets above the leaves run on M6 and M7, whose resistance is the lowest; the tree then needs
+# 2,789 buffers in place of 3,241 and arrives 37 ps earlier (run record clock-2)
+export CLOCK_TRUNK_LAYERS = M6-M7
 
 # placement
 export PLACE_DENSITY = 0.70
-# the first placement starts each unit where release 1.1 placed it (run record route-13)
+# the first placement starts each unit where release 1.1 placed it (run record route-13); from a
+# quarter of each unit's spread the mended RTL's interpolation path split in two, and from 0.15 and
+# 0.10 global routing stayed over at the base cache SRAMs' edges (run record route-14)
 export PLACE_SEEDS = flow/place_seeds.tcl
-export PLACE_SEED_SPREAD = 0.25
+export PLACE_SEED_SPREAD = 0.20
 
 # spare cells for metal-only changes, a group in each region of the grid (columns and rows) whose
 # rows are at least SPARE_ROOM times as long as the group's cells. The kit has no 2:1 mux, so an AO22
@@ -81,16 +88,26 @@ export SRAM_TAP_TRIALS = 8
 
 # after routing: the window round the clk_core flops' mean that clock path sizing brings them into (late arrivals
 # at the slow corner, derated, ps), the most steps a round, how many cells from a flop it sizes, and
-# the most rounds of repair and routing
+# the most rounds of clock sizing and routing
 export CLOCK_SKEW_AIM = 26
 export CLOCK_SKEW_STEPS = 300
 export CLOCK_SKEW_DEPTH = 8
 export CLOCK_SKEW_ROUNDS = 7
+# a clock round must leave at most this share of the excess it started from for another to follow
+export CLOCK_SKEW_GAIN = 0.5
+# the excess in ps below which no round starts, as routing again moves the flops by as much
+export CLOCK_SKEW_SETTLED = 20
 # the least mean miss of a clock gate's flops, after sizing, for which the gate moves to another tap
 export CLOCK_GATE_MOVE = 6
+# the most that an SRAM clock may miss its lead by before the ECO moves its gate; the plan allows 15
+export SRAM_ECO_TOLERANCE = 12
 
 # repair after the tree and at global routing, on estimated wires
 export SETUP_MARGIN = 5
+# global routing's estimates now foretell the fitted extraction, so its repair keeps the margin that
+# the ECO aims for; at 5 ps the tree built on those estimates reached the ECO at +6.7 ps, where the
+# platform's estimates had left +16.8 ps (run record clock-2)
+export ROUTE_SETUP_MARGIN = 12
 # on the extraction fitted to the sign-off's, the sign-off reads at most 6.3 ps less setup slack at SS
 # on local logic and 5.7 ps less on the fabric read port (endpoints under 50 ps, run record corr-2);
 # the ECO repairs to the sign-off's 5 ps, the larger shortfall and 0.7 ps for another layout

@@ -10,7 +10,10 @@ set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 source flow/shift_mode.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(ESTIMATE_RULES)]} {
+  source $::env(ESTIMATE_RULES)
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 set_dont_use $::env(DONT_USE)
 source flow/clock_arrival.tcl
 foreach {layer adjustment} [concat $::env(ROUTING_LAYER_ADJUSTMENT) $::env(GLOBAL_ROUTE_ADJUSTMENT)] {
@@ -38,7 +41,7 @@ report_worst_slack -min
 # repair on routed wire lengths
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # every port that switches keeps a buffer of its own, which repair may have removed;
@@ -63,7 +66,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "global route: $port_buffers ports buffered again"
 detailed_placement
+# the incremental router gives the repaired nets only a few passes; where they leave overflow,
+# every net is routed again with the full count of rounds
+file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  # the markers of the incremental route would stand in the new route's report
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete $congestion_report
+  global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+}
 stop_on_overflow $congestion_report
 check_placement
 
