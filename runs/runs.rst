@@ -428,3 +428,27 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 0
      - 0 judged
      - 21,552 of standard cells (244.5 um2 of spares)
+   * - `clock-2 <clock-2.rst>`_
+     - trials on route-13's placement: trunks on M6 and M7, tree on the extraction's estimates (routed spread 43.1 to 33.1 ps, 3,241 to 2,361 clock buffers); the ECO's clock rounds judged after routing, taken back when they lose, hold repaired once (210 hold buffers against 2,391)
+     - -0.04
+     - -0.04
+     - 10.0
+     - 0
+     - 0
+     - not measured
+   * - `route-14 <route-14.rst>`_
+     - release 1.4's layout at 3207867, placement and trees on 6 threads, the rest on 8: seeded start at 0.20, full global route after repair; no overflow, 0 violations; clk_core skew 27.1 ps; 289 ECO hold buffers; 21,450 um2 without spares
+     - 3.3
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 21,695 of standard cells (244.5 um2 of spares)
+   * - `rec-14 <route-14.rst>`_
+     - figure checks on route-14 with --record: 11 of 11 pass, record file renewed; 75.93 mW, IR 7.59 and 8.28 mV
+     - 2.0
+     - 0
+     - 9.9
+     - 
+     - 
+     - 21,475 by Liberty
