@@ -9,18 +9,21 @@ clocks, resets and scan on the south edge. The ports and registers are
 specified in the Palau-ELR interface, and the derivations of the figures
 below in the Palau-ELR plan.
 
-The outline and the pins below are frozen. This is release 1.3, a
-full-layer revision that keeps release 1.1's outline, its pins and their
-order, and its supply straps on M8 and M9, so the SoC places and feeds the
-macro as before. Its RTL holds the invalidate-all of ``INVALIDATE``
-(Palau-ELR interface, section Invalidation), and ``ID`` carries a revision
-number (section Resets). Placement, clock trees, spare cells and signal
-routing are new. The figures below are of run route-13, the layout of
-release 1.3. Timing, power, IR drop, clock arrivals and the rate were
-measured on it by run rec-13, which ran 11 of the sign-off command's checks
-(section Open items), and the scan chains and spare cells by the flow's logs
-and the project's layout check on the same layout. Figures of release 1.1
-are named as such.
+The outline and the pins below are frozen. This is release 1.4, a
+full-layer revision of release 1.3 that keeps release 1.1's outline, its pins
+and their order, and its supply straps on M8 and M9, so the SoC places and
+feeds the macro as before. Its RTL mends three faults of release 1.3, so that
+each temporal lookup takes its slot address as it is issued, a power-on reset
+comes only from both reset pins sampled low at one ``clk_core`` edge, and
+``STATUS.busy`` is also set while ``inval_busy`` or ``sweep_busy`` is. It also
+reconstructs a bi-predicted inter-layer block in one pass (sections Resets
+and Fabric port). ``ID`` reads as in release 1.3. Placement, clock trees,
+spare cells and signal routing are new. The figures below are of run
+route-14, the layout of release 1.4. Timing, power, IR drop, clock arrivals
+and the rate were measured on it by run rec-14, which ran 11 of the sign-off
+command's checks (section Open items), and the scan chains, spare cells and
+area by the flow's logs and the project's layout check on the same layout.
+Figures of route-13 and release 1.1 are named as such.
 
 Outline and placement
 ---------------------
@@ -45,9 +48,9 @@ free for the SoC.
 The block's global routing keeps a share of the tracks of each layer free
 for detailed routing: 20% on M2 and M3, which carry the access to every cell
 pin, 15% on M4 and M5, which hold the SRAM and port pins, and 10% on M6 and
-M7. After the clock trees the router alone keeps 12% on M4 (run record
-route-13). A metal-only change routed in the block's own flow keeps these
-shares, and its global routing stops where it cannot (run record place-6).
+M7. After the clock trees the router alone keeps 10% on M4 (route-14). A
+metal-only change routed in the block's own flow keeps these shares, and its
+global routing stops where it cannot (run record place-6).
 
 Pins
 ----
@@ -131,7 +134,7 @@ Power hookup
 ``VDD`` and ``VSS`` each have 13 vertical M9 straps, 1.6 um wide, over the
 height of the core (y 3.23 to 206.04 um). The VDD straps are centred at
 x = 10.624 + 21.6 k um and the VSS straps at x = 7.024 + 21.6 k um, for k = 0
-to 12 (route-13's layout, the same as release 1.1's, section Hand-off
+to 12 (route-14's layout, the same as release 1.1's, section Hand-off
 views). The grid is placed from the core edge, which the frozen outline
 keeps. The SoC connects its M9 supply straps to these, preferably by
 continuing them across the macro at the same positions.
@@ -147,19 +150,21 @@ length:
    :widths: 20 40 40
 
    * - Rail
-     - Block, measured (rec-13)
+     - Block, measured (rec-14)
      - Left for the SoC grid
    * - VDD
-     - 7.25 mV (1.04%)
-     - 13.75 mV (1.96%)
+     - 7.59 mV (1.08%)
+     - 13.41 mV (1.92%)
    * - VSS
-     - 8.26 mV (1.18%)
-     - 12.74 mV (1.82%)
+     - 8.28 mV (1.18%)
+     - 12.72 mV (1.82%)
 
-The largest drops are at clock buffers, at (254.4, 140.7) um on VDD and
-(242.8, 69.7) um on VSS. Both are larger than release 1.1's 6.4 and 7.9 mV
-(signoff-7), although the workload draws 1.4 mW less, so the SoC grid has
-0.85 mV less on VDD and 0.36 mV less on VSS than release 1.1 left it. The
+The largest drop on both rails is at one clock leaf buffer
+(``clkbuf_leaf_3_clk_core``), at (254.5, 166.1) um on VDD and (254.5, 166.3)
+um on VSS, at the west end of the rows between reference cache ways 2 and 3
+(run record route-14). Both drops are larger than release 1.1's 6.4 and 7.9
+mV (signoff-7), although the workload draws 1.4 mW less, so the SoC grid has
+1.19 mV less on VDD and 0.38 mV less on VSS than release 1.1 left it. The
 SoC's share includes the drop along the block's M9 straps from the points
 where the SoC feeds them.
 
@@ -173,52 +178,56 @@ times the paths between them as ordinary synchronous paths with a 709 ps
 window, and its sign-off took the two pins as having no skew between them.
 The margin of those paths has not been reported apart from the other paths.
 Until it is, the skew between the two pins must stay within the block's
-worst slacks, +8.1 ps of setup at SS and +10.9 ps of hold at FF (rec-13).
+worst slacks, +2.0 ps of setup at SS and +9.9 ps of hold at FF (rec-14).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The SoC must therefore clock the registers that face a port at that mean
 arrival, so that each clock pin of the block is reached earlier than those
 registers by the insertion delay below. The ``clk_ctrl`` tree is balanced to
-the ``clk_core`` tree when the trees are built, and after routing its mean
-arrival is 6.9 to 14.2 ps later.
+the ``clk_core`` tree when the trees are built. After routing its mean
+arrival is 6.7 ps later than that of ``clk_core`` at SS, 0.8 ps later at TT
+and 3.2 ps earlier at FF.
 
-.. list-table:: Mean insertion delay from the pin to the register clock pins (ps), rec-13
+.. list-table:: Mean insertion delay from the pin to the register clock pins (ps), rec-14
    :header-rows: 1
    :widths: 16 42 42
 
    * - Corner
-     - ``clk_core``, 20,947 registers
+     - ``clk_core``, 20,968 registers
      - ``clk_ctrl``, 4,777 registers
    * - SS
-     - 299.0
-     - 313.2
+     - 270.5
+     - 277.2
    * - TT
-     - 231.0
-     - 240.8
+     - 211.4
+     - 212.2
    * - FF
-     - 194.6
-     - 201.5
+     - 180.1
+     - 176.9
 
-At SS the ``clk_core`` registers are reached from 285.4 to 320.0 ps and the
-``clk_ctrl`` registers from 308.5 to 319.6 ps (rec-13). The registers that
-face a port lie close to their clock's mean:
+At SS the ``clk_core`` registers are reached from 259.0 to 284.7 ps and the
+``clk_ctrl`` registers from 271.7 to 285.5 ps (rec-14). The SRAM clock pins
+are reached 53.2 to 68.5 ps ahead of the flops' mean, within the plan's
+60 +/- 15 ps, and the ``clk_core`` skew is 27.1 ps against the plan's 30 ps
+(the project's clock tree check, route-14). The registers that face a port
+lie close to their clock's mean:
 
 .. list-table:: Port register farthest from its clock's mean arrival (ps)
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Corner
-     - ``clk_core``, 552 registers (rec-13)
-     - ``clk_ctrl``, 4,776 registers (rec-13)
-     - both, 5,328 registers (flow, route-13)
+     - ``clk_core``, 552 registers (rec-14)
+     - ``clk_ctrl``, 4,776 registers (rec-14)
+     - both, 5,328 registers (flow, route-14)
    * - SS
-     - 14.8
-     - 6.4
-     - 14.3
+     - 8.3
+     - 8.3
+     - 8.4
    * - FF
-     - 8.8
-     - 5.5
-     - 9.6
+     - 9.2
+     - 6.8
+     - 8.0
 
 In scan shift both clock pins carry the shift clock (section Scan).
 
@@ -253,6 +262,11 @@ the full effect (Palau-ELR interface, section Resets).
        with it, and both pins are held for at least 8 ``clk_ctrl`` cycles.
        The two resets overlap at no other time.
 
+In release 1.3 a core reset whose first edge followed the end of a control
+reset also acted as a power-on reset of the fabric port, which withdrew a
+presented read and reused IDs still outstanding. Release 1.4 takes it as a
+control reset followed by a core reset, as the table gives.
+
 In the first cycles of a power-on reset, edge 0 being the first ``clk_core``
 edge at which both pins are sampled low, every output holds its power-up
 value at edge 0, and the partners ignore it. ``m_axi_arvalid`` and
@@ -263,13 +277,18 @@ valids from edge 1 of ``clk_ctrl``, and ``desc_ready``, ``resid_ready`` and
 
 After a control reset alone, software waits until ``STATUS.busy`` reads 0,
 writes the registers again, and invalidates every slot before it sends
-further descriptors (Palau-ELR interface, section Resets). Every slot is also
-invalidated after a write to ``EL_PITCH`` (Palau-ELR interface, section
-Registers). Software chooses the method from ``ID.REVISION`` (bits 7:4). A
-block that reads 1 or more, as release 1.3 does (0x454C5212 with two lanes),
-takes one ``INVALIDATE`` write with bit 4 set. A block that reads 0 needs the
-16 slots written one at a time, because releases 1.1 and 1.2 both read
-0x454C5202 and only release 1.2 has bit 4.
+further descriptors (Palau-ELR interface, section Resets). In release 1.4
+``STATUS.busy`` reads 1 whenever ``inval_busy`` or ``sweep_busy`` does.
+Release 1.3 could read it as 0 for a cycle at the end of the tag sweep with
+an invalidation waiting, and throughout a core reset. Polling
+``STATUS.busy`` alone therefore also waits for an invalidation and for the
+tag sweep. Every slot is also invalidated after a write to ``EL_PITCH``
+(Palau-ELR interface, section Registers). Software chooses the method from
+``ID.REVISION`` (bits 7:4). A block that reads 1 or more, as releases 1.3
+and 1.4 do (0x454C5212 with two lanes), takes one ``INVALIDATE`` write with
+bit 4 set. A block that reads 0 needs the 16 slots written one at a time,
+because releases 1.1 and 1.2 both read 0x454C5202 and only release 1.2 has
+bit 4.
 
 Fabric port
 -----------
@@ -286,17 +305,17 @@ within the same 227 ps. Minimum delays are 0.
    * - Ports
      - Outside (ps)
      - Inside (ps)
-     - Worst slack (rec-13)
+     - Worst slack (rec-14)
    * - ``m_axi_`` inputs
      - 461
      - 227
-     - setup +8.1 ps at SS (``m_axi_rlast``, the block's worst setup
+     - setup +2.0 ps at SS (``m_axi_rlast``, the block's worst setup
        path)
    * - ``m_axi_`` outputs
      - 461
      - 227
-     - setup +75.6 ps at SS (``m_axi_rready``, the block's worst
-       output), hold +48.9 ps at FF (``m_axi_arcache[3]``)
+     - setup +65.0 ps at SS (``m_axi_arlen[2]``, the block's worst
+       output), hold +52.4 ps at FF (``m_axi_araddr[18]``)
 
 The budgets of the other ports are given in the Palau-ELR plan, section
 Timing budgets.
@@ -319,7 +338,10 @@ SoC's memory map needs other attributes.
 
 The rate goal was met with reads answered 16 to 48 cycles after their
 request: 537 samples per 1,000 cycles against 529, and 23 cycles to an
-inter-layer start against 24, on the testbench's workload (rec-13).
+inter-layer start against 24, on the testbench's workload (rec-14). Release
+1.4 reconstructs a bi-predicted inter-layer block in one pass, so such a
+block also gives its first ``rec_valid`` within 24 cycles of its descriptor's
+handshake. In release 1.3 its start could take several hundred cycles.
 
 Scan
 ----
@@ -328,7 +350,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched
 by location on every layout run, so their lengths and order come from the
 delivered netlist.
 
-.. list-table:: Chains of route-13's netlist
+.. list-table:: Chains of route-14's netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -337,32 +359,33 @@ delivered netlist.
      - Flops
    * - 0 to 12
      - ``clk_core``
-     - 1,611 each, 1,612 in chains 3, 6, 9 and 12
+     - 1,613 each, 1,612 in chain 0
    * - 13 to 15
      - ``clk_ctrl``
      - 1,592 in chains 13 and 14, 1,593 in chain 15
 
 The lengths are those that the flow's scan stitching wrote after the clock
-trees, and the layout check found 16 chains from ``scan_in`` to
-``scan_out``, one clock each, holding all 25,724 scan flops (route-13). The
-flag register of the invalidate-all (``u_ctrl_regs.inval_all``) is an
-ordinary ``clk_ctrl`` register and is stitched like the others, so the
-``clk_ctrl`` chains hold one flop more than release 1.1's three chains of
-1,592. The spare flops are in no chain. The scan flop has only an inverted
-output, so a chain delivers its bits either as shifted in or inverted, as
-the parity of its flops in the delivered netlist gives.
+trees, one clock a chain, holding all 25,745 scan flops (route-14). On
+route-13 the layout check also traced its 16 chains from ``scan_in`` to
+``scan_out``. That trace is not reported here for route-14. The flag
+register of the invalidate-all (``u_ctrl_regs.inval_all``) is an ordinary
+``clk_ctrl`` register and is stitched like the others, so the ``clk_ctrl``
+chains hold one flop more than release 1.1's three chains of 1,592. The
+spare flops are in no chain. The scan flop has only an inverted output, so a
+chain delivers its bits either as shifted in or inverted, as the parity of
+its flops in the delivered netlist gives.
 
 To shift, ``scan_en`` is held at 1 and both clock pins carry the same 10 ns
 shift clock, with their rising edges aligned. Every other port is timed with
-5 ns in and out of that clock. Loading the longest chain takes 1,612
+5 ns in and out of that clock. Loading the longest chain takes 1,613
 cycles. While ``scan_en`` is 1, every SRAM's chip enable is held low and
 every clock gate is open. ``scan_en`` is a data input with a buffer tree of
-its own, and the shift mode closes with +3.56 ns of setup at SS (``scan_en``
-into a flop's scan enable) and +10.9 ps of hold at FF (rec-13). In
+its own, and the shift mode closes with +3.76 ns of setup at SS (``scan_en``
+into a clock gate's scan enable) and +9.9 ps of hold at FF (rec-14). In
 functional mode ``scan_en`` is held at 0. No capture mode is timed and no
 test patterns have been made. The project checks the shift alone, by
 simulating it through every chain. That simulation was part of neither
-rec-13 nor the layout check, so the shift of route-13's chains is not
+rec-14 nor the layout check, so the shift of route-14's chains is not
 measured in these notes.
 
 Spare cells
@@ -425,8 +448,8 @@ region's centre.
      - holds the group's inputs low
 
 A group has 29 cells and 3.02 um2, and the block 2,349 cells and 244.5 um2,
-which is 1.18% of the 20,668 um2 of standard cells after the trees (layout
-check, route-13). Every spare cell is free in release 1.3.
+which is 1.14% of the 21,450 um2 of the other standard cells after the
+timing ECO (route-14). Every spare cell is free in release 1.4.
 
 Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE``
 included, is on the output of the group's own tie cell, and every output is
@@ -455,15 +478,16 @@ row first, where ``#`` is a region with a group and ``.`` one without room:
    ####.######
    ####.######
 
-Every standard cell lies within 25.4 um of a group's centre, x and y added,
-with a median of 11.7 um (layout check, route-13). By region, the fabric
-band holds 11 groups, the SRAM pin channels 30 and the rest of the core 40
-(grid of run record spares-1).
+Every standard cell lies within 25.6 um of a group's centre, x and y added
+(layout check, route-14). The median was not measured on route-14
+(route-13's was 11.7 um). The 7 regions without room are those of route-13,
+so by region the fabric band holds 11 groups, the SRAM pin channels 30 and
+the rest of the core 40 (grid of run record spares-1).
 
 Power
 -----
 
-.. list-table:: Power on the testbench's workload at TT (rec-13)
+.. list-table:: Power on the testbench's workload at TT (rec-14)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -474,20 +498,21 @@ Power
      - 36.5
      - 36.5
    * - sequential cells
-     - 16.8
+     - 16.9
      - 16.8
    * - combinational cells
-     - 10.6
+     - 10.7
      - 10.6
    * - clock network (tree and clock gates)
-     - 12.0
+     - 11.8
      - 13.5
    * - total, of which 2.5 mW leakage
      - 75.9
      - 77.3
 
-The clock network draws 1.5 mW less than in release 1.1. After the timing
-ECO route-13 has 3,249 clock buffers, where release 1.1 had 3,837 (run
+The clock network draws 1.7 mW less than in release 1.1. Route-14 has 3,073
+clock buffers, 2,428 on ``clk_core`` and 645 on ``clk_ctrl``, which the
+timing ECO resizes but does not add to, where release 1.1 had 3,837 (run
 record route-13).
 
 The activity covers 22.6 us of the workload run at stall level 0 and comes
@@ -500,13 +525,13 @@ The kit's SRAM views charge 1.345 pJ on each rising and each falling edge of
 the clock pin, whether the macro is accessed or not, so a macro clocked in
 every cycle draws 3.79 mW at 1.41 GHz from its clock pin alone. Each SRAM
 therefore has a clock gate of its own, enabled by its access: the 15 clock
-pins see about 2,200 edges per 1,000 cycles instead of 15,000, and their
-Liberty power fell from release 1.0's 58.9 mW to 10.5 mW. A real macro that
-stops its internal clock while deselected would draw little on an idle edge,
-so with such a macro release 1.0's SRAM power would have been near this, and
-the clock gates would save only the clock pin's input power and the wire to
-it. The 26.0 mW that the specification adds per macro does not depend on
-activity in either case.
+pins see about 2,200 edges per 1,000 cycles instead of 15,000 (release 1.1's
+activity, not counted again), and their Liberty power fell from release
+1.0's 58.9 mW to 10.5 mW. A real macro that stops its internal clock while
+deselected would draw little on an idle edge, so with such a macro release
+1.0's SRAM power would have been near this, and the clock gates would save
+only the clock pin's input power and the wire to it. The 26.0 mW that the
+specification adds per macro does not depend on activity in either case.
 
 The SRAMs have a typical timing and power view only. Their power, and with it
 the total above and both IR drops, are therefore estimates, and so is the
@@ -517,10 +542,11 @@ Hand-off views
 
 ``make views`` builds the views below from the last stage of the flow. The
 LEF abstract and the two timing models are committed under ``views/`` and
-the sign-off command holds them to the layout. Release 1.3's abstract equals
+the sign-off command holds them to the layout. Release 1.4's abstract equals
 release 1.1's in its SIZE, its PIN sections and their order, and its M8 and
 M9 obstructions (``make check-frame``), and in fact byte for byte, so the SoC
-places and feeds the macro as before. Its timing models are new.
+places and feeds the macro as before. Its timing models are new, written
+from route-14.
 
 .. list-table::
    :header-rows: 1
@@ -555,29 +581,32 @@ must not drive the block's inputs with a stronger cell.
 Open items
 ----------
 
-The sign-off command gives SIGNOFF PASS with the release bars on route-13,
-rebuilt from a clean clone at commit fe945cb (run signoff-9), and the scan
-shift, the four-state reset simulation, the mutants, the views check and the
-frame check pass. The project's clock tree check fails: ``clk_core`` skew is
-39.5 ps against the plan's 30 ps, and the SRAM clocks of reference cache ways
-0, 1 and 2 lead the flops' mean by 78.9, 27.5 and 30.8 ps against 60 +/- 15
-ps. The sign-off's own clock, slack and port-skew checks pass with these
-arrivals, so the delivered timing holds, but the SoC should not count on the
-planned SRAM clock lead for those three macros.
+These notes give no run of the sign-off command with the release bars on
+route-14. Run rec-14 ran 11 of the sign-off command's checks on route-14
+(size, placement, testbench, electrical, slack, power, IR drop, routing,
+exceptions, clocks and constraint coverage), and all 11 pass. The others,
+DRC, LVS, antenna, the gate-level simulation, coverage and the mutants among
+them, were not part of rec-14. The project's equivalence check proves
+route-14's final netlist equivalent to the RTL with ``scan_en`` at 0. The
+scan shift, the four-state reset simulation, the views check and the frame
+check on route-14 are not reported in these notes. The project's clock tree
+check passes on route-14 (section Clocks).
 
 The block's static IR drop is above release 1.1's on both rails, so the SoC
-grid's share is smaller than release 1.1 gave it (section Power hookup).
+grid's share is smaller than release 1.1 gave it (section Power hookup). The
+worst point was traced and not fixed in this release (run record route-14).
 
-After placement the router estimates that 10.0% of the die asks for more
-than detailed routing can fill, against a target under 4.9% and 9.5% in
-release 1.1. Global routing ends without overflow and detailed routing
-without a violation, so that margin matters to a later change of the RTL,
-not to the delivered layout (run record route-13).
+After placement the router estimates that 14.0% of the die asks for more
+than detailed routing can fill, against a target under 4.9%, 10.0% on
+route-13 and 9.5% in release 1.1. Global routing ends without overflow and
+detailed routing without a violation, so that margin matters to a later
+change of the RTL, not to the delivered layout (run record route-14).
 
-The standard cells take 21,308 um2 after the timing ECO without the spare
-cells, 242 um2 (1.1%) more than at release 1.0, mainly because the timing
-ECO adds 2,391 hold buffers where release 1.1's added 198 (run record
-route-13).
+The standard cells take 21,450 um2 after the timing ECO without the spare
+cells (21,695 um2 with them), 384 um2 (1.8%) more than at release 1.0. The
+timing ECO adds 289 hold buffers, where route-13's added 2,391 and release
+1.1's 198, and the excess lies in placement and in global routing's repair
+to the ECO's margin (run record route-14).
 
 The SRAMs have a typical view only, so the timing of every path to or from
 an SRAM and the SRAM power are estimates.
