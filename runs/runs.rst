@@ -452,3 +452,19 @@ hold is given once clocks are built. Area counts the placed cells and the SRAMs.
      - 
      - 
      - 21,475 by Liberty
+   * - `signoff-10 <signoff-10.rst>`_
+     - make signoff with the release bars in a clean clone at 2de64a2: SIGNOFF PASS, 30 checks, record 16 of 16; every own check passes (clock tree 27.1 ps, SRAM clocks 53.2 to 68.5 ps ahead); exit status 0
+     - 2.0
+     - 0
+     - 9.9
+     - 0
+     - 0 judged
+     - 21,475 by Liberty
+   * - `release-1.4 <release-1.4.rst>`_
+     - release 1.4, the mended RTL laid out as route-14 at 2de64a2
+     - 2.0
+     - 0
+     - 9.9
+     - 0
+     - 0 judged
+     - 21,695 of standard cells (244.5 um2 of spares)
