@@ -114,7 +114,8 @@ once, after the last round. On the third trial:
    eco: clk_core flops 266.7 to 292.3 ps, 4 ps in sum outside 265.8 to 291.8
    eco: round 2 taken back
    eco: clk_core flops 267.2 to 294.7 ps, 7 ps in sum outside 266.3 to 292.3
-   [INFO RSZ-0032] Inserted 210 hold buffers.
+
+The repair after the rounds then added 210 hold buffers.
 
 Two faults of the first versions were found on the way. Without a placement
 after sizing, the larger cells overlapped their neighbours and extraction

@@ -67,11 +67,8 @@ round starts.
    eco: 18 clock cells resized, clk_core flops 278.0 to 304.9 ps, 3 ps in sum outside the window
    eco: clk_core flops 278.0 to 306.4 ps, 11 ps in sum outside 277.4 to 303.4
    eco: SRAM clocks 0.0 ps in sum outside their tolerance
-   [INFO RSZ-0032] Inserted 289 hold buffers.
-   worst slack max 3.28
    fabric port worst setup slack: 3.3 ps
    position loop worst setup slack: 31.3 ps
-   worst slack min 9.91
    clock tree check
    clk_core: 20968 flops on 1742 nets (at most 48 a net), insertion 276.6 ps mean, 264.7 to 291.9, skew 27.1 ps
    PASS clock_tree: eco.def, clk_core insertion 276.6 ps, clk_ctrl insertion 283.7 ps, SRAM clocks 53.2 to 68.5 ps ahead, parasitics from eco.spef
